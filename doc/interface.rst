@@ -408,7 +408,8 @@ the tile in row-major order.
      - pixel at the odd column
    * - 63:48
      - zero, except on the last beat of a frame: status flags in 55:48
-       (``FRAME_DONE`` set) and the frame count modulo 256 in 63:56
+       (``FRAME_DONE`` set) and, in 63:56, the number of frames finished
+       since reset, this one included, modulo 256
 
 ``tile_tuser`` is high on the first beat of a frame and ``tile_tlast`` on the
 last beat of each tile. Lines 1080 to 1087 of tile row 67 and every pixel
