@@ -1,0 +1,467 @@
+Axim-MVC design specification
+=============================
+
+Axim-MVC composes the 1920x1080 output raster of a multiviewer gateway from
+16x16 tiles. The block has two levels. The top, ``mvc_top``, holds the
+binning unit, the source parser, the pixel router, the memory arbiters, the
+write-out arbiter and all seven SRAMs. The partition, ``mvc_engine``, is one
+tile engine, hardened once and placed four times (``u_engine0`` to
+``u_engine3``). One clock, ``clk_core``, runs both levels at 80 MHz.
+
+Ports, word formats, registers, the job channel and the tile-buffer timing
+are defined in the interface specification, and the figures below use its
+names.
+
+Frame pipeline
+--------------
+
+The raster has 120 x 68 tiles. Tile row 67 holds lines 1072 to 1087, and
+lines 1080 to 1087 carry the background colour so that every tile is 16x16.
+Tile n in raster order goes to engine n mod 4. Because 120 is a multiple of 4,
+engine e always owns the tile columns x with x mod 4 = e.
+
+A frame runs as a pipeline with one tile row of lead:
+
+- The list builder bins row r+1 into one half of the bin lists while the tile
+  issuer walks row r from the other half.
+- When a tile's engine has a free tile-buffer half, the issuer sends it the
+  tile header and sends the DMA one fetch request per band of four rows of
+  each window that is visible in the tile. A window that a higher-layer
+  window covers wholly within the tile is not fetched.
+- The DMA answers on the source stream. The parser separates pixel beats from
+  configuration writes, and the pixel router queues the beats in one FIFO per
+  engine.
+- The engine writes the window pixels under the layer test. When all
+  responses of the tile are in, it asks for the tile's overlay descriptors,
+  draws them with alpha blending and marks the tile finished.
+- The write-out arbiter takes finished tiles strictly in raster order and
+  streams each as 128 beats of two pixels.
+
+The issuer keeps a list pointer for each engine and streams descriptors on
+that engine's job channel when the engine asks, so a slow engine does not
+block the other three. A half of the bin lists is rebuilt only when every
+tile of the row in it has drawn its overlays.
+
+Units
+-----
+
+======  ==========================  ===========================================
+Level   Unit                        Function
+======  ==========================  ===========================================
+top     ``mvc_src_parser``          splits the source stream into pixel beats
+                                    and configuration writes
+top     ``mvc_regs``                registers, sticky status flags, ``irq``
+top     ``mvc_binner``              list builder, tile issuer, fetch requests,
+                                    overflow and layer-conflict flags
+top     ``mvc_pixel_router``        one FIFO per engine, ``src_tready`` from
+                                    registered FIFO levels
+top     ``mvc_glyph_arb``           glyph reads of four engines onto the two
+                                    read ports of the glyph store
+top     ``mvc_tbuf`` (x4)           tile-buffer wrapper with the read
+                                    registers beside the macro
+top     ``mvc_writeout``            write-out arbiter, raster tile order
+top     ``mvc_reset_sync``,         the only places that instantiate kit cells
+        ``mvc_clock_gate``,         or macros
+        SRAM wrappers
+engine  ``eng_pixel_in``            window-pixel layer test
+engine  ``eng_overlay``             descriptor intake, text, level meter and
+                                    border coverage, glyph fetch
+engine  ``eng_blend``               one colour channel per lane, 8-bit alpha
+        (x ``BLEND_LANES``)
+engine  ``eng_rmw``                 tile-buffer port schedule,
+                                    read-modify-write pipeline, hazards
+engine  ``eng_tile_out``            streams a finished tile at two pixels per
+                                    cycle
+engine  ``eng_bus_stage``           one stage of the pass-through bus
+======  ==========================  ===========================================
+
+``BLEND_LANES`` sizes the engine. It is planned at 3, which blends one pixel
+per cycle. With one lane the three channels take turns and an overlay pixel
+costs three cycles.
+
+Throughput
+----------
+
+An output tile takes 128 cycles at two pixels per cycle. The frame has 8160
+tiles, so the output needs 1,044,480 cycles per frame, or 62.67 M cycles per
+second at 60 frames per second. The video itself, 1920*1080*60/2, is 62.21 M
+pixel pairs per second, and the difference is the eight background lines of
+tile row 67. At 80 MHz a frame takes 13.06 ms of its 16.67 ms period, so the
+output is busy 78.3% of the time and the clock has a margin of 27.7% over the
+62.7 MHz that the rate needs.
+
+The source stream has almost no spare rate. A fully covered frame brings
+1,036,800 pixel beats, which is 99.3% of the 1,044,480 output cycles. Only
+lines 1080 to 1087 need no fetch, so the source can lose at most 7,680 cycles
+per frame to stalls and gaps, and those spare cycles all fall in the last tile
+row. A stall of ``src_tready`` anywhere in rows 0 to 66 delays every later
+tile.
+
+An engine absorbs at most one pixel per cycle and a beat brings two, so at
+least two engines must be taking pixels at any time. The fetch schedule below
+keeps it so.
+
+The sustained workload prints ``FIGURE tile_cycles``, the cycles from the
+first beat of a frame's first tile to the last beat of its last tile divided
+by 8160. The goal is at most 128.
+
+Tile engine
+-----------
+
+Port budget
+~~~~~~~~~~~
+
+Each engine owns two halves of its tile buffer. One half composes while the
+other waits for or streams its output, and both may compose for a while when
+a tile finishes early. During its 128-cycle output slot the engine reads even
+pixels on port 0 and odd pixels on port 1, and composition pauses. The
+write-out arbiter announces the slot at least 8 cycles ahead, and the engine
+stops issuing reads at once, so no compose write meets an output read on
+port 0.
+
+An engine outputs one tile every 4 x 128 = 512 cycles. That leaves
+512 - 128 - 8 = 376 read-modify-write cycles per tile:
+
+- Full window coverage takes 256 of them, one per pixel.
+- The other 120 are the overlay allowance, about 120 overlay pixels per tile
+  on average with three blend lanes, or 40 with one lane. Glyph pixels that a
+  glyph leaves uncovered are skipped and cost nothing.
+- Double buffering lends one tile up to 376 cycles more, which the tiles
+  after it pay back.
+
+The sustained workload contains a row of labels, so the bench measures this
+allowance.
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eng_rmw`` starts one read-modify-write per cycle, for window pixels and
+overlay pixels alike. The read goes to port 1 and the write to port 0.
+
+=====  ===============================================================
+Stage  Work
+=====  ===============================================================
+0      read request register (``tb_p1_*``)
+1      the macro latches the read
+2      read data registered beside the macro in ``mvc_tbuf``
+3      engine input register, merge of forwarded data
+4      layer test, or blend products
+5      blend sum
+6      blend normalize
+7      write request register (``tb_p0_*``)
+=====  ===============================================================
+
+The macro latches a write at the start of cycle 8. A read issued k cycles
+after a write to the same address therefore finds:
+
+- for k up to 6, the old word, because the read is latched first
+- for k = 7, a write to the same address on the other port in the same cycle
+- for k of 8 or more, the new word.
+
+The rule that verification checks is that operations on one pixel give the
+same result as doing them one at a time in issue order. The engine keeps it
+as follows:
+
+- A read whose address matches a blend in stages 1 to 5 is held at issue
+  until the blend has left stage 5.
+- At the merge in stage 3, a read takes the newest matching data from the
+  writes in stages 4 to 7 and from completed writes that the array had not
+  yet taken when the read was latched. The engine keeps the data of those
+  completed writes for this.
+- A port 1 read that would meet a port 0 write to the same address in one
+  cycle is suppressed and takes the forwarded data. An assertion in
+  ``eng_rmw`` checks that no cycle reads and writes one address on the two
+  ports.
+
+With one blend lane the three channels of a pixel pass the lane in turn
+inside one read-modify-write, so each pixel is still read and written once.
+
+Written map and blend
+~~~~~~~~~~~~~~~~~~~~~
+
+Each engine keeps a written map of 256 bits per half in flip-flops, cleared
+when a tile header opens the half. A pixel whose bit is clear counts as empty
+in the layer test and leaves as the background colour. The tile buffer is
+therefore never cleared, and neither a previous tile nor the power-up content
+of the SRAM can show through.
+
+The frozen blend lane computes ``(a*s + (255-a)*d + d) >> 8`` in three
+stages (products, sum, normalize). This equals ``(a*s + (256-a)*d) >> 8``.
+Where the written bit of a pixel is clear, the destination d is the frame's
+background colour, so an overlay outside every window blends with the
+background.
+
+Overlay order
+~~~~~~~~~~~~~
+
+An engine asks for the overlays of its oldest open tile only. Each engine
+therefore draws its tiles' overlays in raster order, and a later tile whose
+window pixels are complete waits until the earlier tile's overlays are drawn.
+This matches the issuer's list pointer, which walks each engine's tiles in
+the same order. Within a tile, overlays are drawn in descriptor order after
+every window pixel of the tile is written.
+
+Binning and fetch
+-----------------
+
+The list builder reads word 0 of every descriptor in use and writes the
+entries of row r+1 into its half of the bin lists. It sets
+``TILE_OVERFLOW`` for more than 16 primitives in a tile and ``ROW_OVERFLOW``
+for more than 512 entries in a row.
+
+Windows of equal layer are checked in the tile issuer, which compares the
+windows of each tile as pixel rectangles clipped to the tile (and to the
+raster). Two windows of equal layer whose clipped rectangles intersect set
+``LAYER_CONFLICT``. Windows side by side that share a tile column but no
+pixel are not flagged, because the tile boxes of word 0 are not used for
+this test.
+
+Fetch schedule
+~~~~~~~~~~~~~~
+
+The design is sized for a DMA that starts each response within 64 cycles of
+its request and then delivers one beat per cycle while ``src_tready`` is
+high. A response that lands in its engine's output slot fills that engine's
+router FIFO, ``src_tready`` then falls for all four engines, and the source
+cannot make up the lost cycles. The issuer therefore:
+
+- keeps enough requests outstanding over all engines to cover the 64 cycles
+  of response latency
+- bounds the beats outstanding for each engine by what the engine can absorb
+  before its next output slot
+- holds back a band when any cycle from its earliest to its latest landing
+  would fall in its engine's output slot, and serves another engine meanwhile
+- among the engines it may serve, prefers the one with the emptiest router
+  FIFO.
+
+The router FIFO holds 16 to 32 pixels per engine. Its depth is set at the
+first throughput run with the DMA model at the bound. The bench has a DMA
+spread run in which response starts vary up to the 64-cycle bound.
+
+Status and interrupt
+--------------------
+
+No port reads a register. ``irq`` rises only when a frame ends, and the
+status flags and the frame count leave on the last beat of every frame
+(``tile_tdata[63:48]``), so the host learns the cause of an error from that
+beat.
+
+Memories
+--------
+
+All seven SRAMs are sky130 OpenRAM macros at the top, with one read/write
+port (0) and one read port (1).
+
+=================  ==  ==========  ===============================  ===========================
+Memory             n   Macro       Port 0                           Port 1
+=================  ==  ==========  ===============================  ===========================
+Tile buffer        4   512x32      compose write, output read of    compose read, output read
+                                   even pixels                      of odd pixels
+Primitive store    1   512x32      configuration write, issuer      list builder read
+                                   descriptor read
+Bin lists          1   1024x8      list builder write               issuer read
+Glyph store        1   1024x8      configuration write, glyph read  glyph read
+=================  ==  ==========  ===============================  ===========================
+
+The 512x32 macro is ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um)
+and the 1024x8 macro is ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+(455.3 x 446.46 um). A tile-buffer word is one pixel (RGB, layer and
+flags), and each half holds one 256-pixel tile. The primitive store holds
+128 descriptors of four words, and the glyph store 128 glyphs of eight
+bytes. The bin lists hold two tile rows of 512 entries.
+
+Read timing is the same for every SRAM. The request register launches in
+cycle 0, the macro latches in cycle 1, its data leaves after the falling edge
+and is registered beside the macro in cycle 2, and the consumer registers it
+in cycle 3. Cycle 4 is spare for a retiming stage on the longest return path,
+so tile-buffer data reaches the engine within 4 cycles of its request
+register.
+
+A text overlay drawn at one pixel per cycle needs one glyph byte per 8
+pixels, so the four engines together read at most one glyph byte every two
+cycles. The two read ports of the glyph store carry this with room for
+configuration writes, which take port 0 in their cycle.
+
+Clocking and reset
+------------------
+
+====== =========== ======= ===============
+Mode   Clock       Period  Case analysis
+====== =========== ======= ===============
+func   clk_core    12.5 ns ``scan_en`` = 0
+shift  clk_core    40 ns   ``scan_en`` = 1
+====== =========== ======= ===============
+
+Both modes use 375 ps of setup and 50 ps of hold uncertainty with 5% OCV.
+Setup is signed off at ss_100C_1v60, and hold at ff_n40C_1v95 as well. There
+are no other clocks and no divided or asynchronous clocks. Every register
+uses the rising edge. The SRAM clock pins hang on the register tree, and the
+top's tree is balanced to the insertion delay that the engines' timing views
+give.
+
+The block has one clock domain and one reset. ``rst_n`` passes the
+two-stage synchronizer in ``mvc_reset_sync``, so the internal reset asserts
+and releases on ``clk_core`` edges while the clock runs. The internal reset
+drives the top's control registers and each engine's own ``rst_n``. Only
+control state is reset. Every valid and ready at a top port is gated with the
+internal reset, so no transfer completes while the logic behind the port is
+in reset. The outcome of a reset at the ports is given in the interface
+specification (Reset).
+
+Floorplan
+---------
+
+Utilization
+~~~~~~~~~~~
+
+We define utilization separately for the two levels:
+
+- The engine's utilization is its standard-cell area over its core. It
+  starts at 52%.
+- The top's utilization is its own standard-cell area plus the SRAM area,
+  over its core less the four engine outlines. It starts at 46%.
+
+Counted over the whole die like signoff's ``utilisation_pct``, 46% of the
+standard-cell area alone could not hold seven SRAMs in a 5:2 outline. The
+floorplan check in CI therefore measures these two figures.
+
+Sizes
+~~~~~
+
+The estimates are about 17,000 cells per engine and 15,000 of the top's own,
+at about 10 um2 each. The SRAM area is 5 x 284,538 + 2 x 203,273 =
+1,829,239 um2.
+
+- The engine core is 170,000 / 0.52 = 326,900 um2, with the core 10 um inside
+  the outline.
+- The top's core less the engines is (150,000 + 1,829,239) / 0.46 =
+  4,302,700 um2. With the engines added and a 10 um core margin, a 5:2 die
+  is about 3,815 x 1,526 um.
+
+The die height is stacked from south to north as below. The north SRAMs get
+a register channel of their own because their port 1 pins face north.
+
+============================================  ============
+Row                                           Height (um)
+============================================  ============
+core margin                                   10
+port 1 read registers of the tile buffers     30
+tile buffers TB0 to TB3                       416.54
+port 0 registers of the tile buffers          60
+engine row                                    422
+band for the ``out_`` buses                   101
+primitive store, bin lists, glyph store       446.46
+port 1 read registers of the north SRAMs      30
+core margin                                   10
+**die**                                       **1526**
+============================================  ============
+
+The band carries the four ``out_`` buses east to the write-out arbiter. East
+of engine 3 it holds 4 x 53 = 212 wires. On met1 (0.34 um pitch) and met3
+(0.68 um pitch) at about half their tracks, the band carries 2.2 wires per
+micron, so it needs about 96 um. The engine height follows from the rest of
+the stack, and the engine core area then gives its width:
+
+- engine outline 832 x 422 um (core 812 x 402 um, 52.1%)
+- engine row 4 x 832 + 3 x 40 = 3,448 um, centred on a 3,795 um core
+- die 3,815 x 1,526 um (5:2), top utilization 45.9%.
+
+The band is what sets the engine's aspect. An engine of 0.73 x 0.48 mm
+would leave 87 um of a 1.52 mm die for the margins, the north channel and the
+band together, and only 37 um for the band. The engines' north pins cross the
+band upright on met2 and met4 and do not compete for its tracks.
+
+.. note::
+
+   The sizes above rest on the cell estimates. They are replaced by the
+   first synthesis's figures here:
+
+   ==========================  ================  ================
+   Figure                      Estimate          First synthesis
+   ==========================  ================  ================
+   engine cells                17,000            pending
+   top's own cells             15,000            pending
+   engine outline              832 x 422 um      pending
+   die                         3,815 x 1,526 um  pending
+   band height                 101 um            pending
+   ==========================  ================  ================
+
+Placement
+~~~~~~~~~
+
+- The tile buffers are mirrored about the x axis so that port 0 faces north
+  towards the engine, and each is centred under its engine.
+- The four engines sit at R0 with 40 um channels, centred on the die. The
+  pass-through bus crosses this row through the engines.
+- The primitive store, the bin lists and the glyph store stand in a row along
+  the north edge at R0, with the glyph store in the middle so that the four
+  engines are about equally far from it.
+- The parser, registers, binner and arbiters sit between the north SRAMs,
+  below the north pins. The write-out arbiter sits at the east end of the
+  engine row next to the tile pins.
+
+Partitions route on met1 to met4. Top signals use met1 to met4, and met5
+carries only power.
+
+Pass-through bus
+----------------
+
+The 144-bit packet bus enters on the west edge and leaves on the east edge.
+It is fed through the engines with one register stage in each, so the four
+instances give exactly four cycles pin to pin and every instance uses its
+feedthrough. The stages have no reset and no enable, so neither a reset nor
+any other input of this block stalls or clears the bus. Pin placement and bit
+order are given in the integration notes.
+
+Power
+-----
+
+VPWR and VGND are the supply nets of both levels, and the SRAMs' vccd1 and
+vssd1 join them. The engine has met1 rails and met4 straps, and its met4
+straps are its power pins. The top has met5 straps over the whole die, met4
+straps in its own standard-cell areas, and macro grids that join met5 to the
+met4 pins of the engines and SRAMs. The top is fed at both ends of its met5
+straps, on the west and east edges.
+
+Static IR drop is limited to 3% per rail in total. Because the drops of the
+two levels add, we split the budget:
+
+- The top gets 2.0%. Its straps carry all four engines and 56 mW of SRAM
+  (8 mW per SRAM) up to 1.9 mm from the nearest feed.
+- The engine gets 1.0%, measured from its own met4 pins, which are at most
+  about 0.2 mm from any of its cells.
+
+Scan
+----
+
+Clock gates use ``sky130_fd_sc_hd__sdlclkp`` through ``mvc_clock_gate``,
+with ``scan_en`` on the test enable. Shift runs at 25 MHz in the shift mode.
+
+- Each engine has four chains, entering at ``scan_in[3:0]`` on its west edge
+  and leaving at ``scan_out[3:0]`` on its east edge.
+- The top has four chains. Chain i starts at the top's ``scan_in[i]``, runs
+  through the top's own segment i and then through chain i of engines 0 to 3
+  in turn, and ends at ``scan_out[i]``.
+- A lockup latch (``sky130_fd_sc_hd__dlxtn``) sits wherever a chain passes
+  from the top's segment into engine 0 and from one engine into the next.
+
+In the RTL the engine drives ``scan_out`` low. The chains are stitched by
+location after placement, and no chain ends on the first stage of the reset
+synchronizer. A scan shift simulation flushes every chain of both levels.
+
+ECO provisions
+--------------
+
+The late change replaces the normalize step with a rounded division by 255,
+``round((a*s + (255-a)*d) / 255)``. It removes the ``+ d`` term from the sum,
+restores the eight low sum bits that synthesis removes from the frozen lane,
+and adds two adders (``t = sum + 128`` and ``(t + (t >> 8)) >> 8``, exact for
+every sum up to 65,025). The pipeline depth and the hazard rules stay as they
+are.
+
+The frozen engine is built to take this change in place:
+
+- Each lane gains about 850 um2 (8 scan flip-flops and two 16-bit adders),
+  2,550 um2 for three lanes. We keep about 5,000 um2 free beside the lanes.
+- Every path into the normalize stage's registers keeps at least 4 ns of
+  setup slack at ss_100C_1v60.
