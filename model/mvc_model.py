@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+from types import SimpleNamespace
 
 import numpy as np
 
@@ -40,10 +41,8 @@ FLAG_NAMES = [
 TARGET_REGISTER = 0
 TARGET_PRIMITIVE = 1
 TARGET_GLYPH = 2
-REGISTER_CONTROL = 0
 REGISTER_BACKGROUND = 1
 REGISTER_PRIM_COUNT = 2
-REGISTER_STATUS_CLEAR = 3
 REGISTER_IRQ_ENABLE = 4
 
 # PRIMITIVE TYPES
@@ -333,10 +332,6 @@ def compose_tile(tile, fetched, overlays, background, glyphs, blend_function):
 
 
 # FRAME
-class Frame:
-    pass
-
-
 def run_frame(beats, blend_function=blend):
     configuration = read_configuration(beats)
     primitives = read_primitives(configuration)
@@ -344,7 +339,7 @@ def run_frame(beats, blend_function=blend):
     if find_conflicts(lists):
         status |= LAYER_CONFLICT
 
-    frame = Frame()
+    frame = SimpleNamespace()
     frame.background = configuration.background
     frame.primitives = primitives
     frame.lists = lists
