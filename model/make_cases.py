@@ -103,6 +103,7 @@ def glyph_codes(descriptors):
 
 
 def configuration_beats(background, descriptors):
+    assert len(descriptors) <= model.DESCRIPTORS
     beats = [register(model.REGISTER_BACKGROUND, background),
              register(model.REGISTER_PRIM_COUNT, len(descriptors)),
              register(model.REGISTER_IRQ_ENABLE, 1)]
@@ -118,16 +119,16 @@ def configuration_beats(background, descriptors):
     return beats
 
 
-def tiles_listing(frame, column, row):
+def listed(frame, column, row):
     return [p.index for p in frame.lists[row * model.TILE_COLUMNS + column]]
 
 
 # CASE WORKLOAD
 # A 4x4 grid of 480x270 windows covers the raster, each with its own layer. Every window
-# carries a white border of width 2, two level meters near its right edge and a label of
-# five glyphs on a dark box below its top edge. Meters start 24 lines inside the window so
-# that the tile rows holding two windows stay at 480 list entries, under the row limit.
-# The overlays come to about 15 pixels per tile, well inside the allowance of 120.
+# carries a border of width 2 (red on two of them), two level meters near its right edge
+# and a label of five glyphs on a dark box below its top edge. Meters start 24 lines inside
+# the window so that the tile rows holding two windows stay at 480 list entries, under the
+# row limit. The overlays come to about 10 pixels per tile, well inside the allowance of 120.
 def case_workload():
     descriptors = []
     for i in range(16):
@@ -188,11 +189,11 @@ def case_overflow():
 
     def check(frame):
         assert frame.status == model.FRAME_DONE | model.TILE_OVERFLOW | model.ROW_OVERFLOW
-        assert tiles_listing(frame, 85, 20) == [0, 1]
-        assert tiles_listing(frame, 86, 20) == []
-        assert len(tiles_listing(frame, 10, 40)) == 16 and 21 not in tiles_listing(frame, 10, 40)
-        assert 37 not in tiles_listing(frame, 33, 50) and 37 in frame.fetched[50 * 120 + 34]
-        assert len(tiles_listing(frame, 50, 40)) == 16
+        assert listed(frame, 85, 20) == [0, 1]
+        assert listed(frame, 86, 20) == []
+        assert len(listed(frame, 10, 40)) == 16 and 21 not in listed(frame, 10, 40)
+        assert 37 not in listed(frame, 33, 50) and 37 in frame.fetched[50 * 120 + 34]
+        assert len(listed(frame, 50, 40)) == 16
 
     return 0x102030, descriptors, check
 
