@@ -1,0 +1,473 @@
+// Self-checking top-level testbench of mvc_top.
+module mvc_tb;
+
+  localparam int TILES = 8160;
+  localparam int CONFIG_DEPTH = 8192;
+  localparam longint CYCLE_LIMIT = 6_000_000;
+  localparam int PROGRESS_LIMIT = 300_000;
+
+  // CLOCK AND RESET
+  real    period_ns = 12.5;
+  logic   clk_core = 1'b0;
+  logic   rst_n = 1'b0;
+  logic   flush = 1'b1;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // DESIGN UNDER TEST
+  logic [63:0]  src_tdata;
+  logic [2:0]   src_tuser;
+  logic         src_tlast;
+  logic         src_tvalid;
+  logic         src_tready;
+  logic [31:0]  fetch_data;
+  logic         fetch_valid;
+  logic         fetch_ready;
+  logic [63:0]  tile_tdata;
+  logic         tile_tuser;
+  logic         tile_tlast;
+  logic         tile_tvalid;
+  logic         tile_tready;
+  logic [127:0] bus_in_data;
+  logic [15:0]  bus_in_side;
+  logic [127:0] bus_out_data;
+  logic [15:0]  bus_out_side;
+  logic         irq;
+  logic [3:0]   scan_out;
+  logic         frame_end;
+
+  mvc_top dut (
+    .clk_core     (clk_core),
+    .rst_n        (rst_n),
+    .src_tdata    (src_tdata),
+    .src_tuser    (src_tuser),
+    .src_tlast    (src_tlast),
+    .src_tvalid   (src_tvalid),
+    .src_tready   (src_tready),
+    .fetch_data   (fetch_data),
+    .fetch_valid  (fetch_valid),
+    .fetch_ready  (fetch_ready),
+    .tile_tdata   (tile_tdata),
+    .tile_tuser   (tile_tuser),
+    .tile_tlast   (tile_tlast),
+    .tile_tvalid  (tile_tvalid),
+    .tile_tready  (tile_tready),
+    .bus_in_data  (bus_in_data),
+    .bus_in_side  (bus_in_side),
+    .bus_out_data (bus_out_data),
+    .bus_out_side (bus_out_side),
+    .irq          (irq),
+    .scan_en      (1'b0),
+    .scan_in      (4'd0),
+    .scan_out     (scan_out)
+  );
+
+  // BENCH UNITS
+  mvc_tb_source u_source (
+    .clk_core    (clk_core),
+    .flush       (flush),
+    .cycle       (cycle),
+    .src_tdata   (src_tdata),
+    .src_tuser   (src_tuser),
+    .src_tlast   (src_tlast),
+    .src_tvalid  (src_tvalid),
+    .src_tready  (src_tready),
+    .fetch_data  (fetch_data),
+    .fetch_valid (fetch_valid),
+    .fetch_ready (fetch_ready)
+  );
+
+  mvc_tb_sink u_sink (
+    .clk_core    (clk_core),
+    .flush       (flush),
+    .cycle       (cycle),
+    .tile_tdata  (tile_tdata),
+    .tile_tuser  (tile_tuser),
+    .tile_tlast  (tile_tlast),
+    .tile_tvalid (tile_tvalid),
+    .tile_tready (tile_tready),
+    .frame_end   (frame_end)
+  );
+
+  mvc_tb_monitor u_monitor (
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .src_tdata   (src_tdata),
+    .src_tuser   (src_tuser),
+    .src_tvalid  (src_tvalid),
+    .src_tready  (src_tready),
+    .fetch_data  (fetch_data),
+    .fetch_valid (fetch_valid),
+    .fetch_ready (fetch_ready),
+    .tile_tdata  (tile_tdata),
+    .tile_tuser  (tile_tuser),
+    .tile_tlast  (tile_tlast),
+    .tile_tvalid (tile_tvalid),
+    .tile_tready (tile_tready),
+    .irq         (irq),
+    .frame_end   (frame_end)
+  );
+
+  mvc_tb_bus u_bus (
+    .clk_core     (clk_core),
+    .cycle        (cycle),
+    .bus_in_data  (bus_in_data),
+    .bus_in_side  (bus_in_side),
+    .bus_out_data (bus_out_data),
+    .bus_out_side (bus_out_side)
+  );
+
+  // CASE DATA
+  string       test = "workload";
+  string       case_name;
+  logic [63:0] config_beat [0:CONFIG_DEPTH-1];
+  int          config_count = 0;
+  logic [31:0] frame_expected [0:3];
+  int          last_row = 67;          // last tile row that a descriptor in use reaches
+  bit          irq_enabled = 1;
+  int          errors = 0;
+  bit          frame_running = 0;
+  longint      progress_cycle = 0;
+
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL %s at cycle %0d", message, cycle);
+  endfunction
+
+  function automatic logic [63:0] register_write(input int address, input logic [31:0] data);
+    return {2'd0, 4'd0, 10'(address), 16'd0, data};
+  endfunction
+
+  function automatic bit is_register_write(input logic [63:0] beat, input int address);
+    return beat[63:62] == 2'd0 && beat[57:48] == 10'(address);
+  endfunction
+
+  task automatic load_case(input string name);
+    logic [31:0] words [0:511];
+    int          count;
+    case_name = name;
+    for (int i = 0; i < CONFIG_DEPTH; i++)
+      config_beat[i] = '1;
+    $readmemh({"tests/cases/", name, "/config.hex"}, config_beat);
+    config_count = 0;
+    while (config_count < CONFIG_DEPTH && config_beat[config_count] !== '1)
+      config_count = config_count + 1;
+    for (int i = 0; i < 4; i++)
+      frame_expected[i] = '1;
+    $readmemh({"tests/cases/", name, "/frame.hex"}, frame_expected);
+    u_sink.load(name);
+    if (config_count == 0)
+      fail($sformatf("case %s has no configuration", name));
+    if (u_sink.loaded != TILES)
+      fail($sformatf("case %s has %0d of %0d tile lines", name, u_sink.loaded, TILES));
+    if (frame_expected[3] === '1)
+      fail($sformatf("case %s has no frame expectations", name));
+    u_sink.status_known = 1;
+    u_sink.status_expected = frame_expected[0][15:0];
+
+    // Rows in use, for runs that stop after the last tile row with content
+    count = 0;
+    irq_enabled = 1;
+    for (int i = 0; i < config_count; i++) begin
+      if (config_beat[i][63:62] == 2'd1)
+        words[config_beat[i][56:48]] = config_beat[i][31:0];
+      if (is_register_write(config_beat[i], 2))
+        count = config_beat[i][7:0] > 8'd128 ? 128 : int'(config_beat[i][7:0]);
+      if (is_register_write(config_beat[i], 4))
+        irq_enabled = config_beat[i][0];
+    end
+    last_row = 0;
+    for (int w = 0; w < count; w++)
+      if (int'(words[4 * w][27:21]) > last_row)
+        last_row = int'(words[4 * w][27:21]);
+    $display("case %s: %0d configuration beats, %0d descriptors, content to tile row %0d",
+             name, config_count, count, last_row);
+  endtask
+
+  // RESET
+  // The source and sink drop their state at the edge after rst_n rises, and the
+  // first beat is written so that it is offered from the edge that releases the
+  // internal reset.
+  task automatic pulse_reset(input int low_cycles, input bit send_first, input logic [63:0] first);
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    repeat (low_cycles)
+      @(negedge clk_core);
+    rst_n = 1'b1;
+    flush = 1'b1;
+    @(negedge clk_core);
+    flush = 1'b0;
+    if (send_first)
+      u_source.write(first);
+    @(negedge clk_core);
+  endtask
+
+  // FRAME
+  task automatic start_frame(input int skip_address);
+    for (int i = 0; i < config_count; i++)
+      if (skip_address < 0 || !is_register_write(config_beat[i], skip_address))
+        u_source.write(config_beat[i]);
+    u_source.clear_counts();
+    u_source.write(register_write(0, 1));
+    frame_running = 1;
+    progress_cycle = cycle;
+  endtask
+
+  task automatic wait_tiles(input int count);
+    wait (u_sink.tiles_seen >= count);
+    @(negedge clk_core);
+  endtask
+
+  function automatic int content_tiles();
+    return last_row + 2 > 68 ? TILES : (last_row + 2) * 120;
+  endfunction
+
+  task automatic check_counts();
+    if (u_source.fetches != int'(frame_expected[1]))
+      fail($sformatf("%0d fetch requests, expected %0d", u_source.fetches, frame_expected[1]));
+    if (u_source.beats != int'(frame_expected[2]))
+      fail($sformatf("%0d pixel beats returned, expected %0d", u_source.beats, frame_expected[2]));
+    if (u_source.pixels != int'(frame_expected[3]))
+      fail($sformatf("%0d valid window pixels, expected %0d", u_source.pixels, frame_expected[3]));
+    $display("fetch requests %0d, pixel beats %0d, window pixels %0d, source stalled %0d cycles",
+             u_source.fetches, u_source.beats, u_source.pixels, u_source.stall_cycles);
+  endtask
+
+  task automatic check_interrupt();
+    int waited;
+    waited = 0;
+    while (irq !== irq_enabled && waited < 32) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    if (irq !== irq_enabled)
+      fail($sformatf("irq is %b 32 cycles after the last beat, IRQ_ENABLE %0d", irq, irq_enabled));
+    else
+      $display("irq %0d, %0d cycles after the last beat", irq_enabled, waited);
+
+    u_source.write(register_write(3, 32'hFF));
+    waited = 0;
+    while (irq !== 1'b0 && waited < 32) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    if (irq !== 1'b0)
+      fail("irq still high 32 cycles after STATUS_CLEAR");
+    repeat (64) begin
+      @(negedge clk_core);
+      if (irq !== 1'b0)
+        fail("irq high after STATUS_CLEAR");
+    end
+  endtask
+
+  task automatic run_frame(input bit full);
+    if (full) begin
+      wait_tiles(TILES);
+      frame_running = 0;
+      check_interrupt();
+    end else begin
+      wait_tiles(content_tiles());
+      frame_running = 0;
+    end
+    check_counts();
+  endtask
+
+  function automatic real tile_cycles();
+    return real'(u_sink.last_beat_cycle - u_sink.first_beat_cycle + 1) / real'(TILES);
+  endfunction
+
+  function automatic string figure(input real value);
+    longint span;
+    span = u_sink.last_beat_cycle - u_sink.first_beat_cycle + 1;
+    if (span % TILES == 0)
+      return $sformatf("%0d", span / TILES);
+    return $sformatf("%.2f", value);
+  endfunction
+
+  // The register write offered in the first cycle after a reset must be one
+  // that the reset cleared, so its loss shows in the next frame.
+  function automatic int first_write();
+    int found;
+    found = -1;
+    for (int i = 0; i < config_count; i++)
+      if (is_register_write(config_beat[i], 1) && config_beat[i][23:0] != 24'd0)
+        found = i;
+    if (found >= 0)
+      return found;
+    for (int i = 0; i < config_count; i++)
+      if (is_register_write(config_beat[i], 2) && config_beat[i][7:0] != 8'd0)
+        found = i;
+    return found;
+  endfunction
+
+  // TESTS
+  task automatic initial_reset();
+    repeat (8)
+      @(negedge clk_core);
+    rst_n = 1'b1;
+    @(negedge clk_core);
+    flush = 1'b0;
+    repeat (4)
+      @(negedge clk_core);
+  endtask
+
+  task automatic test_frame(input string name, input bit full);
+    load_case(name);
+    initial_reset();
+    start_frame(-1);
+    run_frame(full);
+  endtask
+
+  task automatic test_reset();
+    int  first;
+    int  waited;
+    bit  fetching;
+    load_case("reset");
+    initial_reset();
+    first = first_write();
+    if (first < 0) begin
+      fail("case reset has no nonzero BACKGROUND or PRIM_COUNT write to offer after reset");
+      first = 0;
+    end
+
+    // Traffic on all three ports when rst_n falls
+    start_frame(-1);
+    wait_tiles(250);
+    waited = 0;
+    while (waited < 4000 && !(src_tvalid && !u_source.offering_host && tile_tvalid && fetch_valid)) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    fetching = fetch_valid;
+    while (!(src_tvalid && !u_source.offering_host && tile_tvalid && u_source.in_flight() > 0)) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    $display("reset at tile %0d beat %0d: pixel beat offered, tile beat offered, fetch_valid %b, %0d responses in flight",
+             u_sink.tile, u_sink.beat, fetching, u_source.in_flight());
+    pulse_reset(6, 1, config_beat[first]);
+    frame_running = 0;
+    $display("beat offered after reset accepted %0d cycles after the internal reset released",
+             u_monitor.first_access_cycle - u_monitor.release_cycle);
+
+    // Full frame with the register write taken in the first cycle
+    start_frame(int'(config_beat[first][57:48]));
+    run_frame(1);
+  endtask
+
+  task automatic test_bus();
+    int first;
+    load_case("workload");
+    initial_reset();
+    first = first_write();
+    if (first < 0) begin
+      fail("case workload has no nonzero BACKGROUND or PRIM_COUNT write");
+      first = 0;
+    end
+    start_frame(-1);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      int low_cycles;
+      low_cycles = pulse == 0 ? 1 : pulse == 1 ? 2 : 5;
+      wait_tiles(2 + pulse);
+      repeat ($urandom_range(100))
+        @(negedge clk_core);
+      pulse_reset(low_cycles, 1, config_beat[first]);
+      start_frame(int'(config_beat[first][57:48]));
+    end
+    wait_tiles(120);
+    frame_running = 0;
+  endtask
+
+  task automatic finish();
+    int total;
+    $display("tiles checked %0d, free %0d, mismatched %0d, tile stream stalled %0d cycles",
+             u_sink.tiles_checked, u_sink.tiles_free, u_sink.tiles_mismatched, u_sink.stall_cycles);
+    $display("resets %0d, reset edges checked %0d, bus words compared %0d",
+             u_monitor.resets_seen, u_monitor.reset_edges, u_bus.compared);
+    total = errors + u_source.errors + u_sink.errors + u_monitor.errors + u_bus.errors;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors (bench %0d, source %0d, tiles %0d, ports %0d, bus %0d)", total,
+               errors, u_source.errors, u_sink.errors, u_monitor.errors, u_bus.errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  always @(negedge clk_core) begin
+    if (!frame_running || (tile_tvalid && tile_tready))
+      progress_cycle = cycle;
+    if (cycle - progress_cycle > PROGRESS_LIMIT || cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: no tile beat for %0d cycles, at tile %0d beat %0d, %0d responses in flight",
+                     cycle - progress_cycle, u_sink.tile, u_sink.beat, u_source.in_flight()));
+      finish();
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    $display("test %s", test);
+    case (test)
+      "workload": begin
+        u_source.latency = 32;
+        test_frame("workload", 1);
+        $display("FIGURE tile_cycles %s", figure(tile_cycles()));
+      end
+      "spread": begin
+        u_source.latency_random = 1;
+        test_frame("workload", 1);
+        $display("FIGURE tile_cycles_spread %s", figure(tile_cycles()));
+        if (tile_cycles() > 128.0)
+          fail($sformatf("%.2f cycles per tile with a DMA latency of 0 to 64 cycles, goal 128", tile_cycles()));
+      end
+      "fetch": begin
+        u_source.shuffle = 1;
+        u_source.latency_random = 1;
+        u_source.fetch_stalls = 1;
+        u_sink.ready_mode = 1;
+        test_frame("fetch", 0);
+        $display("responses held back %0d, overtaken by the other half of their engine %0d",
+                 u_source.held_back, u_source.overtakes);
+        if (u_source.overtakes == 0)
+          fail("no response completed before an older one of the other half of its engine");
+      end
+      "overflow": begin
+        u_sink.ready_mode = 1;
+        test_frame("overflow", 1);
+      end
+      "overlap": begin
+        u_source.latency_random = 1;
+        u_source.fetch_stalls = 1;
+        u_sink.ready_mode = 2;
+        test_frame("overlap", 0);
+      end
+      "gutter": begin
+        u_source.latency_random = 1;
+        u_sink.ready_mode = 1;
+        test_frame("gutter", 1);
+      end
+      "reset": begin
+        u_source.latency_random = 1;
+        u_sink.ready_mode = 1;
+        test_reset();
+      end
+      "bus": begin
+        u_sink.ready_mode = 1;
+        test_bus();
+      end
+      default:
+        fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
