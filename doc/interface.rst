@@ -263,8 +263,9 @@ Descriptors
 
 The primitive store holds 128 descriptors of four 32-bit words, descriptor i
 at words 4i to 4i+3. Descriptors 0 to ``PRIM_COUNT``-1 are in use. Pixel
-coordinates are absolute raster coordinates, x from 0 to 1919 and y from 0 to
-1079, and every rectangle includes both bounds. A primitive is clipped to the
+coordinates are absolute raster coordinates, and every rectangle includes both
+bounds. The 11-bit fields may reach past the raster (x above 1919, y above
+1079), and the part outside is never drawn or fetched. A primitive is clipped to the
 raster and to the tile box in word 0, which the host writes to cover the
 rectangle (tile column of x0 to tile column of x1, likewise for rows).
 
@@ -326,6 +327,14 @@ Coverage, for a pixel (x, y) inside the primitive's clipped rectangle:
 
 Window pixels come only from the DMA and are never drawn from a descriptor.
 
+The list builder lists, for each tile, the primitives whose tile box in word 0
+holds the tile, in ascending descriptor order. A tile keeps at most 16
+entries, the first 16 in that order, and ``TILE_OVERFLOW`` is set when more
+than 16 primitives touch it. A tile row keeps at most 512 entries, counted
+over the kept entries of its tiles in column order, and ``ROW_OVERFLOW`` is set
+when one more would be needed. Entries past the limit are dropped, so the
+tiles at the end of such a row lose primitives.
+
 Blend
 -----
 
@@ -334,7 +343,8 @@ An overlay pixel replaces each channel d of the destination with
 ``(a*s + (255-a)*d + d) >> 8``
 
 where s is the primitive's colour channel and a its alpha. The destination of
-a pixel whose written bit is clear is the frame's background colour.
+a pixel whose written bit is clear is the frame's background colour, and the
+blend's write sets the written bit.
 Overlays are drawn in descriptor order, each over the result of the ones
 before it, after all window pixels of the tile have been written.
 
@@ -374,7 +384,7 @@ The tile issuer sends one request for each band of four rows (rows 4b to
    * - 22:21
      - band b
    * - 23
-     - tile-buffer half, to be echoed
+     - tile-buffer half, chosen by the issuer, to be echoed
    * - 27:24
      - window layer, to be echoed
    * - 31:28
