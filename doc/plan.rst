@@ -234,9 +234,9 @@ cannot make up the lost cycles. The issuer therefore:
 - among the engines it may serve, prefers the one with the emptiest router
   FIFO.
 
-The router FIFO holds 16 to 32 pixels per engine. Its depth is set at the
-first throughput run with the DMA model at the bound. The bench has a DMA
-spread run in which response starts vary up to the 64-cycle bound.
+The router FIFO holds 16 beats (32 pixels) per engine. The bench's spread
+run draws every response start from 0 to 64 cycles after its request and
+fails above 128 cycles per tile.
 
 Status and interrupt
 --------------------
