@@ -1,0 +1,83 @@
+include = "signoff/mvc_engine.limits.toml"
+design = "designs/mvc_engine.json"
+patience = 2
+
+[files]
+synth = "build/mvc_engine/1_synth.v"
+odb = "build/mvc_engine/6_final.odb"
+gds = "build/mvc_engine/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/mvc_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/mvc_engine.sdc"]
+
+# MACROS
+# The bench runs the engine inside the whole top, so the top's SRAMs need their
+# kit models here.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement"
+
+# PORT BUDGETS
+# Derived from the floorplan and the top's registers in the budgets note.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["pix_*", "job_*", "gs_*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "tb_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "out_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "bus_in_*"
+input_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = "bus_out_*"
+output_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0.0, 50.0]

@@ -1,0 +1,69 @@
+include = "signoff/mvc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mvc_top/1_synth.v"
+odb = "build/mvc_top/6_final.odb"
+gds = "build/mvc_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/mvc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/mvc_top.sdc"]
+
+# MACROS
+# The run-time LEF copies add ANTENNAGATEAREA to every input pin, which the
+# kit's abstracts lack, so that antenna repair and checks see the nets.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/mvc_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/mvc_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[macro]]
+name = "mvc_engine"
+lef = "build/mvc_engine/mvc_engine.lef"
+gds = "build/mvc_engine/6_final.gds"
+lib = { slow = "build/mvc_engine/mvc_engine_ss_100C_1v60.lib", typical = "build/mvc_engine/mvc_engine_tt_025C_1v80.lib", fast = "build/mvc_engine/mvc_engine_ff_n40C_1v95.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement"
+
+# RESET
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and passes the two-stage synchroniser in mvc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the synchroniser stages load scan data through their scan muxes and the tester holds rst_n high"
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns, which no kit cell drives; their setup and hold tables are flat, so the SDC's 0.5 ns applies"
+
+# SCAN PORT BUDGETS
+# The tester and its pads take a quarter of the clock cycle on each side.
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 25.0]
