@@ -53,7 +53,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set pixel_in [get_ports -filter "direction == input" pix_*]
 set_input_delay {*}$outside -max 4.0 $pixel_in
 set_input_delay {*}$outside -min 0.0 $pixel_in
-set_output_delay {*}$outside -max 6.5 [get_ports pix_ready]
+set_output_delay {*}$outside -max 7.0 [get_ports pix_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports pix_ready]
 
 # JOBS
@@ -61,7 +61,7 @@ set job_in [get_ports -filter "direction == input" job_*]
 set job_out [get_ports -filter "direction == output" job_*]
 set_input_delay {*}$outside -max 4.0 $job_in
 set_input_delay {*}$outside -min 0.0 $job_in
-set_output_delay {*}$outside -max 6.5 $job_out
+set_output_delay {*}$outside -max 7.0 $job_out
 set_output_delay {*}$outside -min 0.0 $job_out
 
 # GLYPH READS
@@ -69,7 +69,7 @@ set glyph_in [get_ports -filter "direction == input" gs_*]
 set glyph_out [get_ports -filter "direction == output" gs_*]
 set_input_delay {*}$outside -max 4.0 $glyph_in
 set_input_delay {*}$outside -min 0.0 $glyph_in
-set_output_delay {*}$outside -max 6.5 $glyph_out
+set_output_delay {*}$outside -max 7.0 $glyph_out
 set_output_delay {*}$outside -min 0.0 $glyph_out
 
 # TILE BUFFER
@@ -85,11 +85,11 @@ set tile_in [get_ports -filter "direction == input" out_*]
 set tile_out [get_ports -filter "direction == output" out_*]
 set_input_delay {*}$outside -max 5.0 $tile_in
 set_input_delay {*}$outside -min 0.0 $tile_in
-set_output_delay {*}$outside -max 7.0 $tile_out
+set_output_delay {*}$outside -max 9.0 $tile_out
 set_output_delay {*}$outside -min 0.0 $tile_out
 
 # STATUS
-set_output_delay {*}$outside -max 6.5 [get_ports stat_*]
+set_output_delay {*}$outside -max 7.0 [get_ports stat_*]
 set_output_delay {*}$outside -min 0.0 [get_ports stat_*]
 
 # PASS-THROUGH BUS

@@ -33,7 +33,7 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement"
 
 # PORT BUDGETS
-# Derived from the floorplan and the top's registers in the budgets note.
+# Derived in the note Engine port budgets from the floorplan and the top's registers.
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
@@ -46,7 +46,7 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["pix_*", "job_*", "gs_*"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 6.5]
+output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "tb_*"
@@ -56,11 +56,11 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "out_*"
 input_ns = [0.0, 5.0]
-output_ns = [0.0, 7.0]
+output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "stat_*"
-output_ns = [0.0, 6.5]
+output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "bus_in_*"
