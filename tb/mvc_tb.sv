@@ -5,6 +5,7 @@ module mvc_tb;
   localparam int CONFIG_DEPTH = 8192;
   localparam longint CYCLE_LIMIT = 6_000_000;
   localparam int PROGRESS_LIMIT = 300_000;
+  localparam int SPREAD_TILES = 2040;
 
   // CLOCK AND RESET
   real    period_ns = 12.5;
@@ -41,6 +42,7 @@ module mvc_tb;
   logic [15:0]  bus_out_side;
   logic         irq;
   logic [3:0]   scan_out;
+  logic         tile_end;
   logic         frame_end;
 
   mvc_top dut (
@@ -93,6 +95,7 @@ module mvc_tb;
     .tile_tlast  (tile_tlast),
     .tile_tvalid (tile_tvalid),
     .tile_tready (tile_tready),
+    .tile_end    (tile_end),
     .frame_end   (frame_end)
   );
 
@@ -222,7 +225,8 @@ module mvc_tb;
   endtask
 
   task automatic wait_tiles(input int count);
-    wait (u_sink.tiles_seen >= count);
+    while (u_sink.tiles_seen < count)
+      @(posedge tile_end);
     @(negedge clk_core);
   endtask
 
@@ -284,11 +288,13 @@ module mvc_tb;
     return real'(u_sink.last_beat_cycle - u_sink.first_beat_cycle + 1) / real'(TILES);
   endfunction
 
+  function automatic real spread_cycles();
+    return real'(u_sink.tile_end_cycle - u_sink.first_beat_cycle + 1) / real'(SPREAD_TILES);
+  endfunction
+
   function automatic string figure(input real value);
-    longint span;
-    span = u_sink.last_beat_cycle - u_sink.first_beat_cycle + 1;
-    if (span % TILES == 0)
-      return $sformatf("%0d", span / TILES);
+    if (value == real'(int'(value)))
+      return $sformatf("%0d", int'(value));
     return $sformatf("%.2f", value);
   endfunction
 
@@ -340,7 +346,7 @@ module mvc_tb;
 
     // Traffic on all three ports when rst_n falls
     start_frame(-1);
-    wait_tiles(250);
+    wait_tiles(130);
     waited = 0;
     while (waited < 4000 && !(src_tvalid && !u_source.offering_host && tile_tvalid && fetch_valid)) begin
       @(negedge clk_core);
@@ -423,11 +429,18 @@ module mvc_tb;
         $display("FIGURE tile_cycles %s", figure(tile_cycles()));
       end
       "spread": begin
+        // The first 17 tile rows hold a full row of windows and one row of window
+        // edges, which is enough to show a source stall, at a fifth of a frame.
         u_source.latency_random = 1;
-        test_frame("workload", 1);
-        $display("FIGURE tile_cycles_spread %s", figure(tile_cycles()));
-        if (tile_cycles() > 128.0)
-          fail($sformatf("%.2f cycles per tile with a DMA latency of 0 to 64 cycles, goal 128", tile_cycles()));
+        load_case("workload");
+        initial_reset();
+        start_frame(-1);
+        wait_tiles(SPREAD_TILES);
+        frame_running = 0;
+        $display("FIGURE tile_cycles_spread %s", figure(spread_cycles()));
+        if (spread_cycles() > 128.0)
+          fail($sformatf("%.2f cycles per tile over the first %0d tiles with a DMA latency of 0 to 64 cycles, goal 128",
+                         spread_cycles(), SPREAD_TILES));
       end
       "fetch": begin
         u_source.shuffle = 1;

@@ -11,6 +11,7 @@ module mvc_tb_sink (
   input  logic        tile_tvalid,
   output logic        tile_tready = 1'b0,
 
+  output logic        tile_end = 1'b0,
   output logic        frame_end = 1'b0
 );
 
@@ -35,6 +36,7 @@ module mvc_tb_sink (
   int          frames_done = 0;
   longint      first_beat_cycle = -1;
   longint      last_beat_cycle = -1;
+  longint      tile_end_cycle = -1;
   logic [15:0] status_seen;
   int          ready_phase = 0;
   longint      stall_cycles = 0;
@@ -82,6 +84,7 @@ module mvc_tb_sink (
   endfunction
 
   always @(posedge clk_core) begin
+    tile_end <= 1'b0;
     frame_end <= 1'b0;
 
     if (flush) begin
@@ -141,6 +144,8 @@ module mvc_tb_sink (
         beat = 0;
         tile = last ? 0 : tile + 1;
         tiles_seen = tiles_seen + 1;
+        tile_end <= 1'b1;
+        tile_end_cycle = cycle;
       end else begin
         beat = beat + 1;
       end
