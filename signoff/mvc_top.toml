@@ -29,9 +29,9 @@ lef = "build/mvc_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "mvc_engine"
-lef = "build/mvc_engine/mvc_engine.lef"
+lef = "build/mvc_engine/views/mvc_engine.lef"
 gds = "build/mvc_engine/6_final.gds"
-lib = { slow = "build/mvc_engine/mvc_engine_ss_100C_1v60.lib", typical = "build/mvc_engine/mvc_engine_tt_025C_1v80.lib", fast = "build/mvc_engine/mvc_engine_ff_n40C_1v95.lib" }
+lib = { slow = "build/mvc_engine/views/mvc_engine_slow.lib", typical = "build/mvc_engine/views/mvc_engine_typical.lib", fast = "build/mvc_engine/views/mvc_engine_fast.lib" }
 
 # SCAN
 [[inserted]]
