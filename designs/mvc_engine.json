@@ -5,7 +5,9 @@
   "clocks": [{"port": "clk_core", "period_ns": 12.5, "target_ns": 12.5}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "mvc_tb", "files": ["rtl/top/*.sv", "tb/*.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "instance": "dut.u_engine0", "plusargs": ["+test=workload"]},
+            "instance": "dut.u_engine0",
+            "plusargs": ["+test=workload", "+test=spread", "+test=fetch", "+test=overflow",
+                         "+test=overlap", "+test=gutter", "+test=reset", "+test=bus"]},
   "spec": "doc/plan.rst",
   "model": "model/mvc_model.py",
   "macros": [],
