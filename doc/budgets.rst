@@ -22,13 +22,15 @@ own registers. The figures are for the slow corner with the 5% derate.
 - One logic level (a mux4 or a full adder) takes 1.2 ns.
 - Clock skew between a top register and the engine registers at the port is
   0.3 ns. Against an SRAM clock pin we allow 0.5 ns.
-- The engine is 0.73 x 0.48 mm. Engines sit in a row with 40 um channels,
-  centred on a 3.8 mm die, so the row starts 0.38 mm from the west edge and
-  ends 0.38 mm from the east edge.
+- The engine is 832 x 422 um. Engines sit in a row with 40 um channels,
+  centred on a die 3,815 um wide, so the row starts and ends 183.5 um from
+  the die edges.
 - Every top signal into an engine leaves a top register, and every engine
   output is registered inside the engine. The engine's own part is then at
   most 1.5 ns for an output (launch and 0.7 mm inside the engine) and 1.0 ns
   plus its input logic for an input.
+- The scan chains of both levels end in a lockup latch
+  (``sky130_fd_sc_hd__dlxtn``) that launches on the falling edge.
 
 Budgets
 -------
@@ -107,9 +109,9 @@ skew in each row. The budget rounds it up, and the engine keeps
    * - ``tb_p0_rdata``, ``tb_p1_rdata``
      - in
      - read register beside the macro
-     - 1.2
+     - 1.3
      - none
-     - 2.3
+     - 2.4
      - 3.0
      - 9.1
    * - ``tb_`` outputs
@@ -123,17 +125,17 @@ skew in each row. The budget rounds it up, and the engine keeps
    * - ``out_start``, ``out_ready``
      - in
      - write-out arbiter registers, east end
-     - 3.4
+     - 3.5
      - none
-     - 4.5
+     - 4.6
      - 5.0
      - 7.1
    * - ``out_`` outputs
      - out
      - write-out arbiter skid buffer and announce
-     - 3.4
+     - 3.5
      - 4 levels
-     - 8.8
+     - 8.9
      - 9.0
      - 3.1
    * - ``stat_`` outputs
@@ -147,7 +149,7 @@ skew in each row. The budget rounds it up, and the engine keeps
    * - ``bus_in_``
      - in
      - neighbour engine, or the west pin at 6.8 ns
-     - 0.38
+     - 0.18
      - none
      - 7.2
      - 7.2
@@ -155,20 +157,21 @@ skew in each row. The budget rounds it up, and the engine keeps
    * - ``bus_out_``
      - out
      - neighbour engine, or the east pin at 6.8 ns
-     - 0.38
+     - 0.18
      - none
      - 7.2
      - 7.2
      - 4.9
 
 The routes are the longest of the four engines. Units of the north band sit
-near the middle of the die, so a route to engine 0 or 3 runs up to 1.5 mm
-across and 0.3 mm down, which we round to 2.0 mm. The write-out arbiter sits
-at the east end, 3.4 mm from engine 0's north pins along the band that
-carries the ``out_`` buses, so the ``out_`` outputs take the largest budget
-and leave the engine 3.1 ns, twice what its output register needs. The port 1
-read registers lie in the south channel, and their data climbs through the
-87 um gap between tile buffers.
+near the middle of the die, so a route to engine 0 or 3 runs 1.3 mm across to
+the engine's centre, up to 0.4 mm along its edge and 0.3 mm down, which we
+round to 2.0 mm. The write-out arbiter sits at the east end of the engine
+row, 3.5 mm from engine 0's north pins along the band that carries the
+``out_`` buses, so the ``out_`` outputs take the largest budget and leave the
+engine 3.1 ns, twice what its output register needs. The port 1 read
+registers lie in the south channel, and their data climbs through the 189 um
+gap between tile buffers.
 
 The ``tb_`` outputs get more than the top needs. The SRAM views are typical
 only and carry a 10% derate, and every address pin needs a buffer next to it
@@ -187,12 +190,13 @@ data at ``I``. Abutting engines therefore close when
 ``T - u - O + c <= I``, that is ``I + O >= T - u + c = 12.225 ns``
 
 for a 40 um channel with ``c`` up to 0.1 ns. The end engines set a stronger
-bound. The top's far-neighbour budget is 6.8 ns at each edge, and 0.38 mm of
-wire at 1.0 ns per mm lies between the die edge and engine 0 or 3, so
-``I`` and ``O`` must each be at least 7.2 ns. With 7.2 ns on both sides the
-engine keeps 4.9 ns on each side of its register, a register in the middle
-of the engine needs about 1.2 ns of it, and an engine-to-engine hop leaves
-2.2 ns of slack even when both engines use their whole budget.
+bound. The top's far-neighbour budget is 6.8 ns at each edge, and 183.5 um
+of wire with a buffer at the pin (0.4 ns) lies between the die edge and
+engine 0 or 3, so ``I`` and ``O`` must each be at least 7.2 ns. With 7.2 ns
+on both sides the engine keeps 4.9 ns on each side of its register, a
+register in the middle of the engine needs about 1.2 ns of it, and an
+engine-to-engine hop leaves 2.2 ns of slack even when both engines use their
+whole budget.
 
 Scan
 ----
@@ -228,7 +232,7 @@ side of the scan ports (10 ns in shift mode). Engine 3's ``scan_out`` then
 reaches the east pin by 28.0 ns against a required 29.6 ns, and ``scan_en``
 reaches the west edge of every engine by 12.5 ns after crossing 2.5 mm of the
 top. In the functional mode the same shares keep the chain ends bound, and
-the latch output reaches the top's ``scan_out`` by 8.8 ns against 9.0 ns.
+the latch output reaches the top's ``scan_out`` by 8.6 ns against 9.0 ns.
 
 What is not checked
 -------------------
