@@ -46,7 +46,7 @@ module mvc_pixel_router (
   assign push_word = {push_last, push_layer, push_half, push_pos, push_mask, push_data};
 
   for (genvar e = 0; e < 4; e++) begin : g_fifo
-    logic [WIDTH-1:0] store [STORE_DEPTH];
+    logic [STORE_DEPTH-1:0][WIDTH-1:0] store;
     logic [WIDTH-1:0] head;
     logic [WIDTH-1:0] store_word;
     logic             head_valid;
@@ -99,7 +99,8 @@ module mvc_pixel_router (
 
     // STORE
     for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
-      logic entry_clk;
+      logic             entry_clk;
+      logic [WIDTH-1:0] word;
 
       mvc_clock_gate u_gate (
         .clk         (clk),
@@ -109,8 +110,10 @@ module mvc_pixel_router (
       );
 
       always_ff @(posedge entry_clk) begin
-        store[i] <= push_word;
+        word <= push_word;
       end
+
+      assign store[i] = word;
     end
 
     assign store_word = store[read_pointer];
