@@ -456,7 +456,7 @@ module eng_overlay (
   end
 
   assign emit         = current_valid && emit_count != 2'd2;
-  assign remaining    = current_mask & ~(16'd1 << emit_column);
+  assign remaining    = current_mask & (current_mask - 16'd1);
   assign current_next = !current_valid || (emit && remaining == 16'd0);
   assign queue_pop    = current_next && queue_count != 3'd0;
 

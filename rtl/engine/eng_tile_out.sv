@@ -70,7 +70,9 @@ module eng_tile_out #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (start) begin
+    if (!rst_n) begin
+      read_half <= 1'b0;
+    end else if (start) begin
       read_half <= tile_half;
     end
   end
