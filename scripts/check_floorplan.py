@@ -1,0 +1,502 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# TARGETS
+UTILIZATION = {"mvc_engine": 52.0, "mvc_top": 46.0}
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = 2.5
+ASPECT_TOLERANCE = 0.005
+ENGINE_CHANNEL_UM = 40.0
+SCAN_CHAINS = 4
+SIGNAL_TOP_LAYER = "met4"
+ENGINE_COPIES = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
+PIN_SIDES = {
+    "mvc_engine": [("tb_", "south"), ("bus_in_", "west"), ("scan_in", "west"),
+                   ("bus_out_", "east"), ("scan_out", "east")],
+    "mvc_top": [("tile_", "east"), ("scan_out", "east"), ("bus_in_", "west"),
+                ("bus_out_", "east")],
+}
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
+REPEATER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$")
+LOCKUP = re.compile(r"__dlxtn_\d+$")
+
+
+# DATABASE DUMP
+# This part runs inside openroad's Python and writes what the checks need.
+def dump(db_path, out_path):
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, db_path)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    def box(rect):
+        return [rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu, rect.yMax() / dbu]
+
+    facts = {"design": block.getName(), "die": box(block.getDieArea()),
+             "core": box(block.getCoreArea()), "cell_area": 0.0, "sram_area": 0.0,
+             "macros": [], "pins": {}, "block_pins": {}, "layers": {}, "halo_intrusions": {}}
+
+    # Cells and macros
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            halo = inst.getHalo()
+            facts["macros"].append({
+                "name": inst.getName(), "master": master.getName(), "orient": inst.getOrient(),
+                "box": box(inst.getBBox()), "status": inst.getPlacementStatus(),
+                "halo": box(halo) if halo else None})
+            if master.getName().startswith("sky130_sram_"):
+                facts["sram_area"] += area
+        elif not master.getType().startswith(PHYSICAL_TYPES):
+            facts["cell_area"] += area
+            cells.append(box(inst.getBBox()))
+
+    # Standard cells inside a macro keep-out
+    for macro in facts["macros"]:
+        left, bottom, right, top = macro["halo"] or [0.0, 0.0, 0.0, 0.0]
+        x0, y0, x1, y1 = macro["box"]
+        x0, y0, x1, y1 = x0 - left, y0 - bottom, x1 + right, y1 + top
+        facts["halo_intrusions"][macro["name"]] = sum(
+            1 for c in cells if c[0] < x1 and c[2] > x0 and c[1] < y1 and c[3] > y0)
+
+    # Port pins, and the pins of hardened blocks in their masters
+    for bterm in block.getBTerms():
+        if bterm.getSigType() != "SIGNAL":
+            continue
+        shapes = [(b, b.getTechLayer()) for p in bterm.getBPins() for b in p.getBoxes()]
+        facts["pins"][bterm.getName()] = [
+            {"box": box(b), "layer": layer.getName(), "level": layer.getRoutingLevel()}
+            for b, layer in shapes]
+    for macro in facts["macros"]:
+        master = db.findMaster(macro["master"])
+        if macro["master"] in facts["block_pins"] or macro["master"].startswith("sky130_"):
+            continue
+        facts["block_pins"][macro["master"]] = {
+            m.getName(): box(m.getBBox()) for m in master.getMTerms() if m.getName().startswith("bus_")}
+
+    # Layers in use
+    layers = {"special_power": set(), "signal": set()}
+    for net in block.getNets():
+        if net.isSpecial():
+            kind = "special_power" if net.getSigType() in ("POWER", "GROUND") else "signal"
+            for swire in net.getSWires():
+                for shape in swire.getWires():
+                    if not shape.isVia():
+                        layers[kind].add(shape.getTechLayer().getRoutingLevel())
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for guide in net.getGuides():
+            layers["signal"].add(guide.getLayer().getRoutingLevel())
+        wire = net.getWire()
+        if wire is not None:
+            shapes = odb.dbWireShapeItr()
+            shapes.begin(wire)
+            shape = odb.dbShape()
+            while shapes.next(shape):
+                if not shape.isVia():
+                    layers["signal"].add(shape.getTechLayer().getRoutingLevel())
+    names = {layer.getRoutingLevel(): layer.getName() for layer in db.getTech().getLayers()
+             if layer.getType() == "ROUTING"}
+    facts["layers"] = {kind: sorted(levels) for kind, levels in layers.items()}
+    facts["layer_names"] = {str(level): name for level, name in names.items()}
+
+    # Scan chains
+    facts["chains"] = trace_chains(block)
+
+    with open(out_path, "w") as handle:
+        json.dump(facts, handle)
+
+
+def trace_chains(block):
+    def is_scan_flop(master):
+        return master.findMTerm("SCD") is not None
+
+    def output_net(inst, names):
+        for name in names:
+            iterm = inst.findITerm(name)
+            if iterm is not None and iterm.getNet() is not None:
+                return iterm.getNet()
+        return None
+
+    # Sinks of a scan net, through buffers and inverters
+    def sinks(net, depth=0):
+        found = []
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if is_scan_flop(master) and pin == "SCD":
+                found.append(("flop", inst, None))
+            elif LOCKUP.search(master.getName()) and pin == "D":
+                found.append(("latch", inst, None))
+            elif master.isBlock() and pin.startswith("scan_in"):
+                found.append(("block", inst, pin))
+            elif REPEATER.search(master.getName()) and depth < 64:
+                out = output_net(inst, ["X", "Y"])
+                if out is not None:
+                    found.extend(sinks(out, depth + 1))
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                found.append(("port", None, bterm.getName()))
+        return found
+
+    scan_flops = [i for i in block.getInsts() if is_scan_flop(i.getMaster())]
+    chains = []
+    for index in range(SCAN_CHAINS):
+        chain = {"index": index, "flops": 0, "latches": 0, "blocks": [], "end": None,
+                 "last_flop": None, "fault": None}
+        start = block.findBTerm(f"scan_in[{index}]")
+        net = start.getNet() if start is not None else None
+        seen = set()
+        while net is not None:
+            found = sinks(net)
+            if len(found) != 1:
+                chain["fault"] = f"net {net.getName()} reaches {len(found)} scan inputs"
+                break
+            kind, inst, pin = found[0]
+            if kind == "port":
+                chain["end"] = pin
+                break
+            if inst.getName() in seen:
+                chain["fault"] = f"loop at {inst.getName()}"
+                break
+            seen.add(inst.getName())
+            if kind == "flop":
+                chain["flops"] += 1
+                chain["last_flop"] = inst.getName()
+                net = output_net(inst, ["Q", "Q_N"])
+            elif kind == "latch":
+                chain["latches"] += 1
+                net = output_net(inst, ["Q"])
+            else:
+                chain["blocks"].append([inst.getName(), pin])
+                net = output_net(inst, [pin.replace("scan_in", "scan_out")])
+        else:
+            chain["fault"] = chain["fault"] or "the chain stops at an unconnected pin"
+        chains.append(chain)
+
+    # scan_en must reach every scan flop's enable
+    enabled = set()
+    enable = block.findBTerm("scan_en")
+    pending = [enable.getNet()] if enable is not None and enable.getNet() is not None else []
+    while pending:
+        net = pending.pop()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SCE":
+                enabled.add(inst.getName())
+            elif iterm.isInputSignal() and REPEATER.search(inst.getMaster().getName()):
+                out = output_net(inst, ["X", "Y"])
+                if out is not None:
+                    pending.append(out)
+    on_chains = sum(c["flops"] for c in chains)
+    return {"chains": chains, "scan_flops": len(scan_flops), "on_chains": on_chains,
+            "without_enable": sum(1 for i in scan_flops if i.getName() not in enabled)}
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def read_facts(db_path):
+    with tempfile.TemporaryDirectory() as scratch:
+        out = Path(scratch) / "facts.json"
+        command = ["openroad", "-python", "-no_splash", str(Path(__file__).resolve()),
+                   "--dump", str(db_path), str(out)]
+        result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
+        if result.returncode != 0 or not out.exists():
+            raise RuntimeError(f"openroad could not read {db_path}: {result.stderr.strip()[-400:]}")
+        return json.loads(out.read_text())
+
+
+def make_variable(flow_dir, level, name):
+    config = flow_dir / level.replace("mvc_", "") / "config.mk"
+    command = ["make", "-s", "--no-print-directory", "-f", str(config),
+               "--eval", f"print-variable: ; @echo '$({name})'", "print-variable"]
+    result = subprocess.run(command, capture_output=True, text=True, env=dict(os.environ))
+    if result.returncode != 0:
+        raise RuntimeError(f"{config}: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def tcl_setting(path, name):
+    match = re.search(rf"^\s*set\s+{name}\s+(\S+)", path.read_text(), re.M)
+    return float(match.group(1)) if match else None
+
+
+def side_of(die, box):
+    distances = {"west": box[0] - die[0], "south": box[1] - die[1],
+                 "east": die[2] - box[2], "north": die[3] - box[3]}
+    side = min(distances, key=distances.get)
+    return side if distances[side] < 1.0 else "inside"
+
+
+def center_y(box):
+    return (box[1] + box[3]) / 2
+
+
+def check_settings(report, level, flow_dir):
+    for name, expected in (("MAX_ROUTING_LAYER", SIGNAL_TOP_LAYER), ("MIN_ROUTING_LAYER", "met1")):
+        value = make_variable(flow_dir, level, name) or "(unset, met1 by the platform)"
+        ok = value == expected or (name == "MIN_ROUTING_LAYER" and value.startswith("(unset"))
+        report.item(f"{level}:settings:{name}", ok, f"{value}, plan {expected}")
+
+    sizes = flow_dir / "scripts" / "sizes.tcl"
+    short = level.replace("mvc_", "")
+    utilization = tcl_setting(sizes, f"{short}_utilization") if sizes.exists() else None
+    target = UTILIZATION[level]
+    ok = utilization is not None and abs(100 * utilization - target) < 1e-6
+    shown = "missing" if utilization is None else f"{100 * utilization:g}%"
+    report.item(f"{level}:settings:utilization", ok, f"{shown} in the floorplan sizes, plan {target:g}%")
+    if level == "mvc_top":
+        aspect = tcl_setting(sizes, "aspect") if sizes.exists() else None
+        report.item(f"{level}:settings:aspect", aspect == ASPECT, f"{aspect}, plan {ASPECT}")
+
+
+def check_utilization(report, level, facts):
+    core = facts["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if level == "mvc_engine":
+        used = facts["cell_area"]
+        free = core_area
+    else:
+        engines = [m for m in facts["macros"] if m["master"] == "mvc_engine"]
+        used = facts["cell_area"] + facts["sram_area"]
+        free = core_area - sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in engines)
+    value = 100 * used / free
+    target = UTILIZATION[level]
+    report.item(f"{level}:utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
+                f"{value:.1f}% ({used:.0f} over {free:.0f} um2) at the floorplan, "
+                f"plan {target:g}% within {UTILIZATION_TOLERANCE:g}")
+
+
+def check_outline(report, level, facts):
+    die = facts["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    if level == "mvc_top":
+        report.item(f"{level}:outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+                    f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f}:1, plan 5:2")
+    else:
+        report.item(f"{level}:outline", aspect > 1, f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, wide west to east")
+
+
+def check_pins(report, level, facts):
+    die = facts["die"]
+    wrong = []
+    for name, shapes in sorted(facts["pins"].items()):
+        expected = next((side for prefix, side in PIN_SIDES[level] if name.startswith(prefix)), "north")
+        sides = {side_of(die, s["box"]) for s in shapes}
+        if sides != {expected}:
+            wrong.append(f"{name} {'/'.join(sorted(sides)) or 'unplaced'} (plan {expected})")
+    report.item(f"{level}:pins:sides", not wrong and facts["pins"],
+                f"{len(facts['pins'])} signal pins" + (f", wrong side: {', '.join(wrong[:6])}"
+                                                       + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "") if wrong else ""))
+
+    high = [f"{n} on {s['layer']}" for n, shapes in facts["pins"].items() for s in shapes
+            if s["level"] > layer_level(facts, SIGNAL_TOP_LAYER)]
+    report.item(f"{level}:pins:layers", not high, "all on met4 or below" if not high else ", ".join(high[:6]))
+
+    # Bus bits straight across, bit 0 at the south end
+    bits = [f"data[{k}]" for k in range(128)] + [f"side[{k}]" for k in range(16)]
+    faults = []
+    heights = []
+    for bit in bits:
+        inner = facts["pins"].get("bus_in_" + bit)
+        outer = facts["pins"].get("bus_out_" + bit)
+        if not inner or not outer:
+            faults.append(f"bus_{bit} missing")
+            continue
+        y_in, y_out = center_y(inner[0]["box"]), center_y(outer[0]["box"])
+        if abs(y_in - y_out) > 0.005:
+            faults.append(f"bus_{bit} at {y_in:.2f} west and {y_out:.2f} east")
+        heights.append(y_in)
+    if heights and any(b <= a for a, b in zip(heights, heights[1:])):
+        faults.append("bits do not rise northwards in packet order")
+    report.item(f"{level}:pins:bus_offsets", not faults,
+                "144 bits at equal heights on both edges, bit 0 south" if not faults else ", ".join(faults[:6]))
+
+    if level == "mvc_top":
+        check_bus_heights(report, facts)
+
+
+def check_bus_heights(report, facts):
+    engines = sorted((m for m in facts["macros"] if m["master"] == "mvc_engine"), key=lambda m: m["box"][0])
+    offsets = facts["block_pins"].get("mvc_engine", {})
+    faults = []
+    if not engines or not offsets:
+        faults.append("no placed engine with bus pins")
+    for engine in engines:
+        for name, pin_box in offsets.items():
+            port = facts["pins"].get(name)
+            if port is None:
+                faults.append(f"{name} missing at the top")
+                continue
+            height = engine["box"][1] + center_y(pin_box)
+            if abs(center_y(port[0]["box"]) - height) > 0.005:
+                faults.append(f"{name} at {center_y(port[0]['box']):.2f}, {engine['name']} at {height:.2f}")
+    report.item("mvc_top:pins:bus_heights", not faults,
+                "top bus pins at the engines' pin heights" if not faults else ", ".join(faults[:6]))
+
+
+def check_macros(report, facts):
+    macros = facts["macros"]
+    engines = sorted((m for m in macros if m["master"] == "mvc_engine"), key=lambda m: m["box"][0])
+    srams = [m for m in macros if m["master"].startswith("sky130_sram_")]
+    buffers = [m for m in srams if "tbuf" in m["name"]]
+    others = [m for m in srams if "tbuf" not in m["name"]]
+
+    wrong = [f"{m['name']} {m['orient']}" for m in buffers if m["orient"] != "MX"]
+    wrong += [f"{m['name']} {m['orient']}" for m in engines + others if m["orient"] != "R0"]
+    complete = len(engines) == 4 and len(buffers) == 4 and len(others) == 3
+    report.item("mvc_top:macros:orientation", complete and not wrong,
+                f"{len(engines)} engines at R0, {len(buffers)} tile buffers MX, {len(others)} north SRAMs R0"
+                + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+
+    names = [m["name"] for m in engines]
+    gaps = [b["box"][0] - a["box"][2] for a, b in zip(engines, engines[1:])]
+    ok = names == ENGINE_COPIES and len({m["box"][1] for m in engines}) == 1 \
+        and all(abs(g - ENGINE_CHANNEL_UM) < 0.5 for g in gaps)
+    report.item("mvc_top:macros:engine_row", ok,
+                f"{' '.join(names)} west to east, channels {', '.join(f'{g:.1f}' for g in gaps)} um")
+
+    missing = [m["name"] for m in srams if not m["halo"] or min(m["halo"]) <= 0]
+    report.item("mvc_top:macros:halos", not missing and srams,
+                "every SRAM has a keep-out" if not missing else f"no keep-out: {', '.join(missing)}")
+    intruders = {n: c for n, c in facts["halo_intrusions"].items() if c}
+    report.item("mvc_top:macros:keep_out", not intruders,
+                "no standard cell inside a macro or its keep-out" if not intruders
+                else ", ".join(f"{n}: {c} cells" for n, c in intruders.items()))
+
+
+def check_layers(report, level, facts):
+    limit = layer_level(facts, SIGNAL_TOP_LAYER)
+    names = facts["layer_names"]
+    signal = [names[str(v)] for v in facts["layers"]["signal"] if v > limit]
+    power = [names[str(v)] for v in facts["layers"]["special_power"]]
+    report.item(f"{level}:layers:signal", not signal,
+                f"signal wires on {', '.join(names[str(v)] for v in facts['layers']['signal']) or 'no layer yet'}")
+    if level == "mvc_engine":
+        high = [p for p in power if layer_level(facts, p) > limit]
+        report.item(f"{level}:layers:power", power and not high,
+                    f"power on {', '.join(power) or 'no layer'}, plan met1 rails and met4 straps")
+    else:
+        report.item(f"{level}:layers:power", "met5" in power,
+                    f"power on {', '.join(power) or 'no layer'}, plan met5 straps")
+
+
+def layer_level(facts, name):
+    return next(int(level) for level, layer in facts["layer_names"].items() if layer == name)
+
+
+def check_chains(report, level, facts):
+    scan = facts["chains"]
+    chains = scan["chains"]
+    faults = []
+    for chain in chains:
+        i = chain["index"]
+        if chain["fault"]:
+            faults.append(f"chain {i}: {chain['fault']}")
+            continue
+        if chain["end"] != f"scan_out[{i}]":
+            faults.append(f"chain {i} ends at {chain['end']}")
+        if chain["flops"] == 0 or chain["latches"] == 0:
+            faults.append(f"chain {i} has {chain['flops']} flops and {chain['latches']} lockup latches")
+        if level == "mvc_top":
+            passed = [b[0] for b in chain["blocks"]]
+            if passed != ENGINE_COPIES or any(b[1] != f"scan_in[{i}]" for b in chain["blocks"]):
+                faults.append(f"chain {i} passes {', '.join(passed) or 'no engine'}")
+        if "reset_sync" in (chain["last_flop"] or "") and "stage1" in chain["last_flop"]:
+            faults.append(f"chain {i} ends on the synchroniser's first stage")
+    lengths = [c["flops"] for c in chains]
+    if scan["on_chains"] != scan["scan_flops"]:
+        faults.append(f"{scan['scan_flops'] - scan['on_chains']} of {scan['scan_flops']} scan flops on no chain")
+    if scan["without_enable"]:
+        faults.append(f"{scan['without_enable']} scan flops without scan_en")
+    if lengths and min(lengths) > 0 and max(lengths) > 1.05 * min(lengths) + 1:
+        faults.append(f"lengths {lengths} differ by more than 5%")
+    report.item(f"{level}:scan:chains", not faults,
+                f"{len(chains)} chains of {', '.join(map(str, lengths))} flops" if not faults else "; ".join(faults[:6]))
+
+
+def latest_database(level_dir):
+    staged = []
+    for path in level_dir.glob("[0-9]_*.odb"):
+        staged.append((int(path.name.split("_")[0]), path.name, path))
+    return max(staged)[2] if staged else None
+
+
+def check_level(report, level, build_dir, flow_dir, settings_only):
+    try:
+        check_settings(report, level, flow_dir)
+    except (OSError, RuntimeError) as error:
+        report.item(f"{level}:settings", False, str(error))
+    if settings_only:
+        return
+
+    level_dir = build_dir / level
+    floorplan = level_dir / "2_floorplan.odb"
+    latest = latest_database(level_dir)
+    if not floorplan.exists() or latest is None:
+        report.item(f"{level}:database", False, f"no floorplan database under {level_dir}")
+        return
+    try:
+        start = read_facts(floorplan)
+        facts = start if latest == floorplan else read_facts(latest)
+    except RuntimeError as error:
+        report.item(f"{level}:database", False, str(error))
+        return
+    print(f"      {level}: floorplan {floorplan.name}, latest {latest.name}")
+    check_utilization(report, level, start)
+    check_outline(report, level, facts)
+    check_pins(report, level, facts)
+    if level == "mvc_top":
+        check_macros(report, facts)
+    check_layers(report, level, facts)
+    check_chains(report, level, facts)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("levels", nargs="*", default=["mvc_engine", "mvc_top"], choices=["mvc_engine", "mvc_top"])
+    parser.add_argument("--build", type=Path, default=ROOT / "build")
+    parser.add_argument("--flow", type=Path, default=ROOT / "flow")
+    parser.add_argument("--settings-only", action="store_true")
+    args = parser.parse_args()
+
+    report = Report()
+    for level in args.levels:
+        check_level(report, level, args.build, args.flow, args.settings_only)
+    print(f"floorplan check: {report.passed} of {report.passed + report.failed} items passed")
+    return 1 if report.failed else 0
+
+
+# openroad's Python takes any SystemExit as a failure, so the dump returns.
+if __name__ == "__main__" and sys.argv[1:2] == ["--dump"]:
+    dump(sys.argv[2], sys.argv[3])
+elif __name__ == "__main__":
+    sys.exit(main())
