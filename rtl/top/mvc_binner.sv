@@ -285,6 +285,8 @@ module mvc_binner (
   end
 
   // PRIMITIVE STORE PORT 0 RETURN
+  // The read data ports come from the registers beside the macros in the top, so they carry the word in
+  // cycle 2 of a read and the return register here is cycle 3.
   logic       prim_walk_issued;
   logic       prim_walk_latched;
   logic       prim_walk_beside;
@@ -293,7 +295,6 @@ module mvc_binner (
   logic [3:0] prim_list_beside;
   logic [8:0] prim_address_latched;
   logic [8:0] prim_address_beside;
-  logic [31:0] prim_beside;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -321,8 +322,7 @@ module mvc_binner (
     prim_address_latched <= prim_p0_addr;
     prim_address_beside <= prim_address_latched;
     prim_back_address <= prim_address_beside;
-    prim_beside <= prim_p0_rdata;
-    prim_word <= prim_beside;
+    prim_word <= prim_p0_rdata;
   end
 
   // BIN LISTS PORT 1 ARBITER
@@ -379,7 +379,6 @@ module mvc_binner (
   logic [3:0] bin_list_issued;
   logic [3:0] bin_list_latched;
   logic [3:0] bin_list_beside;
-  logic [7:0] bin_beside;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -404,8 +403,7 @@ module mvc_binner (
   end
 
   always_ff @(posedge clk) begin
-    bin_beside <= bin_p1_rdata;
-    bin_entry <= bin_beside;
+    bin_entry <= bin_p1_rdata;
   end
 
   // PORT RULES

@@ -66,7 +66,6 @@ module mvc_binner_build (
   logic [6:0]      latched_index;
   logic [6:0]      beside_index;
   logic [6:0]      word_index;
-  logic [27:0]     beside_word;
   logic [27:0]     word;
 
   // MASK STAGE
@@ -113,8 +112,7 @@ module mvc_binner_build (
     latched_index <= prim_p1_addr[8:2];
     beside_index <= latched_index;
     word_index <= beside_index;
-    beside_word <= prim_p1_rdata[27:0];
-    word <= beside_word;
+    word <= prim_p1_rdata[27:0];
   end
 
   // TILE BOX AGAINST ROW AND GROUP
