@@ -22,9 +22,11 @@ own registers. The figures are for the slow corner with the 5% derate.
 - One logic level (a mux4 or a full adder) takes 1.2 ns.
 - Clock skew between a top register and the engine registers at the port is
   0.3 ns. Against an SRAM clock pin we allow 0.5 ns.
-- The engine is 832 x 422 um. Engines sit in a row with 40 um channels,
-  centred on a die 3,815 um wide, so the row starts and ends 183.5 um from
-  the die edges.
+- The first synthesis gives an engine of 674 x 348 um and a die of
+  3,684 x 1,474 um. Engines sit in a row with 40 um channels, centred on the
+  die, so the row starts and ends 433 um from the die edges. The plan's
+  estimate (832 x 422 um on 3,815 um) left only 183.5 um there, and the
+  budgets hold for both.
 - Every top signal into an engine leaves a top register, and every engine
   output is registered inside the engine. The engine's own part is then at
   most 1.5 ns for an output (launch and 0.7 mm inside the engine) and 1.0 ns
@@ -149,29 +151,29 @@ skew in each row. The budget rounds it up, and the engine keeps
    * - ``bus_in_``
      - in
      - neighbour engine, or the west pin at 6.8 ns
-     - 0.18
+     - 0.43
      - none
-     - 7.2
-     - 7.2
-     - 4.9
+     - 7.5
+     - 7.5
+     - 4.6
    * - ``bus_out_``
      - out
      - neighbour engine, or the east pin at 6.8 ns
-     - 0.18
+     - 0.43
      - none
-     - 7.2
-     - 7.2
-     - 4.9
+     - 7.5
+     - 7.5
+     - 4.6
 
 The routes are the longest of the four engines. Units of the north band sit
-near the middle of the die, so a route to engine 0 or 3 runs 1.3 mm across to
+near the middle of the die, so a route to engine 0 or 3 runs 1.1 mm across to
 the engine's centre, up to 0.4 mm along its edge and 0.3 mm down, which we
-round to 2.0 mm. The write-out arbiter sits at the east end of the engine
-row, 3.5 mm from engine 0's north pins along the band that carries the
+round up to 2.0 mm. The write-out arbiter sits at the east end of the engine
+row, at most 3.5 mm from engine 0's north pins along the band that carries the
 ``out_`` buses, so the ``out_`` outputs take the largest budget and leave the
 engine 3.1 ns, twice what its output register needs. The port 1 read
-registers lie in the south channel, and their data climbs through the 189 um
-gap between tile buffers.
+registers lie in the south channel, and their data climbs through the gap
+between tile buffers (31 um after the first synthesis).
 
 The ``tb_`` outputs get more than the top needs. The SRAM views are typical
 only and carry a 10% derate, and every address pin needs a buffer next to it
@@ -190,12 +192,12 @@ data at ``I``. Abutting engines therefore close when
 ``T - u - O + c <= I``, that is ``I + O >= T - u + c = 12.225 ns``
 
 for a 40 um channel with ``c`` up to 0.1 ns. The end engines set a stronger
-bound. The top's far-neighbour budget is 6.8 ns at each edge, and 183.5 um
-of wire with a buffer at the pin (0.4 ns) lies between the die edge and
-engine 0 or 3, so ``I`` and ``O`` must each be at least 7.2 ns. With 7.2 ns
-on both sides the engine keeps 4.9 ns on each side of its register, a
+bound. The top's far-neighbour budget is 6.8 ns at each edge, and 433 um of
+wire with a buffer at the pin (0.63 ns) lies between the die edge and
+engine 0 or 3, so ``I`` and ``O`` must each be at least 7.43 ns. With 7.5 ns
+on both sides the engine keeps 4.6 ns on each side of its register, a
 register in the middle of the engine needs about 1.2 ns of it, and an
-engine-to-engine hop leaves 2.2 ns of slack even when both engines use their
+engine-to-engine hop leaves 2.8 ns of slack even when both engines use their
 whole budget.
 
 Scan
@@ -214,13 +216,13 @@ falling edge, so its data reaches the next engine's ``scan_in`` at about
      - Shift (ns)
      - Func (ns)
    * - ``scan_in``
-     - 70%
-     - 28.0
-     - 8.75
+     - 65%
+     - 26.0
+     - 8.125
    * - ``scan_out``
-     - 30%
-     - 12.0
-     - 3.75
+     - 35%
+     - 14.0
+     - 4.375
    * - ``scan_en``
      - 50%
      - 20.0
@@ -229,10 +231,12 @@ falling edge, so its data reaches the next engine's ``scan_in`` at about
 The shares add to the whole cycle, which meets the abutment rule above with
 0.3 ns to spare. At the top, the tester takes a quarter of the cycle on each
 side of the scan ports (10 ns in shift mode). Engine 3's ``scan_out`` then
-reaches the east pin by 28.0 ns against a required 29.6 ns, and ``scan_en``
-reaches the west edge of every engine by 12.5 ns after crossing 2.5 mm of the
+reaches the east pin by 26.3 ns against a required 29.6 ns, and ``scan_en``
+reaches the north pin of every engine by 12.5 ns after crossing 2.5 mm of the
 top. In the functional mode the same shares keep the chain ends bound, and
-the latch output reaches the top's ``scan_out`` by 8.6 ns against 9.0 ns.
+the latch output, which opens at 6.25 ns, leaves the engine by 7.5 ns against
+the 7.75 ns that its 35% share allows and reaches the top's ``scan_out`` by
+8.4 ns against 9.0 ns.
 
 What is not checked
 -------------------

@@ -94,21 +94,21 @@ set_output_delay {*}$outside -min 0.0 [get_ports stat_*]
 
 # PASS-THROUGH BUS
 # The stage register is the only register between two neighbours. Each side
-# leaves 7.2 ns outside, which is the top's 6.8 ns plus the wire from the die
-# edge to engine 0 or 3, and between abutting engines it still leaves 2 ns.
-set_input_delay {*}$outside -max 7.2 [get_ports {bus_in_data* bus_in_side*}]
+# leaves 7.5 ns outside, which is the top's 6.8 ns plus the wire from the die
+# edge to engine 0 or 3, and between abutting engines it still leaves 2.8 ns.
+set_input_delay {*}$outside -max 7.5 [get_ports {bus_in_data* bus_in_side*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {bus_in_data* bus_in_side*}]
-set_output_delay {*}$outside -max 7.2 [get_ports {bus_out_data* bus_out_side*}]
+set_output_delay {*}$outside -max 7.5 [get_ports {bus_out_data* bus_out_side*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bus_out_data* bus_out_side*}]
 
 # SCAN
 # Scan budgets are shares of the mode's period. The lockup latch at the end of
 # each chain launches scan_out on the falling edge, so scan_in, which comes
-# from the neighbour's latch, arrives late in the cycle (70%) and scan_out
-# leaves 30% outside. scan_en crosses the top from its north pin (50%).
-set_input_delay {*}$outside -max [expr {0.70 * $period}] [get_ports scan_in*]
+# from the neighbour's latch, arrives late in the cycle (65%) and scan_out
+# leaves 35% outside. scan_en crosses the top from its north pin (50%).
+set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.30 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.35 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

@@ -64,19 +64,19 @@ output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "bus_in_*"
-input_ns = [0.0, 7.2]
+input_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = "bus_out_*"
-output_ns = [0.0, 7.2]
+output_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0.0, 70.0]
+input_pct = [0.0, 65.0]
 
 [[timing.port]]
 name = "scan_out*"
-output_pct = [0.0, 30.0]
+output_pct = [0.0, 35.0]
 
 [[timing.port]]
 name = "scan_en"
