@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -9,6 +10,7 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+PENDING_PREFIX = "check_floorplan/"
 
 # TARGETS
 UTILIZATION = {"mvc_engine": 52.0, "mvc_top": 46.0}
@@ -28,6 +30,7 @@ PIN_SIDES = {
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
 REPEATER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$")
 LOCKUP = re.compile(r"__dlxtn_\d+$")
+PLAIN_FLOP = re.compile(r"__e?df\w+_\d+$")
 
 
 # DATABASE DUMP
@@ -205,22 +208,45 @@ def trace_chains(block):
                 if out is not None:
                     pending.append(out)
     on_chains = sum(c["flops"] for c in chains)
+    plain_flops = sum(1 for i in block.getInsts() if PLAIN_FLOP.search(i.getMaster().getName()))
     return {"chains": chains, "scan_flops": len(scan_flops), "on_chains": on_chains,
+            "plain_flops": plain_flops,
             "without_enable": sum(1 for i in scan_flops if i.getName() not in enabled)}
 
 
 # CHECKS
 class Report:
-    def __init__(self):
+    def __init__(self, pending_path):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.outcomes = {}
+        self.pending = {}
+        if pending_path.exists():
+            for line in pending_path.read_text().splitlines():
+                key, _, reason = line.strip().partition(" ")
+                if key.startswith(PENDING_PREFIX):
+                    self.pending[key[len(PENDING_PREFIX):]] = reason.strip()
 
     def item(self, name, ok, detail):
+        row = next((key for key in self.pending if fnmatch.fnmatchcase(name, key)), None)
+        self.outcomes[name] = ok
+        if not ok and row is not None:
+            print(f"OPEN  {name}: {detail} (pending: {self.pending[row]})")
+            self.open += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+    # A pending row under which every judged item passed must go.
+    def stale_rows(self):
+        for key in self.pending:
+            judged = [ok for name, ok in self.outcomes.items() if fnmatch.fnmatchcase(name, key)]
+            if judged and all(judged):
+                self.item(f"pending/{key}", False, "nothing fails under this row of signoff/pending")
 
 
 def read_facts(db_path):
@@ -264,7 +290,7 @@ def check_settings(report, level, flow_dir):
     for name, expected in (("MAX_ROUTING_LAYER", SIGNAL_TOP_LAYER), ("MIN_ROUTING_LAYER", "met1")):
         value = make_variable(flow_dir, level, name) or "(unset, met1 by the platform)"
         ok = value == expected or (name == "MIN_ROUTING_LAYER" and value.startswith("(unset"))
-        report.item(f"{level}:settings:{name}", ok, f"{value}, plan {expected}")
+        report.item(f"{level}/settings/{name}", ok, f"{value}, plan {expected}")
 
     sizes = flow_dir / "scripts" / "sizes.tcl"
     short = level.replace("mvc_", "")
@@ -272,10 +298,10 @@ def check_settings(report, level, flow_dir):
     target = UTILIZATION[level]
     ok = utilization is not None and abs(100 * utilization - target) < 1e-6
     shown = "missing" if utilization is None else f"{100 * utilization:g}%"
-    report.item(f"{level}:settings:utilization", ok, f"{shown} in the floorplan sizes, plan {target:g}%")
+    report.item(f"{level}/settings/utilization", ok, f"{shown} in the floorplan sizes, plan {target:g}%")
     if level == "mvc_top":
         aspect = tcl_setting(sizes, "aspect") if sizes.exists() else None
-        report.item(f"{level}:settings:aspect", aspect == ASPECT, f"{aspect}, plan {ASPECT}")
+        report.item(f"{level}/settings/aspect", aspect == ASPECT, f"{aspect}, plan {ASPECT}")
 
 
 def check_utilization(report, level, facts):
@@ -290,7 +316,7 @@ def check_utilization(report, level, facts):
         free = core_area - sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in engines)
     value = 100 * used / free
     target = UTILIZATION[level]
-    report.item(f"{level}:utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
+    report.item(f"{level}/utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
                 f"{value:.1f}% ({used:.0f} over {free:.0f} um2) at the floorplan, "
                 f"plan {target:g}% within {UTILIZATION_TOLERANCE:g}")
 
@@ -299,10 +325,10 @@ def check_outline(report, level, facts):
     die = facts["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     if level == "mvc_top":
-        report.item(f"{level}:outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+        report.item(f"{level}/outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                     f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f}:1, plan 5:2")
     else:
-        report.item(f"{level}:outline", aspect > 1, f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, wide west to east")
+        report.item(f"{level}/outline", aspect > 1, f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, wide west to east")
 
 
 def check_pins(report, level, facts):
@@ -313,13 +339,13 @@ def check_pins(report, level, facts):
         sides = {side_of(die, s["box"]) for s in shapes}
         if sides != {expected}:
             wrong.append(f"{name} {'/'.join(sorted(sides)) or 'unplaced'} (plan {expected})")
-    report.item(f"{level}:pins:sides", not wrong and facts["pins"],
+    report.item(f"{level}/pins/sides", not wrong and facts["pins"],
                 f"{len(facts['pins'])} signal pins" + (f", wrong side: {', '.join(wrong[:6])}"
                                                        + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "") if wrong else ""))
 
     high = [f"{n} on {s['layer']}" for n, shapes in facts["pins"].items() for s in shapes
             if s["level"] > layer_level(facts, SIGNAL_TOP_LAYER)]
-    report.item(f"{level}:pins:layers", not high, "all on met4 or below" if not high else ", ".join(high[:6]))
+    report.item(f"{level}/pins/layers", not high, "all on met4 or below" if not high else ", ".join(high[:6]))
 
     # Bus bits straight across, bit 0 at the south end
     bits = [f"data[{k}]" for k in range(128)] + [f"side[{k}]" for k in range(16)]
@@ -337,7 +363,7 @@ def check_pins(report, level, facts):
         heights.append(y_in)
     if heights and any(b <= a for a, b in zip(heights, heights[1:])):
         faults.append("bits do not rise northwards in packet order")
-    report.item(f"{level}:pins:bus_offsets", not faults,
+    report.item(f"{level}/pins/bus_offsets", not faults,
                 "144 bits at equal heights on both edges, bit 0 south" if not faults else ", ".join(faults[:6]))
 
     if level == "mvc_top":
@@ -359,7 +385,7 @@ def check_bus_heights(report, facts):
             height = engine["box"][1] + center_y(pin_box)
             if abs(center_y(port[0]["box"]) - height) > 0.005:
                 faults.append(f"{name} at {center_y(port[0]['box']):.2f}, {engine['name']} at {height:.2f}")
-    report.item("mvc_top:pins:bus_heights", not faults,
+    report.item("mvc_top/pins/bus_heights", not faults,
                 "top bus pins at the engines' pin heights" if not faults else ", ".join(faults[:6]))
 
 
@@ -373,7 +399,7 @@ def check_macros(report, facts):
     wrong = [f"{m['name']} {m['orient']}" for m in buffers if m["orient"] != "MX"]
     wrong += [f"{m['name']} {m['orient']}" for m in engines + others if m["orient"] != "R0"]
     complete = len(engines) == 4 and len(buffers) == 4 and len(others) == 3
-    report.item("mvc_top:macros:orientation", complete and not wrong,
+    report.item("mvc_top/macros/orientation", complete and not wrong,
                 f"{len(engines)} engines at R0, {len(buffers)} tile buffers MX, {len(others)} north SRAMs R0"
                 + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
 
@@ -381,14 +407,14 @@ def check_macros(report, facts):
     gaps = [b["box"][0] - a["box"][2] for a, b in zip(engines, engines[1:])]
     ok = names == ENGINE_COPIES and len({m["box"][1] for m in engines}) == 1 \
         and all(abs(g - ENGINE_CHANNEL_UM) < 0.5 for g in gaps)
-    report.item("mvc_top:macros:engine_row", ok,
+    report.item("mvc_top/macros/engine_row", ok,
                 f"{' '.join(names)} west to east, channels {', '.join(f'{g:.1f}' for g in gaps)} um")
 
     missing = [m["name"] for m in srams if not m["halo"] or min(m["halo"]) <= 0]
-    report.item("mvc_top:macros:halos", not missing and srams,
+    report.item("mvc_top/macros/halos", not missing and srams,
                 "every SRAM has a keep-out" if not missing else f"no keep-out: {', '.join(missing)}")
     intruders = {n: c for n, c in facts["halo_intrusions"].items() if c}
-    report.item("mvc_top:macros:keep_out", not intruders,
+    report.item("mvc_top/macros/keep_out", not intruders,
                 "no standard cell inside a macro or its keep-out" if not intruders
                 else ", ".join(f"{n}: {c} cells" for n, c in intruders.items()))
 
@@ -398,14 +424,14 @@ def check_layers(report, level, facts):
     names = facts["layer_names"]
     signal = [names[str(v)] for v in facts["layers"]["signal"] if v > limit]
     power = [names[str(v)] for v in facts["layers"]["special_power"]]
-    report.item(f"{level}:layers:signal", not signal,
+    report.item(f"{level}/layers/signal", not signal,
                 f"signal wires on {', '.join(names[str(v)] for v in facts['layers']['signal']) or 'no layer yet'}")
     if level == "mvc_engine":
         high = [p for p in power if layer_level(facts, p) > limit]
-        report.item(f"{level}:layers:power", power and not high,
+        report.item(f"{level}/layers/power", power and not high,
                     f"power on {', '.join(power) or 'no layer'}, plan met1 rails and met4 straps")
     else:
-        report.item(f"{level}:layers:power", "met5" in power,
+        report.item(f"{level}/layers/power", "met5" in power,
                     f"power on {', '.join(power) or 'no layer'}, plan met5 straps")
 
 
@@ -439,8 +465,9 @@ def check_chains(report, level, facts):
         faults.append(f"{scan['without_enable']} scan flops without scan_en")
     if lengths and min(lengths) > 0 and max(lengths) > 1.05 * min(lengths) + 1:
         faults.append(f"lengths {lengths} differ by more than 5%")
-    report.item(f"{level}:scan:chains", not faults,
-                f"{len(chains)} chains of {', '.join(map(str, lengths))} flops" if not faults else "; ".join(faults[:6]))
+    report.item(f"{level}/scan/chains", not faults,
+                f"{len(chains)} chains of {', '.join(map(str, lengths))} flops, "
+                f"{scan['plain_flops']} flops outside scan" if not faults else "; ".join(faults[:6]))
 
 
 def latest_database(level_dir):
@@ -454,7 +481,7 @@ def check_level(report, level, build_dir, flow_dir, settings_only):
     try:
         check_settings(report, level, flow_dir)
     except (OSError, RuntimeError) as error:
-        report.item(f"{level}:settings", False, str(error))
+        report.item(f"{level}/settings", False, str(error))
     if settings_only:
         return
 
@@ -462,13 +489,13 @@ def check_level(report, level, build_dir, flow_dir, settings_only):
     floorplan = level_dir / "2_floorplan.odb"
     latest = latest_database(level_dir)
     if not floorplan.exists() or latest is None:
-        report.item(f"{level}:database", False, f"no floorplan database under {level_dir}")
+        report.item(f"{level}/database", False, f"no floorplan database under {level_dir}")
         return
     try:
         start = read_facts(floorplan)
         facts = start if latest == floorplan else read_facts(latest)
     except RuntimeError as error:
-        report.item(f"{level}:database", False, str(error))
+        report.item(f"{level}/database", False, str(error))
         return
     print(f"      {level}: floorplan {floorplan.name}, latest {latest.name}")
     check_utilization(report, level, start)
@@ -485,13 +512,15 @@ def main():
     parser.add_argument("levels", nargs="*", default=["mvc_engine", "mvc_top"], choices=["mvc_engine", "mvc_top"])
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--flow", type=Path, default=ROOT / "flow")
+    parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
     parser.add_argument("--settings-only", action="store_true")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(args.pending)
     for level in args.levels:
         check_level(report, level, args.build, args.flow, args.settings_only)
-    print(f"floorplan check: {report.passed} of {report.passed + report.failed} items passed")
+    report.stale_rows()
+    print(f"floorplan check: {report.passed} passed, {report.open} open, {report.failed} failed")
     return 1 if report.failed else 0
 
 

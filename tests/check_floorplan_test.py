@@ -10,8 +10,9 @@ CHECK = ROOT / "scripts" / "check_floorplan.py"
 ENGINE = ROOT / "build" / "mvc_engine"
 
 # One east bus pin is moved to the north edge, so its side and its bit's
-# height both break.
-MOVE_PIN = """
+# height both break, and one scan flop loses its scan input, which cuts a
+# chain.
+BREAK_DATABASE = """
 import sys
 import odb
 db = odb.dbDatabase.create()
@@ -26,12 +27,15 @@ pin = odb.dbBPin.create(bterm)
 x = (die.xMin() + die.xMax()) // 2
 odb.dbBox.create(pin, layer, x - 70, die.yMax() - 1000, x + 70, die.yMax())
 pin.setPlacementStatus("PLACED")
+flop = next(i for i in block.getInsts() if i.findITerm("SCD") is not None)
+flop.findITerm("SCD").disconnect()
 odb.write_db(db, sys.argv[1])
 """
 
 
 def run_check(build, flow):
-    command = [sys.executable, str(CHECK), "mvc_engine", "--build", str(build), "--flow", str(flow)]
+    command = [sys.executable, str(CHECK), "mvc_engine", "--build", str(build), "--flow", str(flow),
+               "--pending", str(build / "no_pending_rows")]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -55,16 +59,17 @@ def main():
         shutil.copytree(ROOT / "flow", flow)
         sizes = flow / "scripts" / "sizes.tcl"
         sizes.write_text(sizes.read_text().replace("set engine_utilization 0.52", "set engine_utilization 0.50"))
-        script = scratch / "move_pin.py"
-        script.write_text(MOVE_PIN)
+        script = scratch / "break_database.py"
+        script.write_text(BREAK_DATABASE)
         latest = max(build.glob("mvc_engine/[0-9]_*.odb"), key=lambda p: int(p.name.split("_")[0]))
         subprocess.run(["openroad", "-python", "-no_splash", str(script), str(latest)],
                        check=True, capture_output=True)
 
         code, output = run_check(build, flow)
-        expected = ["FAIL  mvc_engine:settings:utilization: 50%",
-                    "FAIL  mvc_engine:pins:sides: 595 signal pins, wrong side: bus_out_data[5] north (plan east)",
-                    "FAIL  mvc_engine:pins:bus_offsets: bus_data[5] at"]
+        expected = ["FAIL  mvc_engine/settings/utilization: 50%",
+                    "FAIL  mvc_engine/pins/sides: 595 signal pins, wrong side: bus_out_data[5] north (plan east)",
+                    "FAIL  mvc_engine/pins/bus_offsets: bus_data[5] at",
+                    "FAIL  mvc_engine/scan/chains: chain"]
         if code == 0:
             failures.append("the check passed on the bad inputs")
         for line in expected:
