@@ -78,7 +78,10 @@ module mvc_glyph_arb (
       end
     end
 
-    assign request[e] = (count != 2'd0);
+    // A read of the byte that a configuration write changes in the same
+    // cycle would return undefined data from the macro, so it waits a cycle
+    // and then reads the new value.
+    assign request[e] = (count != 2'd0) & ~(cfg_we & (queue_head[e] == cfg_addr));
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
@@ -151,6 +154,12 @@ module mvc_glyph_arb (
     store_p0_addr  <= cfg_we ? cfg_addr : queue_head[second_engine];
     store_p0_wdata <= cfg_data;
     store_p1_addr  <= queue_head[first_engine];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(store_p0_en && store_p0_we && store_p1_en && store_p0_addr == store_p1_addr));
+    end
   end
 
   // RETURN TAGS

@@ -38,6 +38,7 @@ module mvc_top (
 );
 
   logic                rst_sync_n;
+  logic                fetch_request;
 
   // PARSER OUTPUTS
   logic                pix_push;
@@ -228,7 +229,7 @@ module mvc_top (
     .bin_p1_addr         (bin_p1_addr),
     .bin_p1_rdata        (bin_p1_read_q),
     .fetch_data          (fetch_data),
-    .fetch_valid         (fetch_valid),
+    .fetch_valid         (fetch_request),
     .fetch_ready         (fetch_ready),
     .job_valid           (job_valid),
     .job_ready           (job_ready),
@@ -244,6 +245,10 @@ module mvc_top (
     .flag_row_overflow   (flag_row_overflow),
     .flag_layer_conflict (flag_layer_conflict)
   );
+
+  // The fetch register is gated like the other port handshakes, so that no
+  // request transfers at the first edge that sees the internal reset.
+  assign fetch_valid = fetch_request & rst_sync_n;
 
   // PRIMITIVE STORE
   mvc_sram_32x512 u_prim_store (
