@@ -299,6 +299,10 @@ def check_settings(report, level, flow_dir):
     ok = utilization is not None and abs(100 * utilization - target) < 1e-6
     shown = "missing" if utilization is None else f"{100 * utilization:g}%"
     report.item(f"{level}/settings/utilization", ok, f"{shown} in the floorplan sizes, plan {target:g}%")
+    place = flow_dir / "scripts" / "place.tcl"
+    chains = tcl_setting(place, "chains") if place.exists() else None
+    report.item(f"{level}/settings/scan_chains", chains == SCAN_CHAINS,
+                f"{'missing' if chains is None else f'{chains:g}'} in the placement script, plan {SCAN_CHAINS}")
     if level == "mvc_top":
         aspect = tcl_setting(sizes, "aspect") if sizes.exists() else None
         report.item(f"{level}/settings/aspect", aspect == ASPECT, f"{aspect}, plan {ASPECT}")

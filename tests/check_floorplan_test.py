@@ -59,6 +59,8 @@ def main():
         shutil.copytree(ROOT / "flow", flow)
         sizes = flow / "scripts" / "sizes.tcl"
         sizes.write_text(sizes.read_text().replace("set engine_utilization 0.52", "set engine_utilization 0.50"))
+        place = flow / "scripts" / "place.tcl"
+        place.write_text(place.read_text().replace("set chains 4", "set chains 3"))
         script = scratch / "break_database.py"
         script.write_text(BREAK_DATABASE)
         latest = max(build.glob("mvc_engine/[0-9]_*.odb"), key=lambda p: int(p.name.split("_")[0]))
@@ -67,6 +69,7 @@ def main():
 
         code, output = run_check(build, flow)
         expected = ["FAIL  mvc_engine/settings/utilization: 50%",
+                    "FAIL  mvc_engine/settings/scan_chains: 3",
                     "FAIL  mvc_engine/pins/sides: 595 signal pins, wrong side: bus_out_data[5] north (plan east)",
                     "FAIL  mvc_engine/pins/bus_offsets: bus_data[5] at",
                     "FAIL  mvc_engine/scan/chains: chain"]
