@@ -159,22 +159,31 @@ after a write to the same address therefore finds:
 - for k of 8 or more, the new word.
 
 The rule that verification checks is that operations on one pixel give the
-same result as doing them one at a time in issue order. The engine keeps it
-as follows:
+same result as doing them one at a time in issue order. Only the newest
+older operation on the same pixel matters, because its result already
+contains every operation before it. With d the issue spacing to that
+operation, the engine keeps the rule as follows:
 
-- A read whose address matches a blend in stages 1 to 5 is held at issue
-  until the blend has left stage 5.
-- At the merge in stage 3, a read takes the newest matching data from the
-  writes in stages 4 to 7 and from completed writes that the array had not
-  yet taken when the read was latched. The engine keeps the data of those
-  completed writes for this.
-- A port 1 read that would meet a port 0 write to the same address in one
-  cycle is suppressed and takes the forwarded data. An assertion in
-  ``eng_rmw`` checks that no cycle reads and writes one address on the two
-  ports.
+- At d = 1 the new operation is held at issue, whatever the older one is,
+  because no result exists in time for the merge. At d = 2 and 3 it is held
+  only behind a blend, whose result exists from stage 7 on. A window pixel's
+  layer-test result exists from stage 5 on. Nothing issues in a held cycle.
+- From d = 2 to 7 the new operation does not read the macro. At the merge in
+  stage 3 it takes the older result from stage 5 or 6 (d = 2, 3), from the
+  write request register (d = 4), or from the last three words written to
+  port 0, which the engine keeps (d = 5 to 7).
+- From d = 8 on the read goes to port 1 and finds the new word.
+
+A read that matches an operation in flight never reaches the macro, so port 1
+never reads the address that port 0 writes in the same cycle. An assertion
+in ``eng_rmw`` checks this.
 
 With one blend lane the three channels of a pixel pass the lane in turn
 inside one read-modify-write, so each pixel is still read and written once.
+Each extra turn moves the write one stage later, to stage 9 with one lane.
+Blends then hold up to d = 5, forwarding covers d = 2 to 9, the output slot
+waits 10 cycles after its announcement instead of 8, and the port budget is
+374 cycles per tile.
 
 Written map and blend
 ~~~~~~~~~~~~~~~~~~~~~
@@ -328,63 +337,72 @@ floorplan check in CI therefore measures these two figures.
 Sizes
 ~~~~~
 
-The estimates are about 17,000 cells per engine and 15,000 of the top's own,
-at about 10 um2 each. The SRAM area is 5 x 284,538 + 2 x 203,273 =
-1,829,239 um2.
+The floorplan scripts derive every size from the two synthesized netlists
+with the rules below, so a new synthesis moves the outlines without edits.
 
-- The engine core is 170,000 / 0.52 = 326,900 um2, with the core 10 um inside
-  the outline.
-- The top's core less the engines is (150,000 + 1,829,239) / 0.46 =
-  4,302,700 um2. With the engines added and a 10 um core margin, a 5:2 die
-  is about 3,815 x 1,526 um.
+- The engine core is the engine's cell area over 0.52. The core sits two
+  sites (5.52 um) inside the outline on the west and east and two rows
+  (5.44 um) on the south and north.
+- The top's core less the engines is the top's own cell area plus the SRAM
+  area (5 x 284,538 + 2 x 203,273 = 1,829,239 um2), over 0.46. With the four
+  engine outlines added and a 10 um core margin, this gives a 5:2 die.
+- The die height is stacked as in the table below. The engine takes the
+  height that is left, and its core area then gives its width.
+- The tile buffers must stand at least 60 um apart, so the engine is at
+  least 683.1 + 60 - 40 = 703.1 um wide. Where that binds, the engine gets
+  lower and the band above it takes the height.
 
-The die height is stacked from south to north as below. The north SRAMs get
-a register channel of their own because their port 1 pins face north.
+The north SRAMs get a register channel of their own because their port 1
+pins face north. Every SRAM's top edge lies 0.8 um above a multiple of
+6.9 um, and the engine row lies on the row grid, so the channels grow by a
+few microns over their minimum.
 
-============================================  ============
-Row                                           Height (um)
-============================================  ============
-core margin                                   10
-port 1 read registers of the tile buffers     30
-tile buffers TB0 to TB3                       416.54
-port 0 registers of the tile buffers          60
-engine row                                    422
-band for the ``out_`` buses                   101
-primitive store, bin lists, glyph store       446.46
-port 1 read registers of the north SRAMs      30
-core margin                                   10
-**die**                                       **1526**
-============================================  ============
+The band above the engines carries the ``out_`` buses east to the write-out
+arbiter. Over engine 3 it holds the buses of engines 0 to 2, 3 x 53 = 159
+wires. With half of the met3 tracks (0.68 um pitch) and a quarter of the
+met1 tracks (0.34 um, shared with cell pins) free, the band carries 1.47
+wires per micron and needs 108.8 um. The engines' north pins cross the band
+upright on met2 and met4 and do not take its tracks.
 
-The band carries the four ``out_`` buses east to the write-out arbiter. East
-of engine 3 it holds 4 x 53 = 212 wires. On met1 (0.34 um pitch) and met3
-(0.68 um pitch) at about half their tracks, the band carries 2.2 wires per
-micron, so it needs about 96 um. The engine height follows from the rest of
-the stack, and the engine core area then gives its width:
-
-- engine outline 832 x 422 um (core 812 x 402 um, 52.1%)
-- engine row 4 x 832 + 3 x 40 = 3,448 um, centred on a 3,795 um core
-- die 3,815 x 1,526 um (5:2), top utilization 45.9%.
-
-The band is what sets the engine's aspect. An engine of 0.73 x 0.48 mm
-would leave 87 um of a 1.52 mm die for the margins, the north channel and the
-band together, and only 37 um for the band. The engines' north pins cross the
-band upright on met2 and met4 and do not compete for its tracks.
+===============================================  ===========  ===============
+Row, south to north                              Minimum      First synthesis
+                                                 (um)         (um)
+===============================================  ===========  ===============
+core margin                                      10           10
+port 1 read registers of the tile buffers        30           36.56
+tile buffers TB0 to TB3                          416.54       416.54
+port 0 registers of the tile buffers             60           61.86
+engine row                                                    334.56
+band for the ``out_`` buses                      108.8        157.62
+primitive store, bin lists, glyph store          446.46       446.46
+port 1 read registers of the north SRAMs         30           34.50
+core margin                                      10           10
+**die height**                                                **1508.10**
+===============================================  ===========  ===============
 
 .. note::
 
-   The sizes above rest on the cell estimates. They are replaced by the
-   first synthesis's figures here:
+   The first synthesis's figures replace the estimates below. They change
+   with every synthesis until RTL freeze, and this table is brought up to
+   date at each synthesis that moves an outline.
 
-   ==========================  ================  ================
-   Figure                      Estimate          First synthesis
-   ==========================  ================  ================
-   engine cells                17,000            pending
-   top's own cells             15,000            pending
-   engine outline              832 x 422 um      pending
-   die                         3,815 x 1,526 um  pending
-   band height                 101 um            pending
-   ==========================  ================  ================
+   ==========================  =====================  =====================
+   Figure                      Estimate               First synthesis
+   ==========================  =====================  =====================
+   engine cells                17,000 (170,000 um2)   14,650 (116,295 um2)
+   top's own cells             15,000 (150,000 um2)   30,656 (294,098 um2)
+   engine outline              858.4 x 397.1 um       703.8 x 334.6 um
+   die                         3,805.1 x 1,521.9 um   3,770.6 x 1,508.1 um
+   band height                 108.8 um               157.6 um
+   top utilization             45.8%                  45.8%
+   ==========================  =====================  =====================
+
+The top's own logic came out at twice its estimate, mostly in the binning
+unit (146,000 um2) and the router FIFOs (118,000 um2, 4,105 flip-flops),
+while the engine came out smaller. The die therefore hardly moved, but the engine is now set by
+the 60 um rule for the tile buffers, and the band has 49 um more than it
+needs. The plan's first guess of 0.73 x 0.48 mm for the engine would have
+left only 37 um for the band.
 
 Placement
 ~~~~~~~~~
@@ -393,12 +411,16 @@ Placement
   towards the engine, and each is centred under its engine.
 - The four engines sit at R0 with 40 um channels, centred on the die. The
   pass-through bus crosses this row through the engines.
-- The primitive store, the bin lists and the glyph store stand in a row along
-  the north edge at R0, with the glyph store in the middle so that the four
-  engines are about equally far from it.
-- The parser, registers, binner and arbiters sit between the north SRAMs,
-  below the north pins. The write-out arbiter sits at the east end of the
-  engine row next to the tile pins.
+- The north SRAMs stand at R0 along the north channel, 60 um apart. The glyph
+  store is in the middle, so that the four engines are about equally far
+  from it, with the primitive store to its west and the bin lists to its
+  east.
+- The parser, registers, binner and arbiters sit between and below the north
+  SRAMs. The north pins stand east of the bin lists. The write-out arbiter
+  sits at the east end of the engine row, and the tile and ``scan_out`` pins
+  leave on the east edge above it.
+- Soft blockages keep logic out of the channels between SRAMs, and rows stop
+  5 um short of every macro.
 
 Partitions route on met1 to met4. Top signals use met1 to met4, and met5
 carries only power.
@@ -465,5 +487,6 @@ The frozen engine is built to take this change in place:
 
 - Each lane gains about 850 um2 (8 scan flip-flops and two 16-bit adders),
   2,550 um2 for three lanes. We keep about 5,000 um2 free beside the lanes.
-- Every path into the normalize stage's registers keeps at least 4 ns of
+- The normalize stage runs from each lane's sum register to the write data
+  register (``tb_p0_wdata``). Every path through it keeps at least 4 ns of
   setup slack at ss_100C_1v60.
