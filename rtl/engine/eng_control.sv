@@ -18,7 +18,7 @@ module eng_control (
   output logic [23:0] background1,
 
   // COMPOSITION
-  input  logic [1:0]  awaiting,
+  input  logic [1:0]  filled,
   output logic        draw_half,
   output logic [6:0]  draw_column,
   output logic [6:0]  draw_row,
@@ -108,7 +108,7 @@ module eng_control (
       state_next[h] = state[h];
       case (state[h])
         FILL: begin
-          if (!awaiting[h]) begin
+          if (filled[h]) begin
             state_next[h] = READY;
           end
         end

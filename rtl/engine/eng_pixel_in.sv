@@ -1,4 +1,4 @@
-// Window pixel intake: beat buffer, drop check and response count per half.
+// Window pixel intake: beat buffer, drop check, response count and a queue of single pixels.
 module eng_pixel_in (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -17,7 +17,7 @@ module eng_pixel_in (
   input  logic        open_valid,
   input  logic        open_half,
   input  logic [6:0]  open_expected,
-  output logic [1:0]  awaiting,
+  output logic [1:0]  filled,
 
   // CANDIDATE
   output logic        candidate_valid,
@@ -38,34 +38,47 @@ module eng_pixel_in (
     logic        last;
   } beat_t;
 
+  typedef struct packed {
+    logic [8:0]  address;
+    logic [23:0] colour;
+    logic [3:0]  layer;
+  } pixel_t;
+
   beat_t      head;
   beat_t      spare;
   beat_t      incoming;
   logic       head_valid;
   logic       spare_valid;
+  logic [1:0] awaiting;
   logic [6:0] expected [1:0];
   logic [6:0] received [1:0];
+  pixel_t     queue [1:0];
+  logic       queue_head;
+  logic [1:0] queue_count;
 
   assign incoming = '{data: pix_data, mask: pix_mask, pos: pix_pos, half: pix_half, layer: pix_layer, last: pix_last};
 
-  // HEAD BEAT
-  // The even pixel of a beat goes first. The beat leaves when its last valid
-  // pixel is granted, at once when it has none, or as a drop.
-  logic head_drop;
-  logic head_empty;
-  logic pop;
-  logic accept;
+  // SPLIT
+  // The head beat moves one pixel per cycle into the queue, even pixel first,
+  // whenever the queue has room. A beat with no valid pixel leaves at once,
+  // and a beat for a half that awaits no pixels is dropped.
+  logic   head_drop;
+  logic   head_empty;
+  logic   split;
+  logic   pop;
+  logic   accept;
+  pixel_t split_pixel;
 
-  assign head_drop         = head_valid && !awaiting[head.half];
-  assign head_empty        = head_valid && awaiting[head.half] && head.mask == 2'b00;
-  assign candidate_valid   = head_valid && awaiting[head.half] && head.mask != 2'b00;
-  assign candidate_address = {head.half, head.pos, !head.mask[0]};
-  assign candidate_colour  = head.mask[0] ? head.data[23:0] : head.data[47:24];
-  assign candidate_layer   = head.layer;
-  assign pop               = head_drop || head_empty || (candidate_grant && head.mask != 2'b11);
-  assign accept            = pix_valid && pix_ready;
+  assign head_drop   = head_valid && !awaiting[head.half];
+  assign head_empty  = head_valid && awaiting[head.half] && head.mask == 2'b00;
+  assign split       = head_valid && awaiting[head.half] && head.mask != 2'b00 && queue_count != 2'd2;
+  assign pop         = head_drop || head_empty || (split && head.mask != 2'b11);
+  assign accept      = pix_valid && pix_ready;
+  assign split_pixel = '{address: {head.half, head.pos, !head.mask[0]},
+                         colour:  head.mask[0] ? head.data[23:0] : head.data[47:24],
+                         layer:   head.layer};
 
-  // BUFFER
+  // BEAT BUFFER
   logic head_valid_next;
   logic spare_valid_next;
 
@@ -98,13 +111,37 @@ module eng_pixel_in (
       head <= spare_valid ? spare : incoming;
     end else if (!head_valid) begin
       head <= incoming;
-    end else if (candidate_grant) begin
+    end else if (split) begin
       head.mask[0] <= 1'b0;
     end
     if (accept && (pop ? spare_valid : head_valid)) begin
       spare <= incoming;
     end
   end
+
+  // PIXEL QUEUE
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      queue_head  <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(split) - 2'(candidate_grant);
+      if (candidate_grant) begin
+        queue_head <= !queue_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (split) begin
+      queue[queue_head ^ queue_count[0]] <= split_pixel;
+    end
+  end
+
+  assign candidate_valid   = queue_count != 2'd0;
+  assign candidate_address = queue[queue_head].address;
+  assign candidate_colour  = queue[queue_head].colour;
+  assign candidate_layer   = queue[queue_head].layer;
 
   // RESPONSE COUNT
   logic counted;
@@ -135,6 +172,22 @@ module eng_pixel_in (
       end
     end
   end
+
+  // A tile is filled once its last response is counted and none of its
+  // pixels waits in the queue, so its overlays cannot overtake them.
+  logic [1:0] queued;
+
+  always_comb begin
+    queued = 2'b00;
+    if (queue_count != 2'd0) begin
+      queued[queue[queue_head].address[8]] = 1'b1;
+    end
+    if (queue_count == 2'd2) begin
+      queued[queue[!queue_head].address[8]] = 1'b1;
+    end
+  end
+
+  assign filled = ~awaiting & ~queued;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -74,51 +74,17 @@ module eng_rmw #(
   logic                    last_overlay;
   logic [511:0]            written_map;
 
-  // ISSUE HAZARDS
-  // Only the newest older op on the same pixel matters, because its result
-  // already contains every op before it. A candidate is held while that result
-  // would not yet exist at the merge in stage 3: a layer test issued one cycle
-  // earlier, or a blend issued up to WRITE_STAGE - 4 cycles earlier.
-  logic                    pixel_match;
-  logic                    pixel_hold;
-  logic [WRITE_STAGE:2]    pixel_forward;
-  logic                    overlay_match;
-  logic                    overlay_hold;
-  logic [WRITE_STAGE:2]    overlay_forward;
-
-  always_comb begin
-    pixel_match     = 1'b0;
-    pixel_hold      = 1'b0;
-    pixel_forward   = '0;
-    overlay_match   = 1'b0;
-    overlay_hold    = 1'b0;
-    overlay_forward = '0;
-    for (int s = WRITE_STAGE - 1; s >= 0; s--) begin
-      if (stage_valid[s] && stage_address[s] == pixel_address) begin
-        pixel_match   = 1'b1;
-        pixel_hold    = (s == 0) || (stage_blend[s] && s <= LAST_HOLD);
-        pixel_forward = '0;
-        if (s > 0) begin
-          pixel_forward[s + 1] = 1'b1;
-        end
-      end
-      if (stage_valid[s] && stage_address[s] == overlay_address) begin
-        overlay_match   = 1'b1;
-        overlay_hold    = (s == 0) || (stage_blend[s] && s <= LAST_HOLD);
-        overlay_forward = '0;
-        if (s > 0) begin
-          overlay_forward[s + 1] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // ARBITRATION
-  logic lane_free;
-  logic pixel_eligible;
-  logic overlay_eligible;
-  logic issue;
-  logic issue_match;
+  // OFFER
+  // The offered op is chosen from registered state alone, so the stage 0 data
+  // does not wait for the hazard check. When the offered op is held, nothing
+  // issues in that cycle.
+  logic        lane_free;
+  logic        overlay_offer;
+  logic        choose_overlay;
+  logic        offer_valid;
+  logic [8:0]  offer_address;
+  logic [23:0] offer_source;
+  logic [7:0]  offer_tag;
 
   always_comb begin
     lane_free = 1'b1;
@@ -129,18 +95,48 @@ module eng_rmw #(
     end
   end
 
-  assign pixel_eligible   = pixel_valid && !pixel_hold && !compose_stop;
-  assign overlay_eligible = overlay_valid && !overlay_hold && !compose_stop && lane_free;
-  assign pixel_grant      = pixel_eligible && (!overlay_eligible || last_overlay);
-  assign overlay_grant    = overlay_eligible && (!pixel_eligible || !last_overlay);
-  assign issue            = pixel_grant || overlay_grant;
-  assign issue_match      = overlay_grant ? overlay_match : pixel_match;
+  assign overlay_offer  = overlay_valid && lane_free;
+  assign choose_overlay = overlay_offer && (!pixel_valid || !last_overlay);
+  assign offer_valid    = choose_overlay || pixel_valid;
+  assign offer_address  = choose_overlay ? overlay_address : pixel_address;
+  assign offer_source   = choose_overlay ? overlay_colour : pixel_colour;
+  assign offer_tag      = choose_overlay ? overlay_alpha : {4'd0, pixel_layer};
+
+  // ISSUE HAZARDS
+  // Only the newest older op on the same pixel matters, because its result
+  // already contains every op before it. The offer is held while that result
+  // would not yet exist at the merge in stage 3: a layer test issued one cycle
+  // earlier, or a blend issued up to WRITE_STAGE - 4 cycles earlier.
+  logic                 offer_match;
+  logic                 offer_hold;
+  logic [WRITE_STAGE:2] offer_forward;
+  logic                 issue;
+
+  always_comb begin
+    offer_match   = 1'b0;
+    offer_hold    = 1'b0;
+    offer_forward = '0;
+    for (int s = WRITE_STAGE - 1; s >= 0; s--) begin
+      if (stage_valid[s] && stage_address[s] == offer_address) begin
+        offer_match   = 1'b1;
+        offer_hold    = (s == 0) || (stage_blend[s] && s <= LAST_HOLD);
+        offer_forward = '0;
+        if (s > 0) begin
+          offer_forward[s + 1] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign issue         = offer_valid && !offer_hold && !compose_stop;
+  assign overlay_grant = issue && choose_overlay;
+  assign pixel_grant   = issue && !choose_overlay;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       last_overlay <= 1'b0;
     end else if (issue) begin
-      last_overlay <= overlay_grant;
+      last_overlay <= choose_overlay;
     end
   end
 
@@ -154,11 +150,11 @@ module eng_rmw #(
   end
 
   always_ff @(posedge clk_core) begin
-    stage_blend[0]   <= overlay_grant;
-    stage_address[0] <= overlay_grant ? overlay_address : pixel_address;
-    stage_source[0]  <= overlay_grant ? overlay_colour : pixel_colour;
-    stage_tag[0]     <= overlay_grant ? overlay_alpha : {4'd0, pixel_layer};
-    stage_forward[0] <= overlay_grant ? overlay_forward : pixel_forward;
+    stage_blend[0]   <= choose_overlay;
+    stage_address[0] <= offer_address;
+    stage_source[0]  <= offer_source;
+    stage_tag[0]     <= offer_tag;
+    stage_forward[0] <= offer_forward;
   end
 
   // A read that matches an op in flight takes forwarded data, so it is not
@@ -168,12 +164,12 @@ module eng_rmw #(
     if (!rst_n) begin
       tb_p1_en <= 1'b0;
     end else begin
-      tb_p1_en <= output_read || (issue && !issue_match);
+      tb_p1_en <= output_read || (issue && !offer_match);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    tb_p1_addr <= output_read ? {output_half, output_pair, 1'b1} : (overlay_grant ? overlay_address : pixel_address);
+    tb_p1_addr <= output_read ? {output_half, output_pair, 1'b1} : offer_address;
   end
 
   // PIPELINE CONTROL

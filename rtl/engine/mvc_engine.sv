@@ -72,7 +72,7 @@ module mvc_engine #(
   logic [6:0]  open_expected;
   logic [23:0] background0;
   logic [23:0] background1;
-  logic [1:0]  awaiting;
+  logic [1:0]  filled;
   logic        draw_half;
   logic [6:0]  draw_column;
   logic [6:0]  draw_row;
@@ -117,7 +117,7 @@ module mvc_engine #(
     .open_expected  (open_expected),
     .background0    (background0),
     .background1    (background1),
-    .awaiting       (awaiting),
+    .filled         (filled),
     .draw_half      (draw_half),
     .draw_column    (draw_column),
     .draw_row       (draw_row),
@@ -145,7 +145,7 @@ module mvc_engine #(
     .open_valid        (open_valid),
     .open_half         (open_half),
     .open_expected     (open_expected),
-    .awaiting          (awaiting),
+    .filled            (filled),
     .candidate_valid   (pixel_valid),
     .candidate_address (pixel_address),
     .candidate_colour  (pixel_colour),
