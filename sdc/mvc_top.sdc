@@ -58,9 +58,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # RESET
+set_input_delay -clock clk_core 0.0 [get_ports rst_n]
 # rst_n is asynchronous and meets only the first stage of mvc_reset_sync.
 # The bound keeps its wire from the north pin within the north budget.
-set_input_delay -clock clk_core 0.0 [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 # Hold is left out because the second stage takes any arrival of rst_n.
 set_false_path -hold -from [get_ports rst_n]
