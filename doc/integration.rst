@@ -7,41 +7,43 @@ the binning and arbitration logic and every chip-level port. The engine is a
 hard macro with its own GDS, abstract and timing views. Both levels use one
 clock, ``clk_core``, at 80 MHz, and one synchronous reset.
 
-The sizes below are the estimates of the specification (Floorplan). They are
-updated when the first synthesis fixes the engine and die size.
+The sizes below come from the first synthesis. The floorplan scripts derive
+them from the synthesized netlists by the rules of the specification
+(Floorplan), so they move with every synthesis until RTL freeze.
 
 Partition placement
 -------------------
 
 The engines are placed at R0 in one row with 40 um channels, centred on the
 die. Each tile buffer is mirrored about the x axis (MX) and centred under its
-engine. Origins are lower-left corners in um, on a die of 3,815 x 1,526 um.
+engine. The north SRAMs stand at R0 along the north channel. Origins are
+lower-left corners in um, on a die of 3,770.62 x 1,508.10 um.
 
-==============  ===============================  ==============  ===========
-Instance        Master                           Origin          Orientation
-==============  ===============================  ==============  ===========
-``u_engine0``   ``mvc_engine`` (832 x 422)       183.5, 516.5    R0
-``u_engine1``   ``mvc_engine``                   1055.5, 516.5   R0
-``u_engine2``   ``mvc_engine``                   1927.5, 516.5   R0
-``u_engine3``   ``mvc_engine``                   2799.5, 516.5   R0
-``u_tbuf0``     512x32 SRAM (683.1 x 416.54)     258.0, 40.0     MX
-``u_tbuf1``     512x32 SRAM                      1130.0, 40.0    MX
-``u_tbuf2``     512x32 SRAM                      2002.0, 40.0    MX
-``u_tbuf3``     512x32 SRAM                      2874.0, 40.0    MX
-==============  ===============================  ==============  ===========
+==================  ==================================  =================  ===========
+Instance            Master                              Origin             Orientation
+==================  ==================================  =================  ===========
+``u_engine0``       ``mvc_engine`` (703.80 x 334.56)    417.68, 524.96     R0
+``u_engine1``       ``mvc_engine``                      1161.48, 524.96    R0
+``u_engine2``       ``mvc_engine``                      1905.28, 524.96    R0
+``u_engine3``       ``mvc_engine``                      2649.08, 524.96    R0
+``u_tbuf0``         512x32 SRAM (683.1 x 416.54)        427.80, 46.56      MX
+``u_tbuf1``         512x32 SRAM                         1171.62, 46.56     MX
+``u_tbuf2``         512x32 SRAM                         1915.44, 46.56     MX
+``u_tbuf3``         512x32 SRAM                         2659.26, 46.56     MX
+``u_prim_store``    512x32 SRAM                         914.94, 1047.06    R0
+``u_glyph_store``   1024x8 SRAM (455.3 x 446.46)        1657.84, 1017.14   R0
+``u_bin_lists``     1024x8 SRAM                         2173.04, 1017.14   R0
+==================  ==================================  =================  ===========
 
-The primitive store (``u_prim_store``), the bin lists (``u_bin_lists``) and
-the glyph store (``u_glyph_store``) stand along the north edge at R0, 30 um
-below the core's north edge, with the glyph store centred on the die. The
-floorplan script finds every macro by query and computes these origins from
-the die size, so the table follows the synthesis figures without edits.
+The floorplan script finds every macro by query and places it from these
+rules, so the table follows a new synthesis without edits to the script.
 
 Partition pins
 --------------
 
 ``tb_`` pins face south towards the tile buffer. The bus and scan inputs are
 on the west edge and their outputs on the east edge. Every other pin,
-``clk_core`` and ``rst_n`` included, faces north.
+``clk_core``, ``rst_n`` and ``scan_en`` included, faces north.
 
 The pass-through bus crosses the engine row straight. Each engine has its
 bus pins at the same offsets on its west and east edges, and the top's
@@ -53,9 +55,15 @@ neighbour's bit order:
   bus.
 - Bit 0 is at the south end, and the bits rise northwards.
 
+The pins stand on met3, evenly spread over the engine's core height. The
+four scan pins of each edge take the slots at the quarter heights among the
+bus pins, so that ``scan_in[i]`` and ``scan_out[i]`` also face each other.
 The pin orders of both edges are written by a script from this rule and are
-handed over with the layout. The four scan pins of each edge sit north of
-the bus pins.
+handed over with the layout.
+
+On the north edge the pins run west to east in the order of their partners
+in the top: ``pix_``, ``job_``, ``gs_``, then ``clk_core``, ``rst_n`` and
+``scan_en``, then ``stat_`` and ``out_`` at the east end.
 
 Top port budgets
 ----------------
@@ -73,16 +81,18 @@ Tiles out             ``tile_*``                                   east         
 Pass-through in       ``bus_in_data``, ``bus_in_side``             west         6.8
 Pass-through out      ``bus_out_data``, ``bus_out_side``           east         6.8
 Interrupt             ``irq``                                      north        4.4
-Scan                  ``scan_en``, ``scan_in``, ``scan_out``       north, east  by mode
+Scan                  ``scan_en``, ``scan_in``, ``scan_out``       north, east  25% of period
 ====================  ===========================================  ===========  ==========
 
-The scan ports' delays scale with the mode's period. They are given with
-the engine's port budgets in the timing budgets.
+The scan ports' delays scale with the mode's period, which gives 10 ns in
+the shift mode. The engine's scan budgets are in the engine port budgets
+(Scan).
 
 Every output of both levels comes from a register, and no path runs from an
 input pin to an output pin. The bus has exactly four register stages, one
-in each engine, and no other logic. The engine's own port budgets are given
-per partition in the timing budgets.
+in each engine, and no other logic. The engine's own port budgets, and the
+top's part of every path into an engine, are given in the engine port
+budgets.
 
 Reset and scan hookup
 ---------------------
@@ -127,8 +137,8 @@ View               Contents
 GDS                both levels, for the frozen and the ECO builds
 LEF                the engine's abstract (met1 to met4, power pins on met4) and
                    the top's outline and pins
-Liberty            the engine at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80,
-                   each view written in a session with that corner alone
+Liberty            the engine at ss_100C_1v60 and ff_n40C_1v95, each view
+                   written in a session with that corner alone
 Netlist            both levels after routing, with the scan chains stitched
 SPEF               both levels, one file per corner
 SDC                both levels, one set for the functional mode and one for the
@@ -154,4 +164,5 @@ it so:
 - the SRAMs' share of the IR drop, which uses the assumed 8 mW per SRAM.
 
 Signoff derates these instances by 10% instead of 5%. The engine contains no
-SRAM, so its own timing views are not estimates.
+SRAM. Its timing views are estimates only until it is routed, because they
+rest on placement parasitics until then.
