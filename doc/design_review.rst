@@ -163,9 +163,11 @@ clarity. The status stays "planned" until the covering run has passed.
        pixel, because reads are held only behind blends in stages 4 and 5 and
        forwarded only from writes still in the pipeline.
      - high
-     - A read is held at issue while a matching blend is in stages 1 to 5,
-       and completed writes keep their data for the merge until the array
-       returns the new word.
+     - Only the newest older operation on the pixel counts. The new one is
+       held at issue one cycle behind any operation and up to three cycles
+       behind a blend. Up to seven cycles behind, it skips the macro read and
+       takes the result at the merge, from stages 5 to 7 or from the last
+       three words written, which the engine keeps.
      - overlap run, assertion in the RTL
      - planned
    * - 16
