@@ -57,9 +57,9 @@ clarity. The status stays "planned" until the covering run has passed.
        in its output slot, and ``src_tready`` then stalls all four, giving
        144 to 176 cycles per tile.
      - high
-     - Bands follow the output schedule, skip the engine that will be
-       streaming and prefer the emptiest FIFO. The FIFOs hold 16 to 32
-       pixels per engine.
+     - Bands follow the output schedule. A band is held back when it could
+       land in its engine's output slot, and the band whose tile is due
+       first goes next. The FIFOs hold 16 beats per engine.
      - workload run on a fully covered frame
      - planned
    * - 5

@@ -232,16 +232,19 @@ The design is sized for a DMA that starts each response within 64 cycles of
 its request and then delivers one beat per cycle while ``src_tready`` is
 high. A response that lands in its engine's output slot fills that engine's
 router FIFO, ``src_tready`` then falls for all four engines, and the source
-cannot make up the lost cycles. The issuer therefore:
+cannot make up the lost cycles. The issuer keeps a model of the DMA's queue,
+which counts the beats requested and not yet delivered and advances exactly
+when the source moves a beat. From it the issuer:
 
-- keeps enough requests outstanding over all engines to cover the 64 cycles
-  of response latency
-- bounds the beats outstanding for each engine by what the engine can absorb
-  before its next output slot
-- holds back a band when any cycle from its earliest to its latest landing
-  would fall in its engine's output slot, and serves another engine meanwhile
-- among the engines it may serve, prefers the one with the emptiest router
-  FIFO.
+- sends another request only while at most 96 beats are still to come and
+  fewer than 8 requests are open, which covers the 64 cycles of latency
+- gives an engine a new band only when its previous band will have drained
+  by the time the new one can start landing, which bounds how far ahead it
+  issues per engine
+- holds back a band when any cycle from its earliest landing to its latest
+  (64 cycles, the band itself and a 16-cycle margin) would fall in its
+  engine's output slot, and serves another engine meanwhile
+- among the engines it may serve, takes the band whose tile is due first.
 
 The router FIFO holds 16 beats (32 pixels) per engine. The bench's spread
 run draws every response start from 0 to 64 cycles after its request and
