@@ -289,10 +289,10 @@ in cycle 3. Cycle 4 is spare for a retiming stage on the longest return path,
 so tile-buffer data reaches the engine within 4 cycles of its request
 register.
 
-A text overlay drawn at one pixel per cycle needs one glyph byte per 8
-pixels, so the four engines together read at most one glyph byte every two
-cycles. The two read ports of the glyph store carry this with room for
-configuration writes, which take port 0 in their cycle.
+Each line of a text primitive within a tile reads up to three glyph bytes,
+because a 16-pixel line meets at most three 8-pixel glyphs. The two read
+ports of the glyph store serve the four engines round-robin, and a
+configuration write takes port 0 in its cycle.
 
 Clocking and reset
 ------------------
