@@ -160,6 +160,7 @@ module mvc_binner (
   mvc_binner_fetch u_fetch (
     .clk               (clk),
     .rst_n             (rst_n),
+    .frame_start       (frame_start),
     .open_valid        (open_valid),
     .open_engine       (open_engine),
     .open_half         (open_half),

@@ -1,11 +1,13 @@
 // Fetch scheduler: cuts queued windows into bands and orders them by the output schedule.
 module mvc_binner_fetch #(
-  parameter int ISSUE_AHEAD = 96,     // beats predicted in the DMA before another request goes out
+  parameter int ISSUE_AHEAD = 96,     // beats still to come from the DMA when another request goes out
   parameter int DMA_LATENCY = 64,
-  parameter int SLOT_MARGIN = 16      // cycles of landing error allowed around an output slot
+  parameter int SLOT_MARGIN = 16,     // cycles of landing error allowed around an output slot
+  parameter int ROOM_LEVEL = 13       // the router's src_room rule
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            frame_start,
 
   // TILE OPEN
   input  logic            open_valid,
@@ -39,8 +41,7 @@ module mvc_binner_fetch #(
   // layer [10:7], descriptor index [6:0]. Rows are relative to the tile.
 
   localparam int SLOT_CYCLES = 128;
-  localparam int SLOT_LEAD = 8;       // an engine stops taking pixels this long before its slot
-  localparam int FIFO_SPAN = 32;      // cycles for an engine to drain a full router FIFO
+  localparam int SLOT_TAIL = 24;      // an announced tile starts this long before the one ahead of it ends
 
   // WINDOW QUEUES
   logic [3:0][3:0][22:0] queue;
@@ -119,6 +120,8 @@ module mvc_binner_fetch #(
   logic [3:0][5:0]  band_beats;
   logic [3:0]       band_last;
   logic [3:0][4:0]  band_age;
+  logic [3:0]       band_due;         // the band's tile is the next to be announced
+  logic [4:0]       next_out;         // sequence number of that tile
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,15 +143,19 @@ module mvc_binner_fetch #(
                        head[e][6:0]};
       band_last[e] <= head_last[e];
       band_age[e] <= walk_sequence - tile_sequence[e][half];
+      band_due[e] <= tile_sequence[e][half] == next_out;
     end
   end
 
   // OUTPUT SLOTS
+  // out_engine changes when the write-out arbiter announces a tile, which is also when that engine
+  // stops taking pixels. Announces come every 128 cycles while tiles are ready, and an engine takes
+  // pixels again when its tile has left, about 144 cycles after its announce.
   logic       streaming;
   logic       streaming_before;
   logic [1:0] slot_engine;
   logic [1:0] slot_engine_before;
-  logic [7:0] slot_left;
+  logic [7:0] slot_left;              // cycles to the next announce
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,15 +174,59 @@ module mvc_binner_fetch #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      next_out <= 5'd0;
+    end else if (streaming && (!streaming_before || slot_engine != slot_engine_before)) begin
+      next_out <= next_out + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     slot_engine <= out_engine;
     slot_engine_before <= slot_engine;
   end
 
-  // DMA BACKLOG AND ROUTER FIFOS
-  // backlog counts the cycles until the DMA has delivered every request sent, and drain[e] the cycles
-  // until engine e's router FIFO is empty, both as predicted from the beats requested.
-  logic [8:0]      backlog;
-  logic [3:0][8:0] drain;
+  // SOURCE MODEL
+  // The router lowers src_tready for the next cycle when any FIFO holds more than ROOM_LEVEL beats.
+  // The same rule applied to fifo_level tells exactly which cycles move a beat, so the model of the
+  // DMA's queue does not drift when the source stalls.
+  logic            room;
+  logic [9:0]      now;
+  logic [7:0][5:0] ring_beats;
+  logic [7:0][9:0] ring_stamp;
+  logic [2:0]      ring_head;
+  logic [2:0]      ring_tail;
+  logic [3:0]      ring_count;
+  logic            head_began;
+  logic            head_ready;
+  logic            deliver;
+  logic [8:0]      backlog;               // beats requested and not yet delivered
+  logic [3:0][8:0] engine_end;            // beats to deliver up to the end of each engine's last band
+  logic [3:0][5:0] engine_beats;          // size of each engine's last band
+
+  always_comb begin
+    logic [9:0] age;
+    age = now - ring_stamp[ring_head];
+    head_ready = head_began || age >= 10'(DMA_LATENCY);
+    deliver = ring_count != 4'd0 && head_ready && room;
+  end
+
+  always_ff @(posedge clk) begin
+    logic all_room;
+    all_room = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      if (fifo_level[e] > 5'(ROOM_LEVEL)) begin
+        all_room = 1'b0;
+      end
+    end
+    if (!rst_n) begin
+      room <= 1'b0;
+      now <= 10'd0;
+    end else begin
+      room <= all_room;
+      now <= now + 10'd1;
+    end
+  end
 
   // SCHEDULER
   typedef enum logic [2:0] {
@@ -187,10 +238,9 @@ module mvc_binner_fetch #(
   } step_t;
 
   step_t           step;
-  logic [3:0][9:0] landing_end;
-  logic [3:0][9:0] drain_end;
-  logic [9:0]      drain_limit;
   logic [9:0]      landing_start;
+  logic [3:0][9:0] landing_end;
+  logic [3:0]      drained;
   logic [9:0]      slot_end;
   logic            slot_known;
   logic [3:0]      eligible;
@@ -200,14 +250,17 @@ module mvc_binner_fetch #(
   logic            issue;
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      logic [9:0] start;
-      start = backlog < 9'(DMA_LATENCY) ? 10'(DMA_LATENCY) : {1'b0, backlog};
-      landing_end[e] <= start + {4'd0, band_beats[e]} + 10'(SLOT_MARGIN);
-      drain_end[e] <= {1'b0, drain[e]} + {4'd0, band_beats[e]};
-    end
-    drain_limit <= {1'b0, backlog} + 10'(FIFO_SPAN);
+    logic [9:0] start;
+    start = backlog < 9'(DMA_LATENCY) ? 10'(DMA_LATENCY) : {1'b0, backlog};
     landing_start <= {1'b0, backlog};
+    for (int e = 0; e < 4; e++) begin
+      landing_end[e] <= start + {4'd0, band_beats[e]} + 10'(SLOT_MARGIN);
+      if (engine_end[e] != 9'd0) begin
+        drained[e] <= backlog - engine_end[e] >= {3'd0, engine_beats[e]};
+      end else begin
+        drained[e] <= {4'd0, fifo_level[e], 1'b0} <= start;
+      end
+    end
     slot_end <= {2'd0, slot_left};
     slot_known <= streaming;
   end
@@ -218,13 +271,20 @@ module mvc_binner_fetch #(
       logic       slot_clear;
       distance = 2'(e) - slot_engine;
       case (distance)
-        2'd0: slot_clear = landing_start > slot_end;
-        2'd1: slot_clear = landing_end[e] + 10'(SLOT_LEAD) <= slot_end
-                           || landing_start >= slot_end + 10'(SLOT_CYCLES);
-        2'd2: slot_clear = landing_end[e] + 10'(SLOT_LEAD) <= slot_end + 10'(SLOT_CYCLES);
-        default: slot_clear = landing_end[e] + 10'(SLOT_LEAD) <= slot_end + 10'(2 * SLOT_CYCLES);
+        2'd0: slot_clear = landing_start > slot_end + 10'(SLOT_TAIL);
+        2'd1: slot_clear = landing_end[e] <= slot_end || landing_start > slot_end + 10'(SLOT_CYCLES + SLOT_TAIL);
+        2'd2: slot_clear = landing_end[e] <= slot_end + 10'(SLOT_CYCLES);
+        default: slot_clear = landing_start + 10'(SLOT_CYCLES) > slot_end + 10'(SLOT_TAIL)
+                              && landing_end[e] <= slot_end + 10'(2 * SLOT_CYCLES);
       endcase
-      eligible[e] <= band_valid[e] && drain_end[e] <= drain_limit && (slot_clear || !slot_known);
+      // While no tile streams, the next one may be announced at any time, so its engine takes only
+      // the bands it still waits for. A band of that tile is never held back.
+      if (band_due[e]) begin
+        slot_clear = 1'b1;
+      end else if (!slot_known) begin
+        slot_clear = 2'(e) != next_out[1:0];
+      end
+      eligible[e] <= band_valid[e] && drained[e] && slot_clear;
       for (int f = 0; f < 4; f++) begin
         older[e][f] <= band_age[e] > band_age[f] || (band_age[e] == band_age[f] && e < f);
       end
@@ -248,7 +308,8 @@ module mvc_binner_fetch #(
     end
   end
 
-  assign issue = step == PICK && !fetch_valid && backlog <= 9'(ISSUE_AHEAD) && eligible != 4'd0;
+  assign issue = step == PICK && !fetch_valid && backlog <= 9'(ISSUE_AHEAD) && ring_count != 4'd8
+                 && eligible != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,33 +342,48 @@ module mvc_binner_fetch #(
     end
   end
 
-  // PREDICTIONS
+  // REQUESTS IN FLIGHT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ring_head <= 3'd0;
+      ring_tail <= 3'd0;
+      ring_count <= 4'd0;
+      head_began <= 1'b0;
       backlog <= 9'd0;
-      drain <= '0;
+      engine_end <= '0;
     end else begin
-      logic [8:0] next_backlog;
-      next_backlog = backlog == 9'd0 ? 9'd0 : backlog - 9'd1;
-      backlog <= issue ? next_backlog + {3'd0, band_beats[winner_engine]} : next_backlog;
+      logic popped;
+      popped = deliver && ring_beats[ring_head] == 6'd1;
+      if (issue) begin
+        ring_tail <= ring_tail + 3'd1;
+      end
+      if (popped) begin
+        ring_head <= ring_head + 3'd1;
+      end
+      ring_count <= ring_count + {3'd0, issue} - {3'd0, popped};
+      head_began <= deliver && !popped || head_began && !popped;
+      backlog <= backlog + (issue ? {3'd0, band_beats[winner_engine]} : 9'd0) - {8'd0, deliver};
       for (int e = 0; e < 4; e++) begin
-        logic [8:0] left;
-        logic [8:0] measured;
-        left = drain[e];
-        if (left != 9'd0 && !(streaming && slot_engine == 2'(e))) begin
-          left = left - 9'd1;
-        end
-        measured = {3'd0, fifo_level[e], 1'b0};
-        if (left < measured) begin
-          left = measured;
-        end
         if (issue && winner_engine == 2'(e)) begin
-          if (left < backlog) begin
-            left = backlog;
-          end
-          left = left + {2'd0, band_beats[e], 1'b0};
+          engine_end[e] <= backlog + {3'd0, band_beats[e]} - {8'd0, deliver};
+        end else if (deliver && engine_end[e] != 9'd0) begin
+          engine_end[e] <= engine_end[e] - 9'd1;
         end
-        drain[e] <= left;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      ring_beats[ring_tail] <= band_beats[winner_engine];
+      ring_stamp[ring_tail] <= now;
+    end
+    if (deliver) begin
+      ring_beats[ring_head] <= ring_beats[ring_head] - 6'd1;
+    end
+    for (int e = 0; e < 4; e++) begin
+      if (issue && winner_engine == 2'(e)) begin
+        engine_beats[e] <= band_beats[e];
       end
     end
   end

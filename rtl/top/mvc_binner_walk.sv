@@ -402,6 +402,7 @@ module mvc_binner_walk (
       list_pointer <= 9'd0;
       settled <= 1'b0;
       open_valid <= 1'b0;
+      open_sequence <= 5'd0;
     end else begin
       open_valid <= 1'b0;
       if (bin_request && bin_grant) begin
