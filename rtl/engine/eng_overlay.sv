@@ -397,7 +397,6 @@ module eng_overlay (
 
   assign text_mask = 16'(line_spread >> glyph_shift) & outer_columns;
 
-  // A text row is done when its data is in and no request remains.
   assign rows_done = row >= row_end && (!text_rows || (!gs_valid && !line_full && line_row == row[3:0] && response_slot == 2'd0));
 
   // QUEUE CONTROL
@@ -433,8 +432,8 @@ module eng_overlay (
   end
 
   // EMITTER
-  // One covered pixel per cycle leaves the current row for a two-entry buffer,
-  // whose head is the candidate of the read-modify-write pipeline.
+  // Pixels wait in a two-entry buffer, so a grant only moves its head and
+  // never reaches the row logic.
   logic        current_valid;
   logic [3:0]  current_row;
   logic [15:0] current_mask;

@@ -59,9 +59,8 @@ module eng_pixel_in (
   assign incoming = '{data: pix_data, mask: pix_mask, pos: pix_pos, half: pix_half, layer: pix_layer, last: pix_last};
 
   // SPLIT
-  // The head beat moves one pixel per cycle into the queue, even pixel first,
-  // whenever the queue has room. A beat with no valid pixel leaves at once,
-  // and a beat for a half that awaits no pixels is dropped.
+  // Beats move into the pixel queue whenever it has room, whatever the grant,
+  // so a grant only moves the queue head.
   logic   head_drop;
   logic   head_empty;
   logic   split;

@@ -287,15 +287,7 @@ module eng_rmw #(
 
   assign layer_pass = !destination_written || (stage_tag[4][3:0] > stage_destination[4][27:24]);
 
-  always_comb begin
-    if (stage_blend[4]) begin
-      first_result = stage_destination[4];
-    end else if (layer_pass) begin
-      first_result = {stage_tag[4][3:0], stage_source[4]};
-    end else begin
-      first_result = stage_destination[4];
-    end
-  end
+  assign first_result = (stage_blend[4] || !layer_pass) ? stage_destination[4] : {stage_tag[4][3:0], stage_source[4]};
 
   // BLEND LANES
   logic [7:0] lane_alpha       [BLEND_LANES-1:0];
