@@ -34,10 +34,9 @@ module mvc_pixel_router (
   localparam int STORE_DEPTH = 15;
   localparam int WIDTH       = 63;
 
-  // A beat transferred on the source at edge k is pushed at edge k+1, and
-  // src_room for the cycle after edge k is computed from levels that miss the
-  // pushes at edges k and k+1 as well as the push of that beat, so three
-  // places must be free.
+  // The level registers miss the two beats that can still be on their way
+  // through the parser when src_room is registered, and the beat it then
+  // admits lands after them, so three places must be free.
   localparam logic [4:0] ROOM_LEVEL = 5'd13;
 
   logic [WIDTH-1:0] push_word;
