@@ -116,7 +116,6 @@ module mvc_binner_fetch #(
 
   // BAND OF EACH HEAD
   logic [3:0]       band_valid;
-  logic [3:0][31:0] band_word;
   logic [3:0][5:0]  band_beats;
   logic [3:0]       band_last;
   logic [3:0][4:0]  band_age;
@@ -139,8 +138,6 @@ module mvc_binner_fetch #(
       half = head[e][11];
       band_beats[e] <= (head_rows[e][0] ? pairs : 6'd0) + (head_rows[e][1] ? pairs << 1 : 6'd0)
                        + (head_rows[e][2] ? pairs << 2 : 6'd0);
-      band_word[e] <= {4'd0, head[e][10:7], half, head[e][15:14], tile_row[e][half], tile_column[e][half],
-                       head[e][6:0]};
       band_last[e] <= head_last[e];
       band_age[e] <= walk_sequence - tile_sequence[e][half];
       band_due[e] <= tile_sequence[e][half] == next_out;
@@ -191,9 +188,9 @@ module mvc_binner_fetch #(
   // The same rule applied to fifo_level tells exactly which cycles move a beat, so the model of the
   // DMA's queue does not drift when the source stalls.
   logic            room;
-  logic [9:0]      now;
+  logic [7:0]      now;
   logic [7:0][5:0] ring_beats;
-  logic [7:0][9:0] ring_stamp;
+  logic [7:0][7:0] ring_stamp;
   logic [2:0]      ring_head;
   logic [2:0]      ring_tail;
   logic [3:0]      ring_count;
@@ -205,9 +202,9 @@ module mvc_binner_fetch #(
   logic [3:0][5:0] engine_beats;          // size of each engine's last band
 
   always_comb begin
-    logic [9:0] age;
+    logic [7:0] age;
     age = now - ring_stamp[ring_head];
-    head_ready = head_began || age >= 10'(DMA_LATENCY);
+    head_ready = head_began || age >= 8'(DMA_LATENCY);
     deliver = ring_count != 4'd0 && head_ready && room;
   end
 
@@ -221,10 +218,10 @@ module mvc_binner_fetch #(
     end
     if (!rst_n) begin
       room <= 1'b0;
-      now <= 10'd0;
+      now <= 8'd0;
     end else begin
       room <= all_room;
-      now <= now + 10'd1;
+      now <= now + 8'd1;
     end
   end
 
@@ -336,9 +333,18 @@ module mvc_binner_fetch #(
     end
   end
 
+  logic [11:0] winner_request;       // layer, half and index of the winner's window
+  logic [1:0]  winner_band;
+  logic        winner_half;
+
+  assign winner_request = head[winner_engine][11:0];
+  assign winner_band = head[winner_engine][15:14];
+  assign winner_half = winner_request[11];
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      fetch_data <= band_word[winner_engine];
+      fetch_data <= {4'd0, winner_request[10:7], winner_half, winner_band, tile_row[winner_engine][winner_half],
+                     tile_column[winner_engine][winner_half], winner_request[6:0]};
     end
   end
 

@@ -95,6 +95,13 @@ module mvc_binner_walk (
   logic [6:0] word_index;
   logic [2:0] reads_out;
 
+  logic       word_start;
+  logic       clip_valid;         // a clipped window waits for the compare step
+  logic       window_take;
+
+  // An entry's reads start once the previous entry's words are back and its window has left the
+  // clip register, so that the return registers are never overwritten.
+  assign word_start = !word_busy && entry_full && reads_out == 3'd0 && !clip_valid;
   assign prim_request = word_busy;
   assign prim_address = {word_index, word_number};
 
@@ -121,7 +128,7 @@ module mvc_binner_walk (
         end
       end
 
-      if (!word_busy && entry_full) begin
+      if (word_start) begin
         word_busy <= 1'b1;
         word_number <= 2'd0;
         entry_full <= 1'b0;
@@ -140,7 +147,7 @@ module mvc_binner_walk (
     if (bin_return) begin
       entry_index <= bin_data[6:0];
     end
-    if (!word_busy && entry_full) begin
+    if (word_start) begin
       word_index <= entry_index;
     end
   end
@@ -186,7 +193,6 @@ module mvc_binner_walk (
   // Line 1079 is the last raster line and sits at row 7 of tile row 67.
   assign tile_y1 = last_row && tile_y1_full[3] ? 4'd7 : tile_y1_full;
 
-  logic       clip_valid;
   logic [3:0] clip_x0;
   logic [3:0] clip_x1;
   logic [3:0] clip_y0;
@@ -194,22 +200,29 @@ module mvc_binner_walk (
   logic [3:0] clip_layer;
   logic [6:0] clip_index;
 
+  logic clip_load;
+
+  assign clip_load = prim_return && prim_return_address[1:0] == 2'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clip_valid <= 1'b0;
-    end else begin
-      clip_valid <= prim_return && prim_return_address[1:0] == 2'd2 && word0_window && seen_x && seen_y
-                    && !(last_row && tile_y0[3]);
+    end else if (clip_load) begin
+      clip_valid <= word0_window && seen_x && seen_y && !(last_row && tile_y0[3]);
+    end else if (window_take) begin
+      clip_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    clip_x0 <= tile_x0;
-    clip_x1 <= tile_x1;
-    clip_y0 <= tile_y0;
-    clip_y1 <= tile_y1;
-    clip_layer <= prim_data[25:22];
-    clip_index <= prim_return_address[8:2];
+    if (clip_load) begin
+      clip_x0 <= tile_x0;
+      clip_x1 <= tile_x1;
+      clip_y0 <= tile_y0;
+      clip_y1 <= tile_y1;
+      clip_layer <= prim_data[25:22];
+      clip_index <= prim_return_address[8:2];
+    end
   end
 
   // WINDOW TABLE
@@ -223,59 +236,72 @@ module mvc_binner_walk (
   logic [15:0][6:0] table_index;
   logic [4:0]       table_count;
 
-  // COMPARE AGAINST STORED WINDOWS
-  logic        clip_ordered;
-  logic        compare_go;
-  logic [15:0] covered_by_stored;
-  logic [15:0] covers_stored;
-  logic [15:0] shares_pixel;
+  // COMPARE WITH EACH STORED WINDOW
+  // A clipped window is compared with the stored windows one per cycle and then stored. Tiles hold a
+  // few windows, so this costs a few cycles per window against sixteen comparators.
+  logic       window_valid;
+  logic       window_hidden;
+  logic       window_conflict;
+  logic [3:0] window_x0;
+  logic [3:0] window_x1;
+  logic [3:0] window_y0;
+  logic [3:0] window_y1;
+  logic [3:0] window_layer;
+  logic [6:0] window_index;
+  logic [4:0] compare_slot;
+  logic       compare_done;
+  logic [3:0] stored_x0;
+  logic [3:0] stored_x1;
+  logic [3:0] stored_y0;
+  logic [3:0] stored_y1;
+  logic [3:0] stored_layer;
+  logic       covered_by_stored;
+  logic       covers_stored;
+  logic       shares_pixel;
 
-  assign clip_ordered = clip_x0 <= clip_x1 && clip_y0 <= clip_y1;
-  assign compare_go = clip_valid && clip_ordered;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      covered_by_stored[i] = table_valid[i] && table_layer[i] > clip_layer
-                             && table_x0[i] <= clip_x0 && clip_x1 <= table_x1[i]
-                             && table_y0[i] <= clip_y0 && clip_y1 <= table_y1[i];
-      covers_stored[i] = table_valid[i] && clip_layer > table_layer[i]
-                         && clip_x0 <= table_x0[i] && table_x1[i] <= clip_x1
-                         && clip_y0 <= table_y0[i] && table_y1[i] <= clip_y1;
-      shares_pixel[i] = table_valid[i] && clip_layer == table_layer[i]
-                        && clip_x0 <= table_x1[i] && table_x0[i] <= clip_x1
-                        && clip_y0 <= table_y1[i] && table_y0[i] <= clip_y1;
-    end
-  end
-
-  logic       insert_valid;
-  logic [3:0] insert_hidden;
-  logic [3:0] insert_conflict;
-  logic [3:0] insert_x0;
-  logic [3:0] insert_x1;
-  logic [3:0] insert_y0;
-  logic [3:0] insert_y1;
-  logic [3:0] insert_layer;
-  logic [6:0] insert_index;
+  assign compare_done = compare_slot == table_count;
+  assign window_take = clip_valid && !window_valid;
+  assign stored_x0 = table_x0[compare_slot[3:0]];
+  assign stored_x1 = table_x1[compare_slot[3:0]];
+  assign stored_y0 = table_y0[compare_slot[3:0]];
+  assign stored_y1 = table_y1[compare_slot[3:0]];
+  assign stored_layer = table_layer[compare_slot[3:0]];
+  assign covered_by_stored = stored_layer > window_layer
+                             && stored_x0 <= window_x0 && window_x1 <= stored_x1
+                             && stored_y0 <= window_y0 && window_y1 <= stored_y1;
+  assign covers_stored = window_layer > stored_layer
+                         && window_x0 <= stored_x0 && stored_x1 <= window_x1
+                         && window_y0 <= stored_y0 && stored_y1 <= window_y1;
+  assign shares_pixel = window_layer == stored_layer
+                        && window_x0 <= stored_x1 && stored_x0 <= window_x1
+                        && window_y0 <= stored_y1 && stored_y0 <= window_y1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      insert_valid <= 1'b0;
-    end else begin
-      insert_valid <= compare_go;
+      window_valid <= 1'b0;
+    end else if (window_take) begin
+      window_valid <= clip_x0 <= clip_x1 && clip_y0 <= clip_y1;
+    end else if (window_valid && compare_done) begin
+      window_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      insert_hidden[k] <= covered_by_stored[4 * k +: 4] != 4'd0;
-      insert_conflict[k] <= shares_pixel[4 * k +: 4] != 4'd0;
+    if (window_take) begin
+      window_hidden <= 1'b0;
+      window_conflict <= 1'b0;
+      window_x0 <= clip_x0;
+      window_x1 <= clip_x1;
+      window_y0 <= clip_y0;
+      window_y1 <= clip_y1;
+      window_layer <= clip_layer;
+      window_index <= clip_index;
+      compare_slot <= 5'd0;
+    end else if (window_valid && !compare_done) begin
+      window_hidden <= window_hidden || covered_by_stored;
+      window_conflict <= window_conflict || shares_pixel;
+      compare_slot <= compare_slot + 5'd1;
     end
-    insert_x0 <= clip_x0;
-    insert_x1 <= clip_x1;
-    insert_y0 <= clip_y0;
-    insert_y1 <= clip_y1;
-    insert_layer <= clip_layer;
-    insert_index <= clip_index;
   end
 
   always_ff @(posedge clk) begin
@@ -285,26 +311,24 @@ module mvc_binner_walk (
     end else if (state == CHECK) begin
       table_valid <= 16'd0;
       table_count <= 5'd0;
-    end else if (insert_valid && !table_count[4]) begin
+    end else if (window_valid && compare_done && !table_count[4]) begin
       table_valid[table_count[3:0]] <= 1'b1;
       table_count <= table_count + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (compare_go && covers_stored[i]) begin
-        table_hidden[i] <= 1'b1;
-      end
+    if (window_valid && !compare_done && covers_stored) begin
+      table_hidden[compare_slot[3:0]] <= 1'b1;
     end
-    if (insert_valid && !table_count[4]) begin
-      table_hidden[table_count[3:0]] <= insert_hidden != 4'd0;
-      table_x0[table_count[3:0]] <= insert_x0;
-      table_x1[table_count[3:0]] <= insert_x1;
-      table_y0[table_count[3:0]] <= insert_y0;
-      table_y1[table_count[3:0]] <= insert_y1;
-      table_layer[table_count[3:0]] <= insert_layer;
-      table_index[table_count[3:0]] <= insert_index;
+    if (window_valid && compare_done && !table_count[4]) begin
+      table_hidden[table_count[3:0]] <= window_hidden;
+      table_x0[table_count[3:0]] <= window_x0;
+      table_x1[table_count[3:0]] <= window_x1;
+      table_y0[table_count[3:0]] <= window_y0;
+      table_y1[table_count[3:0]] <= window_y1;
+      table_layer[table_count[3:0]] <= window_layer;
+      table_index[table_count[3:0]] <= window_index;
     end
   end
 
@@ -312,7 +336,7 @@ module mvc_binner_walk (
     if (!rst_n) begin
       flag_layer_conflict <= 1'b0;
     end else begin
-      flag_layer_conflict <= insert_valid && insert_conflict != 4'd0;
+      flag_layer_conflict <= window_valid && compare_done && window_conflict;
     end
   end
 
@@ -384,7 +408,7 @@ module mvc_binner_walk (
   logic walk_end;
 
   assign walk_end = list_done && !entry_wait && !entry_full && !word_busy && reads_out == 3'd0
-                    && !clip_valid && !insert_valid;
+                    && !clip_valid && !window_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
