@@ -153,7 +153,7 @@ module mvc_tb;
     return beat[63:62] == 2'd0 && beat[57:48] == 10'(address);
   endfunction
 
-  task automatic load_case(input string name);
+  task automatic load_config(input string name);
     logic [31:0] words [0:511];
     int          count;
     case_name = name;
@@ -163,18 +163,8 @@ module mvc_tb;
     config_count = 0;
     while (config_count < CONFIG_DEPTH && config_beat[config_count] !== '1)
       config_count = config_count + 1;
-    for (int i = 0; i < 4; i++)
-      frame_expected[i] = '1;
-    $readmemh({"tests/cases/", name, "/frame.hex"}, frame_expected);
-    u_sink.load(name);
     if (config_count == 0)
       fail($sformatf("case %s has no configuration", name));
-    if (u_sink.loaded != TILES)
-      fail($sformatf("case %s has %0d of %0d tile lines", name, u_sink.loaded, TILES));
-    if (frame_expected[3] === '1)
-      fail($sformatf("case %s has no frame expectations", name));
-    u_sink.status_known = 1;
-    u_sink.status_expected = frame_expected[0][15:0];
 
     // Rows in use, for runs that stop after the last tile row with content
     count = 0;
@@ -193,6 +183,24 @@ module mvc_tb;
         last_row = int'(words[4 * w][27:21]);
     $display("case %s: %0d configuration beats, %0d descriptors, content to tile row %0d",
              name, config_count, count, last_row);
+  endtask
+
+  task automatic load_tiles(input string name);
+    for (int i = 0; i < 4; i++)
+      frame_expected[i] = '1;
+    $readmemh({"tests/cases/", name, "/frame.hex"}, frame_expected);
+    if (frame_expected[3] === '1)
+      fail($sformatf("case %s has no frame expectations", name));
+    u_sink.load(name);
+    if (u_sink.loaded != TILES)
+      fail($sformatf("case %s has %0d of %0d tile lines", name, u_sink.loaded, TILES));
+    u_sink.status_known = 1;
+    u_sink.status_expected = frame_expected[0][15:0];
+  endtask
+
+  task automatic load_case(input string name);
+    load_config(name);
+    load_tiles(name);
   endtask
 
   // RESET
@@ -333,36 +341,52 @@ module mvc_tb;
   endtask
 
   task automatic test_reset();
-    int  first;
-    int  waited;
-    bit  fetching;
+    int first;
+    int waited;
+    bit fetching;
     load_case("reset");
     initial_reset();
-    first = first_write();
-    if (first < 0) begin
-      fail("case reset has no nonzero BACKGROUND or PRIM_COUNT write to offer after reset");
-      first = 0;
-    end
 
     // Traffic on all three ports when rst_n falls
     start_frame(-1);
-    wait_tiles(130);
+    wait_tiles(8);
     waited = 0;
-    while (waited < 4000 && !(src_tvalid && !u_source.offering_host && tile_tvalid && fetch_valid)) begin
+    while (waited < 200000 && !(src_tvalid && !u_source.offering_host && tile_tvalid && fetch_valid)) begin
       @(negedge clk_core);
       waited = waited + 1;
     end
     fetching = fetch_valid;
-    while (!(src_tvalid && !u_source.offering_host && tile_tvalid && u_source.in_flight() > 0)) begin
+    while (waited < 208000 && !(src_tvalid && !u_source.offering_host && tile_tvalid && u_source.in_flight() > 0)) begin
       @(negedge clk_core);
       waited = waited + 1;
     end
-    $display("reset at tile %0d beat %0d: pixel beat offered, tile beat offered, fetch_valid %b, %0d responses in flight",
-             u_sink.tile, u_sink.beat, fetching, u_source.in_flight());
+    if (waited >= 208000)
+      fail("no cycle with a pixel beat, a tile beat and a fetch in flight to reset into");
+    $display("reset at tile %0d beat %0d: pixel beat %b, tile beat %b, fetch_valid %b, %0d responses in flight",
+             u_sink.tile, u_sink.beat, src_tvalid && !u_source.offering_host, tile_tvalid, fetching,
+             u_source.in_flight());
+
+    // The frame after the reset runs another case, so that pixels, descriptors or
+    // glyphs left from the aborted frame would show in its background gutters.
+    load_config("gutter");
+    first = first_write();
+    if (first < 0) begin
+      fail("case gutter has no nonzero BACKGROUND or PRIM_COUNT write to offer after reset");
+      first = 0;
+    end
     pulse_reset(6, 1, config_beat[first]);
     frame_running = 0;
-    $display("beat offered after reset accepted %0d cycles after the internal reset released",
-             u_monitor.first_access_cycle - u_monitor.release_cycle);
+    load_tiles("gutter");
+    waited = 0;
+    while (u_monitor.first_access_cycle < 0 && waited < 64) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    if (u_monitor.first_access_cycle < 0)
+      fail("the beat offered after reset was not accepted within 64 cycles");
+    else
+      $display("beat offered after reset accepted %0d cycles after the internal reset released",
+               u_monitor.first_access_cycle - u_monitor.release_cycle);
 
     // Full frame with the register write taken in the first cycle
     start_frame(int'(config_beat[first][57:48]));
@@ -462,11 +486,6 @@ module mvc_tb;
         u_source.fetch_stalls = 1;
         u_sink.ready_mode = 2;
         test_frame("overlap", 0);
-      end
-      "gutter": begin
-        u_source.latency_random = 1;
-        u_sink.ready_mode = 1;
-        test_frame("gutter", 1);
       end
       "reset": begin
         u_source.latency_random = 1;

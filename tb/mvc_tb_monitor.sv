@@ -27,10 +27,11 @@ module mvc_tb_monitor (
   input  logic        frame_end
 );
 
-  // Model of the two-stage synchroniser. The check window runs from the edge
-  // after the internal reset asserts through the edge at which it releases.
+  // Model of the two-stage synchroniser. Port outputs must be low from the edge
+  // after the internal reset asserts through the first edge after it releases.
   logic        sync_first = 1'b1;
   logic        sync_second = 1'b1;
+  logic        sync_third = 1'b1;
   bit          armed = 0;
 
   bit          fetch_waiting = 0;
@@ -58,7 +59,7 @@ module mvc_tb_monitor (
 
   always @(posedge clk_core) begin
     bit in_reset;
-    in_reset = !sync_second;
+    in_reset = !sync_second || !sync_third;
 
     // RESET WINDOW
     if (in_reset) begin
@@ -82,7 +83,7 @@ module mvc_tb_monitor (
     // FIRST ACCESS AFTER RELEASE
     if (!in_reset && release_cycle >= 0 && first_access_cycle < 0 && src_tvalid && src_tready)
       first_access_cycle = cycle;
-    if (in_reset && sync_first) begin
+    if (!sync_second && sync_first) begin
       resets_seen = resets_seen + 1;
       release_cycle = cycle;
       first_access_cycle = -1;
@@ -118,6 +119,7 @@ module mvc_tb_monitor (
     // SYNCHRONISER MODEL
     if (in_reset)
       armed = 1;
+    sync_third <= sync_second;
     sync_second <= sync_first;
     sync_first <= rst_n;
   end

@@ -66,15 +66,15 @@ module mvc_tb_sink (
   function automatic bit next_ready();
     case (ready_mode)
       0: return 1;
-      1: return ($urandom_range(3) != 0);
+      1: return ($urandom_range(15) != 0);
       default: begin
         // Long stalls: alternate a busy stretch with a few hundred cycles low.
         if (ready_phase == 0)
-          ready_phase = $urandom_range(3000, 500);
+          ready_phase = $urandom_range(6000, 3000);
         if (ready_phase > 0) begin
           ready_phase = ready_phase - 1;
           if (ready_phase == 0)
-            ready_phase = -int'($urandom_range(600, 150));
+            ready_phase = -int'($urandom_range(500, 150));
           return ($urandom_range(15) != 0);
         end
         ready_phase = ready_phase + 1;

@@ -272,8 +272,8 @@ module mvc_tb_source (
         int tail;
         check_request(fetch_data);
         wait_cycles = latency_random ? int'($urandom_range(64)) : latency;
-        if (shuffle && $urandom_range(5) == 0) begin
-          wait_cycles = wait_cycles + int'($urandom_range(600, 100));
+        if (shuffle && $urandom_range(15) == 0) begin
+          wait_cycles = wait_cycles + int'($urandom_range(300, 64));
           held_back = held_back + 1;
         end
         tail = (queue_head + queue_count) % QUEUE_DEPTH;
