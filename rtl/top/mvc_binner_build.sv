@@ -81,6 +81,7 @@ module mvc_binner_build (
   logic [2:0]      queue_count;
 
   // READ ISSUE
+  logic [7:0] column_open;            // the column still takes entries in the write pass
   logic [8:0] read_address;
   logic       read_clash;
   logic       read_room;
@@ -91,7 +92,7 @@ module mvc_binner_build (
   assign read_clash = cfg_prim_we && cfg_prim_addr == read_address;
   assign read_room = ({1'b0, in_flight} + {1'b0, queue_count}) < 4'd4;
   assign reads_done = read_index == descriptors;
-  assign read_go = !reads_done && !read_clash && (phase == COUNT || (phase == WRITE && read_room));
+  assign read_go = !reads_done && !read_clash && (phase == COUNT || (phase == WRITE && read_room && column_open != 8'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,7 +183,6 @@ module mvc_binner_build (
   logic [7:0] writer_mask;
   logic [6:0] writer_index;
   logic [7:0] writer_lowest;
-  logic [7:0] column_open;
   logic [7:0] column_last;
   logic [8:0] writer_pointer;
   logic       writer_go;
@@ -213,7 +213,8 @@ module mvc_binner_build (
   assign writer_last = (writer_lowest & column_last) != 8'd0;
   assign writer_done = writer_valid && writer_mask == writer_lowest;
   assign writer_load = (!writer_valid || writer_done) && queue_count != 3'd0;
-  assign queue_push = phase == WRITE && hit_valid && hit_mask != 8'd0;
+  // Columns that are full drop out of the mask, so the writer spends no cycle on them.
+  assign queue_push = phase == WRITE && hit_valid && (hit_mask & column_open) != 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,7 +262,7 @@ module mvc_binner_build (
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_index[queue_write] <= hit_index;
-      queue_mask[queue_write] <= hit_mask;
+      queue_mask[queue_write] <= hit_mask & column_open;
     end
   end
 
@@ -315,7 +316,7 @@ module mvc_binner_build (
   // PHASES
   logic pass_done;
 
-  assign pass_done = reads_done && in_flight == 3'd0;
+  assign pass_done = (reads_done || phase == WRITE && column_open == 8'd0) && in_flight == 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
