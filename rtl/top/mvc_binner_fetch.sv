@@ -194,19 +194,16 @@ module mvc_binner_fetch #(
   logic [2:0]      ring_head;
   logic [2:0]      ring_tail;
   logic [3:0]      ring_count;
-  logic            head_began;
-  logic            head_ready;
+  logic            head_ready;            // the head request has waited out the DMA latency
   logic            deliver;
   logic [8:0]      backlog;               // beats requested and not yet delivered
   logic [3:0][8:0] engine_end;            // beats to deliver up to the end of each engine's last band
   logic [3:0][5:0] engine_beats;          // size of each engine's last band
+  logic            issued;                // an issue, entered in the model a cycle later
+  logic [1:0]      issued_engine;
+  logic [5:0]      issued_beats;
 
-  always_comb begin
-    logic [7:0] age;
-    age = now - ring_stamp[ring_head];
-    head_ready = head_began || age >= 8'(DMA_LATENCY);
-    deliver = ring_count != 4'd0 && head_ready && room;
-  end
+  assign deliver = ring_count != 4'd0 && head_ready && room;
 
   always_ff @(posedge clk) begin
     logic all_room;
@@ -305,7 +302,7 @@ module mvc_binner_fetch #(
     end
   end
 
-  assign issue = step == PICK && !fetch_valid && backlog <= 9'(ISSUE_AHEAD) && ring_count != 4'd8
+  assign issue = step == PICK && !fetch_valid && backlog <= 9'(ISSUE_AHEAD) && ring_count < 4'd7
                  && eligible != 4'd0;
 
   always_ff @(posedge clk) begin
@@ -349,29 +346,56 @@ module mvc_binner_fetch #(
   end
 
   // REQUESTS IN FLIGHT
+  // An issue enters the model a cycle after the fetch register loads, and the head's latency check is
+  // made a cycle ahead, to keep the ring multiplexers off the backlog adder.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+    end else begin
+      issued <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_engine <= winner_engine;
+    issued_beats <= band_beats[winner_engine];
+  end
+
+  logic       popped;
+  logic [7:0] head_age;
+  logic [7:0] next_age;
+
+  assign popped = deliver && ring_beats[ring_head] == 6'd1;
+  assign head_age = now - ring_stamp[ring_head];
+  assign next_age = now - ring_stamp[ring_head + 3'd1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_head <= 3'd0;
       ring_tail <= 3'd0;
       ring_count <= 4'd0;
-      head_began <= 1'b0;
+      head_ready <= 1'b0;
       backlog <= 9'd0;
       engine_end <= '0;
     end else begin
-      logic popped;
-      popped = deliver && ring_beats[ring_head] == 6'd1;
-      if (issue) begin
+      if (issued) begin
         ring_tail <= ring_tail + 3'd1;
       end
       if (popped) begin
         ring_head <= ring_head + 3'd1;
       end
-      ring_count <= ring_count + {3'd0, issue} - {3'd0, popped};
-      head_began <= deliver && !popped || head_began && !popped;
-      backlog <= backlog + (issue ? {3'd0, band_beats[winner_engine]} : 9'd0) - {8'd0, deliver};
+      ring_count <= ring_count + {3'd0, issued} - {3'd0, popped};
+      if (popped) begin
+        head_ready <= ring_count > 4'd1 && next_age >= 8'(DMA_LATENCY - 1);
+      end else if (ring_count == 4'd0) begin
+        head_ready <= 1'b0;
+      end else begin
+        head_ready <= head_ready || head_age >= 8'(DMA_LATENCY - 1);
+      end
+      backlog <= backlog + (issued ? {3'd0, issued_beats} : 9'd0) - {8'd0, deliver};
       for (int e = 0; e < 4; e++) begin
-        if (issue && winner_engine == 2'(e)) begin
-          engine_end[e] <= backlog + {3'd0, band_beats[e]} - {8'd0, deliver};
+        if (issued && issued_engine == 2'(e)) begin
+          engine_end[e] <= backlog + {3'd0, issued_beats} - {8'd0, deliver};
         end else if (deliver && engine_end[e] != 9'd0) begin
           engine_end[e] <= engine_end[e] - 9'd1;
         end
@@ -380,17 +404,15 @@ module mvc_binner_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      ring_beats[ring_tail] <= band_beats[winner_engine];
+    if (issued) begin
+      ring_beats[ring_tail] <= issued_beats;
       ring_stamp[ring_tail] <= now;
     end
     if (deliver) begin
       ring_beats[ring_head] <= ring_beats[ring_head] - 6'd1;
     end
-    for (int e = 0; e < 4; e++) begin
-      if (issue && winner_engine == 2'(e)) begin
-        engine_beats[e] <= band_beats[e];
-      end
+    if (issued) begin
+      engine_beats[issued_engine] <= issued_beats;
     end
   end
 
@@ -403,16 +425,16 @@ module mvc_binner_fetch #(
     end else begin
       for (int e = 0; e < 4; e++) begin
         logic pushed;
-        logic popped;
+        logic finished;
         pushed = push_valid && push_engine == 2'(e);
-        popped = issue && winner_engine == 2'(e) && band_last[e];
+        finished = issue && winner_engine == 2'(e) && band_last[e];
         if (pushed) begin
           queue_write[e] <= queue_write[e] + 2'd1;
         end
-        if (popped) begin
+        if (finished) begin
           queue_read[e] <= queue_read[e] + 2'd1;
         end
-        queue_count[e] <= queue_count[e] + {2'd0, pushed} - {2'd0, popped};
+        queue_count[e] <= queue_count[e] + {2'd0, pushed} - {2'd0, finished};
       end
     end
   end

@@ -363,14 +363,31 @@ module mvc_binner_jobs (
   end
 
   // ROW RELEASE
+  // Closed lists are counted a cycle after their end-of-list words.
   logic [1:0][6:0] closed_tiles;
   logic [1:0][2:0] closing;
+  logic [3:0]      closed;
+  logic [3:0]      closed_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closed <= 4'd0;
+    end else begin
+      closed <= push_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      closed_half[e] <= open_start[e][open_read[e]][9];
+    end
+  end
 
   always_comb begin
     closing = '0;
     for (int e = 0; e < 4; e++) begin
-      if (push_end[e]) begin
-        closing[open_start[e][open_read[e]][9]] = closing[open_start[e][open_read[e]][9]] + 3'd1;
+      if (closed[e]) begin
+        closing[closed_half[e]] = closing[closed_half[e]] + 3'd1;
       end
     end
   end
