@@ -253,7 +253,7 @@ module mvc_tb;
              u_source.fetches, u_source.beats, u_source.pixels, u_source.stall_cycles);
   endtask
 
-  task automatic check_interrupt();
+  task automatic check_interrupt(input bit by_reset);
     int waited;
     waited = 0;
     while (irq !== irq_enabled && waited < 32) begin
@@ -264,6 +264,17 @@ module mvc_tb;
       fail($sformatf("irq is %b 32 cycles after the last beat, IRQ_ENABLE %0d", irq, irq_enabled));
     else
       $display("irq %0d, %0d cycles after the last beat", irq_enabled, waited);
+
+    // A reset must drop irq at once and clear FRAME_DONE
+    if (by_reset) begin
+      pulse_reset(3, 0, '0);
+      repeat (64) begin
+        @(negedge clk_core);
+        if (irq !== 1'b0)
+          fail("irq high after a reset");
+      end
+      return;
+    end
 
     u_source.write(register_write(3, 32'hFF));
     waited = 0;
@@ -280,11 +291,11 @@ module mvc_tb;
     end
   endtask
 
-  task automatic run_frame(input bit full);
+  task automatic run_frame(input bit full, input bit clear_by_reset);
     if (full) begin
       wait_tiles(TILES);
       frame_running = 0;
-      check_interrupt();
+      check_interrupt(clear_by_reset);
     end else begin
       wait_tiles(content_tiles());
       frame_running = 0;
@@ -337,7 +348,7 @@ module mvc_tb;
     load_case(name);
     initial_reset();
     start_frame(-1);
-    run_frame(full);
+    run_frame(full, 0);
   endtask
 
   task automatic test_reset();
@@ -347,15 +358,17 @@ module mvc_tb;
     load_case("reset");
     initial_reset();
 
-    // Traffic on all three ports when rst_n falls
+    // Traffic on all three ports when rst_n falls. A waiting fetch request is
+    // held by fetch_ready low into the reset, so that its valid must drop.
     start_frame(-1);
     wait_tiles(8);
     waited = 0;
-    while (waited < 200000 && !(src_tvalid && !u_source.offering_host && tile_tvalid && fetch_valid)) begin
+    while (waited < 200000 && !(src_tvalid && !u_source.offering_host && tile_tvalid && fetch_valid && !fetch_ready)) begin
       @(negedge clk_core);
       waited = waited + 1;
     end
     fetching = fetch_valid;
+    u_source.fetch_hold = fetching;
     while (waited < 208000 && !(src_tvalid && !u_source.offering_host && tile_tvalid && u_source.in_flight() > 0)) begin
       @(negedge clk_core);
       waited = waited + 1;
@@ -375,6 +388,7 @@ module mvc_tb;
       first = 0;
     end
     pulse_reset(6, 1, config_beat[first]);
+    u_source.fetch_hold = 0;
     frame_running = 0;
     load_tiles("gutter");
     waited = 0;
@@ -390,7 +404,7 @@ module mvc_tb;
 
     // Full frame with the register write taken in the first cycle
     start_frame(int'(config_beat[first][57:48]));
-    run_frame(1);
+    run_frame(1, 1);
   endtask
 
   task automatic test_bus();
@@ -489,6 +503,7 @@ module mvc_tb;
       end
       "reset": begin
         u_source.latency_random = 1;
+        u_source.fetch_stalls = 1;
         u_sink.ready_mode = 1;
         test_reset();
       end

@@ -26,6 +26,7 @@ module mvc_tb_source (
   bit          latency_random = 0;
   int          latency = 32;
   bit          fetch_stalls = 0;
+  bit          fetch_hold = 0;       // keeps fetch_ready low
 
   // HOST WRITES
   logic [63:0] host_beat [0:HOST_DEPTH-1];
@@ -282,7 +283,7 @@ module mvc_tb_source (
         queue_count = queue_count + 1;
         fetches = fetches + 1;
       end
-      fetch_ready <= queue_count < QUEUE_DEPTH - 2 && (!fetch_stalls || $urandom_range(3) != 0);
+      fetch_ready <= queue_count < QUEUE_DEPTH - 2 && !fetch_hold && (!fetch_stalls || $urandom_range(3) != 0);
 
       // ADMISSION
       for (int s = 0; s < (shuffle ? SLOTS : 1); s++)
