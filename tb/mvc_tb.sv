@@ -249,8 +249,10 @@ module mvc_tb;
       fail($sformatf("%0d pixel beats returned, expected %0d", u_source.beats, frame_expected[2]));
     if (u_source.pixels != int'(frame_expected[3]))
       fail($sformatf("%0d valid window pixels, expected %0d", u_source.pixels, frame_expected[3]));
-    $display("fetch requests %0d, pixel beats %0d, window pixels %0d, source stalled %0d cycles",
-             u_source.fetches, u_source.beats, u_source.pixels, u_source.stall_cycles);
+    $display("fetch requests %0d, pixel beats %0d, window pixels %0d",
+             u_source.fetches, u_source.beats, u_source.pixels);
+    $display("source stalled by src_tready %0d cycles, idle with requests open %0d cycles",
+             u_source.stall_cycles, u_source.idle_cycles);
   endtask
 
   task automatic check_interrupt(input bit by_reset);

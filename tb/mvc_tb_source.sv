@@ -64,6 +64,7 @@ module mvc_tb_source (
   int          beats = 0;
   int          pixels = 0;
   longint      stall_cycles = 0;
+  longint      idle_cycles = 0;      // no beat offered while requests are open
   int          overtakes = 0;
   int          held_back = 0;
   int          errors = 0;
@@ -90,6 +91,7 @@ module mvc_tb_source (
     beats = 0;
     pixels = 0;
     stall_cycles = 0;
+    idle_cycles = 0;
     overtakes = 0;
     held_back = 0;
   endtask
@@ -329,6 +331,8 @@ module mvc_tb_source (
           end
         end
       end
+      if (!offering && in_flight() > 0)
+        idle_cycles = idle_cycles + 1;
       src_tvalid <= offering;
     end
   end
