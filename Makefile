@@ -1,0 +1,152 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(PROJECT_DIR)/flow/common.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+OPENROAD ?= openroad
+ENGINE := $(BUILD_DIR)/mvc_engine
+TOP := $(BUILD_DIR)/mvc_top
+SCRATCH := $(BUILD_DIR)/flow_scratch
+SCRIPTS := $(PROJECT_DIR)/flow/scripts
+
+# Every stage reruns only when the content of its inputs changes. The key of
+# a stage is a hash over its input files and settings, and the file is
+# rewritten only when that hash changes, so its date moves with the content.
+define content_key
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call run_openroad,LEVEL_DIR,SCRIPT,LOG,SDC,MORE_ENVIRONMENT)
+define run_openroad
+	@mkdir -p $(1)/logs
+	cd $(1) && PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  LEVEL_DIR=$(1) SDC_FILE=$(4) $(5) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(SCRIPTS)/$(2) 2>&1 | tee $(1)/logs/$(3).log
+endef
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(THREADS) \
+  ENGINE_SDC=$(ENGINE_SDC) TOP_SDC=$(TOP_SDC)
+
+.PHONY: all synth-engine floorplan-engine place-engine abstract-engine \
+  synth-top floorplan-top place-top ci-engine-gpl images clean FORCE
+
+all: place-top
+
+# ---------------------------------------------------------------- SRAM VIEWS
+
+$(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(SCRIPTS)/macro_views.py
+	@mkdir -p $(@D)
+	python3 $(SCRIPTS)/macro_views.py lef $< $@
+
+$(SRAM_VIEW_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib $(SCRIPTS)/macro_views.py
+	@mkdir -p $(@D)
+	python3 $(SCRIPTS)/macro_views.py lib $< $@
+
+# ---------------------------------------------------------------- SYNTHESIS
+
+synth-engine: $(ENGINE)/1_synth.v
+synth-top: $(TOP)/1_synth.v
+
+$(ENGINE)/synth.key: FORCE
+	$(call content_key,$@,$(ENGINE_RTL) $(ENGINE_SDC) $(PROJECT_DIR)/flow/engine/config.mk $(PROJECT_DIR)/flow/common.mk)
+
+$(TOP)/synth.key: $(SRAM_LIBS) FORCE
+	$(call content_key,$@,$(TOP_RTL) $(TOP_SDC) $(SRAM_LIBS) $(PROJECT_DIR)/flow/top/config.mk $(PROJECT_DIR)/flow/common.mk)
+
+# The black-box engines keep their parameters in the top netlist, which the
+# OpenROAD reader does not accept, so they are dropped from the copy.
+$(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/synth.key
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(patsubst mvc_%,%,$*)/config.mk \
+	  WORK_HOME=$(BUILD_DIR)/$*/orfs do-yosys-canonicalize do-yosys
+	perl -0pe 's/\bmvc_engine\s+#\(.*?\)\s*(u_\w+)/mvc_engine $$1/gs' \
+	  $(BUILD_DIR)/$*/orfs/results/$(PLATFORM)/$*/base/1_2_yosys.v > $@
+	cp $(BUILD_DIR)/$*/orfs/reports/$(PLATFORM)/$*/base/synth_stat.txt $(BUILD_DIR)/$*/1_synth_stat.txt
+	python3 $(SCRIPTS)/cell_count.py $(BUILD_DIR)/$*/1_synth_stat.txt | tee $(BUILD_DIR)/$*/1_synth_cells.txt
+
+# ---------------------------------------------------------------- ENGINE
+
+LOAD := $(SCRIPTS)/load.tcl
+SIZES_INPUTS := $(SCRIPTS)/sizes.tcl $(ENGINE)/1_synth.v $(ENGINE)/1_synth_stat.txt $(TOP)/1_synth_stat.txt $(SRAM_LEFS)
+ENGINE_VIEWS := $(ENGINE)/views/mvc_engine.lef $(ENGINE)/views/mvc_engine_slow.lib \
+  $(ENGINE)/views/mvc_engine_typical.lib $(ENGINE)/views/mvc_engine_fast.lib
+
+floorplan-engine: $(ENGINE)/2_floorplan.odb
+place-engine: $(ENGINE)/4_place_timing.rpt
+abstract-engine: $(ENGINE_VIEWS)
+
+$(ENGINE)/floorplan.key: $(ENGINE)/1_synth.v $(TOP)/1_synth.v $(SRAM_LEFS) FORCE
+	$(call content_key,$@,$(SIZES_INPUTS) $(LOAD) $(SCRIPTS)/floorplan_engine.tcl $(ENGINE_SDC))
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.key
+	$(call run_openroad,$(ENGINE),floorplan_engine.tcl,2_floorplan,$(ENGINE_SDC))
+
+$(ENGINE)/pdn.key: $(ENGINE)/2_floorplan.odb FORCE
+	$(call content_key,$@,$(ENGINE)/2_floorplan.odb $(LOAD) $(SCRIPTS)/pdn_engine.tcl $(ENGINE_SDC))
+$(ENGINE)/3_pdn.odb: $(ENGINE)/pdn.key
+	$(call run_openroad,$(ENGINE),pdn_engine.tcl,3_pdn,$(ENGINE_SDC))
+
+$(ENGINE)/place.key: $(ENGINE)/3_pdn.odb FORCE
+	$(call content_key,$@,$(ENGINE)/3_pdn.odb $(LOAD) $(SCRIPTS)/place.tcl $(ENGINE_SDC))
+$(ENGINE)/4_place.odb: $(ENGINE)/place.key
+	$(call run_openroad,$(ENGINE),place.tcl,4_place,$(ENGINE_SDC))
+
+$(ENGINE)/abstract.key: $(ENGINE)/4_place.odb FORCE
+	$(call content_key,$@,$(ENGINE)/4_place.odb $(LOAD) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/macro_views.py $(ENGINE_SDC))
+$(ENGINE_VIEWS) &: $(ENGINE)/abstract.key
+	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_slow,$(ENGINE_SDC),CORNERS=slow)
+	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_typical,$(ENGINE_SDC),CORNERS=typical)
+	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_fast,$(ENGINE_SDC),CORNERS=fast)
+
+# ---------------------------------------------------------------- TOP
+
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/4_place_timing.rpt
+
+$(TOP)/floorplan.key: $(TOP)/1_synth.v $(ENGINE)/1_synth.v $(ENGINE_VIEWS) $(SRAM_LEFS) FORCE
+	$(call content_key,$@,$(SIZES_INPUTS) $(TOP)/1_synth.v $(ENGINE_VIEWS) $(LOAD) $(SCRIPTS)/floorplan_top.tcl $(TOP_SDC))
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.key
+	$(call run_openroad,$(TOP),floorplan_top.tcl,2_floorplan,$(TOP_SDC))
+
+$(TOP)/pdn.key: $(TOP)/2_floorplan.odb FORCE
+	$(call content_key,$@,$(TOP)/2_floorplan.odb $(ENGINE_VIEWS) $(LOAD) $(SCRIPTS)/pdn_top.tcl $(TOP_SDC))
+$(TOP)/3_pdn.odb: $(TOP)/pdn.key
+	$(call run_openroad,$(TOP),pdn_top.tcl,3_pdn,$(TOP_SDC))
+
+$(TOP)/place.key: $(TOP)/3_pdn.odb FORCE
+	$(call content_key,$@,$(TOP)/3_pdn.odb $(ENGINE_VIEWS) $(LOAD) $(SCRIPTS)/place.tcl $(TOP_SDC))
+$(TOP)/4_place.odb: $(TOP)/place.key
+	$(call run_openroad,$(TOP),place.tcl,4_place,$(TOP_SDC))
+
+# ---------------------------------------------------------------- REPORTS
+
+$(BUILD_DIR)/%/4_place_timing.rpt: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/report.tcl
+	$(call run_openroad,$(BUILD_DIR)/$*,report.tcl,4_report,$(if $(filter mvc_top,$*),$(TOP_SDC),$(ENGINE_SDC)),STAGE=4_place)
+
+# ---------------------------------------------------------------- CI
+
+# The engine's flow through placement, then the checks. The run fails on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or cell, or a supply pin off the grid. Legality needs the legalized
+# database and the scan check needs the stitched chains, so the checks read
+# the placed database rather than the global placement alone.
+ci-engine-gpl: $(ENGINE)/4_place.odb
+	$(call run_openroad,$(ENGINE),ci_checks.tcl,ci_checks,$(ENGINE_SDC))
+
+# ---------------------------------------------------------------- PICTURES
+
+images: runs/mvc_engine_place.png runs/mvc_top_place.png
+
+runs/%_place.png: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/image.tcl
+	@mkdir -p runs
+	$(call run_openroad,$(BUILD_DIR)/$*,image.tcl,image,$(if $(filter mvc_top,$*),$(TOP_SDC),$(ENGINE_SDC)),IMAGE=$(PROJECT_DIR)/$@)
+
+clean:
+	rm -rf $(ENGINE) $(TOP) $(SCRATCH)
+
+FORCE:

@@ -1,0 +1,53 @@
+set level_dir $::env(LEVEL_DIR)
+set design [file tail $level_dir]
+set build_dir $::env(PROJECT_DIR)/build
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_view_dir $build_dir/mvc_top/views
+set engine_view_dir $build_dir/mvc_engine/views
+set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+set sdc_file $::env(SDC_FILE)
+
+proc load_design { input } {
+  global design platform_dir cell_lib_dir sram_view_dir engine_view_dir srams sdc_file
+
+  if { [file extension $input] eq ".v" } {
+    read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+    if { $design eq "mvc_top" } {
+      foreach sram $srams {
+        read_lef $sram_view_dir/$sram.lef
+      }
+      read_lef $engine_view_dir/mvc_engine.lef
+    }
+  } else {
+    read_db $input
+  }
+
+  # The SRAMs have a typical view only, which stands in at every corner.
+  set corners [expr { [info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast} }]
+  set cell_libs [dict create slow sky130_fd_sc_hd__ss_100C_1v60 typical sky130_fd_sc_hd__tt_025C_1v80 \
+    fast sky130_fd_sc_hd__ff_n40C_1v95]
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $cell_lib_dir/[dict get $cell_libs $corner].lib
+    if { $design eq "mvc_top" } {
+      foreach sram $srams {
+        read_liberty -corner $corner $sram_view_dir/${sram}_TT_1p8V_25C.lib
+      }
+      read_liberty -corner $corner $engine_view_dir/mvc_engine_$corner.lib
+    }
+  }
+
+  if { [file extension $input] eq ".v" } {
+    read_verilog $input
+    link_design $design
+  }
+
+  # Probe cells carry metal on every layer, and the lpflow cells need a
+  # second supply that this design does not have.
+  set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,169 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+load_design $level_dir/3_pdn.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chains 4
+
+# SCAN FLOPS
+# Every flop becomes its scan twin in place: dfxtp to sdfxtp, edfxtp to
+# sedfxtp and so on, with SCE on scan_en. The reset synchronizer stays out
+# of the chains, so that no chain can end on its first stage.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set flops {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} [[$inst getMaster] getName] -> base] } {
+    continue
+  }
+  if { [string match *u_reset_sync/* [$inst getName]] } {
+    continue
+  }
+  set scan_master [$db findMaster sky130_fd_sc_hd__s$base]
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" } {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SCE] connect $scan_en_net
+  lappend flops $flop
+}
+global_connect
+puts "SCAN [llength $flops] flops swapped"
+
+# The engine's RTL ties scan_out low. The ties go now, before the placer
+# and resizer know them, and the chains drive the ports after placement.
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  foreach iterm [[[$block findBTerm scan_out\[$chain\]] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
+      set tie [$iterm getInst]
+      $iterm disconnect
+      if { [[$tie findITerm HI] getNet] eq "NULL" && [[$tie findITerm LO] getNet] eq "NULL" } {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+}
+
+# BUFFERS
+# Synthesis buffers go, every port gets its own buffer, and high-fanout nets
+# such as scan_en get buffer trees before the placer sees them.
+remove_buffers
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design -pre_placement
+
+# GLOBAL PLACEMENT
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isCore] } {
+    set cell_area [expr { $cell_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6 }]
+  }
+}
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free_area [expr { $free_area + [$box dx] * [$box dy] / 1e6 }]
+}
+set density [format %.2f [expr { min(0.9, $cell_area / $free_area + 0.1) }]]
+puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
+global_placement -density $density -timing_driven -routability_driven
+
+# SCAN CHAINS
+# Flops are cut into four strips of equal count from south to north, and
+# each strip is walked in 20 um columns, up one column and down the next.
+# The engine's chains run west to east, from scan_in to scan_out. At the
+# top they run east to west, so that each ends beside engine 0 and its
+# scan_in pin.
+set column 20.0
+
+proc inner_net { port } {
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    if { [string match sky130_fd_sc_hd__buf_* [[[$iterm getInst] getMaster] getName]] } {
+      set pin [expr { [$port getIoType] eq "INPUT" ? "X" : "A" }]
+      return [[[$iterm getInst] findITerm $pin] getNet]
+    }
+  }
+  return $net
+}
+set die [$block getDieArea]
+set positions {}
+foreach flop $flops {
+  set box [$flop getBBox]
+  lappend positions [list $flop [expr { ([$box xMin] + [$box xMax]) / 2e3 }] [expr { ([$box yMin] + [$box yMax]) / 2e3 }]]
+}
+set positions [lsort -real -index 2 $positions]
+set per_chain [expr { int(ceil([llength $positions] / double($chains))) }]
+set open_outputs 0
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set strip [lrange $positions [expr { $chain * $per_chain }] [expr { ($chain + 1) * $per_chain - 1 }]]
+  set keyed {}
+  foreach item $strip {
+    lassign $item flop x y
+    if { $design eq "mvc_top" } {
+      set x [expr { [$die xMax] / 1e3 - $x }]
+    }
+    set index [expr { int($x / $column) }]
+    set key [expr { $index % 2 ? -$y : $y }]
+    lappend keyed [list $flop $index $key]
+  }
+  set order [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+
+  set head_net [inner_net [$block findBTerm scan_in\[$chain\]]]
+  set tail_pins {}
+  foreach iterm [$head_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend tail_pins $iterm
+      $iterm disconnect
+    }
+  }
+  set previous_net $head_net
+  foreach item $order {
+    set flop [lindex $item 0]
+    [$flop findITerm SCD] connect $previous_net
+    set q [$flop findITerm Q]
+    if { [$q getNet] eq "NULL" } {
+      set net [odb::dbNet_create $block scan_q_[incr open_outputs]]
+      $q connect $net
+    }
+    set previous_net [$q getNet]
+  }
+
+  # A negative-level latch closes the chain, so that the next segment,
+  # clocked from another branch of the tree, samples it a half cycle late.
+  set last [lindex $order end 0]
+  set latch [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__dlxtn_1] scan_lockup_$chain]
+  $latch setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $previous_net
+  [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+  if { [llength $tail_pins] > 0 } {
+    set tail_net [odb::dbNet_create $block scan_link_$chain]
+    foreach iterm $tail_pins {
+      $iterm connect $tail_net
+    }
+  } else {
+    set tail_net [inner_net [$block findBTerm scan_out\[$chain\]]]
+  }
+  [$latch findITerm Q] connect $tail_net
+  puts "SCAN chain $chain: [llength $order] flops"
+}
+global_connect
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $level_dir/4_place.odb
