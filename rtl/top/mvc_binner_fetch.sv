@@ -41,7 +41,7 @@ module mvc_binner_fetch #(
   // layer [10:7], descriptor index [6:0]. Rows are relative to the tile.
 
   localparam int SLOT_CYCLES = 128;
-  localparam int SLOT_TAIL = 24;      // an announced tile starts this long before the one ahead of it ends
+  localparam int SLOT_TAIL = 24;      // an engine stays busy this long after the next announce
 
   // WINDOW QUEUES
   logic [3:0][3:0][22:0] queue;
