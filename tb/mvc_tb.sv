@@ -130,7 +130,6 @@ module mvc_tb;
 
   // CASE DATA
   string       test = "workload";
-  string       case_name;
   logic [63:0] config_beat [0:CONFIG_DEPTH-1];
   int          config_count = 0;
   logic [31:0] frame_expected [0:3];
@@ -156,7 +155,6 @@ module mvc_tb;
   task automatic load_config(input string name);
     logic [31:0] words [0:511];
     int          count;
-    case_name = name;
     for (int i = 0; i < CONFIG_DEPTH; i++)
       config_beat[i] = '1;
     $readmemh({"tests/cases/", name, "/config.hex"}, config_beat);
@@ -470,7 +468,7 @@ module mvc_tb;
       end
       "spread": begin
         // The first 17 tile rows hold a full row of windows and one row of window
-        // edges, which is enough to show a source stall, at a fifth of a frame.
+        // edges, which is enough to show a source stall at a quarter of the cost.
         u_source.latency_random = 1;
         load_case("workload");
         initial_reset();

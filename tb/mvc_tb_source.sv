@@ -266,7 +266,7 @@ module mvc_tb_source (
         end
         offering = 0;
       end
-      if (src_tvalid && !src_tready && !offering_host)
+      if (src_tvalid && !src_tready)
         stall_cycles = stall_cycles + 1;
 
       // FETCH REQUESTS
