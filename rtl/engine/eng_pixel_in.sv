@@ -38,12 +38,6 @@ module eng_pixel_in (
     logic        last;
   } beat_t;
 
-  typedef struct packed {
-    logic [8:0]  address;
-    logic [23:0] colour;
-    logic [3:0]  layer;
-  } pixel_t;
-
   beat_t      head;
   beat_t      spare;
   beat_t      incoming;
@@ -52,30 +46,32 @@ module eng_pixel_in (
   logic [1:0] awaiting;
   logic [6:0] expected [1:0];
   logic [6:0] received [1:0];
-  pixel_t     queue [1:0];
+  logic [8:0]  queue_address [1:0];
+  logic [23:0] queue_colour  [1:0];
+  logic [3:0]  queue_layer   [1:0];
   logic       queue_head;
   logic [1:0] queue_count;
 
-  assign incoming = '{data: pix_data, mask: pix_mask, pos: pix_pos, half: pix_half, layer: pix_layer, last: pix_last};
+  assign incoming = {pix_data, pix_mask, pix_pos, pix_half, pix_layer, pix_last};
 
   // SPLIT
   // Beats move into the pixel queue whenever it has room, whatever the grant,
   // so a grant only moves the queue head.
-  logic   head_drop;
-  logic   head_empty;
-  logic   split;
-  logic   pop;
-  logic   accept;
-  pixel_t split_pixel;
+  logic        head_drop;
+  logic        head_empty;
+  logic        split;
+  logic        pop;
+  logic        accept;
+  logic [8:0]  split_address;
+  logic [23:0] split_colour;
 
   assign head_drop   = head_valid && !awaiting[head.half];
   assign head_empty  = head_valid && awaiting[head.half] && head.mask == 2'b00;
   assign split       = head_valid && awaiting[head.half] && head.mask != 2'b00 && queue_count != 2'd2;
   assign pop         = head_drop || head_empty || (split && head.mask != 2'b11);
   assign accept      = pix_valid && pix_ready;
-  assign split_pixel = '{address: {head.half, head.pos, !head.mask[0]},
-                         colour:  head.mask[0] ? head.data[23:0] : head.data[47:24],
-                         layer:   head.layer};
+  assign split_address = {head.half, head.pos, !head.mask[0]};
+  assign split_colour  = head.mask[0] ? head.data[23:0] : head.data[47:24];
 
   // BEAT BUFFER
   logic head_valid_next;
@@ -133,14 +129,16 @@ module eng_pixel_in (
 
   always_ff @(posedge clk_core) begin
     if (split) begin
-      queue[queue_head ^ queue_count[0]] <= split_pixel;
+      queue_address[queue_head ^ queue_count[0]] <= split_address;
+      queue_colour[queue_head ^ queue_count[0]]  <= split_colour;
+      queue_layer[queue_head ^ queue_count[0]]   <= head.layer;
     end
   end
 
   assign candidate_valid   = queue_count != 2'd0;
-  assign candidate_address = queue[queue_head].address;
-  assign candidate_colour  = queue[queue_head].colour;
-  assign candidate_layer   = queue[queue_head].layer;
+  assign candidate_address = queue_address[queue_head];
+  assign candidate_colour  = queue_colour[queue_head];
+  assign candidate_layer   = queue_layer[queue_head];
 
   // RESPONSE COUNT
   logic counted;
@@ -179,10 +177,10 @@ module eng_pixel_in (
   always_comb begin
     queued = 2'b00;
     if (queue_count != 2'd0) begin
-      queued[queue[queue_head].address[8]] = 1'b1;
+      queued[queue_address[queue_head][8]] = 1'b1;
     end
     if (queue_count == 2'd2) begin
-      queued[queue[!queue_head].address[8]] = 1'b1;
+      queued[queue_address[!queue_head][8]] = 1'b1;
     end
   end
 
