@@ -432,8 +432,10 @@ module mvc_tb;
 
   task automatic finish();
     int total;
-    $display("tiles checked %0d, free %0d, mismatched %0d, tile stream stalled %0d cycles",
-             u_sink.tiles_checked, u_sink.tiles_free, u_sink.tiles_mismatched, u_sink.stall_cycles);
+    $display("tiles checked %0d, free %0d, mismatched %0d",
+             u_sink.tiles_checked, u_sink.tiles_free, u_sink.tiles_mismatched);
+    $display("tile stream held by tile_tready %0d cycles, idle inside a frame %0d cycles",
+             u_sink.stall_cycles, u_sink.gap_cycles);
     $display("resets %0d, reset edges checked %0d, bus words compared %0d",
              u_monitor.resets_seen, u_monitor.reset_edges, u_bus.compared);
     total = errors + u_source.errors + u_sink.errors + u_monitor.errors + u_bus.errors;

@@ -40,6 +40,7 @@ module mvc_tb_sink (
   logic [15:0] status_seen;
   int          ready_phase = 0;
   longint      stall_cycles = 0;
+  longint      gap_cycles = 0;       // tile_tvalid low inside a frame
 
   // RESULTS
   int          tiles_checked = 0;
@@ -153,6 +154,8 @@ module mvc_tb_sink (
 
     if (tile_tvalid && !tile_tready)
       stall_cycles = stall_cycles + 1;
+    if (!tile_tvalid && (tile > 0 || beat > 0))
+      gap_cycles = gap_cycles + 1;
     tile_tready <= next_ready();
   end
 
