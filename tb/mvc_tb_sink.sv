@@ -33,11 +33,9 @@ module mvc_tb_sink (
   int          beat = 0;
   int          tiles_seen = 0;
   logic [31:0] signature = FNV_OFFSET;
-  int          frames_done = 0;
   longint      first_beat_cycle = -1;
   longint      last_beat_cycle = -1;
   longint      tile_end_cycle = -1;
-  logic [15:0] status_seen;
   int          ready_phase = 0;
   longint      stall_cycles = 0;
   longint      gap_cycles = 0;       // tile_tvalid low inside a frame
@@ -113,9 +111,7 @@ module mvc_tb_sink (
       if (!last && tile_tdata[63:48] !== 16'd0)
         fail($sformatf("tile %0d beat %0d: bits 63:48 are %h, expected zero", tile, beat, tile_tdata[63:48]));
       if (last) begin
-        status_seen = tile_tdata[63:48];
         last_beat_cycle = cycle;
-        frames_done = frames_done + 1;
         frame_end <= 1'b1;
         if (tile_tdata[48] !== 1'b1)
           fail($sformatf("last beat of the frame without FRAME_DONE, status %h", tile_tdata[63:48]));
