@@ -320,6 +320,7 @@ module eng_overlay (
       default: request_code = glyph_codes[34:28];
     endcase
   end
+
   assign row_advance   = shape_row || (request_next && request_load && request_slot == glyph_slots - 2'd1);
 
   always_ff @(posedge clk_core) begin
