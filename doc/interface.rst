@@ -367,8 +367,10 @@ set during the frame.
 Fetch requests
 --------------
 
-The tile issuer sends one request for each band of four rows (rows 4b to
-4b+3 of the tile) in which a fetched window has a visible row.
+The tile issuer sends one request for each band of two rows (rows 2b and
+2b+1 of the tile) in which a fetched window has a visible row. A band holds
+at most 32 pixels, so one response fills an engine's router FIFO by at most
+half while the engine drains it.
 
 .. list-table::
    :header-rows: 1
@@ -381,13 +383,13 @@ The tile issuer sends one request for each band of four rows (rows 4b to
      - tile column
    * - 20:14
      - tile row
-   * - 22:21
+   * - 23:21
      - band b
-   * - 23
+   * - 24
      - tile-buffer half, chosen by the issuer, to be echoed
-   * - 27:24
+   * - 28:25
      - window layer, to be echoed
-   * - 31:28
+   * - 31:29
      - zero
 
 The DMA answers each request with one response: every pixel of the window
@@ -616,7 +618,7 @@ Job words
    * - 0
      - tile header
      - tile column [6:0], tile row [13:7], half [14], responses to expect
-       [21:15] (0 to 64)
+       [22:15] (0 to 128)
    * - 1
      - background
      - colour [23:0]; always the word after a tile header
