@@ -167,6 +167,11 @@ def trace_chains(block):
         net = start.getNet() if start is not None else None
         seen = set()
         while net is not None:
+            drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+            if len(drivers) > 1:
+                names = ", ".join(f"{i.getInst().getName()}/{i.getMTerm().getName()}" for i in drivers)
+                chain["fault"] = f"net {net.getName()} has {len(drivers)} drivers ({names})"
+                break
             found = sinks(net)
             if len(found) != 1:
                 chain["fault"] = f"net {net.getName()} reaches {len(found)} scan inputs"
