@@ -19,6 +19,7 @@ ASPECT = 2.5
 ASPECT_TOLERANCE = 0.005
 ENGINE_CHANNEL_UM = 40.0
 SCAN_CHAINS = 4
+PLACED_STAGE = 4
 SIGNAL_TOP_LAYER = "met4"
 ENGINE_COPIES = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
 PIN_SIDES = {
@@ -398,7 +399,7 @@ def check_bus_heights(report, facts):
                 "top bus pins at the engines' pin heights" if not faults else ", ".join(faults[:6]))
 
 
-def check_macros(report, facts):
+def check_macros(report, facts, placed):
     macros = facts["macros"]
     engines = sorted((m for m in macros if m["master"] == "mvc_engine"), key=lambda m: m["box"][0])
     srams = [m for m in macros if m["master"].startswith("sky130_sram_")]
@@ -422,6 +423,10 @@ def check_macros(report, facts):
     missing = [m["name"] for m in srams if not m["halo"] or min(m["halo"]) <= 0]
     report.item("mvc_top/macros/halos", not missing and srams,
                 "every SRAM has a keep-out" if not missing else f"no keep-out: {', '.join(missing)}")
+    # Before placement, tie cells stand at the pins they feed until the
+    # legaliser moves them into the rows.
+    if not placed:
+        return
     intruders = {n: c for n, c in facts["halo_intrusions"].items() if c}
     report.item("mvc_top/macros/keep_out", not intruders,
                 "no standard cell inside a macro or its keep-out" if not intruders
@@ -500,6 +505,11 @@ def check_level(report, level, build_dir, flow_dir, settings_only):
     if not floorplan.exists() or latest is None:
         report.item(f"{level}/database", False, f"no floorplan database under {level_dir}")
         return
+    stale = latest.stat().st_mtime < floorplan.stat().st_mtime
+    if stale:
+        report.item(f"{level}/database", False,
+                    f"{latest.name} is older than {floorplan.name}, so only the floorplan is judged")
+        latest = floorplan
     try:
         start = read_facts(floorplan)
         facts = start if latest == floorplan else read_facts(latest)
@@ -510,10 +520,14 @@ def check_level(report, level, build_dir, flow_dir, settings_only):
     check_utilization(report, level, start)
     check_outline(report, level, facts)
     check_pins(report, level, facts)
+    placed = int(latest.name.split("_")[0]) >= PLACED_STAGE
     if level == "mvc_top":
-        check_macros(report, facts)
+        check_macros(report, facts, placed)
     check_layers(report, level, facts)
-    check_chains(report, level, facts)
+    if placed:
+        check_chains(report, level, facts)
+    else:
+        report.item(f"{level}/scan/chains", False, f"{latest.name} is not placed, and chains are stitched in placement")
 
 
 def main():

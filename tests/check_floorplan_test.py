@@ -7,12 +7,12 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_floorplan.py"
-ENGINE = ROOT / "build" / "mvc_engine"
 
+# ENGINE DAMAGE
 # One east bus pin is moved to the north edge, so its side and its bit's
 # height both break, and one scan flop loses its scan input, which cuts a
 # chain.
-BREAK_DATABASE = """
+BREAK_ENGINE = """
 import sys
 import odb
 db = odb.dbDatabase.create()
@@ -32,54 +32,90 @@ flop.findITerm("SCD").disconnect()
 odb.write_db(db, sys.argv[1])
 """
 
+# TOP DAMAGE
+# Tile buffer 1 loses its mirror and engine 2 moves 10 um east, which breaks
+# the orientation and both channels beside it.
+BREAK_TOP = """
+import sys
+import odb
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+buffer = block.findInst("u_tbuf1/u_sram/u_macro")
+buffer.setPlacementStatus("PLACED")
+buffer.setOrient("R0")
+engine = block.findInst("u_engine2")
+engine.setPlacementStatus("PLACED")
+x, y = engine.getLocation()
+engine.setLocation(x + 10000, y)
+odb.write_db(db, sys.argv[1])
+"""
 
-def run_check(build, flow):
-    command = [sys.executable, str(CHECK), "mvc_engine", "--build", str(build), "--flow", str(flow),
+CASES = {
+    "mvc_engine": {
+        "damage": BREAK_ENGINE,
+        "settings": [("scripts/sizes.tcl", "set engine_utilization 0.52", "set engine_utilization 0.50"),
+                     ("scripts/place.tcl", "set chains 4", "set chains 3")],
+        "expected": ["FAIL  mvc_engine/settings/utilization: 50%",
+                     "FAIL  mvc_engine/settings/scan_chains: 3",
+                     "FAIL  mvc_engine/pins/sides: 595 signal pins, wrong side: bus_out_data[5] north (plan east)",
+                     "FAIL  mvc_engine/pins/bus_offsets: bus_data[5] at",
+                     "FAIL  mvc_engine/scan/chains: chain"],
+    },
+    "mvc_top": {
+        "damage": BREAK_TOP,
+        "settings": [("scripts/sizes.tcl", "set aspect 2.5", "set aspect 2.4")],
+        "expected": ["FAIL  mvc_top/settings/aspect: 2.4",
+                     "FAIL  mvc_top/macros/orientation:",
+                     "wrong: u_tbuf1/u_sram/u_macro R0",
+                     "FAIL  mvc_top/macros/engine_row: u_engine0 u_engine1 u_engine2 u_engine3 west to east, "
+                     "channels 40.0, 50.0, 30.0 um"],
+    },
+}
+
+
+def run_case(level, scratch):
+    case = CASES[level]
+    source = ROOT / "build" / level
+    databases = sorted(source.glob("[0-9]_*.odb"), key=lambda p: int(p.name.split("_")[0]))
+    if not (source / "2_floorplan.odb").exists():
+        return [f"no floorplan database under {source}"]
+
+    # Copies in stage order, so that each is newer than the one before
+    build = scratch / "build"
+    (build / level).mkdir(parents=True)
+    for database in databases:
+        shutil.copy(database, build / level / database.name)
+    flow = scratch / "flow"
+    shutil.copytree(ROOT / "flow", flow)
+    for name, old, new in case["settings"]:
+        path = flow / name
+        text = path.read_text()
+        if old not in text:
+            return [f"{name} no longer holds '{old}'"]
+        path.write_text(text.replace(old, new))
+    script = scratch / "damage.py"
+    script.write_text(case["damage"])
+    subprocess.run(["openroad", "-python", "-no_splash", str(script), str(build / level / databases[-1].name)],
+                   check=True, capture_output=True)
+
+    command = [sys.executable, str(CHECK), level, "--build", str(build), "--flow", str(flow),
                "--pending", str(build / "no_pending_rows")]
     result = subprocess.run(command, capture_output=True, text=True)
-    return result.returncode, result.stdout + result.stderr
+    output = result.stdout + result.stderr
+    print(output)
+    failures = [f"missing: {line}" for line in case["expected"] if line not in output]
+    if result.returncode == 0:
+        failures.append("the check passed on the bad inputs")
+    return failures
 
 
 def main():
-    databases = sorted(ENGINE.glob("[0-9]_*.odb"))
-    if not (ENGINE / "2_floorplan.odb").exists():
-        print(f"FAIL  no engine floorplan database under {ENGINE}")
-        return 1
-
+    levels = sys.argv[1:] or ["mvc_engine"]
     failures = []
-    with tempfile.TemporaryDirectory() as scratch:
-        scratch = Path(scratch)
-
-        # BAD INPUTS
-        build = scratch / "build"
-        (build / "mvc_engine").mkdir(parents=True)
-        for database in databases:
-            shutil.copy(database, build / "mvc_engine" / database.name)
-        flow = scratch / "flow"
-        shutil.copytree(ROOT / "flow", flow)
-        sizes = flow / "scripts" / "sizes.tcl"
-        sizes.write_text(sizes.read_text().replace("set engine_utilization 0.52", "set engine_utilization 0.50"))
-        place = flow / "scripts" / "place.tcl"
-        place.write_text(place.read_text().replace("set chains 4", "set chains 3"))
-        script = scratch / "break_database.py"
-        script.write_text(BREAK_DATABASE)
-        latest = max(build.glob("mvc_engine/[0-9]_*.odb"), key=lambda p: int(p.name.split("_")[0]))
-        subprocess.run(["openroad", "-python", "-no_splash", str(script), str(latest)],
-                       check=True, capture_output=True)
-
-        code, output = run_check(build, flow)
-        expected = ["FAIL  mvc_engine/settings/utilization: 50%",
-                    "FAIL  mvc_engine/settings/scan_chains: 3",
-                    "FAIL  mvc_engine/pins/sides: 595 signal pins, wrong side: bus_out_data[5] north (plan east)",
-                    "FAIL  mvc_engine/pins/bus_offsets: bus_data[5] at",
-                    "FAIL  mvc_engine/scan/chains: chain"]
-        if code == 0:
-            failures.append("the check passed on the bad inputs")
-        for line in expected:
-            if line not in output:
-                failures.append(f"missing: {line}")
-        print(output)
-
+    for level in levels:
+        with tempfile.TemporaryDirectory() as scratch:
+            failures += [f"{level}: {f}" for f in run_case(level, Path(scratch))]
     for failure in failures:
         print(f"FAIL  {failure}")
     print(f"check_floorplan test: {'failed' if failures else 'the check failed on every bad input'}")
