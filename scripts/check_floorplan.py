@@ -532,7 +532,7 @@ def check_level(report, level, build_dir, flow_dir, settings_only):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("levels", nargs="*", default=["mvc_engine", "mvc_top"], choices=["mvc_engine", "mvc_top"])
+    parser.add_argument("levels", nargs="*", choices=["mvc_engine", "mvc_top"])
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--flow", type=Path, default=ROOT / "flow")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
@@ -540,7 +540,7 @@ def main():
     args = parser.parse_args()
 
     report = Report(args.pending)
-    for level in args.levels:
+    for level in args.levels or ["mvc_engine", "mvc_top"]:
         check_level(report, level, args.build, args.flow, args.settings_only)
     report.stale_rows()
     print(f"floorplan check: {report.passed} passed, {report.open} open, {report.failed} failed")
