@@ -532,12 +532,15 @@ def check_level(report, level, build_dir, flow_dir, settings_only):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("levels", nargs="*", choices=["mvc_engine", "mvc_top"])
+    parser.add_argument("levels", nargs="*", metavar="mvc_engine|mvc_top")
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--flow", type=Path, default=ROOT / "flow")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
     parser.add_argument("--settings-only", action="store_true")
     args = parser.parse_args()
+    unknown = set(args.levels) - set(UTILIZATION)
+    if unknown:
+        parser.error(f"unknown level: {', '.join(sorted(unknown))}")
 
     report = Report(args.pending)
     for level in args.levels or ["mvc_engine", "mvc_top"]:
