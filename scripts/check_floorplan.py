@@ -252,7 +252,7 @@ class Report:
         for key in self.pending:
             judged = [ok for name, ok in self.outcomes.items() if fnmatch.fnmatchcase(name, key)]
             if judged and all(judged):
-                self.item(f"pending/{key}", False, "nothing fails under this row of signoff/pending")
+                self.item(f"pending/{key}", False, "nothing fails under this row of the open items")
 
 
 def read_facts(db_path):
@@ -535,14 +535,17 @@ def main():
     parser.add_argument("levels", nargs="*", metavar="mvc_engine|mvc_top")
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--flow", type=Path, default=ROOT / "flow")
-    parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
+    parser.add_argument("--pending", type=Path)
     parser.add_argument("--settings-only", action="store_true")
     args = parser.parse_args()
     unknown = set(args.levels) - set(UTILIZATION)
     if unknown:
         parser.error(f"unknown level: {', '.join(sorted(unknown))}")
 
-    report = Report(args.pending)
+    # The project keeps one list of open items, in either place that signoff reads.
+    lists = [ROOT / "signoff" / "pending", ROOT / "tb" / "pending"]
+    pending = args.pending or next((path for path in lists if path.exists()), lists[0])
+    report = Report(pending)
     for level in args.levels or ["mvc_engine", "mvc_top"]:
         check_level(report, level, args.build, args.flow, args.settings_only)
     report.stale_rows()
