@@ -9,7 +9,17 @@ now part of the specification.
 
 A high finding breaks the output or the rate in ordinary operation, a medium
 one in a particular case or configuration, and a low one costs margin or
-clarity. The status stays "planned" until the covering run has passed.
+clarity. A status of "planned" means that the covering run has not been made
+yet.
+
+The statuses come from the seven runs of the RTL bench (Verilator, with the
+RTL's assertions compiled in) and from the blend check of the reference
+model. Gate-level runs, signoff timing, the ECO bench and the floorplan check
+have not been run for this record. Every bench run passed its tile, status
+and port checks, and no assertion fired. The sustained rate is missed. The
+workload run gives 148.96 cycles per tile against 128, with ``src_tready``
+holding the source back for 170,313 cycles of the frame, and the spread run
+fails at 151.07 over its first 2,040 tiles.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +39,8 @@ clarity. The status stays "planned" until the covering run has passed.
      - A written map of 256 bits per half in engine flip-flops, cleared when
        the half takes a tile. A pixel whose bit is clear is empty in the
        layer test and background at the output.
-     - gutter run, gate-level runs from random starts
-     - planned
+     - reset run (gutter case after the reset), gate-level runs from random starts
+     - passed in the bench, gate-level runs not yet run
    * - 2
      - The compose budget was given as 768 port cycles per tile. An engine
        has 376 when sustained, so a label bar (256 window and 256 box pixels)
@@ -40,7 +50,7 @@ clarity. The status stays "planned" until the covering run has passed.
        on average. Uncovered glyph pixels are skipped, and one tile may borrow
        up to 376 cycles.
      - workload run with a row of labels (``tile_cycles`` at most 128)
-     - planned
+     - missed (148.96 cycles per tile)
    * - 3
      - A pixel beat names no half, so with both halves composing, tile n+4's
        beats land in tile n. The engine cannot tell when a tile's pixels are
@@ -51,7 +61,7 @@ clarity. The status stays "planned" until the covering run has passed.
        ``src_tuser`` marks the valid pixels.
      - fetch run (responses out of order across both halves, odd-edged
        windows)
-     - planned
+     - passed
    * - 4
      - Strict rotation of bands over the engines fills the FIFO of the engine
        in its output slot, and ``src_tready`` then stalls all four, giving
@@ -61,7 +71,7 @@ clarity. The status stays "planned" until the covering run has passed.
        land in its engine's output slot, and the band whose tile is due
        first goes next. The FIFOs hold 16 beats per engine.
      - workload run on a fully covered frame
-     - planned
+     - missed (148.96 cycles per tile)
    * - 5
      - A blend result exists only at stage 7, so an overlay on the same pixel
        one or two cycles later (two borders meeting at a tile corner) blends
@@ -74,7 +84,7 @@ clarity. The status stays "planned" until the covering run has passed.
        one read-modify-write.
      - overlap run, assertion in the RTL (no cycle reads and writes one
        address on the two ports)
-     - planned
+     - passed
    * - 6
      - Compose writes still in flight reach port 0 in the first seven cycles
        of an output slot, when port 0 reads even pixels, and seven pixels of
@@ -84,7 +94,7 @@ clarity. The status stays "planned" until the covering run has passed.
        engine stops issuing reads at once.
      - assertion in the RTL (no write and output read on port 0 in one
        cycle), whole-tile compare in every run
-     - planned
+     - passed
    * - 7
      - Windows hidden by a higher window are fetched. A full-screen window
        with a 480x270 inset needs 1,101,600 beats, about 135 cycles per tile.
@@ -93,7 +103,7 @@ clarity. The status stays "planned" until the covering run has passed.
        not fetched. Partly hidden windows are fetched in full, which the
        specification states as a limit.
      - fetch run, fetched beats against the model
-     - planned
+     - passed
    * - 8
      - The divide-by-255 change cannot live in the normalize stage alone. At
        a = 128 the frozen sum is the same for (s, d) = (1, 0) and (0, 1), but
@@ -106,7 +116,7 @@ clarity. The status stays "planned" until the covering run has passed.
        normalize stage.
      - blend check of both formulas over every (a, s, d), ECO bench against
        the updated model, signoff timing
-     - planned
+     - blend check passed, ECO bench and timing not yet run
    * - 9
      - With an asynchronously asserted reset, ``src_tready`` is still 1 at
        the first edge of reset, so the DMA counts a beat delivered that the
@@ -115,7 +125,7 @@ clarity. The status stays "planned" until the covering run has passed.
      - The internal reset asserts and releases on clock edges, and every
        valid and ready at a port is gated with it.
      - reset run (reset in mid-traffic, access in the first cycle after it)
-     - planned
+     - passed
    * - 10
      - The engine cannot hold a job of up to 65 words while its window
        pixels arrive. It would need two 2,080-bit buffers, or a raster-order
@@ -125,14 +135,14 @@ clarity. The status stays "planned" until the covering run has passed.
        when the engine asks. A bin-list half is reused only after every tile
        of its row has drawn its overlays.
      - workload run (16 primitives in some tiles), overflow run
-     - planned
+     - passed
    * - 11
      - Overlapping windows of equal layer give a result that depends on
        arrival order.
      - low
      - Flagged as ``LAYER_CONFLICT``. Either window's pixel may appear.
      - overlap run
-     - planned
+     - passed
    * - 12
      - With ``src_tready`` taken from the current beat's target FIFO, the
        path from ``src_tvalid`` to ``src_tready`` has 2.1 ns at the slow
@@ -149,7 +159,7 @@ clarity. The status stays "planned" until the covering run has passed.
      - None possible with the kit's views. Such figures are marked as
        estimates in the documents and run records.
      - integration notes, run records
-     - planned
+     - done
    * - 14
      - The stacked heights leave about 87 um of a 1.52 mm die for margins,
        halos and the band that carries the ``out_`` buses.
@@ -168,8 +178,8 @@ clarity. The status stays "planned" until the covering run has passed.
        behind a blend. Up to seven cycles behind, it skips the macro read and
        takes the result at the merge, from stages 5 to 7 or from the last
        three words written, which the engine keeps.
-     - overlap run, assertion in the RTL
-     - planned
+     - overlap run (repeated blends at distances 1, 2, 3 and 7), assertion in the RTL
+     - passed at distances 1, 2, 3 and 7
    * - 16
      - A DMA whose response times spread without bound lands a late band in
        its engine's output slot. That engine's FIFO fills and stalls the
@@ -181,7 +191,7 @@ clarity. The status stays "planned" until the covering run has passed.
        their engine's output slot.
      - spread run (response starts from 0 to 64 cycles, ``tile_cycles`` at
        most 128)
-     - planned
+     - missed (151.07 cycles per tile)
    * - 17
      - The host cannot read the status, because no port reads a register and
        ``irq`` rises only at the end of a frame.
@@ -189,15 +199,15 @@ clarity. The status stays "planned" until the covering run has passed.
      - The status flags and the frame count leave on the last tile beat of
        every frame (``tile_tdata[63:48]``).
      - overflow run, last-beat compare in every run
-     - planned
+     - passed
    * - 18
      - An overlay over pixels that no window wrote has no defined
        destination and blends with whatever the tile-buffer word holds.
      - medium
      - Where the written bit is clear, the destination is the background
        colour.
-     - gutter run
-     - planned
+     - reset run (gutter case after the reset)
+     - passed
    * - 19
      - When tile n+4's window pixels complete before tile n's on one engine,
        the engine asks for n+4's overlays while the issuer's list pointer
@@ -207,11 +217,11 @@ clarity. The status stays "planned" until the covering run has passed.
        tile whose pixels are complete waits.
      - fetch run (a response completes before an older one of the other
        half)
-     - planned
+     - passed
    * - 20
      - Two windows of equal layer side by side in one tile column, sharing
        no pixel, are flagged because the list builder compares tile boxes.
      - low
      - The tile issuer compares pixel rectangles clipped to the tile.
-     - overlap run
-     - planned
+     - reset run (gutter case, side-by-side windows), overlap run
+     - passed
