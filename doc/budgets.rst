@@ -22,11 +22,11 @@ own registers. The figures are for the slow corner with the 5% derate.
 - One logic level (a mux4 or a full adder) takes 1.2 ns.
 - Clock skew between a top register and the engine registers at the port is
   0.3 ns. Against an SRAM clock pin we allow 0.5 ns.
-- The first synthesis gives an engine of 674 x 348 um and a die of
-  3,684 x 1,474 um. Engines sit in a row with 40 um channels, centred on the
-  die, so the row starts and ends 433 um from the die edges. The plan's
-  estimate (832 x 422 um on 3,815 um) left only 183.5 um there, and the
-  budgets hold for both.
+- The synthesized netlists give an engine of about 700 x 345 um and a die
+  of about 3,770 x 1,508 um. Engines sit in a row with 40 um channels,
+  centred on the die, so the row starts and ends about 420 um from the die
+  edges, and we budget 433 um there. The plan's estimate (832 x 422 um on
+  3,815 um) left only 183.5 um, and the budgets hold for both.
 - Every top signal into an engine leaves a top register, and every engine
   output is registered inside the engine. The engine's own part is then at
   most 1.5 ns for an output (launch and 0.7 mm inside the engine) and 1.0 ns
@@ -192,8 +192,8 @@ data at ``I``. Abutting engines therefore close when
 ``T - u - O + c <= I``, that is ``I + O >= T - u + c = 12.225 ns``
 
 for a 40 um channel with ``c`` up to 0.1 ns. The end engines set a stronger
-bound. The top's far-neighbour budget is 6.8 ns at each edge, and 433 um of
-wire with a buffer at the pin (0.63 ns) lies between the die edge and
+bound. The top's far-neighbour budget is 6.8 ns at each edge, and up to
+433 um of wire with a buffer at the pin (0.63 ns) lies between the die edge and
 engine 0 or 3, so ``I`` and ``O`` must each be at least 7.43 ns. With 7.5 ns
 on both sides the engine keeps 4.6 ns on each side of its register, a
 register in the middle of the engine needs about 1.2 ns of it, and an
