@@ -13,7 +13,7 @@ TILE_COLUMNS = 120
 TILE_ROWS = 68
 TILE_COUNT = TILE_COLUMNS * TILE_ROWS
 ENGINES = 4
-BANDS = 4
+BANDS = 8
 BAND_ROWS = TILE // BANDS
 
 # BINNING LIMITS
@@ -244,7 +244,7 @@ def plan_fetches(tile, entries):
         for band in range(first_band, last_band + 1):
             top = max(ya, row * TILE + band * BAND_ROWS)
             bottom = min(yb, row * TILE + band * BAND_ROWS + BAND_ROWS - 1)
-            word = window.index | (column << 7) | (row << 14) | (band << 21) | (half << 23) | (window.layer << 24)
+            word = window.index | (column << 7) | (row << 14) | (band << 21) | (half << 24) | (window.layer << 25)
             requests.append(word)
             beats += (bottom - top + 1) * pairs
             pixels += (bottom - top + 1) * (xb - xa + 1)

@@ -130,7 +130,7 @@ module mvc_tb_source (
     window = int'(request[6:0]);
     column = int'(request[13:7]);
     row = int'(request[20:14]);
-    band = int'(request[22:21]);
+    band = int'(request[23:21]);
     x0 = int'(descriptor[4 * window + 1][10:0]);
     x1 = int'(descriptor[4 * window + 1][21:11]);
     y0 = int'(descriptor[4 * window + 2][10:0]);
@@ -141,10 +141,10 @@ module mvc_tb_source (
       x1 = 1919;
     count = 0;
 
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 2; r++) begin
       int line;
       int y;
-      line = 4 * band + r;
+      line = 2 * band + r;
       y = 16 * row + line;
       for (int k = 0; k < 8; k++) begin
         int x;
@@ -154,7 +154,7 @@ module mvc_tb_source (
         even = x >= x0 && x <= x1 && y >= y0 && y <= y1;
         odd = x + 1 >= x0 && x + 1 <= x1 && y >= y0 && y <= y1;
         if (even || odd) begin
-          slot_data[s][count] = {2'b00, request[27:24], 2'(column), request[23], 7'(line * 8 + k),
+          slot_data[s][count] = {2'b00, request[28:25], 2'(column), request[24], 7'(line * 8 + k),
                                  pixel(x + 1, y, window), pixel(x, y, window)};
           slot_mask[s][count] = {odd, even};
           count = count + 1;
@@ -165,7 +165,7 @@ module mvc_tb_source (
     // A response holds at least one beat, so a band with no pixel gets an empty one.
     if (count == 0) begin
       fail($sformatf("fetch request %h names a band with no pixel of window %0d", request, window));
-      slot_data[s][0] = {2'b00, request[27:24], 2'(column), request[23], 7'(8 * 4 * band), 48'd0};
+      slot_data[s][0] = {2'b00, request[28:25], 2'(column), request[24], 7'(8 * 2 * band), 48'd0};
       slot_mask[s][0] = 2'b00;
       count = 1;
     end
@@ -187,23 +187,23 @@ module mvc_tb_source (
 
     slot_beats[s] = count;
     slot_next[s] = 0;
-    slot_owner[s] = {2'(column), request[23]};
+    slot_owner[s] = {2'(column), request[24]};
   endtask
 
   // REQUEST CHECK
   function automatic void check_request(input logic [31:0] request);
     int window;
     window = int'(request[6:0]);
-    if (request[31:28] != 4'd0)
-      fail($sformatf("fetch request %h: bits 31:28 not zero", request));
+    if (request[31:29] != 3'd0)
+      fail($sformatf("fetch request %h: bits 31:29 not zero", request));
     if (request[13:7] >= 7'd120 || request[20:14] >= 7'd68)
       fail($sformatf("fetch request %h: tile column %0d row %0d outside the raster", request, request[13:7], request[20:14]));
     if (window >= prim_count)
       fail($sformatf("fetch request %h: descriptor %0d not in use (%0d in use)", request, window, prim_count));
     if (descriptor[4 * window][29:28] != 2'd0)
       fail($sformatf("fetch request %h: descriptor %0d is not a window", request, window));
-    if (request[27:24] != descriptor[4 * window + 2][25:22])
-      fail($sformatf("fetch request %h: layer %0d, window %0d has layer %0d", request, request[27:24], window,
+    if (request[28:25] != descriptor[4 * window + 2][25:22])
+      fail($sformatf("fetch request %h: layer %0d, window %0d has layer %0d", request, request[28:25], window,
                      descriptor[4 * window + 2][25:22]));
   endfunction
 

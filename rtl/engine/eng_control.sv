@@ -13,7 +13,7 @@ module eng_control (
   // TILE OPEN
   output logic        open_valid,
   output logic        open_half,
-  output logic [6:0]  open_expected,
+  output logic [7:0]  open_expected,
   output logic [23:0] background0,
   output logic [23:0] background1,
 
@@ -56,7 +56,7 @@ module eng_control (
   assign job_take      = job_valid && job_ready;
   assign open_valid    = job_take && job_kind == 2'd0;
   assign open_half     = job_data[14];
-  assign open_expected = job_data[21:15];
+  assign open_expected = job_data[22:15];
 
   always_ff @(posedge clk_core) begin
     if (open_valid) begin

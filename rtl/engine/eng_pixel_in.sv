@@ -16,7 +16,7 @@ module eng_pixel_in (
   // TILE OPEN
   input  logic        open_valid,
   input  logic        open_half,
-  input  logic [6:0]  open_expected,
+  input  logic [7:0]  open_expected,
   output logic [1:0]  filled,
 
   // CANDIDATE
@@ -44,8 +44,8 @@ module eng_pixel_in (
   logic       head_valid;
   logic       spare_valid;
   logic [1:0] awaiting;
-  logic [6:0] expected [1:0];
-  logic [6:0] received [1:0];
+  logic [7:0] expected [1:0];
+  logic [7:0] received [1:0];
   logic [8:0]  queue_address [1:0];
   logic [23:0] queue_colour  [1:0];
   logic [3:0]  queue_layer   [1:0];
@@ -151,8 +151,8 @@ module eng_pixel_in (
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (open_valid && open_half == h[0]) begin
-          awaiting[h] <= open_expected != 7'd0;
-        end else if (counted && head.half == h[0] && received[h] + 7'd1 == expected[h]) begin
+          awaiting[h] <= open_expected != 8'd0;
+        end else if (counted && head.half == h[0] && received[h] + 8'd1 == expected[h]) begin
           awaiting[h] <= 1'b0;
         end
       end
@@ -163,9 +163,9 @@ module eng_pixel_in (
     for (int h = 0; h < 2; h++) begin
       if (open_valid && open_half == h[0]) begin
         expected[h] <= open_expected;
-        received[h] <= 7'd0;
+        received[h] <= 8'd0;
       end else if (counted && head.half == h[0]) begin
-        received[h] <= received[h] + 7'd1;
+        received[h] <= received[h] + 8'd1;
       end
     end
   end

@@ -69,7 +69,7 @@ module mvc_engine #(
 
   logic        open_valid;
   logic        open_half;
-  logic [6:0]  open_expected;
+  logic [7:0]  open_expected;
   logic [23:0] background0;
   logic [23:0] background1;
   logic [1:0]  filled;

@@ -97,7 +97,7 @@ module mvc_binner (
   logic            open_half;
   logic [6:0]      open_column;
   logic [6:0]      open_row;
-  logic [6:0]      open_responses;
+  logic [7:0]      open_responses;
   logic [9:0]      open_list;
   logic            open_list_empty;
   logic [4:0]      open_sequence;

@@ -87,7 +87,7 @@ module mvc_binner_fetch #(
   // HEAD OF EACH QUEUE
   logic [3:0]       head_valid;
   logic [3:0][22:0] head;
-  logic [3:0][2:0]  head_rows;
+  logic [3:0][1:0]  head_rows;
   logic [3:0]       head_last;
 
   always_ff @(posedge clk) begin
@@ -105,11 +105,11 @@ module mvc_binner_fetch #(
       logic [22:0] entry;
       entry = queue[e][queue_read[e]];
       head[e] <= entry;
-      head_last[e] <= entry[19:18] == entry[15:14];
-      if (entry[19:18] == entry[15:14]) begin
-        head_rows[e] <= {1'b0, entry[17:16]} - {1'b0, entry[13:12]} + 3'd1;
+      head_last[e] <= entry[19:17] == entry[15:13];
+      if (entry[19:17] == entry[15:13]) begin
+        head_rows[e] <= {1'b0, entry[16]} - {1'b0, entry[12]} + 2'd1;
       end else begin
-        head_rows[e] <= 3'd4 - {1'b0, entry[13:12]};
+        head_rows[e] <= 2'd2 - {1'b0, entry[12]};
       end
     end
   end
@@ -136,8 +136,7 @@ module mvc_binner_fetch #(
       logic       half;
       pairs = {2'd0, head[e][22:20]} + 6'd1;
       half = head[e][11];
-      band_beats[e] <= (head_rows[e][0] ? pairs : 6'd0) + (head_rows[e][1] ? pairs << 1 : 6'd0)
-                       + (head_rows[e][2] ? pairs << 2 : 6'd0);
+      band_beats[e] <= (head_rows[e][0] ? pairs : 6'd0) + (head_rows[e][1] ? pairs << 1 : 6'd0);
       band_last[e] <= head_last[e];
       band_age[e] <= walk_sequence - tile_sequence[e][half];
       band_due[e] <= tile_sequence[e][half] == next_out;
@@ -331,16 +330,16 @@ module mvc_binner_fetch #(
   end
 
   logic [11:0] winner_request;       // layer, half and index of the winner's window
-  logic [1:0]  winner_band;
+  logic [2:0]  winner_band;
   logic        winner_half;
 
   assign winner_request = head[winner_engine][11:0];
-  assign winner_band = head[winner_engine][15:14];
+  assign winner_band = head[winner_engine][15:13];
   assign winner_half = winner_request[11];
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      fetch_data <= {4'd0, winner_request[10:7], winner_half, winner_band, tile_row[winner_engine][winner_half],
+      fetch_data <= {3'd0, winner_request[10:7], winner_half, winner_band, tile_row[winner_engine][winner_half],
                      tile_column[winner_engine][winner_half], winner_request[6:0]};
     end
   end
@@ -445,7 +444,7 @@ module mvc_binner_fetch #(
         queue[e][queue_write[e]] <= push_entry;
       end
       if (issue && winner_engine == 2'(e) && !band_last[e]) begin
-        queue[e][queue_read[e]][15:12] <= {queue[e][queue_read[e]][15:14] + 2'd1, 2'b00};
+        queue[e][queue_read[e]][15:12] <= {queue[e][queue_read[e]][15:13] + 3'd1, 1'b0};
       end
     end
   end

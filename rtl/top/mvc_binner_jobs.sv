@@ -11,7 +11,7 @@ module mvc_binner_jobs (
   input  logic             open_half,
   input  logic [6:0]       open_column,
   input  logic [6:0]       open_row,
-  input  logic [6:0]       open_responses,
+  input  logic [7:0]       open_responses,
   input  logic [9:0]       open_list,
   input  logic             open_list_empty,
   output logic [3:0][1:0]  half_busy,
@@ -67,7 +67,7 @@ module mvc_binner_jobs (
   // HEADERS WAITING
   logic [3:0]        header_pending;
   logic [3:0]        header_second;    // the background word is next
-  logic [3:0][21:0]  header_word;
+  logic [3:0][22:0]  header_word;
 
   // OPEN TILES, OLDEST FIRST
   logic [3:0][1:0][9:0] open_start;
@@ -121,7 +121,7 @@ module mvc_binner_jobs (
         push_data[e] = prim_data;
         push_kind[e] = KIND_DESCRIPTOR;
       end else if (push_header[e] && !header_second[e]) begin
-        push_data[e] = {10'd0, header_word[e]};
+        push_data[e] = {9'd0, header_word[e]};
         push_kind[e] = KIND_HEADER;
       end else if (push_header[e]) begin
         push_data[e] = {8'd0, background};

@@ -37,7 +37,7 @@ module mvc_binner_walk (
   output logic              open_half,
   output logic [6:0]        open_column,
   output logic [6:0]        open_row,
-  output logic [6:0]        open_responses,
+  output logic [7:0]        open_responses,
   output logic [9:0]        open_list,
   output logic              open_list_empty,
   output logic [4:0]        open_sequence,
@@ -342,13 +342,13 @@ module mvc_binner_walk (
 
   // RESPONSE COUNT
   logic [15:0]      fetched;
-  logic [15:0][2:0] bands;
-  logic [3:0][4:0]  band_sum;
+  logic [15:0][3:0] bands;
+  logic [3:0][5:0]  band_sum;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       fetched[i] = table_valid[i] && !table_hidden[i];
-      bands[i] = fetched[i] ? {1'b0, table_y1[i][3:2]} - {1'b0, table_y0[i][3:2]} + 3'd1 : 3'd0;
+      bands[i] = fetched[i] ? {1'b0, table_y1[i][3:1]} - {1'b0, table_y0[i][3:1]} + 4'd1 : 4'd0;
     end
   end
 
