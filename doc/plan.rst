@@ -25,7 +25,7 @@ A frame runs as a pipeline with one tile row of lead:
 - The list builder bins row r+1 into one half of the bin lists while the tile
   issuer walks row r from the other half.
 - When a tile's engine has a free tile-buffer half, the issuer sends it the
-  tile header and sends the DMA one fetch request per band of four rows of
+  tile header and sends the DMA one fetch request per band of two rows of
   each window that is visible in the tile. A window that a higher-layer
   window covers wholly within the tile is not fetched.
 - The DMA answers on the source stream. The parser separates pixel beats from
@@ -246,9 +246,10 @@ when the source moves a beat. From it the issuer:
   engine's output slot, and serves another engine meanwhile
 - among the engines it may serve, takes the band whose tile is due first.
 
-The router FIFO holds 16 beats (32 pixels) per engine. The bench's spread
-run draws every response start from 0 to 64 cycles after its request and
-fails above 128 cycles per tile.
+A band of two rows holds at most 32 pixels, so one response fills a router
+FIFO of 16 beats per engine by at most half while the engine drains it. The
+bench's spread run draws every response start from 0 to 64 cycles after its
+request and fails above 128 cycles per tile.
 
 Status and interrupt
 --------------------
