@@ -16,10 +16,11 @@ The statuses come from the seven runs of the RTL bench (Verilator, with the
 RTL's assertions compiled in) and from the blend check of the reference
 model. Gate-level runs, signoff timing, the ECO bench and the floorplan check
 have not been run for this record. Every bench run passed its tile, status
-and port checks, and no assertion fired. The sustained rate is missed. The
-workload run gives 148.96 cycles per tile against 128, with ``src_tready``
-holding the source back for 170,313 cycles of the frame, and the spread run
-fails at 151.07 over its first 2,040 tiles.
+and port checks, and no assertion fired. The sustained rate is still
+missed. The workload run gives 129.92 cycles per tile against 128, with
+``src_tready`` holding the source back for 15,457 cycles of the frame, and
+the spread run fails at 129.86 over its first 2,040 tiles. With bands of four
+rows the same runs gave 148.96 and 151.07.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,7 @@ fails at 151.07 over its first 2,040 tiles.
        on average. Uncovered glyph pixels are skipped, and one tile may borrow
        up to 376 cycles.
      - workload run with a row of labels (``tile_cycles`` at most 128)
-     - missed (148.96 cycles per tile)
+     - missed (129.92 cycles per tile)
    * - 3
      - A pixel beat names no half, so with both halves composing, tile n+4's
        beats land in tile n. The engine cannot tell when a tile's pixels are
@@ -67,11 +68,11 @@ fails at 151.07 over its first 2,040 tiles.
        in its output slot, and ``src_tready`` then stalls all four, giving
        144 to 176 cycles per tile.
      - high
-     - Bands follow the output schedule. A band is held back when it could
-       land in its engine's output slot, and the band whose tile is due
-       first goes next. The FIFOs hold 16 beats per engine.
+     - Bands of two rows follow the output schedule. A band is held back
+       when it could land in its engine's output slot, and the band whose
+       tile is due first goes next. The FIFOs hold 16 beats per engine.
      - workload run on a fully covered frame
-     - missed (148.96 cycles per tile)
+     - missed (129.92 cycles per tile)
    * - 5
      - A blend result exists only at stage 7, so an overlay on the same pixel
        one or two cycles later (two borders meeting at a tile corner) blends
@@ -191,7 +192,7 @@ fails at 151.07 over its first 2,040 tiles.
        their engine's output slot.
      - spread run (response starts from 0 to 64 cycles, ``tile_cycles`` at
        most 128)
-     - missed (151.07 cycles per tile)
+     - missed (129.86 cycles per tile)
    * - 17
      - The host cannot read the status, because no port reads a register and
        ``irq`` rises only at the end of a frame.
