@@ -82,11 +82,13 @@ Pass-through in       ``bus_in_data``, ``bus_in_side``             west         
 Pass-through out      ``bus_out_data``, ``bus_out_side``           east         6.8
 Interrupt             ``irq``                                      north        4.4
 Scan                  ``scan_en``, ``scan_in``, ``scan_out``       north, east  25% of period
+Reset                 ``rst_n``                                    north        asynchronous
 ====================  ===========================================  ===========  ==========
 
 The scan ports' delays scale with the mode's period, which gives 10 ns in
 the shift mode. The engine's scan budgets are in the engine port budgets
-(Scan).
+(Scan). ``rst_n`` may change at any time, because it meets only the first
+stage of the synchronizer. Its wire from the pin is bounded to 5.0 ns.
 
 Every output of both levels comes from a register, and no path runs from an
 input pin to an output pin. The bus has exactly four register stages, one
