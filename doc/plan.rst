@@ -161,18 +161,18 @@ after a write to the same address therefore finds:
 The rule that verification checks is that operations on one pixel give the
 same result as doing them one at a time in issue order. Only the newest
 older operation on the same pixel matters, because its result already
-contains every operation before it. With d the issue spacing to that
+contains every operation before it. With k the issue spacing to that
 operation, the engine keeps the rule as follows:
 
-- At d = 1 the new operation is held at issue, whatever the older one is,
-  because no result exists in time for the merge. At d = 2 and 3 it is held
+- At k = 1 the new operation is held at issue, whatever the older one is,
+  because no result exists in time for the merge. At k = 2 and 3 it is held
   only behind a blend, whose result exists from stage 7 on. A window pixel's
   layer-test result exists from stage 5 on. Nothing issues in a held cycle.
-- From d = 2 to 7 the new operation does not read the macro. At the merge in
-  stage 3 it takes the older result from stage 5 or 6 (d = 2, 3), from the
-  write request register (d = 4), or from the last three words written to
-  port 0, which the engine keeps (d = 5 to 7).
-- From d = 8 on the read goes to port 1 and finds the new word.
+- From k = 2 to 7 the new operation does not read the macro. At the merge in
+  stage 3 it takes the older result from stage 5 or 6 (k = 2, 3), from the
+  write request register (k = 4), or from the last three words written to
+  port 0, which the engine keeps (k = 5 to 7).
+- From k = 8 on the read goes to port 1 and finds the new word.
 
 A read that matches an operation in flight never reaches the macro, so port 1
 never reads the address that port 0 writes in the same cycle. An assertion
@@ -181,7 +181,7 @@ in ``eng_rmw`` checks this.
 With one blend lane the three channels of a pixel pass the lane in turn
 inside one read-modify-write, so each pixel is still read and written once.
 Each extra turn moves the write one stage later, to stage 9 with one lane.
-Blends then hold up to d = 5, forwarding covers d = 2 to 9, the output slot
+Blends then hold up to k = 5, forwarding covers k = 2 to 9, the output slot
 waits 10 cycles after its announcement instead of 8, and the port budget is
 374 cycles per tile.
 
@@ -190,7 +190,8 @@ Written map and blend
 
 Each engine keeps a written map of 256 bits per half in flip-flops, cleared
 when a tile header opens the half. A pixel whose bit is clear counts as empty
-in the layer test and leaves as the background colour. The tile buffer is
+in the layer test and leaves as the background colour, and every write of a
+window pixel or a blend sets it. The tile buffer is
 therefore never cleared, and neither a previous tile nor the power-up content
 of the SRAM can show through.
 
