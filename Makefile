@@ -142,9 +142,11 @@ ci-engine-gpl: $(ENGINE)/4_place.odb
 
 images: runs/mvc_engine_place.png runs/mvc_top_place.png
 
-runs/%_place.png: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/image.tcl
+runs/mvc_engine_place.png: IMAGE_SIZE := IMAGE_WIDTH=800 IMAGE_HEIGHT=400
+runs/mvc_top_place.png: IMAGE_SIZE := IMAGE_WIDTH=1000 IMAGE_HEIGHT=400
+runs/%_place.png: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/image.py
 	@mkdir -p runs
-	$(call run_openroad,$(BUILD_DIR)/$*,image.tcl,image,$(if $(filter mvc_top,$*),$(TOP_SDC),$(ENGINE_SDC)),IMAGE=$(PROJECT_DIR)/$@)
+	$(call run_openroad,$(BUILD_DIR)/$*,image.tcl,image,$(if $(filter mvc_top,$*),$(TOP_SDC),$(ENGINE_SDC)),IMAGE=$(PROJECT_DIR)/$@ $(IMAGE_SIZE))
 
 clean:
 	rm -rf $(ENGINE) $(TOP) $(SCRATCH)

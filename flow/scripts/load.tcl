@@ -1,6 +1,6 @@
 set level_dir $::env(LEVEL_DIR)
 set design [file tail $level_dir]
-set build_dir $::env(PROJECT_DIR)/build
+set build_dir [file dirname $level_dir]
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_view_dir $build_dir/mvc_top/views

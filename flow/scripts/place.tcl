@@ -36,8 +36,14 @@ foreach inst [$block getInsts] {
 global_connect
 puts "SCAN [llength $flops] flops swapped"
 
-# The engine's RTL ties scan_out low. The ties go now, before the placer
-# and resizer know them, and the chains drive the ports after placement.
+# BUFFERS
+# Synthesis buffers go, every port gets its own buffer, and high-fanout nets
+# such as scan_en get buffer trees before the placer sees them.
+remove_buffers
+
+# The engine's RTL ties scan_out low. The ties go once the synthesis
+# buffers in front of the ports are gone and before the placer and resizer
+# know them, and the chains drive the ports after placement.
 for { set chain 0 } { $chain < $chains } { incr chain } {
   foreach iterm [[[$block findBTerm scan_out\[$chain\]] getNet] getITerms] {
     if { [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
@@ -50,10 +56,6 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 }
 
-# BUFFERS
-# Synthesis buffers go, every port gets its own buffer, and high-fanout nets
-# such as scan_en get buffer trees before the placer sees them.
-remove_buffers
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -pre_placement
 
@@ -134,22 +136,31 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     set previous_net [$q getNet]
   }
 
-  # A negative-level latch closes the chain, so that the next segment,
-  # clocked from another branch of the tree, samples it a half cycle late.
-  set last [lindex $order end 0]
+  # A latch open while clk_core is low closes the chain, so that the next
+  # segment, clocked from another branch of the tree, samples it a half
+  # cycle late.
+  # The latch stands at the hand-off, beside engine 0's scan_in pin or the
+  # engine's own scan_out pin, so that its half cycle carries no long wire.
   set latch [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__dlxtn_1] scan_lockup_$chain]
-  $latch setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
-  $latch setPlacementStatus PLACED
   [$latch findITerm D] connect $previous_net
-  [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+  [$latch findITerm GATE_N] connect [[$block findBTerm clk_core] getNet]
   if { [llength $tail_pins] > 0 } {
+    lassign [[lindex $tail_pins 0] getAvgXY] -> x y
     set tail_net [odb::dbNet_create $block scan_link_$chain]
     foreach iterm $tail_pins {
       $iterm connect $tail_net
     }
   } else {
+    set pin [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]
+    set x [$pin xMin]
+    set y [$pin yMin]
     set tail_net [inner_net [$block findBTerm scan_out\[$chain\]]]
   }
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [[$latch getMaster] getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$latch getMaster] getHeight]) }]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
   [$latch findITerm Q] connect $tail_net
   puts "SCAN chain $chain: [llength $order] flops"
 }

@@ -25,7 +25,7 @@ proc snap_up { value grid } {
   return [expr { ceil($value / $grid - 1e-9) * $grid }]
 }
 
-set build_dir $::env(PROJECT_DIR)/build
+set build_dir [file dirname $::env(LEVEL_DIR)]
 set engine_stat $build_dir/mvc_engine/1_synth_stat.txt
 set top_stat $build_dir/mvc_top/1_synth_stat.txt
 set view_dir $build_dir/mvc_top/views
