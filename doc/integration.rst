@@ -109,9 +109,9 @@ edge through the top's own segment i, then through chain i of
 ``u_engine0`` to ``u_engine3``, and leaves at ``scan_out[i]`` on the east
 edge. Every chain segment ends in a lockup latch
 (``sky130_fd_sc_hd__dlxtn``) that launches on the falling edge. The engine's
-latches sit in front of its ``scan_out`` pins, and the top's sit at the end
-of its own segments, so every hand-off from one level or engine to the next
-passes a latch. ``scan_en`` is held at 0 in the functional mode and at 1 in
+latches stand beside its ``scan_out`` pins, and the top's beside engine 0's
+``scan_in`` pins, so every hand-off from one level or engine to the next
+passes a latch and the half cycle carries no long wire. ``scan_en`` is held at 0 in the functional mode and at 1 in
 the shift mode, which runs at 25 MHz.
 
 Power

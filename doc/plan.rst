@@ -469,10 +469,11 @@ with ``scan_en`` on the test enable. Shift runs at 25 MHz in the shift mode.
 - The top has four chains. Chain i starts at the top's ``scan_in[i]``, runs
   through the top's own segment i and then through chain i of engines 0 to 3
   in turn, and ends at ``scan_out[i]``.
-- Every segment ends in a lockup latch (``sky130_fd_sc_hd__dlxtn``), in
-  front of each engine's ``scan_out`` pins and at the end of the top's own
-  segments. A chain therefore passes a latch wherever it leaves the top's
-  segment for engine 0 or one engine for the next.
+- Every segment ends in a lockup latch (``sky130_fd_sc_hd__dlxtn``) clocked
+  from ``clk_core``. The engine's latches stand beside its ``scan_out`` pins,
+  and the top's beside engine 0's ``scan_in`` pins. A chain therefore passes
+  a latch wherever it leaves the top's segment for engine 0 or one engine for
+  the next.
 
 In the RTL the engine drives ``scan_out`` low. The chains are stitched by
 location after placement, and no chain ends on the first stage of the reset
