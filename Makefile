@@ -39,7 +39,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(THREADS) \
 
 all: place-top
 
-# ---------------------------------------------------------------- SRAM VIEWS
+# SRAM VIEWS
 
 $(SRAM_VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef $(SCRIPTS)/macro_views.py
 	@mkdir -p $(@D)
@@ -49,7 +49,7 @@ $(SRAM_VIEW_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib $(SCRIPTS)/macro_views.py
 	@mkdir -p $(@D)
 	python3 $(SCRIPTS)/macro_views.py lib $< $@
 
-# ---------------------------------------------------------------- SYNTHESIS
+# SYNTHESIS
 
 synth-engine: $(ENGINE)/1_synth.v
 synth-top: $(TOP)/1_synth.v
@@ -70,7 +70,7 @@ $(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/synth.key
 	cp $(BUILD_DIR)/$*/orfs/reports/$(PLATFORM)/$*/base/synth_stat.txt $(BUILD_DIR)/$*/1_synth_stat.txt
 	python3 $(SCRIPTS)/cell_count.py $(BUILD_DIR)/$*/1_synth_stat.txt | tee $(BUILD_DIR)/$*/1_synth_cells.txt
 
-# ---------------------------------------------------------------- ENGINE
+# ENGINE
 
 LOAD := $(SCRIPTS)/load.tcl
 SIZES_INPUTS := $(SCRIPTS)/sizes.tcl $(ENGINE)/1_synth.v $(ENGINE)/1_synth_stat.txt $(TOP)/1_synth_stat.txt $(SRAM_LEFS)
@@ -103,7 +103,7 @@ $(ENGINE_VIEWS) &: $(ENGINE)/abstract.key
 	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_typical,$(ENGINE_SDC),CORNERS=typical)
 	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_fast,$(ENGINE_SDC),CORNERS=fast)
 
-# ---------------------------------------------------------------- TOP
+# TOP
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/4_place_timing.rpt
@@ -123,12 +123,12 @@ $(TOP)/place.key: $(TOP)/3_pdn.odb FORCE
 $(TOP)/4_place.odb: $(TOP)/place.key
 	$(call run_openroad,$(TOP),place.tcl,4_place,$(TOP_SDC))
 
-# ---------------------------------------------------------------- REPORTS
+# REPORTS
 
 $(BUILD_DIR)/%/4_place_timing.rpt: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/report.tcl
 	$(call run_openroad,$(BUILD_DIR)/$*,report.tcl,4_report,$(if $(filter mvc_top,$*),$(TOP_SDC),$(ENGINE_SDC)),STAGE=4_place)
 
-# ---------------------------------------------------------------- CI
+# CI
 
 # The engine's flow through placement, then the checks. The run fails on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro
@@ -138,7 +138,7 @@ $(BUILD_DIR)/%/4_place_timing.rpt: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/report.
 ci-engine-gpl: $(ENGINE)/4_place.odb
 	$(call run_openroad,$(ENGINE),ci_checks.tcl,ci_checks,$(ENGINE_SDC))
 
-# ---------------------------------------------------------------- PICTURES
+# PICTURES
 
 images: runs/mvc_engine_place.png runs/mvc_top_place.png
 

@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
 }
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
 
-set channels {}
+set channel_count 0
 foreach row [list $tile_buffers [list $prim_store $glyph_store $bin_lists]] {
   set boxes {}
   foreach name $row {
@@ -111,10 +111,10 @@ foreach row [list $tile_buffers [list $prim_store $glyph_store $bin_lists]] {
     set blockage [odb::dbBlockage_create $block [$left xMax] \
       [expr { max([$left yMin], [$right yMin]) }] [$right xMin] [expr { min([$left yMax], [$right yMax]) }]]
     $blockage setSoft
-    lappend channels $blockage
+    incr channel_count
   }
 }
-puts "FLOORPLAN [llength $channels] soft blockages between SRAMs"
+puts "FLOORPLAN $channel_count soft blockages between SRAMs"
 
 # BUS PINS
 # Top bus pins sit at the heights of engine 0's inputs on the west edge and

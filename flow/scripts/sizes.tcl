@@ -1,6 +1,3 @@
-# Engine outline and die size from the two synthesized netlists. Both
-# floorplans source this file, so they always agree on the stack.
-
 proc synth_area { stat_file } {
   set text [read [open $stat_file]]
   regexp {Chip area for top module '[^']+': ([0-9.]+)} $text -> area
@@ -142,8 +139,8 @@ puts "SIZES engine                  [format %.2f $engine_width] x [format %.2f $
       [format %.2f [expr {$engine_width - 2 * $engine_margin_x}]] x [format %.2f $engine_core_height] um"
 puts [format "SIZES engine row              %.2f um from x = %.2f, tile buffers %.2f um apart" $row_width $engine_x0 $tbuf_gap]
 
-if { $engine_height < 100 || $row_width > $die_width - 2 * $top_margin } {
-  error "the engine row does not fit the die"
+if { $engine_height < 100 || $row_width > $die_width - 2 * $top_margin || $band_height < $band_needed } {
+  error "the engine row and the out_ band do not fit the die"
 }
 if { $tbuf_gap < 60 } {
   puts "WARNING: tile buffers stand [format %.1f $tbuf_gap] um apart, under 60 um"
