@@ -254,9 +254,12 @@ Status flags, all sticky until cleared by ``STATUS_CLEAR``:
      - reserved
      - always 0
 
-``irq`` is ``FRAME_DONE`` and ``IRQ_ENABLE[0]``. It never rises in mid-frame,
-so the host reads the cause of an error from the status on the frame's last
-beat.
+``irq`` is ``FRAME_DONE`` and ``IRQ_ENABLE[0]``, registered. ``FRAME_DONE``
+is set on the edge after the frame's last beat transfers, so ``irq`` never
+rises in mid-frame and the host reads the cause of an error from the status
+on that beat. Note that setting ``IRQ_ENABLE[0]`` while an old ``FRAME_DONE``
+is still set raises ``irq`` at once. A flag that is set and cleared in one
+cycle stays set. Only bits 7:0 of ``PRIM_COUNT`` are kept.
 
 Descriptors
 -----------
@@ -441,10 +444,12 @@ Reset
 
 ``rst_n`` passes a two-stage synchroniser, so the internal reset asserts on
 the second rising edge after ``rst_n`` falls and releases on the second rising
-edge after it rises. The clock runs during reset. From the first edge at
-which the internal reset is asserted to the first edge after it releases,
-``src_tready``, ``fetch_valid``, ``tile_tvalid`` and ``irq`` are low, so no
-transfer takes place. Reset aborts a frame: the binning unit, the engines and
+edge after it rises. The clock runs during reset. ``src_tready``,
+``fetch_valid``, ``tile_tvalid`` and ``irq`` are registers gated with the
+internal reset, so they are low from the first edge at which the internal
+reset is asserted to the first edge after it releases, and no transfer takes
+place in that time. The first transfer after a reset can complete on the
+second edge after the internal reset releases. Reset aborts a frame: the binning unit, the engines and
 the write-out arbiter return to idle and the status flags and registers take
 their reset values. The memories keep their contents, and the written maps
 make their old pixels invisible. The DMA is reset with this block, so
@@ -463,8 +468,8 @@ Requests that meet
      - Outcome
    * - tile-buffer port 0
      - compose write and output read
-     - never meet: the engine stops issuing compose reads 8 cycles before its
-       output slot, so the last compose write precedes the first output read
+     - never meet: the engine stops issuing compose reads W+1 cycles before
+       its first output read, so the last compose write precedes it
    * - tile-buffer ports 0 and 1
      - write and read of one address in one cycle
      - never issued: the read is suppressed and takes the write's data
@@ -474,15 +479,17 @@ Requests that meet
    * - glyph store
      - four engines on two read ports, and configuration writes on port 0
      - a configuration write takes port 0 in its cycle. Engine reads are
-       granted round-robin, and an engine's reads return in request order
+       granted round-robin, and an engine's reads return in request order.
+       A read of the byte that a write changes in the same cycle returns
+       the new value
    * - primitive store port 0
      - configuration write and issuer read
      - the configuration write goes first, and the issuer read waits one
        cycle
    * - bin-list halves
      - list builder (row r+1) and issuer (row r)
-     - a half is rebuilt only after every tile of the row in it has drawn
-       its overlays
+     - a half is rebuilt only after the overlay lists of every tile of the
+       row in it have been read out to the engines
    * - window pixels of equal layer
      - two windows on one pixel
      - either pixel, with ``LAYER_CONFLICT``
@@ -499,8 +506,9 @@ Requests that meet
 Partition ports
 ---------------
 
-``mvc_engine`` has the ports below. ``tb_`` pins face south, bus and scan
-pins face west (inputs) and east (outputs), and the rest face north.
+``mvc_engine`` has the ports below. ``tb_`` pins face south, ``bus_in_`` and
+``scan_in`` face west, ``bus_out_`` and ``scan_out`` face east, and the rest,
+``scan_en`` among them, face north.
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +641,12 @@ A tile header opens the named half and clears its written map. The engine
 writes the tile's window pixels as they come. When it has counted the
 expected number of ``pix_last`` beats for its oldest open tile, it pulses
 ``job_ask``, and the issuer answers with that tile's overlay descriptors, in
-descriptor order, and an end-of-list word. Each engine draws its tiles'
+descriptor order, and an end-of-list word. A beat with no valid pixel still
+counts its ``pix_last``, and a beat that arrives before its tile's header has
+been transferred is dropped, so the issuer sends fetch requests for a tile
+only after its header. A tile header, with its background word right after
+it, may come between two descriptors of an older tile's list, never inside
+one descriptor. The background word applies to the half of the latest header. Each engine draws its tiles'
 overlays in raster order, so a later tile whose pixels are complete waits
 for the earlier one. After the end-of-list word and the last blend write,
 the tile is finished and ``out_avail`` rises when it is the oldest finished
@@ -647,7 +660,9 @@ The engine's ``tb_`` outputs are its request registers (cycle 0). The macro
 latches them at the next edge (cycle 1), its data appears after the falling
 edge and is registered beside the macro in ``mvc_tbuf`` (cycle 2), and the
 engine registers ``tb_p0_rdata`` or ``tb_p1_rdata`` at the edge that ends
-cycle 2 (cycle 3). Port 0 carries compose writes and output reads of even
+cycle 2 (cycle 3). The other memories follow the same timing, with the
+register beside the macro in ``mvc_top`` and the consumer's register in the
+binning unit or the glyph arbiter. Port 0 carries compose writes and output reads of even
 pixels, and port 1 compose reads and output reads of odd pixels. Address bit 8
 is the half and bits 7:0 the pixel index.
 
@@ -656,8 +671,12 @@ Output slot
 
 The write-out arbiter serves engines in the order of tiles, engine n mod 4
 for tile n. When the next engine holds ``out_avail``, the arbiter pulses its
-``out_start`` at least 8 cycles before it needs the first beat. The engine
-stops issuing compose reads at once, starts its output reads 8 cycles later,
-and offers the tile's 128 beats on ``out_`` in order. The arbiter forwards
+``out_start``. An ``out_start`` while ``out_avail`` is low is ignored, and
+``out_avail`` falls on the edge after it. The engine stops issuing compose
+reads at once and starts its output reads once its last compose write has
+left, W+1 cycles later, where W is the write stage (7 with three blend lanes,
+8 with two, 9 with one). Its first ``out_valid`` comes 12, 13 or 14 cycles
+after ``out_start``, and it then offers the tile's 128 beats on ``out_`` in
+order. The arbiter forwards
 them to the tile stream with back-pressure. After the last beat the engine
 pulses ``stat_done``.
