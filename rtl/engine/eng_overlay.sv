@@ -47,7 +47,7 @@ module eng_overlay (
   logic        staged;
   logic        staged_end;
   logic [1:0]  staged_type;
-  logic [31:0] staged_word [3:1];
+  logic [3:1][31:0] staged_word;
   logic [1:0]  word_count;
   logic        take;
   logic        release_staged;
