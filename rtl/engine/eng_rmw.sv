@@ -71,13 +71,15 @@ module eng_rmw #(
   logic [27:0]             read_odd;
   logic [3:1]              output_stage;
   logic [1:0]              output_written    [3:1];
-  logic                    last_overlay;
   logic [511:0]            written_map;
 
   // OFFER
   // The offered op is chosen from registered state alone, so the stage 0 data
   // does not wait for the hazard check. When the offered op is held, nothing
-  // issues in that cycle.
+  // issues in that cycle. Window pixels go ahead of overlay pixels, because the
+  // fetch scheduler plans on every engine draining its router FIFO at one pixel
+  // per cycle outside its output slot. Overlays take the cycles that no pixel
+  // wants, and the scheduler keeps new bands away while an engine draws.
   logic        lane_free;
   logic        overlay_offer;
   logic        choose_overlay;
@@ -96,7 +98,7 @@ module eng_rmw #(
   end
 
   assign overlay_offer  = overlay_valid && lane_free;
-  assign choose_overlay = overlay_offer && (!pixel_valid || !last_overlay);
+  assign choose_overlay = overlay_offer && !pixel_valid;
   assign offer_valid    = choose_overlay || pixel_valid;
   assign offer_address  = choose_overlay ? overlay_address : pixel_address;
   assign offer_source   = choose_overlay ? overlay_colour : pixel_colour;
@@ -131,14 +133,6 @@ module eng_rmw #(
   assign issue         = offer_valid && !offer_hold && !compose_stop;
   assign overlay_grant = issue && choose_overlay;
   assign pixel_grant   = issue && !choose_overlay;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      last_overlay <= 1'b0;
-    end else if (issue) begin
-      last_overlay <= choose_overlay;
-    end
-  end
 
   // REQUEST, STAGE 0
   always_ff @(posedge clk_core) begin

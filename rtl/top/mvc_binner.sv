@@ -101,10 +101,10 @@ module mvc_binner (
   logic [9:0]      open_list;
   logic            open_list_empty;
   logic [4:0]      open_sequence;
+  logic [4:0]      open_overlays;
   logic            push_valid;
   logic [1:0]      push_engine;
   logic [22:0]     push_entry;
-  logic [4:0]      walk_sequence;
   logic [3:0][1:0] half_busy;
   logic [3:0]      header_free;
   logic [3:0]      queue_room;
@@ -149,14 +149,32 @@ module mvc_binner (
     .open_list           (open_list),
     .open_list_empty     (open_list_empty),
     .open_sequence       (open_sequence),
+    .open_overlays       (open_overlays),
     .push_valid          (push_valid),
     .push_engine         (push_engine),
     .push_entry          (push_entry),
-    .walk_sequence       (walk_sequence),
     .flag_layer_conflict (flag_layer_conflict)
   );
 
   // FETCH SCHEDULE
+  // An engine draws from its overlay request until it takes the end-of-list word, and the scheduler
+  // sends it no new band meanwhile, so that its window pixels do not hold the overlays back.
+  logic [3:0] drawing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drawing <= 4'd0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (job_ask[e]) begin
+          drawing[e] <= 1'b1;
+        end else if (job_valid[e] && job_ready[e] && job_kind[e] == 2'd3) begin
+          drawing[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
   mvc_binner_fetch u_fetch (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -167,16 +185,18 @@ module mvc_binner (
     .open_column       (open_column),
     .open_row          (open_row),
     .open_sequence     (open_sequence),
+    .open_overlays     (open_overlays),
+    .open_responses    (open_responses),
     .header_taken      (header_taken),
     .header_taken_half (header_taken_half),
     .push_valid        (push_valid),
     .push_engine       (push_engine),
     .push_entry        (push_entry),
     .queue_room        (queue_room),
-    .walk_sequence     (walk_sequence),
     .fifo_level        (fifo_level),
     .out_engine        (out_engine),
     .out_streaming     (out_streaming),
+    .drawing           (drawing),
     .fetch_data        (fetch_data),
     .fetch_valid       (fetch_valid),
     .fetch_ready       (fetch_ready)

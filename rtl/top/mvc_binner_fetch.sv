@@ -2,7 +2,7 @@
 module mvc_binner_fetch #(
   parameter int ISSUE_AHEAD = 96,     // beats still to come from the DMA when another request goes out
   parameter int DMA_LATENCY = 64,
-  parameter int SLOT_MARGIN = 16,     // cycles of landing error allowed around an output slot
+  parameter int SLOT_MARGIN = 4,      // cycles of landing error allowed before an output slot
   parameter int ROOM_LEVEL = 13       // the router's src_room rule
 ) (
   input  logic            clk,
@@ -16,6 +16,8 @@ module mvc_binner_fetch #(
   input  logic [6:0]      open_column,
   input  logic [6:0]      open_row,
   input  logic [4:0]      open_sequence,
+  input  logic [4:0]      open_overlays,
+  input  logic [7:0]      open_responses,
   input  logic [3:0]      header_taken,
   input  logic [3:0]      header_taken_half,
 
@@ -24,12 +26,12 @@ module mvc_binner_fetch #(
   input  logic [1:0]      push_engine,
   input  logic [22:0]     push_entry,
   output logic [3:0]      queue_room,
-  input  logic [4:0]      walk_sequence,
 
   // SCHEDULE HINTS
   input  logic [3:0][4:0] fifo_level,
   input  logic [1:0]      out_engine,
   input  logic            out_streaming,
+  input  logic [3:0]      drawing,
 
   // FETCH REQUESTS
   output logic [31:0]     fetch_data,
@@ -41,7 +43,10 @@ module mvc_binner_fetch #(
   // layer [10:7], descriptor index [6:0]. Rows are relative to the tile.
 
   localparam int SLOT_CYCLES = 128;
-  localparam int SLOT_TAIL = 24;      // an engine stays busy this long after the next announce
+  localparam int MODEL_LAG = 4;
+  // An engine stops composing when it is announced and starts again 10 cycles after the next
+  // announce, once its 128 reads are out. Two more cycles cover the model's lag behind the DMA.
+  localparam int SLOT_TAIL = 12;
 
   // WINDOW QUEUES
   logic [3:0][3:0][22:0] queue;
@@ -54,6 +59,7 @@ module mvc_binner_fetch #(
   logic [3:0][1:0][6:0]  tile_row;
   logic [3:0][1:0][4:0]  tile_sequence;
   logic [3:0][1:0]       header_sent;
+  logic [3:0][1:0][12:0] tile_work;     // engine cycles still to come: its bands and its overlays
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -117,9 +123,10 @@ module mvc_binner_fetch #(
   // BAND OF EACH HEAD
   logic [3:0]       band_valid;
   logic [3:0][5:0]  band_beats;
+  logic [3:0][5:0]  band_room;        // half beats that the FIFO can hold before the band lands
   logic [3:0]       band_last;
-  logic [3:0][4:0]  band_age;
   logic [3:0]       band_due;         // the band's tile is the next to be announced
+  logic [3:0][2:0]  band_distance;    // announces before that of the band's tile
   logic [4:0]       next_out;         // sequence number of that tile
 
   always_ff @(posedge clk) begin
@@ -138,8 +145,14 @@ module mvc_binner_fetch #(
       half = head[e][11];
       band_beats[e] <= (head_rows[e][0] ? pairs : 6'd0) + (head_rows[e][1] ? pairs << 1 : 6'd0);
       band_last[e] <= head_last[e];
-      band_age[e] <= walk_sequence - tile_sequence[e][half];
       band_due[e] <= tile_sequence[e][half] == next_out;
+      band_distance[e] <= 3'(tile_sequence[e][half] - next_out);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      band_room[e] <= 6'(2 * ROOM_LEVEL) - band_beats[e];
     end
   end
 
@@ -148,23 +161,26 @@ module mvc_binner_fetch #(
   // stops taking pixels. Announces come every 128 cycles while tiles are ready, and an engine takes
   // pixels again when its tile has left, about 144 cycles after its announce.
   logic       streaming;
-  logic       streaming_before;
   logic [1:0] slot_engine;
-  logic [1:0] slot_engine_before;
-  logic [7:0] slot_left;              // cycles to the next announce
+  logic [6:0] slot_left;              // cycles to the next announce
+  logic       announced;
+
+  // The slot engine, the count and the sequence number change on the same edge, so that no cycle
+  // pairs a new slot engine with the old count.
+  assign announced = out_streaming && (!streaming || out_engine != slot_engine);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       streaming <= 1'b0;
-      streaming_before <= 1'b0;
-      slot_left <= 8'd0;
+      slot_engine <= 2'd0;
+      slot_left <= 7'd0;
     end else begin
       streaming <= out_streaming;
-      streaming_before <= streaming;
-      if (streaming && (!streaming_before || slot_engine != slot_engine_before)) begin
-        slot_left <= 8'(SLOT_CYCLES - 1);
-      end else if (slot_left != 8'd0) begin
-        slot_left <= slot_left - 8'd1;
+      slot_engine <= out_engine;
+      if (announced) begin
+        slot_left <= 7'(SLOT_CYCLES - 1);
+      end else if (slot_left != 7'd0) begin
+        slot_left <= slot_left - 7'd1;
       end
     end
   end
@@ -172,20 +188,29 @@ module mvc_binner_fetch #(
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       next_out <= 5'd0;
-    end else if (streaming && (!streaming_before || slot_engine != slot_engine_before)) begin
+    end else if (announced) begin
       next_out <= next_out + 5'd1;
     end
   end
 
+  // SLACK OF EACH BAND
+  // A tile d places behind the next announce streams in slot_left + 128 d cycles, and from d = 4 on
+  // its own engine streams the other half first. The scheduler serves the least slack first.
+  logic signed [13:0] band_slack [3:0];
+
   always_ff @(posedge clk) begin
-    slot_engine <= out_engine;
-    slot_engine_before <= slot_engine;
+    for (int e = 0; e < 4; e++) begin
+      band_slack[e] <= $signed({4'd0, band_distance[e], slot_left}) - $signed({1'b0, tile_work[e][head[e][11]]})
+                       - (band_distance[e][2] ? 14'sd144 : 14'sd0);
+    end
   end
 
   // SOURCE MODEL
   // The router lowers src_tready for the next cycle when any FIFO holds more than ROOM_LEVEL beats.
   // The same rule applied to fifo_level tells exactly which cycles move a beat, so the model of the
-  // DMA's queue does not drift when the source stalls.
+  // DMA's queue does not drift when the source stalls. The model waits out the latency bound before
+  // a request starts, and a level that rises meanwhile shows that the DMA answered sooner, so the
+  // model starts then. After that it trails the DMA by at most MODEL_LAG beats.
   logic            room;
   logic [7:0]      now;
   logic [7:0][5:0] ring_beats;
@@ -197,12 +222,29 @@ module mvc_binner_fetch #(
   logic            deliver;
   logic [8:0]      backlog;               // beats requested and not yet delivered
   logic [3:0][8:0] engine_end;            // beats to deliver up to the end of each engine's last band
-  logic [3:0][5:0] engine_beats;          // size of each engine's last band
+  logic [3:0][5:0] end_level;             // each engine's FIFO level, in half beats, when its last band is in
   logic            issued;                // an issue, entered in the model a cycle later
   logic [1:0]      issued_engine;
   logic [5:0]      issued_beats;
+  logic [5:0]      issued_level;
+
+  logic [3:0][4:0] level_before;
+  logic            arrived;
 
   assign deliver = ring_count != 4'd0 && head_ready && room;
+
+  always_ff @(posedge clk) begin
+    level_before <= fifo_level;
+  end
+
+  always_comb begin
+    arrived = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      if (fifo_level[e] > level_before[e]) begin
+        arrived = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic all_room;
@@ -233,14 +275,32 @@ module mvc_binner_fetch #(
   step_t           step;
   logic [9:0]      landing_start;
   logic [3:0][9:0] landing_end;
-  logic [3:0]      drained;
   logic [9:0]      slot_end;
+  logic [1:0]      rated_engine;
   logic            slot_known;
   logic [3:0]      eligible;
-  logic [3:0][3:0] older;           // older[e][f]: e's tile is due before f's
+  logic [3:0][3:0] older;           // older[e][f]: e's band goes before f's
   logic [3:0]      winner;
   logic [1:0]      winner_engine;
   logic            issue;
+
+  // FIFO LEVEL AT LANDING
+  // Levels are counted in half beats. An engine drains one pixel per cycle, so a band of n beats
+  // raises its level by n half beats while it lands, and it must not pass the room rule. The least
+  // drain before a band lands is the beats between it and the engine's last band, or, with that one
+  // delivered, the backlog less the model's lag.
+  logic [3:0][5:0] met_level;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      logic              behind;
+      logic signed [10:0] left;
+      behind = engine_end[e] != 9'd0;
+      left = $signed({5'd0, behind ? end_level[e] : {fifo_level[e], 1'b0}})
+             + $signed({2'd0, behind ? engine_end[e] : 9'(MODEL_LAG)}) - $signed({2'd0, backlog});
+      met_level[e] <= left > 11'sd0 ? 6'(left) : 6'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic [9:0] start;
@@ -248,13 +308,9 @@ module mvc_binner_fetch #(
     landing_start <= {1'b0, backlog};
     for (int e = 0; e < 4; e++) begin
       landing_end[e] <= start + {4'd0, band_beats[e]} + 10'(SLOT_MARGIN);
-      if (engine_end[e] != 9'd0) begin
-        drained[e] <= backlog - engine_end[e] >= {3'd0, engine_beats[e]};
-      end else begin
-        drained[e] <= {4'd0, fifo_level[e], 1'b0} <= start;
-      end
     end
-    slot_end <= {2'd0, slot_left};
+    slot_end <= {3'd0, slot_left};
+    rated_engine <= slot_engine;
     slot_known <= streaming;
   end
 
@@ -262,7 +318,7 @@ module mvc_binner_fetch #(
     for (int e = 0; e < 4; e++) begin
       logic [1:0] distance;
       logic       slot_clear;
-      distance = 2'(e) - slot_engine;
+      distance = 2'(e) - rated_engine;
       case (distance)
         2'd0: slot_clear = landing_start > slot_end + 10'(SLOT_TAIL);
         2'd1: slot_clear = landing_end[e] <= slot_end || landing_start > slot_end + 10'(SLOT_CYCLES + SLOT_TAIL);
@@ -277,9 +333,9 @@ module mvc_binner_fetch #(
       end else if (!slot_known) begin
         slot_clear = 2'(e) != next_out[1:0];
       end
-      eligible[e] <= band_valid[e] && drained[e] && slot_clear;
+      eligible[e] <= band_valid[e] && met_level[e] <= band_room[e] && slot_clear && (!drawing[e] || band_due[e]);
       for (int f = 0; f < 4; f++) begin
-        older[e][f] <= band_age[e] > band_age[f] || (band_age[e] == band_age[f] && e < f);
+        older[e][f] <= band_slack[e] < band_slack[f] || (band_slack[e] == band_slack[f] && e < f);
       end
     end
   end
@@ -344,6 +400,20 @@ module mvc_binner_fetch #(
     end
   end
 
+  // TILE WORK
+  // A band of two full rows costs the engine 32 cycles, and each listed overlay is counted at 64.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (open_valid && open_engine == 2'(e) && open_half == 1'(h)) begin
+          tile_work[e][h] <= {open_responses, 5'd0} + {2'd0, open_overlays, 6'd0};
+        end else if (issue && winner_engine == 2'(e) && winner_half == 1'(h)) begin
+          tile_work[e][h] <= tile_work[e][h] - 13'd32;
+        end
+      end
+    end
+  end
+
   // REQUESTS IN FLIGHT
   // An issue enters the model a cycle after the fetch register loads, and the head's latency check is
   // made a cycle ahead, to keep the ring multiplexers off the backlog adder.
@@ -358,6 +428,7 @@ module mvc_binner_fetch #(
   always_ff @(posedge clk) begin
     issued_engine <= winner_engine;
     issued_beats <= band_beats[winner_engine];
+    issued_level <= met_level[winner_engine] + band_beats[winner_engine];
   end
 
   logic       popped;
@@ -389,7 +460,7 @@ module mvc_binner_fetch #(
       end else if (ring_count == 4'd0) begin
         head_ready <= 1'b0;
       end else begin
-        head_ready <= head_ready || head_age >= 8'(DMA_LATENCY - 1);
+        head_ready <= head_ready || head_age >= 8'(DMA_LATENCY - 1) || arrived;
       end
       backlog <= backlog + (issued ? {3'd0, issued_beats} : 9'd0) - {8'd0, deliver};
       for (int e = 0; e < 4; e++) begin
@@ -411,7 +482,7 @@ module mvc_binner_fetch #(
       ring_beats[ring_head] <= ring_beats[ring_head] - 6'd1;
     end
     if (issued) begin
-      engine_beats[issued_engine] <= issued_beats;
+      end_level[issued_engine] <= issued_level;
     end
   end
 

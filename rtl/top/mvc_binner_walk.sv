@@ -41,12 +41,12 @@ module mvc_binner_walk (
   output logic [9:0]        open_list,
   output logic              open_list_empty,
   output logic [4:0]        open_sequence,
+  output logic [4:0]        open_overlays,
 
   // WINDOWS TO FETCH
   output logic              push_valid,
   output logic [1:0]        push_engine,
   output logic [22:0]       push_entry,
-  output logic [4:0]        walk_sequence,
 
   // STATUS
   output logic              flag_layer_conflict
@@ -74,7 +74,6 @@ module mvc_binner_walk (
   logic [1:0] engine;
 
   assign engine = column[1:0];
-  assign walk_sequence = open_sequence;
 
   always_ff @(posedge clk) begin
     empty_sample <= tile_empty[row[0]][column];
@@ -162,6 +161,18 @@ module mvc_binner_walk (
     end
     if (prim_return && prim_return_address[1:0] == 2'd1) begin
       word1 <= prim_data[21:0];
+    end
+  end
+
+  // OVERLAY COUNT
+  // The fetch scheduler reserves time for each listed overlay, whether or not it covers pixels.
+  logic [4:0] overlay_count;
+
+  always_ff @(posedge clk) begin
+    if (state == CHECK) begin
+      overlay_count <= 5'd0;
+    end else if (prim_return && prim_return_address[1:0] == 2'd0 && prim_data[29:28] != 2'd0) begin
+      overlay_count <= overlay_count + 5'd1;
     end
   end
 
@@ -460,6 +471,7 @@ module mvc_binner_walk (
           open_engine <= engine;
           open_column <= column;
           open_row <= row;
+          open_overlays <= overlay_count;
           open_responses <= {2'd0, band_sum[0]} + {2'd0, band_sum[1]} + {2'd0, band_sum[2]} + {2'd0, band_sum[3]};
           state <= TRANSFER;
         end
