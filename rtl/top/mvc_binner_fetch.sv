@@ -194,8 +194,9 @@ module mvc_binner_fetch #(
   end
 
   // SLACK OF EACH BAND
-  // A tile d places behind the next announce streams in slot_left + 128 d cycles, and from d = 4 on
-  // its own engine streams the other half first. The scheduler serves the least slack first.
+  // A tile announced d places after the next one is announced in slot_left + 128 d cycles. From
+  // d = 4 on, its engine streams its other half first, which takes 144 of those cycles. The
+  // scheduler serves the band with the least slack first.
   logic signed [13:0] band_slack [3:0];
 
   always_ff @(posedge clk) begin
