@@ -563,20 +563,20 @@ Partition ports
      - glyph read data, in request order
    * - ``tb_p0_en``, ``tb_p0_we``, ``tb_p0_addr``, ``tb_p0_wdata``
      - out
-     - 1, 1, 9, 32
-     - tile-buffer port 0 request register
+     - 1, 1, 9, 28
+     - tile-buffer port 0 request register; the word's bits 27:0
    * - ``tb_p0_rdata``
      - in
-     - 32
-     - port 0 read data from the register beside the macro
+     - 24
+     - port 0 read data (pixel bits 23:0) from the register beside the macro
    * - ``tb_p1_en``, ``tb_p1_addr``
      - out
      - 1, 9
      - tile-buffer port 1 request register
    * - ``tb_p1_rdata``
      - in
-     - 32
-     - port 1 read data from the register beside the macro
+     - 28
+     - port 1 read data (bits 27:0) from the register beside the macro
    * - ``out_avail``
      - out
      - 1
@@ -664,7 +664,9 @@ cycle 2 (cycle 3). The other memories follow the same timing, with the
 register beside the macro in ``mvc_top`` and the consumer's register in the
 binning unit or the glyph arbiter. Port 0 carries compose writes and output reads of even
 pixels, and port 1 compose reads and output reads of odd pixels. Address bit 8
-is the half and bits 7:0 the pixel index.
+is the half and bits 7:0 the pixel index. The reserved flag bits 31:28 of a
+stored word are written as zero in ``mvc_tbuf`` and never cross the engine
+edge.
 
 Output slot
 ~~~~~~~~~~~

@@ -41,7 +41,7 @@ module eng_rmw #(
   output logic        tb_p0_en,
   output logic        tb_p0_we,
   output logic [8:0]  tb_p0_addr,
-  output logic [31:0] tb_p0_wdata,
+  output logic [27:0] tb_p0_wdata,
   input  logic [23:0] tb_p0_rdata,
   output logic        tb_p1_en,
   output logic [8:0]  tb_p1_addr,
@@ -238,7 +238,7 @@ module eng_rmw #(
       if (d + 3 < WRITE_STAGE) begin
         forward_source[d] = stage_result[d + 3];
       end else if (d + 3 == WRITE_STAGE) begin
-        forward_source[d] = tb_p0_wdata[27:0];
+        forward_source[d] = tb_p0_wdata;
       end else begin
         forward_source[d] = history[d + 3 - WRITE_STAGE];
       end
@@ -361,13 +361,11 @@ module eng_rmw #(
 
   always_ff @(posedge clk_core) begin
     tb_p0_addr           <= output_read ? {output_half, output_pair, 1'b0} : stage_address[WRITE_STAGE - 1];
-    tb_p0_wdata[27:0]    <= next_result[WRITE_STAGE];
-    history[1]           <= tb_p0_wdata[27:0];
+    tb_p0_wdata          <= next_result[WRITE_STAGE];
+    history[1]           <= tb_p0_wdata;
     history[2]           <= history[1];
     history[3]           <= history[2];
   end
-
-  assign tb_p0_wdata[31:28] = 4'd0;
 
   // OUTPUT READ RETURN
   always_ff @(posedge clk_core) begin

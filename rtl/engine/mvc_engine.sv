@@ -33,11 +33,11 @@ module mvc_engine #(
   output logic         tb_p0_en,
   output logic         tb_p0_we,
   output logic [8:0]   tb_p0_addr,
-  output logic [31:0]  tb_p0_wdata,
-  input  logic [31:0]  tb_p0_rdata,
+  output logic [27:0]  tb_p0_wdata,
+  input  logic [23:0]  tb_p0_rdata,
   output logic         tb_p1_en,
   output logic [8:0]   tb_p1_addr,
-  input  logic [31:0]  tb_p1_rdata,
+  input  logic [27:0]  tb_p1_rdata,
 
   // FINISHED TILES
   output logic         out_avail,
@@ -212,10 +212,10 @@ module mvc_engine #(
     .tb_p0_we            (tb_p0_we),
     .tb_p0_addr          (tb_p0_addr),
     .tb_p0_wdata         (tb_p0_wdata),
-    .tb_p0_rdata         (tb_p0_rdata[23:0]),
+    .tb_p0_rdata         (tb_p0_rdata),
     .tb_p1_en            (tb_p1_en),
     .tb_p1_addr          (tb_p1_addr),
-    .tb_p1_rdata         (tb_p1_rdata[27:0])
+    .tb_p1_rdata         (tb_p1_rdata)
   );
 
   // TILE OUTPUT

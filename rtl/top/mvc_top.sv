@@ -125,11 +125,11 @@ module mvc_top (
   logic [3:0]          tb_p0_en;
   logic [3:0]          tb_p0_we;
   logic [3:0][8:0]     tb_p0_addr;
-  logic [3:0][31:0]    tb_p0_wdata;
-  logic [3:0][31:0]    tb_p0_rdata;
+  logic [3:0][27:0]    tb_p0_wdata;
+  logic [3:0][23:0]    tb_p0_rdata;
   logic [3:0]          tb_p1_en;
   logic [3:0][8:0]     tb_p1_addr;
-  logic [3:0][31:0]    tb_p1_rdata;
+  logic [3:0][27:0]    tb_p1_rdata;
   logic [3:0]          out_avail;
   logic [3:0]          out_start;
   logic [3:0]          out_valid;
