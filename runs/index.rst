@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run that decided something, newest last. Bench figures are cycles per
+output tile from the workload run (goal at most 128). Placement figures are
+at ss_100C_1v60 with placement parasitics, 5% derates and 375 ps of setup
+uncertainty, with ideal clocks. Figures that rest on the SRAMs' typical-only
+views, which is every top-level timing figure, are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Result
+   * - `01 <01_bench_four_row_bands.rst>`_
+     - cc840d1
+     - top bench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 148.96 cycles per tile; source stalled 170,313 cycles
+   * - `02 <02_bench_two_row_bands.rst>`_
+     - 035eed3
+     - top bench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 129.92 cycles per tile; source stalled 15,457 cycles
+   * - `03 <03_bench_fetch_scheduler.rst>`_
+     - bea70b9
+     - top bench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 129.06 cycles per tile; source stalled 161 cycles
+   * - `04 <04_synthesis_undriven_bits.rst>`_
+     - b27647a
+     - engine
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,183 cells
+     - 7 undriven bits in eng_overlay, fixed in 40c5ccc
+   * - `05 <05_place_first.rst>`_
+     - b27647a
+     - engine
+     - detailed placement
+     - +0.474
+     - 0
+     - +0.029
+     - n/a
+     - n/a
+     - 60.4% placed
+     - met
+   * - `05 <05_place_first.rst>`_
+     - b27647a
+     - top
+     - detailed placement
+     - +0.067
+     - 0
+     - +0.112
+     - n/a
+     - n/a
+     - 49.8% placed
+     - met (estimate)
