@@ -55,7 +55,8 @@ module mvc_binner_jobs (
     WORD0,
     WORD0_WAIT,
     WORDS,
-    CLOSE
+    CLOSE,
+    PARKED
   } list_t;
 
   localparam logic [1:0] KIND_HEADER = 2'd0;
@@ -103,6 +104,8 @@ module mvc_binner_jobs (
   logic [3:0][31:0] push_data;
   logic [3:0][1:0]  push_kind;
   logic [3:0]       list_start;
+  logic [3:0]       push_parked;
+  logic [3:0][31:0] parked_word;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -111,14 +114,19 @@ module mvc_binner_jobs (
       credit[e] = {1'b0, held[e]} + {1'b0, in_flight[e]} < 3'd2;
       word_back[e] = prim_return[e];
       word_is_window[e] = prim_data[29:28] == 2'd0;
-      push_return[e] = word_back[e] && !(prim_word == 2'd0 && word_is_window[e]);
+      push_return[e] = word_back[e] && !(prim_word == 2'd0 && (word_is_window[e] || !ask_pending[e]));
       push_header[e] = !push_return[e] && header_pending[e] && in_flight[e] == 2'd0 && list_state[e] != WORDS
                        && held[e] != 2'd2;
       push_end[e] = !push_return[e] && !header_pending[e] && list_state[e] == CLOSE && in_flight[e] == 2'd0
-                    && held[e] != 2'd2;
-      push[e] = push_return[e] || push_header[e] || push_end[e];
+                    && held[e] != 2'd2 && ask_pending[e];
+      push_parked[e] = !push_return[e] && !push_header[e] && list_state[e] == PARKED && ask_pending[e]
+                       && held[e] != 2'd2;
+      push[e] = push_return[e] || push_header[e] || push_end[e] || push_parked[e];
       if (push_return[e]) begin
         push_data[e] = prim_data;
+        push_kind[e] = KIND_DESCRIPTOR;
+      end else if (push_parked[e]) begin
+        push_data[e] = parked_word[e];
         push_kind[e] = KIND_DESCRIPTOR;
       end else if (push_header[e] && !header_second[e]) begin
         push_data[e] = {9'd0, header_word[e]};
@@ -130,7 +138,7 @@ module mvc_binner_jobs (
         push_data[e] = 32'd0;
         push_kind[e] = KIND_END;
       end
-      list_start[e] = list_state[e] == IDLE && ask_pending[e] && open_count[e] != 2'd0 && !header_pending[e];
+      list_start[e] = list_state[e] == IDLE && open_count[e] != 2'd0 && !header_pending[e];
       bin_request[e] = list_state[e] == ENTRY;
       bin_address[e] = list_pointer[e];
       prim_request[e] = (list_state[e] == WORD0 && credit[e] && !header_pending[e])
@@ -268,6 +276,9 @@ module mvc_binner_jobs (
   end
 
   // LIST STREAMING
+  // An open tile's list is read as soon as the tile is the oldest open one, up to word 0 of its
+  // first overlay. That word is parked until the engine asks, so drawing starts a few cycles after
+  // the ask instead of after a bin-list read and a descriptor read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ask_pending <= 4'd0;
@@ -315,7 +326,9 @@ module mvc_binner_jobs (
 
           WORD0_WAIT: begin
             if (word_back[e]) begin
-              if (!word_is_window[e]) begin
+              if (!word_is_window[e] && !ask_pending[e]) begin
+                list_state[e] <= PARKED;
+              end else if (!word_is_window[e]) begin
                 list_state[e] <= WORDS;
               end else if (list_last[e]) begin
                 list_state[e] <= CLOSE;
@@ -340,6 +353,12 @@ module mvc_binner_jobs (
             end
           end
 
+          PARKED: begin
+            if (push_parked[e]) begin
+              list_state[e] <= WORDS;
+            end
+          end
+
           default: begin
             list_state[e] <= IDLE;
           end
@@ -354,6 +373,9 @@ module mvc_binner_jobs (
         list_pointer[e] <= open_start[e][open_read[e]];
       end else if (bin_request[e] && bin_grant[e]) begin
         list_pointer[e] <= list_pointer[e] + 10'd1;
+      end
+      if (word_back[e] && prim_word == 2'd0) begin
+        parked_word[e] <= prim_data;
       end
       if (bin_return[e]) begin
         list_index[e] <= bin_data[6:0];
