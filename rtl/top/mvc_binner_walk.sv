@@ -416,6 +416,8 @@ module mvc_binner_walk (
   end
 
   // TILE SEQUENCE
+  // A tile's list is read and clipped before its engine has a free half, and the tile opens in the
+  // cycle after a half is freed, so the source gets the new tile's bands without waiting for the walk.
   logic walk_end;
 
   assign walk_end = list_done && !entry_wait && !entry_full && !word_busy && reads_out == 3'd0
@@ -447,9 +449,7 @@ module mvc_binner_walk (
       case (state)
         CHECK: begin
           settled <= 1'b1;
-          if (settled && {1'b0, column[6:3]} < {1'b0, groups_built[row[0]]} && half_busy[engine] != 2'b11
-              && header_free[engine]) begin
-            open_half <= half_busy[engine][0];
+          if (settled && {1'b0, column[6:3]} < {1'b0, groups_built[row[0]]}) begin
             open_list <= {row[0], list_pointer};
             open_list_empty <= empty_sample;
             state <= LIST;
@@ -467,13 +467,16 @@ module mvc_binner_walk (
         end
 
         OPEN: begin
-          open_valid <= 1'b1;
+          if (half_busy[engine] != 2'b11 && header_free[engine]) begin
+            open_valid <= 1'b1;
+            open_half <= half_busy[engine][0];
+            state <= TRANSFER;
+          end
           open_engine <= engine;
           open_column <= column;
           open_row <= row;
           open_overlays <= overlay_count;
           open_responses <= {2'd0, band_sum[0]} + {2'd0, band_sum[1]} + {2'd0, band_sum[2]} + {2'd0, band_sum[3]};
-          state <= TRANSFER;
         end
 
         TRANSFER: begin
