@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import re
+import sys
+import time
+from collections import defaultdict
+from pathlib import Path
+
+from netlists import (CHECKS, LEVELS, CELL_DEFINES, CheckError, cell_sources,
+                      level_netlist, parse_netlist, run, sram_sources)
+
+CHAINS = 4
+PERIOD_NS = 40
+REPEATER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+LOCKUP = re.compile(r"__dlxtn_\d+$")
+
+# PATTERN
+# A walking one, a run of zeros behind it, then random bits. The chains
+# start unknown, so nothing before the one may read as 1.
+ZEROS = 31
+RANDOM_BITS = 256
+SEED = 2024
+
+
+# CHAIN TRACE
+class Chains:
+    def __init__(self, module, blocks):
+        self.module = module
+        self.blocks = blocks
+        self.sinks = defaultdict(list)
+        for index, (cell, name, pins) in enumerate(module.instances):
+            for pin, bits in pins.items():
+                for position, bit in enumerate(bits):
+                    self.sinks[bit].append((index, pin, position))
+
+    def scan_sinks(self, net, inverted, depth=0):
+        found = []
+        for index, pin, position in self.sinks.get(net, []):
+            cell, name, pins = self.module.instances[index]
+            if cell in self.blocks:
+                block = self.blocks[cell]
+                bit = block.module.bits(pin)[position]
+                if block.module.ports.get(pin) == "input" and bit.startswith("scan_in["):
+                    found.append(("block", index, bit, inverted))
+            elif pin == "SCD":
+                found.append(("flop", index, None, inverted))
+            elif pin == "D" and LOCKUP.search(cell):
+                found.append(("latch", index, None, inverted))
+            elif pin == "A" and depth < 64 and REPEATER.search(cell) and "X" in pins:
+                found += self.scan_sinks(pins["X"][0], inverted, depth + 1)
+            elif pin == "A" and depth < 64 and INVERTER.search(cell) and "Y" in pins:
+                found += self.scan_sinks(pins["Y"][0], not inverted, depth + 1)
+        base = net.split("[")[0]
+        if self.module.ports.get(base) == "output" and base == "scan_out":
+            found.append(("port", None, net, inverted))
+        return found
+
+    def trace(self, chain):
+        result = {"flops": 0, "latches": 0, "blocks": [], "inverted": False, "fault": None}
+        net = f"scan_in[{chain}]"
+        inverted = False
+        seen = set()
+        while True:
+            found = self.scan_sinks(net, inverted)
+            if len(found) != 1:
+                result["fault"] = f"net {net} reaches {len(found)} scan inputs after {result['flops']} flops"
+                return result
+            kind, index, bit, inverted = found[0]
+            if kind == "port":
+                if bit != f"scan_out[{chain}]":
+                    result["fault"] = f"chain ends at {bit}"
+                result["inverted"] = inverted
+                return result
+            if index in seen:
+                result["fault"] = f"loop at {self.module.instances[index][1]}"
+                return result
+            seen.add(index)
+            cell, name, pins = self.module.instances[index]
+            if kind == "flop":
+                result["flops"] += 1
+                outputs = [(pins.get("Q", [None])[0], inverted), (pins.get("Q_N", [None])[0], not inverted)]
+                onward = [(n, i) for n, i in outputs if n and self.scan_sinks(n, i)]
+                if len(onward) != 1:
+                    result["fault"] = f"{name} drives {len(onward)} scan paths after {result['flops']} flops"
+                    return result
+                net, inverted = onward[0]
+            elif kind == "latch":
+                result["latches"] += 1
+                net = pins["Q"][0]
+            else:
+                block = self.blocks[cell]
+                segment = block.chains[int(bit[8:-1])]
+                if segment["fault"]:
+                    result["fault"] = f"{name} {bit}: {segment['fault']}"
+                    return result
+                result["flops"] += segment["flops"]
+                result["latches"] += segment["latches"]
+                result["blocks"].append((name, segment["flops"]))
+                inverted ^= segment["inverted"]
+                out = bit.replace("scan_in", "scan_out")
+                net = pins["scan_out"][block.module.bits("scan_out").index(out)]
+
+
+class Level:
+    def __init__(self, module, blocks):
+        self.module = module
+        tracer = Chains(module, blocks)
+        self.chains = [tracer.trace(chain) for chain in range(CHAINS)]
+
+
+# SIMULATION
+def write_bench(folder, level, module, cycles):
+    lines = ["`timescale 1ns / 1ps", "module scan_bench;", "  reg clk_core = 1'b0;"]
+    for name, direction in module.ports.items():
+        if name == "clk_core":
+            continue
+        width = module.widths.get(name)
+        vector = f"[{width[0]}:{width[1]}] " if width else ""
+        if direction == "output":
+            lines.append(f"  wire {vector}{name};")
+        else:
+            value = "1'b1" if name in ("scan_en", "rst_n") else "0"
+            lines.append(f"  reg {vector}{name} = {value};")
+    lines += [f"  reg [{CHAINS - 1}:0] pattern [0:{cycles - 1}];", "  integer cycle;", "  integer log;", ""]
+    connections = ",\n".join(f"    .{name}({name})" for name in module.ports)
+    lines += [f"  {level} dut (", connections, "  );", ""]
+    lines += [
+        f"  always #{PERIOD_NS // 2} clk_core = ~clk_core;",
+        "",
+        "  // Drive while the clock is low, sample before the rising edge",
+        "  initial begin",
+        '    $readmemb("pattern.mem", pattern);',
+        '    log = $fopen("scan_out.txt", "w");',
+        f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
+        "      scan_in = pattern[cycle];",
+        f"      #{PERIOD_NS // 2 - 5} $fwrite(log, \"%b\\n\", scan_out);",
+        f"      #{PERIOD_NS // 2 + 5};",
+        "    end",
+        "    $fclose(log);",
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ]
+    bench = folder / "scan_bench.v"
+    bench.write_text("\n".join(lines))
+    return bench
+
+
+def streams(lengths):
+    generator = random.Random(SEED)
+    cycles = max(lengths) + 1 + ZEROS + RANDOM_BITS + 1
+    result = []
+    for length in lengths:
+        bits = [1] + [0] * ZEROS + [generator.randint(0, 1) for _ in range(RANDOM_BITS)]
+        result.append(bits + [0] * (cycles - len(bits)))
+    return result, cycles
+
+
+def judge(chain, length, inverted, sent, seen):
+    flip = {"0": "1", "1": "0"}
+    seen = [flip.get(value, value) if inverted else value for value in seen]
+    arrival = next((t for t, value in enumerate(seen) if value == "1"), None)
+    faults = []
+    if arrival != length:
+        faults.append(f"the walking one arrived after {arrival} cycles" if arrival is not None
+                      else "the walking one never arrived")
+    expected = sent[:1 + ZEROS + RANDOM_BITS]
+    got = seen[length:length + len(expected)]
+    wrong = sum(1 for a, b in zip(expected, got) if str(a) != b) + len(expected) - len(got)
+    if wrong:
+        faults.append(f"{wrong} of {len(expected)} pattern bits wrong at scan_out[{chain}]")
+    unknown = sum(1 for value in got if value not in "01")
+    if unknown:
+        faults.append(f"{unknown} unknown")
+    return faults
+
+
+def simulate(folder, level, modules, netlists, chains):
+    module = modules[level]
+    lengths = [c["flops"] for c in chains]
+    patterns, cycles = streams(lengths)
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "pattern.mem").write_text(
+        "".join("".join(str(patterns[i][t]) for i in reversed(range(CHAINS))) + "\n" for t in range(cycles)))
+    srams = [name for cell, name, pins in module.instances if cell.startswith("sky130_sram_")]
+    bench = write_bench(folder, level, module, cycles)
+    sources = [bench] + cell_sources() + (sram_sources(folder) if srams else []) + list(netlists)
+    started = time.time()
+    run(["iverilog", "-g2005", "-o", folder / "scan.vvp", "-s", "scan_bench", *CELL_DEFINES, *sources],
+        timeout=300, cwd=folder)
+    compiled = time.time()
+    out = folder / "scan_out.txt"
+    out.unlink(missing_ok=True)
+    run(["vvp", "-n", folder / "scan.vvp"], timeout=600, cwd=folder)
+    finished = time.time()
+    rows = out.read_text().split() if out.exists() else []
+    if len(rows) != cycles or any(len(row) != CHAINS for row in rows):
+        raise CheckError(f"the simulation wrote {len(rows)} of {cycles} samples")
+    seen = [[row[CHAINS - 1 - i] for row in rows] for i in range(CHAINS)]
+    print(f"      {level}: {cycles} shift cycles at {1000 // PERIOD_NS} MHz, "
+          f"compile {compiled - started:.0f} s, run {finished - compiled:.0f} s")
+    return [judge(i, lengths[i], chains[i]["inverted"], patterns[i], seen[i]) for i in range(CHAINS)]
+
+
+# LEVELS
+def check_level(level, modules, netlists, blocks, folder):
+    traced = Level(modules[level], blocks)
+    failed = 0
+    for i, chain in enumerate(traced.chains):
+        if chain["fault"]:
+            print(f"FAIL  {level}/chain{i}: {chain['fault']}")
+            failed += 1
+    if failed:
+        return traced, failed
+    results = simulate(folder, level, modules, netlists, traced.chains)
+    for i, (chain, faults) in enumerate(zip(traced.chains, results)):
+        parts = f", through {', '.join(f'{n} ({f})' for n, f in chain['blocks'])}" if chain["blocks"] else ""
+        latches = f"{chain['latches']} lockup latch" + ("es" if chain["latches"] != 1 else "")
+        detail = (f"{chain['flops']} flops and {latches}{parts}, "
+                  f"walking one and {RANDOM_BITS} random bits after exactly {chain['flops']} cycles")
+        if faults:
+            detail = f"{chain['flops']} flops in the netlist; " + "; ".join(faults)
+        print(f"{'FAIL' if faults else 'PASS'}  {level}/chain{i}: {detail}")
+        failed += bool(faults)
+    return traced, failed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("levels", nargs="*", metavar="mvc_engine|mvc_top")
+    parser.add_argument("--engine-netlist", type=Path)
+    parser.add_argument("--top-netlist", type=Path)
+    parser.add_argument("--out", type=Path, default=CHECKS / "scan_shift")
+    args = parser.parse_args()
+    levels = args.levels or LEVELS
+    if set(levels) - set(LEVELS):
+        parser.error(f"unknown level: {', '.join(sorted(set(levels) - set(LEVELS)))}")
+
+    started = time.time()
+    failed = 0
+    try:
+        engine_netlist, source = level_netlist("mvc_engine", args.engine_netlist, args.out)
+        print(f"      mvc_engine netlist from {source}: {engine_netlist}")
+        engine_modules = parse_netlist(engine_netlist)
+        if "mvc_engine" not in engine_modules:
+            raise CheckError(f"{engine_netlist} holds no mvc_engine")
+        engine, engine_failed = check_level("mvc_engine", engine_modules, [engine_netlist], {},
+                                            args.out / "mvc_engine")
+        if "mvc_engine" in levels:
+            failed += engine_failed
+        if "mvc_top" in levels:
+            top_netlist, source = level_netlist("mvc_top", args.top_netlist, args.out)
+            print(f"      mvc_top netlist from {source}: {top_netlist}")
+            modules = parse_netlist(top_netlist)
+            if "mvc_top" not in modules:
+                raise CheckError(f"{top_netlist} holds no mvc_top")
+            modules["mvc_engine"] = engine_modules["mvc_engine"]
+            _, top_failed = check_level("mvc_top", modules, [top_netlist, engine_netlist],
+                                        {"mvc_engine": engine}, args.out / "mvc_top")
+            failed += top_failed
+    except (CheckError, OSError) as error:
+        print(f"FAIL  scan_shift: {error}")
+        failed += 1
+    print(f"scan shift: {'failed' if failed else 'passed'} in {time.time() - started:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
