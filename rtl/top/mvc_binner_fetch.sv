@@ -3,7 +3,8 @@ module mvc_binner_fetch #(
   parameter int ISSUE_AHEAD = 96,     // beats still to come from the DMA when another request goes out
   parameter int DMA_LATENCY = 64,
   parameter int SLOT_MARGIN = 4,      // cycles of landing error allowed before an output slot
-  parameter int ROOM_LEVEL = 13       // the router's src_room rule
+  parameter int ROOM_LEVEL = 13,      // the router's src_room rule
+  parameter int FIRST_SLOT = 1792     // the write-out arbiter's hold of a frame's first announce
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -193,6 +194,27 @@ module mvc_binner_fetch #(
     end
   end
 
+  // FRAME START
+  // No tile is announced in the first FIRST_SLOT cycles of a frame, so every engine fills both its
+  // halves then. From SETTLE cycles before the first announce the next engine again takes only the
+  // bands of its oldest tile, because a band issued then lands within the DMA latency and the
+  // backlog, 64 + 112 cycles, and none may land in its output slot.
+  localparam int SETTLE = 192;
+  localparam int START_BITS = $clog2(FIRST_SLOT - SETTLE + 1);
+
+  logic [START_BITS-1:0] start_count;
+  logic                  start_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      start_count <= '0;
+    end else if (start_fill) begin
+      start_count <= start_count + 1'b1;
+    end
+  end
+
+  assign start_fill = start_count != START_BITS'(FIRST_SLOT - SETTLE);
+
   // SLACK OF EACH BAND
   // A tile announced d places after the next one is announced in slot_left + 128 d cycles. From
   // d = 4 on, its engine streams its other half first, which takes 144 of those cycles. The
@@ -332,7 +354,7 @@ module mvc_binner_fetch #(
       if (band_due[e]) begin
         slot_clear = 1'b1;
       end else if (!slot_known) begin
-        slot_clear = 2'(e) != next_out[1:0];
+        slot_clear = 2'(e) != next_out[1:0] || start_fill;
       end
       eligible[e] <= band_valid[e] && met_level[e] <= band_room[e] && slot_clear && (!drawing[e] || band_due[e]);
       for (int f = 0; f < 4; f++) begin

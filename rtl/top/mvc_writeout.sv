@@ -1,5 +1,7 @@
 // Write-out arbiter: takes finished tiles from the engines in raster order onto the tile stream.
-module mvc_writeout (
+module mvc_writeout #(
+  parameter int FIRST_SLOT = 1792       // earliest first announce of a frame, in cycles after its start
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -30,6 +32,7 @@ module mvc_writeout (
 );
 
   localparam logic [12:0] TILES = 13'd8160;
+  localparam int START_BITS = $clog2(FIRST_SLOT + 1);
 
   // The next engine is announced this many beats before the current tile
   // ends. It covers the engine's 8-cycle drain, its tile-buffer read and its
@@ -39,6 +42,8 @@ module mvc_writeout (
 
   logic        frame_active;
   logic        frame_first;
+  logic [START_BITS-1:0] start_count;
+  logic        start_hold;
   logic [12:0] announce_index;
   logic [1:0]  announce_engine;
   logic        announce;
@@ -67,11 +72,27 @@ module mvc_writeout (
   logic        load_frame_end;
   logic        tile_take;
 
+  // START HOLD
+  // A frame's first tile is announced no earlier than FIRST_SLOT cycles after the start, so that
+  // both halves of every engine hold a tile with its window pixels in when the tile stream starts,
+  // and the label tiles of the first tile row have their pixels early. The hold adds about 1,000
+  // cycles of start latency, which the frame period allows.
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      start_count <= '0;
+    end else if (start_hold) begin
+      start_count <= start_count + 1'b1;
+    end
+  end
+
+  assign start_hold = start_count != START_BITS'(FIRST_SLOT);
+
   // ANNOUNCE
   assign announce_engine = announce_index[1:0];
   assign stream_engine   = stream_tile[1:0];
 
   assign announce = frame_active
+                  & !start_hold
                   & (announce_index != TILES)
                   & out_avail[announce_engine]
                   & ((ahead == 2'd0) | ((ahead == 2'd1) & (beat_count >= START_BEAT)));
