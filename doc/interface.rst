@@ -673,7 +673,9 @@ Output slot
 
 The write-out arbiter serves engines in the order of tiles, engine n mod 4
 for tile n. When the next engine holds ``out_avail``, the arbiter pulses its
-``out_start``. An ``out_start`` while ``out_avail`` is low is ignored, and
+``out_start``. The first tile of a frame is announced no earlier than 1,792
+cycles after the frame starts, so that every engine holds two tiles with
+their pixels in before the stream begins. An ``out_start`` while ``out_avail`` is low is ignored, and
 ``out_avail`` falls on the edge after it. The engine stops issuing compose
 reads at once and starts its output reads once its last compose write has
 left, W+1 cycles later, where W is the write stage (7 with three blend lanes,
