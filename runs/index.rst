@@ -87,3 +87,14 @@ views, which is every top-level timing figure, are estimates.
      - n/a
      - 49.8% placed
      - met (estimate)
+   * - `06 <06_bench_start_lead.rst>`_
+     - bbf1242
+     - top bench
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 128.69 cycles per tile; spread 129.14
