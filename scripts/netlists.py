@@ -119,6 +119,7 @@ class Module:
         self.ports = {}
         self.widths = {}
         self.instances = []
+        self.assigns = []
 
     def bits(self, name):
         width = self.widths.get(name)
@@ -164,7 +165,14 @@ def parse_module(tokens, position):
                         module.ports[name] = word
             position = end + 1
         elif word == "assign":
-            raise CheckError(f"{module.name}: assign statements are not read")
+            equals = tokens.index("=", position)
+            end = tokens.index(";", equals)
+            left = expression_bits(module, tokens[position + 1:equals])
+            right = expression_bits(module, tokens[equals + 1:end])
+            if len(left) != len(right):
+                raise CheckError(f"{module.name}: an assign of {len(right)} bits to {len(left)}")
+            module.assigns += list(zip(right, left))
+            position = end + 1
         else:
             position = parse_instance(module, tokens, position)
     return module, position + 1
@@ -243,3 +251,45 @@ def module_ports(path, module):
     if not ports:
         raise CheckError(f"no port declarations of {module} in {path}")
     return ports
+
+
+# NETLIST WRITER
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
+
+
+def reference(module, bit):
+    if bit[0].isdigit():
+        return bit
+    base = bit.split("[")[0]
+    if base in module.widths and bit != base:
+        return bit
+    return bit if re.fullmatch(r"[A-Za-z_][\w$]*", bit) else f"\\{bit} "
+
+
+def write_module(module, instances, path):
+    lines = [f"module {module.name} ({', '.join(module.ports)});"]
+    for name, direction in module.ports.items():
+        width = module.widths.get(name)
+        lines.append(f"  {direction} {f'[{width[0]}:{width[1]}] ' if width else ''}{name};")
+    declared = set(module.ports)
+    connected = [bits for cell, name, pins in instances for bits in pins.values()]
+    connected += [list(pair) for pair in module.assigns]
+    for bits in connected:
+        for bit in bits:
+            base = bit.split("[")[0] if bit.split("[")[0] in module.widths else bit
+            if bit[0].isdigit() or base in declared:
+                continue
+            declared.add(base)
+            width = module.widths.get(base)
+            lines.append(f"  wire {f'[{width[0]}:{width[1]}] ' if width else ''}{reference(module, base)};")
+    for source, target in module.assigns:
+        lines.append(f"  assign {reference(module, target)} = {reference(module, source)};")
+    for cell, name, pins in instances:
+        connections = []
+        for pin, bits in pins.items():
+            refs = [reference(module, bit) for bit in bits]
+            connections.append(f".{pin}({refs[0] if len(refs) == 1 else '{' + ', '.join(refs) + '}'})")
+        lines.append(f"  {cell} {reference(module, name)} ({', '.join(connections)});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+    return Path(path)

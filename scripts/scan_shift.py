@@ -7,13 +7,13 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
-from netlists import (CHECKS, LEVELS, CELL_DEFINES, CheckError, cell_sources,
-                      level_netlist, parse_netlist, run, sram_sources)
+from netlists import (CHECKS, LEVELS, CELL_DEFINES, OUTPUT_PINS, CheckError, cell_sources,
+                      level_netlist, parse_netlist, run, sram_sources, write_module)
 
 CHAINS = 4
 PERIOD_NS = 40
-REPEATER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+REPEATER = re.compile(r"__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 LOCKUP = re.compile(r"__dlxtn_\d+$")
 
 # PATTERN
@@ -34,6 +34,9 @@ class Chains:
             for pin, bits in pins.items():
                 for position, bit in enumerate(bits):
                     self.sinks[bit].append((index, pin, position))
+        self.aliases = defaultdict(list)
+        for source, target in module.assigns:
+            self.aliases[source].append(target)
 
     def scan_sinks(self, net, inverted, depth=0):
         found = []
@@ -52,6 +55,9 @@ class Chains:
                 found += self.scan_sinks(pins["X"][0], inverted, depth + 1)
             elif pin == "A" and depth < 64 and INVERTER.search(cell) and "Y" in pins:
                 found += self.scan_sinks(pins["Y"][0], not inverted, depth + 1)
+        if depth < 64:
+            for target in self.aliases.get(net, []):
+                found += self.scan_sinks(target, inverted, depth + 1)
         base = net.split("[")[0]
         if self.module.ports.get(base) == "output" and base == "scan_out":
             found.append(("port", None, net, inverted))
@@ -108,6 +114,47 @@ class Level:
         self.module = module
         tracer = Chains(module, blocks)
         self.chains = [tracer.trace(chain) for chain in range(CHAINS)]
+
+
+# SHIFT CONE
+# Only the cells that reach a scan input, a scan enable, a clock pin or
+# scan_out are simulated, which saves about a third of the run at the top.
+# The flops' D and DE pins are left open because scan_en selects SCD, so a
+# flop whose SCE is not high captures X and fails the pattern.
+def shift_cone(module, blocks):
+    drivers = {}
+    for index, (cell, name, pins) in enumerate(module.instances):
+        block = blocks.get(cell)
+        for pin, bits in pins.items():
+            if (block.module.ports.get(pin) == "output") if block else pin in OUTPUT_PINS:
+                for bit in bits:
+                    drivers[bit] = index
+    aliases = {target: source for source, target in module.assigns}
+
+    kept = {}
+    pending = list(module.bits("scan_out"))
+    for index, (cell, name, pins) in enumerate(module.instances):
+        if cell in blocks:
+            kept[index] = pins
+            pending += [bit for pin in ("clk_core", "scan_en", "scan_in") for bit in pins.get(pin, [])]
+        elif "SCD" in pins:
+            kept[index] = {pin: bits for pin, bits in pins.items() if pin not in ("D", "DE")}
+            pending += [bit for pin in ("SCD", "SCE", "CLK") for bit in pins.get(pin, [])]
+        elif LOCKUP.search(cell) or "GCLK" in pins:
+            kept[index] = pins
+            pending += [bit for pin, bits in pins.items() if pin not in OUTPUT_PINS for bit in bits]
+    while pending:
+        bit = pending.pop()
+        if bit in aliases:
+            pending.append(aliases.pop(bit))
+            continue
+        index = drivers.get(bit)
+        if index is None or index in kept:
+            continue
+        cell, name, pins = module.instances[index]
+        kept[index] = pins
+        pending += [b for pin, bits in pins.items() if pin not in OUTPUT_PINS for b in bits]
+    return [(cell, name, kept[i]) for i, (cell, name, pins) in enumerate(module.instances) if i in kept]
 
 
 # SIMULATION
@@ -179,16 +226,18 @@ def judge(chain, length, inverted, sent, seen):
     return faults
 
 
-def simulate(folder, level, modules, netlists, chains):
-    module = modules[level]
+def simulate(folder, level, module, blocks, chains):
     lengths = [c["flops"] for c in chains]
     patterns, cycles = streams(lengths)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "pattern.mem").write_text(
         "".join("".join(str(patterns[i][t]) for i in reversed(range(CHAINS))) + "\n" for t in range(cycles)))
-    srams = [name for cell, name, pins in module.instances if cell.startswith("sky130_sram_")]
+    cones = [(module, shift_cone(module, blocks))]
+    cones += [(block.module, shift_cone(block.module, {})) for block in blocks.values()]
+    cone_files = [write_module(m, cells, folder / f"{m.name}_shift.v") for m, cells in cones]
+    srams = [name for m, cells in cones for cell, name, pins in cells if cell.startswith("sky130_sram_")]
     bench = write_bench(folder, level, module, cycles)
-    sources = [bench] + cell_sources() + (sram_sources(folder) if srams else []) + list(netlists)
+    sources = [bench] + cell_sources() + (sram_sources(folder) if srams else []) + cone_files
     started = time.time()
     run(["iverilog", "-g2005", "-o", folder / "scan.vvp", "-s", "scan_bench", *CELL_DEFINES, *sources],
         timeout=300, cwd=folder)
@@ -201,13 +250,15 @@ def simulate(folder, level, modules, netlists, chains):
     if len(rows) != cycles or any(len(row) != CHAINS for row in rows):
         raise CheckError(f"the simulation wrote {len(rows)} of {cycles} samples")
     seen = [[row[CHAINS - 1 - i] for row in rows] for i in range(CHAINS)]
-    print(f"      {level}: {cycles} shift cycles at {1000 // PERIOD_NS} MHz, "
+    simulated = sum(len(cells) for m, cells in cones)
+    print(f"      {level}: {simulated} of {sum(len(m.instances) for m, cells in cones)} instances in the shift "
+          f"cone, {cycles} shift cycles at {1000 // PERIOD_NS} MHz, "
           f"compile {compiled - started:.0f} s, run {finished - compiled:.0f} s")
     return [judge(i, lengths[i], chains[i]["inverted"], patterns[i], seen[i]) for i in range(CHAINS)]
 
 
 # LEVELS
-def check_level(level, modules, netlists, blocks, folder):
+def check_level(level, modules, blocks, folder):
     traced = Level(modules[level], blocks)
     failed = 0
     for i, chain in enumerate(traced.chains):
@@ -216,7 +267,7 @@ def check_level(level, modules, netlists, blocks, folder):
             failed += 1
     if failed:
         return traced, failed
-    results = simulate(folder, level, modules, netlists, traced.chains)
+    results = simulate(folder, level, modules[level], blocks, traced.chains)
     for i, (chain, faults) in enumerate(zip(traced.chains, results)):
         parts = f", through {', '.join(f'{n} ({f})' for n, f in chain['blocks'])}" if chain["blocks"] else ""
         latches = f"{chain['latches']} lockup latch" + ("es" if chain["latches"] != 1 else "")
@@ -248,8 +299,7 @@ def main():
         engine_modules = parse_netlist(engine_netlist)
         if "mvc_engine" not in engine_modules:
             raise CheckError(f"{engine_netlist} holds no mvc_engine")
-        engine, engine_failed = check_level("mvc_engine", engine_modules, [engine_netlist], {},
-                                            args.out / "mvc_engine")
+        engine, engine_failed = check_level("mvc_engine", engine_modules, {}, args.out / "mvc_engine")
         if "mvc_engine" in levels:
             failed += engine_failed
         if "mvc_top" in levels:
@@ -259,8 +309,7 @@ def main():
             if "mvc_top" not in modules:
                 raise CheckError(f"{top_netlist} holds no mvc_top")
             modules["mvc_engine"] = engine_modules["mvc_engine"]
-            _, top_failed = check_level("mvc_top", modules, [top_netlist, engine_netlist],
-                                        {"mvc_engine": engine}, args.out / "mvc_top")
+            _, top_failed = check_level("mvc_top", modules, {"mvc_engine": engine}, args.out / "mvc_top")
             failed += top_failed
     except (CheckError, OSError) as error:
         print(f"FAIL  scan_shift: {error}")
