@@ -105,6 +105,9 @@ class Chains:
                 result["latches"] += segment["latches"]
                 result["blocks"].append((name, segment["flops"]))
                 inverted ^= segment["inverted"]
+                if "scan_out" not in pins:
+                    result["fault"] = f"{name} has no scan_out connection"
+                    return result
                 out = bit.replace("scan_in", "scan_out")
                 net = pins["scan_out"][block.module.bits("scan_out").index(out)]
 
@@ -258,16 +261,15 @@ def simulate(folder, level, module, blocks, chains):
 
 
 # LEVELS
-def check_level(level, modules, blocks, folder):
-    traced = Level(modules[level], blocks)
+def check_level(level, traced, blocks, folder):
     failed = 0
     for i, chain in enumerate(traced.chains):
         if chain["fault"]:
             print(f"FAIL  {level}/chain{i}: {chain['fault']}")
             failed += 1
     if failed:
-        return traced, failed
-    results = simulate(folder, level, modules[level], blocks, traced.chains)
+        return failed
+    results = simulate(folder, level, traced.module, blocks, traced.chains)
     for i, (chain, faults) in enumerate(zip(traced.chains, results)):
         parts = f", through {', '.join(f'{n} ({f})' for n, f in chain['blocks'])}" if chain["blocks"] else ""
         latches = f"{chain['latches']} lockup latch" + ("es" if chain["latches"] != 1 else "")
@@ -277,7 +279,7 @@ def check_level(level, modules, blocks, folder):
             detail = f"{chain['flops']} flops in the netlist; " + "; ".join(faults)
         print(f"{'FAIL' if faults else 'PASS'}  {level}/chain{i}: {detail}")
         failed += bool(faults)
-    return traced, failed
+    return failed
 
 
 def main():
@@ -299,18 +301,17 @@ def main():
         engine_modules = parse_netlist(engine_netlist)
         if "mvc_engine" not in engine_modules:
             raise CheckError(f"{engine_netlist} holds no mvc_engine")
-        engine, engine_failed = check_level("mvc_engine", engine_modules, {}, args.out / "mvc_engine")
+        engine = Level(engine_modules["mvc_engine"], {})
         if "mvc_engine" in levels:
-            failed += engine_failed
+            failed += check_level("mvc_engine", engine, {}, args.out / "mvc_engine")
         if "mvc_top" in levels:
             top_netlist, source = level_netlist("mvc_top", args.top_netlist, args.out)
             print(f"      mvc_top netlist from {source}: {top_netlist}")
             modules = parse_netlist(top_netlist)
             if "mvc_top" not in modules:
                 raise CheckError(f"{top_netlist} holds no mvc_top")
-            modules["mvc_engine"] = engine_modules["mvc_engine"]
-            _, top_failed = check_level("mvc_top", modules, {"mvc_engine": engine}, args.out / "mvc_top")
-            failed += top_failed
+            blocks = {"mvc_engine": engine}
+            failed += check_level("mvc_top", Level(modules["mvc_top"], blocks), blocks, args.out / "mvc_top")
     except (CheckError, OSError) as error:
         print(f"FAIL  scan_shift: {error}")
         failed += 1
