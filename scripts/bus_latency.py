@@ -20,7 +20,7 @@ RESET_CHANGES = {0: 0, 12: 1, 80: 0, 86: 1}
 CYCLES = 200
 
 
-def netlists(stage, top_given, engine_given, folder):
+def choose_netlists(stage, top_given, engine_given, folder):
     if top_given or engine_given:
         return require(top_given or BUILD / "mvc_top" / "1_synth.v"), \
             require(engine_given or BUILD / "mvc_engine" / "1_synth.v"), "given"
@@ -85,7 +85,7 @@ def main():
     folder = args.out
     folder.mkdir(parents=True, exist_ok=True)
     try:
-        top, engine, source = netlists(args.stage, args.top_netlist, args.engine_netlist, folder)
+        top, engine, source = choose_netlists(args.stage, args.top_netlist, args.engine_netlist, folder)
         print(f"      netlists from {source}: {top}, {engine}")
         ports = module_ports(top, "mvc_top")
         for name in ("bus_in_data", "bus_in_side", "bus_out_data", "bus_out_side", "clk_core", "rst_n"):
