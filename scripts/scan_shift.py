@@ -5,6 +5,7 @@ import re
 import sys
 import time
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from netlists import (CHECKS, LEVELS, CELL_DEFINES, OUTPUT_PINS, CheckError, cell_sources,
@@ -120,43 +121,49 @@ class Level:
 
 
 # SHIFT CONE
-# Only the cells that reach a scan input, a scan enable, a clock pin or
-# scan_out are simulated, which saves about a third of the run at the top.
-# The flops' D and DE pins are left open because scan_en selects SCD, so a
-# flop whose SCE is not high captures X and fails the pattern.
-def shift_cone(module, blocks):
+# Each chain is simulated alone, in its own process, with only the cells that
+# reach its scan_out through scan inputs, scan enables and clock pins. The
+# flops' D and DE pins and the clock gates' GATE pins are left open, because
+# scan_en selects SCD and opens every gate, so a cell whose scan enable is
+# not high takes an unknown value and fails the pattern.
+def shift_cone(module, blocks, chain):
     drivers = {}
     for index, (cell, name, pins) in enumerate(module.instances):
         block = blocks.get(cell)
         for pin, bits in pins.items():
             if (block.module.ports.get(pin) == "output") if block else pin in OUTPUT_PINS:
-                for bit in bits:
-                    drivers[bit] = index
+                for position, bit in enumerate(bits):
+                    drivers[bit] = (index, pin, position)
     aliases = {target: source for source, target in module.assigns}
 
     kept = {}
-    pending = list(module.bits("scan_out"))
-    for index, (cell, name, pins) in enumerate(module.instances):
-        if cell in blocks:
-            kept[index] = pins
-            pending += [bit for pin in ("clk_core", "scan_en", "scan_in") for bit in pins.get(pin, [])]
-        elif "SCD" in pins:
-            kept[index] = {pin: bits for pin, bits in pins.items() if pin not in ("D", "DE")}
-            pending += [bit for pin in ("SCD", "SCE", "CLK") for bit in pins.get(pin, [])]
-        elif LOCKUP.search(cell) or "GCLK" in pins:
-            kept[index] = pins
-            pending += [bit for pin, bits in pins.items() if pin not in OUTPUT_PINS for bit in bits]
+    pending = [f"scan_out[{chain}]"]
     while pending:
         bit = pending.pop()
         if bit in aliases:
             pending.append(aliases.pop(bit))
             continue
-        index = drivers.get(bit)
-        if index is None or index in kept:
+        if bit not in drivers:
             continue
+        index, pin, position = drivers[bit]
         cell, name, pins = module.instances[index]
-        kept[index] = pins
-        pending += [b for pin, bits in pins.items() if pin not in OUTPUT_PINS for b in bits]
+        if cell in blocks:
+            segment = blocks[cell].module.bits(pin)[position].replace("scan_out", "scan_in")
+            scan_in = pins.get("scan_in", [])[blocks[cell].module.bits("scan_in").index(segment)]
+            kept.setdefault(index, pins)
+            pending += [scan_in] + pins.get("clk_core", []) + pins.get("scan_en", [])
+            continue
+        if index in kept:
+            continue
+        if "SCD" in pins:
+            kept[index] = {p: b for p, b in pins.items() if p not in ("D", "DE")}
+            pending += [b for p in ("SCD", "SCE", "CLK") for b in pins.get(p, [])]
+        elif "GCLK" in pins:
+            kept[index] = {p: b for p, b in pins.items() if p != "GATE"}
+            pending += [b for p in ("CLK", "SCE") for b in pins.get(p, [])]
+        else:
+            kept[index] = pins
+            pending += [b for p, bits in pins.items() if p not in OUTPUT_PINS for b in bits]
     return [(cell, name, kept[i]) for i, (cell, name, pins) in enumerate(module.instances) if i in kept]
 
 
@@ -229,35 +236,37 @@ def judge(chain, length, inverted, sent, seen):
     return faults
 
 
-def simulate(folder, level, module, blocks, chains):
-    lengths = [c["flops"] for c in chains]
-    patterns, cycles = streams(lengths)
+def simulate_chain(folder, level, module, blocks, chain, pattern, cycles):
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "pattern.mem").write_text(
-        "".join("".join(str(patterns[i][t]) for i in reversed(range(CHAINS))) + "\n" for t in range(cycles)))
-    cones = [(module, shift_cone(module, blocks))]
-    cones += [(block.module, shift_cone(block.module, {})) for block in blocks.values()]
-    cone_files = [write_module(m, cells, folder / f"{m.name}_shift.v") for m, cells in cones]
+    (folder / "pattern.mem").write_text("".join(f"{bit << chain:0{CHAINS}b}\n" for bit in pattern))
+    cones = [(module, shift_cone(module, blocks, chain))]
+    cones += [(block.module, shift_cone(block.module, {}, chain)) for block in blocks.values()]
+    files = [write_module(m, cells, folder / f"{m.name}_shift.v") for m, cells in cones]
     srams = [name for m, cells in cones for cell, name, pins in cells if cell.startswith("sky130_sram_")]
     bench = write_bench(folder, level, module, cycles)
-    sources = [bench] + cell_sources() + (sram_sources(folder) if srams else []) + cone_files
+    sources = [bench] + cell_sources() + (sram_sources(folder) if srams else []) + files
     started = time.time()
     run(["iverilog", "-g2005", "-o", folder / "scan.vvp", "-s", "scan_bench", *CELL_DEFINES, *sources],
         timeout=300, cwd=folder)
-    compiled = time.time()
     out = folder / "scan_out.txt"
     out.unlink(missing_ok=True)
     run(["vvp", "-n", folder / "scan.vvp"], timeout=600, cwd=folder)
-    finished = time.time()
     rows = out.read_text().split() if out.exists() else []
     if len(rows) != cycles or any(len(row) != CHAINS for row in rows):
-        raise CheckError(f"the simulation wrote {len(rows)} of {cycles} samples")
-    seen = [[row[CHAINS - 1 - i] for row in rows] for i in range(CHAINS)]
-    simulated = sum(len(cells) for m, cells in cones)
-    print(f"      {level}: {simulated} of {sum(len(m.instances) for m, cells in cones)} instances in the shift "
-          f"cone, {cycles} shift cycles at {1000 // PERIOD_NS} MHz, "
-          f"compile {compiled - started:.0f} s, run {finished - compiled:.0f} s")
-    return [judge(i, lengths[i], chains[i]["inverted"], patterns[i], seen[i]) for i in range(CHAINS)]
+        raise CheckError(f"chain {chain}: the simulation wrote {len(rows)} of {cycles} samples")
+    return [row[CHAINS - 1 - chain] for row in rows], sum(len(cells) for m, cells in cones), time.time() - started
+
+
+def simulate(folder, level, module, blocks, chains):
+    lengths = [c["flops"] for c in chains]
+    patterns, cycles = streams(lengths)
+    with ThreadPoolExecutor(max_workers=CHAINS) as pool:
+        jobs = [pool.submit(simulate_chain, folder / f"chain{i}", level, module, blocks, i, patterns[i], cycles)
+                for i in range(CHAINS)]
+        results = [job.result() for job in jobs]
+    print(f"      {level}: {cycles} shift cycles at {1000 // PERIOD_NS} MHz, one process per chain with "
+          f"{', '.join(str(r[1]) for r in results)} instances, longest {max(r[2] for r in results):.0f} s")
+    return [judge(i, lengths[i], chains[i]["inverted"], patterns[i], results[i][0]) for i in range(CHAINS)]
 
 
 # LEVELS

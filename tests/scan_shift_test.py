@@ -10,22 +10,25 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from netlists import CheckError, latest_database, write_netlist  # noqa: E402
 
 CHECK = ROOT / "scripts" / "scan_shift.py"
-FLOP = re.compile(r"^ (sky130_fd_sc_hd__s\w*df\w+_\d+) (\S+)\s+\((.*?)\);", re.M | re.S)
+CELL = re.compile(r"^ (sky130_fd_sc_hd__(?:s\w*df\w+|sdlclkp)_\d+) (\S+)\s+\((.*?)\);", re.M | re.S)
 
 # DAMAGE
-# A flop whose scan enable is tied low still looks like a chain to the
-# trace, so only the simulation can find it. A flop whose scan input is tied
-# cuts the chain, which the trace finds before any simulation.
+# A flop or a clock gate whose scan enable is tied low leaves the chain
+# intact for the trace, so only the simulation can find it. A flop whose
+# scan input is tied cuts the chain, which the trace finds before any
+# simulation.
 CASES = {
-    "scan_enable_tied": {"flop": 200, "pin": "SCE",
-                         "expected": ["FAIL  mvc_engine/chain", "walking one", "pattern bits wrong"]},
-    "scan_input_tied": {"flop": 900, "pin": "SCD",
-                        "expected": ["FAIL  mvc_engine/chain", "drives 0 scan paths after"]},
+    "flop_scan_enable_tied": {"level": "mvc_engine", "cell": "df", "index": 200, "pin": "SCE",
+                              "expected": ["FAIL  mvc_engine/chain", "walking one", "pattern bits wrong"]},
+    "flop_scan_input_tied": {"level": "mvc_engine", "cell": "df", "index": 900, "pin": "SCD",
+                             "expected": ["FAIL  mvc_engine/chain", "drives 0 scan paths after"]},
+    "clock_gate_scan_enable_tied": {"level": "mvc_top", "cell": "sdlclkp", "index": 10, "pin": "SCE",
+                                    "expected": ["FAIL  mvc_top/chain", "pattern bits wrong"]},
 }
 
 
-def damage(text, flop, pin):
-    match = list(FLOP.finditer(text))[flop]
+def damage(text, cell, index, pin):
+    match = [m for m in CELL.finditer(text) if cell in m.group(1)][index]
     body = re.sub(rf"\.{pin}\([^)]*\)", f".{pin}(1'b0)", match.group(3), count=1)
     if body == match.group(3):
         raise CheckError(f"{match.group(2)} has no {pin} pin")
@@ -36,23 +39,26 @@ def main():
     failures = []
     with tempfile.TemporaryDirectory() as scratch:
         scratch = Path(scratch)
+        good = {}
         try:
-            good = write_netlist(latest_database("mvc_engine"), scratch / "mvc_engine.v")
+            for level in ("mvc_engine", "mvc_top"):
+                good[level] = write_netlist(latest_database(level), scratch / f"{level}.v")
         except CheckError as error:
             print(f"FAIL  {error}")
             return 1
-        text = good.read_text()
         for name, case in CASES.items():
+            level = case["level"]
             try:
-                bad_text, flop = damage(text, case["flop"], case["pin"])
+                bad_text, cell = damage(good[level].read_text(), case["cell"], case["index"], case["pin"])
             except (CheckError, IndexError) as error:
                 failures.append(f"{name}: the netlist could not be damaged ({error})")
                 continue
             bad = scratch / f"{name}.v"
             bad.write_text(bad_text)
-            print(f"=== {name}: {case['pin']} of {flop} tied low")
-            command = [sys.executable, str(CHECK), "mvc_engine", "--engine-netlist", str(bad),
-                       "--out", str(scratch / name)]
+            print(f"=== {name}: {case['pin']} of {cell} tied low")
+            given = {"mvc_engine": good["mvc_engine"], "mvc_top": good["mvc_top"], level: bad}
+            command = [sys.executable, str(CHECK), level, "--engine-netlist", str(given["mvc_engine"]),
+                       "--top-netlist", str(given["mvc_top"]), "--out", str(scratch / name)]
             result = subprocess.run(command, capture_output=True, text=True)
             output = result.stdout + result.stderr
             print(output)
