@@ -20,15 +20,21 @@ RESET_CHANGES = {0: 0, 12: 1, 80: 0, 86: 1}
 CYCLES = 200
 
 
+DATABASES = {"place": "4_place.odb", "final": "6_final.odb"}
+
+
 def choose_netlists(stage, top_given, engine_given, folder):
     if top_given or engine_given:
         return require(top_given or BUILD / "mvc_top" / "1_synth.v"), \
             require(engine_given or BUILD / "mvc_engine" / "1_synth.v"), "given"
-    finals = [BUILD / level / "6_final.odb" for level in ("mvc_top", "mvc_engine")]
-    if stage == "final" or (stage == "latest" and all(p.exists() for p in finals)):
-        written = [write_netlist(require(p), folder / f"{p.parent.name}_final.v") for p in finals]
-        return written[0], written[1], "6_final.odb"
-    return require(BUILD / "mvc_top" / "1_synth.v"), require(BUILD / "mvc_engine" / "1_synth.v"), "1_synth.v"
+    if stage == "latest":
+        finals = [BUILD / level / DATABASES["final"] for level in ("mvc_top", "mvc_engine")]
+        stage = "final" if all(p.exists() for p in finals) else "synth"
+    if stage == "synth":
+        return require(BUILD / "mvc_top" / "1_synth.v"), require(BUILD / "mvc_engine" / "1_synth.v"), "1_synth.v"
+    written = [write_netlist(require(BUILD / level / DATABASES[stage]), folder / f"{level}_{stage}.v")
+               for level in ("mvc_top", "mvc_engine")]
+    return written[0], written[1], DATABASES[stage]
 
 
 def write_bench(folder, ports):
@@ -75,7 +81,7 @@ def bit_name(bit):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--stage", choices=["latest", "synth", "final"], default="latest")
+    parser.add_argument("--stage", choices=["latest", "synth", "place", "final"], default="latest")
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--engine-netlist", type=Path)
     parser.add_argument("--out", type=Path, default=CHECKS / "bus_latency")
