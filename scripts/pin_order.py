@@ -148,7 +148,7 @@ def check_engines(facts, die_tables, engine_tables, report):
 
 
 def main():
-    from netlists import CHECKS, CheckError, latest_database
+    from netlists import CHECKS, CheckError, latest_database, require
 
     parser = argparse.ArgumentParser()
     parser.add_argument("--engine-db", type=Path)
@@ -167,7 +167,7 @@ def main():
     tables = {}
     try:
         for level, given in (("mvc_engine", args.engine_db), ("mvc_top", args.top_db)):
-            database = given or latest_database(level)
+            database = require(given) if given else latest_database(level)
             print(f"      {level}: {database}")
             facts = read_facts(database)
             tables[level] = check_level(level, facts, args.out, report)
