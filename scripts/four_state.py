@@ -10,7 +10,10 @@ from netlists import (CELL_MODELS, CHECKS, CELL_DEFINES, ROOT, SRAM_MODELS, SRAM
 
 PERIOD_NS = 12.5
 RESET_CYCLES = 8
-CYCLES = 600
+
+# The write-out arbiter holds a frame's first tile for 1,792 cycles after the
+# start, so the run is long enough to see the tile stream stall on tile_tready.
+CYCLES = 2300
 
 # Checking starts once the two-stage synchroniser has asserted the internal
 # reset and one more edge has passed, so it covers the rest of the reset too.
