@@ -98,3 +98,25 @@ views, which is every top-level timing figure, are estimates.
      - n/a
      - n/a
      - 128.69 cycles per tile; spread 129.14
+   * - `07 <07_place_rate_changes.rst>`_
+     - 81cc7e7
+     - engine
+     - detailed placement
+     - +0.488
+     - 0
+     - +0.030
+     - n/a
+     - n/a
+     - 60.7% placed
+     - met
+   * - `07 <07_place_rate_changes.rst>`_
+     - 81cc7e7
+     - top
+     - detailed placement
+     - +0.144
+     - 0
+     - +0.053
+     - n/a
+     - n/a
+     - 49.8% placed
+     - met (estimate)
