@@ -205,6 +205,9 @@ def case_overflow():
 # and several reach line 1079. Window F covers tile row 67 within the raster, so the
 # full-screen window is not fetched there either. Text, a meter and a border cross line
 # 1079, the border and the meter with a tile box that ends in tile row 68.
+# Tiles (90, 15) and (92, 15) each hold a window at tile x 0 to 7 as their third and
+# eleventh window, and a later window of higher layer from tile x 4 leaves its first four
+# columns showing, so a wrong stored x0 would hide it.
 def case_fetch():
     descriptors = [
         window(0, 1919, 0, 1079, layer=1),
@@ -223,6 +226,18 @@ def case_fetch():
         label(1795, 1072, [9, 10, 11, 12, 13], 0x00FFFF, 128),
     ]
 
+    # Stored window table
+    descriptors += [
+        window(1446, 1449, 244, 247, layer=2),
+        window(1440, 1447, 240, 255, layer=3),
+        window(1444, 1455, 240, 255, layer=4),
+    ]
+    descriptors += [window(1473 + k, 1473 + k, 248 + k % 8, 248 + k % 8, layer=2) for k in range(9)]
+    descriptors += [
+        window(1472, 1479, 240, 247, layer=3),
+        window(1476, 1487, 240, 247, layer=4),
+    ]
+
     def check(frame):
         assert frame.status == model.FRAME_DONE
         assert frame.checked.all()
@@ -231,6 +246,9 @@ def case_fetch():
         assert all(frame.fetched[tile] == [1] for tile in hidden)
         assert 0 in frame.fetched[25 * 120 + 46] and 0 in frame.fetched[42 * 120 + 46]
         assert frame.fetched[67 * 120 + 100] == [6]
+        assert frame.fetched[15 * 120 + 90] == [0, 15, 16]
+        assert listed(frame, 92, 15) == [0] + list(range(17, 28))
+        assert frame.fetched[15 * 120 + 92] == [0] + list(range(17, 28))
 
     return 0x404010, descriptors, check
 
