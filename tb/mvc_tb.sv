@@ -7,6 +7,11 @@ module mvc_tb;
   localparam int PROGRESS_LIMIT = 300_000;
   localparam int SPREAD_TILES = 2040;
 
+  // The fetch scheduler tracks the DMA closely enough that a workload frame at a fixed
+  // latency of 32 stalls the source for a few dozen cycles. The limit allows about 30 times
+  // that, while a scheduler that loses track of the DMA stalls it for thousands.
+  localparam longint SOURCE_STALL_LIMIT = 1000;
+
   // CLOCK AND RESET
   real    period_ns = 12.5;
   logic   clk_core = 1'b0;
@@ -467,6 +472,9 @@ module mvc_tb;
         u_source.latency = 32;
         test_frame("workload", 1);
         $display("FIGURE tile_cycles %s", figure(tile_cycles()));
+        if (u_source.stall_cycles > SOURCE_STALL_LIMIT)
+          fail($sformatf("source stalled %0d cycles in the workload frame, at most %0d allowed",
+                         u_source.stall_cycles, SOURCE_STALL_LIMIT));
       end
       "spread": begin
         // The first 17 tile rows hold a full row of windows and one row of window
