@@ -120,3 +120,14 @@ views, which is every top-level timing figure, are estimates.
      - n/a
      - 49.8% placed
      - met (estimate)
+   * - `10 <10_mutants.rst>`_
+     - ccea8a2
+     - top bench
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 and 17 of 20 caught
