@@ -24,10 +24,12 @@ A frame runs as a pipeline with one tile row of lead:
 
 - The list builder bins row r+1 into one half of the bin lists while the tile
   issuer walks row r from the other half.
-- When a tile's engine has a free tile-buffer half, the issuer sends it the
-  tile header and sends the DMA one fetch request per band of two rows of
-  each window that is visible in the tile. A window that a higher-layer
-  window covers wholly within the tile is not fetched.
+- The tile walk reads and clips the next tile's list before the tile's
+  engine has a free half, and opens the tile in the cycle after a half is
+  freed. The issuer then sends the engine the tile header and queues one
+  fetch request per band of two rows of each window that is visible in the
+  tile. A window that a higher-layer window covers wholly within the tile is
+  not fetched.
 - The DMA answers on the source stream. The parser separates pixel beats from
   configuration writes, and the pixel router queues the beats in one FIFO per
   engine.
@@ -35,11 +37,15 @@ A frame runs as a pipeline with one tile row of lead:
   responses of the tile are in, it asks for the tile's overlay descriptors,
   draws them with alpha blending and marks the tile finished.
 - The write-out arbiter takes finished tiles strictly in raster order and
-  streams each as 128 beats of two pixels.
+  streams each as 128 beats of two pixels. It announces the frame's first
+  tile 1,792 cycles after the frame starts, so that both halves of every
+  engine hold a tile when the stream begins.
 
 The issuer keeps a list pointer for each engine and streams descriptors on
 that engine's job channel when the engine asks, so a slow engine does not
-block the other three. A half of the bin lists is rebuilt only when every
+block the other three. Each open tile's list is read ahead up to word 0 of
+its first overlay, and that word is held until the engine asks, so drawing
+starts a few cycles after ``job_ask``. A half of the bin lists is rebuilt only when every
 tile of the row in it has drawn its overlays.
 
 Units
@@ -103,7 +109,31 @@ keeps it so.
 
 The sustained workload prints ``FIGURE tile_cycles``, the cycles from the
 first beat of a frame's first tile to the last beat of its last tile divided
-by 8160. The goal is at most 128.
+by 8160. The goal is at most 128. The workload run also fails when
+``src_tready`` holds the source back for more than 1,000 cycles of the frame.
+
+Measured rate
+~~~~~~~~~~~~~
+
+The goal is not met yet. Run 06 gives 128.69 cycles per tile on the
+workload and 129.14 on the spread run (128.84 over seeds 1 to 8), and both
+figures stand open as sign-off goals. The source stalls for only 34 cycles,
+so the loss is on the tile stream, which waits 5,626 cycles for late tiles.
+We see three causes:
+
+- Every tile row but the last needs exactly 128 source beats per 128 output
+  cycles, so 128 cycles per tile needs a tile stream with no idle cycle, and
+  a gap in rows 0 to 66 is never made up.
+- A half is freed only when its tile streams, so the two halves per engine
+  bound the source's lead over the output to about 580 cycles. The lead
+  built during the start hold falls to that bound within tile row 0.
+- Label and meter tiles draw their overlays after their window pixels, and
+  three engines of a label group draw 200 to 300 overlay pixels at once.
+  They leave about 5,600 idle cycles.
+
+Two engine changes are still untried: a header accept path that does not
+wait behind a staged descriptor, and an output start without the full
+pipeline drain when no compose operation is in flight.
 
 Tile engine
 -----------
@@ -136,7 +166,10 @@ Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``eng_rmw`` starts one read-modify-write per cycle, for window pixels and
-overlay pixels alike. The read goes to port 1 and the write to port 0.
+overlay pixels alike. The read goes to port 1 and the write to port 0. A
+window pixel takes the slot before an overlay pixel, so a drawing engine
+still drains its router FIFO at one pixel per cycle and does not hold up
+the source.
 
 =====  ===============================================================
 Stage  Work
@@ -231,26 +264,46 @@ Fetch schedule
 
 The design is sized for a DMA that starts each response within 64 cycles of
 its request and then delivers one beat per cycle while ``src_tready`` is
-high. A response that lands in its engine's output slot fills that engine's
-router FIFO, ``src_tready`` then falls for all four engines, and the source
-cannot make up the lost cycles. The issuer keeps a model of the DMA's queue,
-which counts the beats requested and not yet delivered and advances exactly
-when the source moves a beat. From it the issuer:
+high. The router lowers ``src_tready`` for all four engines when any of its
+16-beat FIFOs holds more than 13 beats (the room rule), and the source
+cannot make up the lost cycles. A band of two rows holds at most 32 pixels,
+so one response fills a FIFO by at most half while its engine drains it.
+
+The fetch scheduler (``mvc_binner_fetch``) keeps a model of the DMA's queue.
+It counts the beats requested and not yet delivered and applies the room
+rule to the registered FIFO levels, so it advances exactly when the source
+moves a beat. A request is taken to start 64 cycles after it was sent, or
+earlier when a FIFO level rises first, and from then on the model trails the
+DMA by at most 4 beats. From the model the scheduler:
 
 - sends another request only while at most 96 beats are still to come and
-  fewer than 8 requests are open, which covers the 64 cycles of latency
-- gives an engine a new band only when its previous band will have drained
-  by the time the new one can start landing, which bounds how far ahead it
-  issues per engine
+  fewer than seven requests are open
+- predicts, in half beats, the level that each band meets in its engine's
+  FIFO, from the engine's last band still to come or from ``fifo_level``,
+  and sends the band only if that level plus the band stays within the room
+  rule, because an engine drains half a beat per cycle
 - holds back a band when any cycle from its earliest landing to its latest
-  (64 cycles, the band itself and a 16-cycle margin) would fall in its
-  engine's output slot, and serves another engine meanwhile
-- among the engines it may serve, takes the band whose tile is due first.
+  (the backlog or 64 cycles, then the band and a 4-cycle margin) could fall
+  in its engine's output slot, which ends 12 cycles after the next
+  announce, and never holds back a band of the next tile to stream
+- gives no new band to an engine that is reading its overlay list, unless
+  its tile is the next to stream
+- among the bands left, sends the one with the least slack.
 
-A band of two rows holds at most 32 pixels, so one response fills a router
-FIFO of 16 beats per engine by at most half while the engine drains it. The
-bench's spread run draws every response start from 0 to 64 cycles after its
-request and fails above 128 cycles per tile.
+The slack of a band is the cycles until its tile is announced, less 144 when
+the engine streams its other half first, less 32 per band still to fetch
+and 64 per overlay in the tile's list.
+
+At frame start no tile streams until the write-out arbiter's first announce,
+1,792 cycles after the start. Until 192 cycles before it, every engine takes
+bands for both halves. From then on, and whenever no tile streams, the next
+engine to stream takes only the bands of that tile, because a band issued
+then can land as late as 64 cycles plus the backlog (about 176 cycles) and
+must not land in its output slot.
+
+The bench's spread run draws every response start from 0 to 64 cycles after
+its request. Its rate over the first 2,040 tiles (``tile_cycles_spread``) is
+held to 128 cycles per tile by a sign-off goal, like the workload's.
 
 Status and interrupt
 --------------------
@@ -280,7 +333,10 @@ Glyph store        1   1024x8      configuration write, glyph read  glyph read
 The 512x32 macro is ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um)
 and the 1024x8 macro is ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 (455.3 x 446.46 um). A tile-buffer word is one pixel (RGB, layer and
-flags), and each half holds one 256-pixel tile. The primitive store holds
+flags), and each half holds one 256-pixel tile. Only the bits that the
+engine uses cross its edge. It writes bits 27:0 and reads bits 23:0 on
+port 0 and bits 27:0 on port 1, and ``mvc_tbuf`` writes the flag bits 31:28
+as zero. The primitive store holds
 128 descriptors of four words, and the glyph store 128 glyphs of eight
 bytes. The bin lists hold two tile rows of 512 entries.
 
@@ -370,44 +426,46 @@ wires per micron and needs 108.8 um. The engines' north pins cross the band
 upright on met2 and met4 and do not take its tracks.
 
 ===============================================  ===========  ===============
-Row, south to north                              Minimum      First synthesis
+Row, south to north                              Minimum      Run 07
                                                  (um)         (um)
 ===============================================  ===========  ===============
 core margin                                      10           10
 port 1 read registers of the tile buffers        30           36.56
 tile buffers TB0 to TB3                          416.54       416.54
 port 0 registers of the tile buffers             60           61.86
-engine row                                                    334.56
-band for the ``out_`` buses                      108.8        157.62
+engine row                                                    342.72
+band for the ``out_`` buses                      108.8        156.36
 primitive store, bin lists, glyph store          446.46       446.46
 port 1 read registers of the north SRAMs         30           34.50
 core margin                                      10           10
-**die height**                                                **1508.10**
+**die height**                                                **1515.00**
 ===============================================  ===========  ===============
 
 .. note::
 
-   The first synthesis's figures replace the estimates below. They change
-   with every synthesis until RTL freeze, and this table is brought up to
-   date at each synthesis that moves an outline.
+   The figures of run 07 (placement of both levels at 81cc7e7) replace the
+   estimates below. They change with every synthesis until RTL freeze, and
+   this table is brought up to date at each synthesis that moves an
+   outline. Utilization is by the definitions above, at the floorplan.
 
    ==========================  =====================  =====================
-   Figure                      Estimate               First synthesis
+   Figure                      Estimate               Run 07
    ==========================  =====================  =====================
-   engine cells                17,000 (170,000 um2)   14,650 (116,295 um2)
-   top's own cells             15,000 (150,000 um2)   30,656 (294,098 um2)
-   engine outline              858.4 x 397.1 um       703.8 x 334.6 um
-   die                         3,805.1 x 1,521.9 um   3,770.6 x 1,508.1 um
-   band height                 108.8 um               157.6 um
-   top utilization             45.8%                  45.8%
+   engine cells                17,000 (170,000 um2)   14,259 (118,963 um2)
+   top's own cells             15,000 (150,000 um2)   30,198 (304,118 um2)
+   engine outline              858.4 x 397.1 um       703.80 x 342.72 um
+   die                         3,805.1 x 1,521.9 um   3,787.64 x 1,515.00 um
+   band height                 108.8 um               156.36 um
+   engine utilization          52%                    51.8%
+   top utilization             46%                    45.8%
    ==========================  =====================  =====================
 
 The top's own logic came out at twice its estimate, mostly in the binning
-unit (146,000 um2) and the router FIFOs (118,000 um2, 4,105 flip-flops),
-while the engine came out smaller. The die therefore hardly moved, but the engine is now set by
-the 60 um rule for the tile buffers, and the band has 49 um more than it
-needs. The plan's first guess of 0.73 x 0.48 mm for the engine would have
-left only 37 um for the band.
+unit (157,000 um2) and the router FIFOs (118,000 um2), while the engine came
+out smaller. The die therefore hardly moved, but the engine width is now set
+by the 60 um rule for the tile buffers (703.80 um, with the buffers 60.70 um
+apart), and the band has 47.56 um more than it needs. The plan's first guess
+of 0.73 x 0.48 mm for the engine would have left only 37 um for the band.
 
 Placement
 ~~~~~~~~~
