@@ -9,18 +9,30 @@ now part of the specification.
 
 A high finding breaks the output or the rate in ordinary operation, a medium
 one in a particular case or configuration, and a low one costs margin or
-clarity. A status of "planned" means that the covering run has not been made
-yet.
+clarity. A status of "not yet run" means that the covering run has not been
+made.
 
-The statuses come from the seven runs of the RTL bench (Verilator, with the
-RTL's assertions compiled in) and from the blend check of the reference
-model. Gate-level runs, signoff timing, the ECO bench and the floorplan check
-have not been run for this record. Every bench run passed its tile, status
-and port checks, and no assertion fired. The sustained rate is still
-missed. The workload run gives 129.92 cycles per tile against 128, with
-``src_tready`` holding the source back for 15,457 cycles of the frame, and
-the spread run fails at 129.86 over its first 2,040 tiles. With bands of four
-rows the same runs gave 148.96 and 151.07.
+The statuses come from these runs:
+
+- The seven runs of the RTL bench (workload, spread, fetch, overflow,
+  overlap, reset and bus) under Verilator with the RTL's assertions compiled
+  in, by ``signoff run --only design,bench`` on the RTL and bench of
+  ccea8a2. Every run passes its tile, status and port checks, and no
+  assertion fires. The rates of the workload and spread runs are judged as
+  two sign-off goals, and both are open (run 06).
+- The mutants of the top's bench (run 10). The bench catches 29 of 30
+  mutants over all modules and 17 of 20 in control logic. Survivors 25, 99,
+  102 and 106 change nothing at the ports or need a cycle that no directed
+  test reaches, and the rows they touch give the reason.
+- The project's own checks on the placed netlists of run 07: the scan shift
+  through every chain of both levels, the pin orders of both bus edges and
+  the bus latency. The four-state check runs on the RTL top for 2,300
+  cycles, past the first tile of a frame. All four pass.
+- The floorplan check on the databases of run 07.
+- The blend check of the reference model.
+
+Gate-level runs, coverage, sign-off timing and the ECO bench have not been
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +53,10 @@ rows the same runs gave 148.96 and 151.07.
        the half takes a tile. A pixel whose bit is clear is empty in the
        layer test and background at the output.
      - reset run (gutter case after the reset), gate-level runs from random starts
-     - passed in the bench, gate-level runs not yet run
+     - passed in the bench, gate-level runs not yet run. Mutant 106 (no
+       reset of engine 1's stage-0 valid bit) survives, because its one stale
+       write after reset lands in a half whose written map the next header
+       clears.
    * - 2
      - The compose budget was given as 768 port cycles per tile. An engine
        has 376 when sustained, so a label bar (256 window and 256 box pixels)
@@ -51,7 +66,7 @@ rows the same runs gave 148.96 and 151.07.
        on average. Uncovered glyph pixels are skipped, and one tile may borrow
        up to 376 cycles.
      - workload run with a row of labels (``tile_cycles`` at most 128)
-     - missed (129.92 cycles per tile)
+     - open, 128.69 cycles per tile (run 06)
    * - 3
      - A pixel beat names no half, so with both halves composing, tile n+4's
        beats land in tile n. The engine cannot tell when a tile's pixels are
@@ -68,11 +83,15 @@ rows the same runs gave 148.96 and 151.07.
        in its output slot, and ``src_tready`` then stalls all four, giving
        144 to 176 cycles per tile.
      - high
-     - Bands of two rows follow the output schedule. A band is held back
-       when it could land in its engine's output slot, and the band whose
-       tile is due first goes next. The FIFOs hold 16 beats per engine.
-     - workload run on a fully covered frame
-     - missed (129.92 cycles per tile)
+     - Bands of two rows, each sent only when the FIFO level it meets
+       stays within the router's room rule (13 of 16 beats). A band is held
+       back when it could land in its engine's output slot, and the band
+       with the least slack goes first.
+     - workload run on a fully covered frame (source stalls at most 1,000
+       cycles, ``tile_cycles`` at most 128)
+     - source stalls passed (34 cycles), rate open at 128.69 (run 06).
+       Mutant 99 survives, because bit 1 of the slack's work count is
+       always zero.
    * - 5
      - A blend result exists only at stage 7, so an overlay on the same pixel
        one or two cycles later (two borders meeting at a tile corner) blends
@@ -125,7 +144,8 @@ rows the same runs gave 148.96 and 151.07.
      - medium
      - The internal reset asserts and releases on clock edges, and every
        valid and ready at a port is gated with it.
-     - reset run (reset in mid-traffic, access in the first cycle after it)
+     - reset run (reset in mid-traffic, access in the first cycle after
+       it), four-state check
      - passed
    * - 10
      - The engine cannot hold a job of up to 65 words while its window
@@ -136,7 +156,10 @@ rows the same runs gave 148.96 and 151.07.
        when the engine asks. A bin-list half is reused only after every tile
        of its row has drawn its overlays.
      - workload run (16 primitives in some tiles), overflow run
-     - passed
+     - passed. Mutant 25 needs three engines to close lists of one half in
+       the same cycle, which no run reaches. Mutant 102 loads the staged
+       type from an end-of-list word, which the next descriptor overwrites
+       before use.
    * - 11
      - Overlapping windows of equal layer give a result that depends on
        arrival order.
@@ -151,8 +174,9 @@ rows the same runs gave 148.96 and 151.07.
      - low
      - Every port output comes from a register, and ``src_tready`` from
        registered FIFO levels.
-     - signoff timing
-     - planned
+     - sign-off timing
+     - not yet run. Placement timing of run 07 met (+0.144 ns, an
+       estimate).
    * - 13
      - The SRAM views are typical only (TT, 1.8 V, 25 C), so every slow- and
        fast-corner figure of an SRAM path rests on them.
@@ -165,10 +189,13 @@ rows the same runs gave 148.96 and 151.07.
      - The stacked heights leave about 87 um of a 1.52 mm die for margins,
        halos and the band that carries the ``out_`` buses.
      - low
-     - The band is sized from its 212 wires (about 96 um), and the engine's
-       aspect follows from the stack. The first synthesis sets both again.
+     - The band is sized from the 159 ``out_`` wires over engine 3
+       (108.8 um), and the engine's aspect follows from the stack. Every
+       synthesis sets both again.
      - floorplan check in CI
-     - planned
+     - passed at the top on run 07 (band 156.36 um against 108.8 um). The
+       engine's placement was not judged, because its database is older
+       than its rebuilt floorplan.
    * - 15
      - Repeated blends of one pixel at spacings 1, 2 and 6 use the old
        pixel, because reads are held only behind blends in stages 4 and 5 and
@@ -188,11 +215,11 @@ rows the same runs gave 148.96 and 151.07.
      - high
      - Each response starts within 64 cycles of its request and then
        delivers a beat per cycle while ``src_tready`` is high. The issuer
-       bounds how far ahead it issues per engine and keeps bands out of
-       their engine's output slot.
-     - spread run (response starts from 0 to 64 cycles, ``tile_cycles`` at
-       most 128)
-     - missed (129.86 cycles per tile)
+       predicts the FIFO level each band meets and keeps bands out of their
+       engine's output slot.
+     - spread run (response starts from 0 to 64 cycles, rate at most 128
+       cycles per tile over the first 2,040 tiles)
+     - open, 129.14 cycles per tile (128.84 over seeds 1 to 8, run 06)
    * - 17
      - The host cannot read the status, because no port reads a register and
        ``irq`` rises only at the end of a frame.
