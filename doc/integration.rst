@@ -7,9 +7,10 @@ the binning and arbitration logic and every chip-level port. The engine is a
 hard macro with its own GDS, abstract and timing views. Both levels use one
 clock, ``clk_core``, at 80 MHz, and one synchronous reset.
 
-The sizes below come from the first synthesis. The floorplan scripts derive
-them from the synthesized netlists by the rules of the specification
-(Floorplan), so they move with every synthesis until RTL freeze.
+The sizes below come from run 07, the placement of both levels at 81cc7e7.
+The floorplan scripts derive them from the synthesized netlists by the rules
+of the specification (Floorplan), so they move with every synthesis until
+RTL freeze.
 
 Partition placement
 -------------------
@@ -17,23 +18,24 @@ Partition placement
 The engines are placed at R0 in one row with 40 um channels, centred on the
 die. Each tile buffer is mirrored about the x axis (MX) and centred under its
 engine. The north SRAMs stand at R0 along the north channel. Origins are
-lower-left corners in um, on a die of 3,770.62 x 1,508.10 um.
+lower-left corners in um, on a die of 3,787.64 x 1,515.00 um, as read from
+the placed top of run 07.
 
-==================  ==================================  =================  ===========
-Instance            Master                              Origin             Orientation
-==================  ==================================  =================  ===========
-``u_engine0``       ``mvc_engine`` (703.80 x 334.56)    417.68, 524.96     R0
-``u_engine1``       ``mvc_engine``                      1161.48, 524.96    R0
-``u_engine2``       ``mvc_engine``                      1905.28, 524.96    R0
-``u_engine3``       ``mvc_engine``                      2649.08, 524.96    R0
-``u_tbuf0``         512x32 SRAM (683.1 x 416.54)        427.80, 46.56      MX
-``u_tbuf1``         512x32 SRAM                         1171.62, 46.56     MX
-``u_tbuf2``         512x32 SRAM                         1915.44, 46.56     MX
-``u_tbuf3``         512x32 SRAM                         2659.26, 46.56     MX
-``u_prim_store``    512x32 SRAM                         914.94, 1047.06    R0
-``u_glyph_store``   1024x8 SRAM (455.3 x 446.46)        1657.84, 1017.14   R0
-``u_bin_lists``     1024x8 SRAM                         2173.04, 1017.14   R0
-==================  ==================================  =================  ===========
+==============================  ==================================  =================  ===========
+Instance                        Master                              Origin             Orientation
+==============================  ==================================  =================  ===========
+``u_engine0``                   ``mvc_engine`` (703.80 x 342.72)    425.96, 524.96     R0
+``u_engine1``                   ``mvc_engine``                      1169.76, 524.96    R0
+``u_engine2``                   ``mvc_engine``                      1913.56, 524.96    R0
+``u_engine3``                   ``mvc_engine``                      2657.36, 524.96    R0
+``u_tbuf0/u_sram/u_macro``      512x32 SRAM (683.1 x 416.54)        436.54, 46.56      MX
+``u_tbuf1/u_sram/u_macro``      512x32 SRAM                         1179.90, 46.56     MX
+``u_tbuf2/u_sram/u_macro``      512x32 SRAM                         1923.72, 46.56     MX
+``u_tbuf3/u_sram/u_macro``      512x32 SRAM                         2667.54, 46.56     MX
+``u_prim_store/u_macro``        512x32 SRAM                         923.22, 1053.96    R0
+``u_glyph_store/u_macro``       1024x8 SRAM (455.3 x 446.46)        1666.12, 1024.04   R0
+``u_bin_lists/u_macro``         1024x8 SRAM                         2181.32, 1024.04   R0
+==============================  ==================================  =================  ===========
 
 The floorplan script finds every macro by query and places it from these
 rules, so the table follows a new synthesis without edits to the script.
@@ -58,8 +60,14 @@ neighbour's bit order:
 The pins stand on met3, evenly spread over the engine's core height. The
 four scan pins of each edge take the slots at the quarter heights among the
 bus pins, so that ``scan_in[i]`` and ``scan_out[i]`` also face each other.
-The pin orders of both edges are written by a script from this rule and are
-handed over with the layout.
+The pin orders are written from the placed databases by
+``scripts/pin_order.py`` into ``build/checks/pin_order/``, one file per edge
+and level (``mvc_top_west.pins``, ``mvc_top_east.pins``,
+``mvc_engine_west.pins`` and ``mvc_engine_east.pins``). Each line gives the
+bus bit, the pin, its layer and its position. The script fails when a bit of
+an engine does not stand at the height of the die's pin of that bit. On the
+databases of run 07 the bus pins of the die run from 531.42 um (bit 0) to
+861.22 um (bit 143) on both edges.
 
 On the north edge the pins run west to east in the order of their partners
 in the top: ``pix_``, ``job_``, ``gs_``, then ``clk_core``, ``rst_n`` and
@@ -145,11 +153,28 @@ Netlist            both levels after routing, with the scan chains stitched
 SPEF               both levels, one file per corner
 SDC                both levels, one set for the functional mode and one for the
                    shift mode
-Pin orders         both edges of the pass-through bus
+Pin orders         both edges of the pass-through bus, at the top and the
+                   engine
 Budgets            the engine's port budgets
 Timing reports     flat setup and hold across both levels, with every level's
                    extracted parasitics
 =================  =============================================================
+
+Views so far
+~~~~~~~~~~~~
+
+Both levels have been placed (run 07) but not given a clock tree or routed,
+so most of the views above do not exist yet:
+
+- The engine's LEF abstract and its Liberty views at the slow, typical and
+  fast corners are written from its placed database. They rest on
+  placement parasitics and ideal clocks, so they are estimates.
+- The SDC of both levels and both modes exists and is used by every run.
+- Netlists of both levels are written from the placed databases, and the
+  scan shift and bus latency checks run on them. They are not the routed
+  netlists of the hand-off.
+- The pin orders of both bus edges exist at both levels.
+- GDS, SPEF, routed netlists and the flat timing reports do not exist yet.
 
 Estimates
 ---------
