@@ -22,11 +22,11 @@ own registers. The figures are for the slow corner with the 5% derate.
 - One logic level (a mux4 or a full adder) takes 1.2 ns.
 - Clock skew between a top register and the engine registers at the port is
   0.3 ns. Against an SRAM clock pin we allow 0.5 ns.
-- The synthesized netlists give an engine of about 700 x 345 um and a die
-  of about 3,770 x 1,508 um. Engines sit in a row with 40 um channels,
-  centred on the die, so the row starts and ends about 420 um from the die
-  edges, and we budget 433 um there. The plan's estimate (832 x 422 um on
-  3,815 um) left only 183.5 um, and the budgets hold for both.
+- Run 07 gives an engine of 703.80 x 342.72 um on a die of
+  3,787.64 x 1,515.00 um. The engines sit in a row with 40 um channels,
+  centred on the die, so the row runs from x = 425.96 um to 3,361.16 um and
+  ends 426.48 um from the east edge. We budget 433 um of wire between each
+  end engine and its die edge, which covers both gaps.
 - Every top signal into an engine leaves a top register, and every engine
   output is registered inside the engine. The engine's own part is then at
   most 1.5 ns for an output (launch and 0.7 mm inside the engine) and 1.0 ns
@@ -173,7 +173,7 @@ row, at most 3.5 mm from engine 0's north pins along the band that carries the
 ``out_`` buses, so the ``out_`` outputs take the largest budget and leave the
 engine 3.1 ns, twice what its output register needs. The port 1 read
 registers lie in the south channel, and their data climbs through the gap
-between tile buffers (31 um after the first synthesis).
+between tile buffers (60.70 um in run 07).
 
 The ``tb_`` outputs get more than the top needs. The SRAM views are typical
 only and carry a 10% derate, and every address pin needs a buffer next to it
