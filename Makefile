@@ -4,6 +4,7 @@ include $(PROJECT_DIR)/flow/common.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
 MAKEFLAGS += --no-builtin-rules
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -35,7 +36,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(THREADS) \
   ENGINE_SDC=$(ENGINE_SDC) TOP_SDC=$(TOP_SDC)
 
 .PHONY: all synth-engine floorplan-engine place-engine abstract-engine \
-  synth-top floorplan-top place-top ci-engine-gpl images clean FORCE
+  synth-top floorplan-top place-top ci-engine-gpl images clean FORCE \
+  cts-engine grt-engine route-engine final-engine cts-top grt-top route-top final-top
 
 all: place-top
 
@@ -96,12 +98,20 @@ $(ENGINE)/place.key: $(ENGINE)/3_pdn.odb FORCE
 $(ENGINE)/4_place.odb: $(ENGINE)/place.key
 	$(call run_openroad,$(ENGINE),place.tcl,4_place,$(ENGINE_SDC))
 
-$(ENGINE)/abstract.key: $(ENGINE)/4_place.odb FORCE
-	$(call content_key,$@,$(ENGINE)/4_place.odb $(LOAD) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/macro_views.py $(ENGINE_SDC))
+# The views come from the routed engine once it exists, and from the placed
+# one before that, as in CI. Each corner is written in a session of its own,
+# because with several corners loaded every view gets the slow corner's
+# clock-to-output.
+ENGINE_VIEW_STAGE ?= $(if $(wildcard $(ENGINE)/6_final.odb),6_final,4_place)
+ENGINE_VIEW_INPUTS := $(ENGINE)/$(ENGINE_VIEW_STAGE).odb \
+  $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(foreach c,slow typical fast,$(ENGINE)/6_final_$(c).spef))
+
+$(ENGINE)/abstract.key: $(ENGINE)/$(ENGINE_VIEW_STAGE).odb FORCE
+	$(call content_key,$@,$(ENGINE_VIEW_INPUTS) $(LOAD) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/macro_views.py $(ENGINE_SDC),$(ENGINE_VIEW_STAGE))
 $(ENGINE_VIEWS) &: $(ENGINE)/abstract.key
-	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_slow,$(ENGINE_SDC),CORNERS=slow)
-	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_typical,$(ENGINE_SDC),CORNERS=typical)
-	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_fast,$(ENGINE_SDC),CORNERS=fast)
+	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_slow,$(ENGINE_SDC),CORNERS=slow ABSTRACT_STAGE=$(ENGINE_VIEW_STAGE))
+	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_typical,$(ENGINE_SDC),CORNERS=typical ABSTRACT_STAGE=$(ENGINE_VIEW_STAGE))
+	$(call run_openroad,$(ENGINE),abstract.tcl,5_abstract_fast,$(ENGINE_SDC),CORNERS=fast ABSTRACT_STAGE=$(ENGINE_VIEW_STAGE))
 
 # TOP
 
@@ -123,10 +133,77 @@ $(TOP)/place.key: $(TOP)/3_pdn.odb FORCE
 $(TOP)/4_place.odb: $(TOP)/place.key
 	$(call run_openroad,$(TOP),place.tcl,4_place,$(TOP_SDC))
 
+# CLOCK TREE, ROUTING AND FINISH
+# The stages below serve both levels. The top's take the engine's views and
+# the SRAMs' run-time copies as further inputs. The top is routed only
+# against the routed engine's views, so its targets build the engine first
+# and then run make again, which then picks those views.
+
+level_sdc = $(if $(filter mvc_top,$(1)),$(TOP_SDC),$(ENGINE_SDC))
+level_views = $(if $(filter mvc_top,$(1)),$(ENGINE_VIEWS) $(SRAM_LEFS) $(SRAM_LIBS))
+
+cts-engine: $(ENGINE)/5_cts_timing.rpt
+grt-engine: $(ENGINE)/5_grt_timing.rpt
+route-engine: $(ENGINE)/6_route.odb
+final-engine: $(ENGINE)/6_final_timing.rpt $(ENGINE)/6_final.gds
+
+cts-top-target := $(TOP)/5_cts_timing.rpt
+grt-top-target := $(TOP)/5_grt_timing.rpt
+route-top-target := $(TOP)/6_route.odb
+final-top-target := $(TOP)/6_final_timing.rpt $(TOP)/6_final.gds
+cts-top grt-top route-top final-top: %-top:
+	$(MAKE) final-engine
+	$(MAKE) $($*-top-target)
+
+$(BUILD_DIR)/%/cts.key: $(BUILD_DIR)/%/4_place.odb FORCE
+	$(call content_key,$@,$(BUILD_DIR)/$*/4_place.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_repair.tcl $(call level_sdc,$*))
+$(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/cts.key
+	$(call run_openroad,$(BUILD_DIR)/$*,cts.tcl,5_cts_tree,$(call level_sdc,$*),CORNERS=slow)
+	$(call run_openroad,$(BUILD_DIR)/$*,cts_repair.tcl,5_cts,$(call level_sdc,$*))
+
+$(BUILD_DIR)/%/grt.key: $(BUILD_DIR)/%/5_cts.odb FORCE
+	$(call content_key,$@,$(BUILD_DIR)/$*/5_cts.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/grt.tcl $(call level_sdc,$*))
+$(BUILD_DIR)/%/5_grt.odb: $(BUILD_DIR)/%/grt.key
+	$(call run_openroad,$(BUILD_DIR)/$*,grt.tcl,5_grt,$(call level_sdc,$*))
+
+$(BUILD_DIR)/%/route.key: $(BUILD_DIR)/%/5_grt.odb FORCE
+	$(call content_key,$@,$(BUILD_DIR)/$*/5_grt.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/route.tcl $(call level_sdc,$*))
+$(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/route.key
+	$(call run_openroad,$(BUILD_DIR)/$*,route.tcl,6_route,$(call level_sdc,$*))
+
+$(BUILD_DIR)/%/final.key: $(BUILD_DIR)/%/6_route.odb FORCE
+	$(call content_key,$@,$(BUILD_DIR)/$*/6_route.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/final.tcl $(call level_sdc,$*))
+$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final_slow.spef \
+  $(BUILD_DIR)/%/6_final_typical.spef $(BUILD_DIR)/%/6_final_fast.spef &: $(BUILD_DIR)/%/final.key
+	$(call run_openroad,$(BUILD_DIR)/$*,final.tcl,6_final,$(call level_sdc,$*))
+
+# GDS
+# KLayout reads the LEF paths in its technology file relative to the DEF's
+# folder, so the file is written there. Elsewhere the GDS would lose its
+# signal vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+level_lefs = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(if $(filter mvc_top,$(1)),$(SRAM_LEFS) $(ENGINE)/views/mvc_engine.lef)
+level_gds = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+  $(if $(filter mvc_top,$(1)),$(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(ENGINE)/6_final.gds)
+
+$(TOP)/6_final.gds: $(ENGINE)/6_final.gds $(SRAM_LEFS)
+$(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/6_final.def $(FLOW_HOME)/util/def2stream.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt \
+	  --output $(BUILD_DIR)/$*/klayout.lyt --reference-dir $(BUILD_DIR)/$* --lef-files $(call level_lefs,$*)
+	cd $(BUILD_DIR)/$* && klayout -zz -rd design_name=$* -rd in_def=6_final.def \
+	  -rd in_files="$(call level_gds,$*)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
+
 # REPORTS
 
 $(BUILD_DIR)/%/4_place_timing.rpt: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/report.tcl
 	$(call run_openroad,$(BUILD_DIR)/$*,report.tcl,4_report,$(if $(filter mvc_top,$*),$(TOP_SDC),$(ENGINE_SDC)),STAGE=4_place)
+
+# After placement the stem is LEVEL/STAGE.
+$(BUILD_DIR)/%_timing.rpt: $(BUILD_DIR)/%.odb $(SCRIPTS)/report.tcl
+	$(call run_openroad,$(BUILD_DIR)/$(*D),report.tcl,$(*F)_report,$(call level_sdc,$(*D)),STAGE=$(*F))
 
 # CI
 
@@ -140,13 +217,16 @@ ci-engine-gpl: $(ENGINE)/4_place.odb
 
 # PICTURES
 
-images: runs/mvc_engine_place.png runs/mvc_top_place.png
+images: runs/mvc_engine_place.png runs/mvc_top_place.png runs/mvc_engine_route.png runs/mvc_top_route.png
 
-runs/mvc_engine_place.png: IMAGE_SIZE := IMAGE_WIDTH=800 IMAGE_HEIGHT=400
-runs/mvc_top_place.png: IMAGE_SIZE := IMAGE_WIDTH=1000 IMAGE_HEIGHT=400
+runs/mvc_engine_place.png runs/mvc_engine_route.png: IMAGE_SIZE := IMAGE_WIDTH=800 IMAGE_HEIGHT=400
+runs/mvc_top_place.png runs/mvc_top_route.png: IMAGE_SIZE := IMAGE_WIDTH=1000 IMAGE_HEIGHT=400
 runs/%_place.png: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/image.py
 	@mkdir -p runs
 	$(call run_openroad,$(BUILD_DIR)/$*,image.tcl,image,$(if $(filter mvc_top,$*),$(TOP_SDC),$(ENGINE_SDC)),IMAGE=$(PROJECT_DIR)/$@ $(IMAGE_SIZE))
+runs/%_route.png: $(BUILD_DIR)/%/6_final.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/image.py
+	@mkdir -p runs
+	$(call run_openroad,$(BUILD_DIR)/$*,image.tcl,image_route,$(call level_sdc,$*),IMAGE=$(PROJECT_DIR)/$@ $(IMAGE_SIZE) STAGE=6_final)
 
 clean:
 	rm -rf $(ENGINE) $(TOP) $(SCRATCH)

@@ -13,12 +13,19 @@ set channel [open $sdc_file w]
 puts $channel [join $lines \n]
 close $channel
 
-load_design $level_dir/4_place.odb
-estimate_parasitics -placement
-
 # TIMING VIEW
-# The view rests on placement parasitics and ideal clocks, so it is an
-# estimate until the engine is routed.
+# From the routed engine the view takes the corner's extracted parasitics
+# and the built tree, whose insertion delay it states on clk_core for the
+# top's tree. From the placed engine it rests on placement parasitics and
+# ideal clocks, and is an estimate.
+set stage $::env(ABSTRACT_STAGE)
+load_design $level_dir/$stage.odb
+if { $stage eq "6_final" } {
+  read_spef $level_dir/6_final_$corner.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name mvc_engine_$corner $view_dir/mvc_engine_$corner.lib
 

@@ -18,7 +18,8 @@ modules = sorted((k for k in sizes if k.startswith("cell:") and sizes[k] >= 200)
 colours = {"die": (0xffffff, 0x000000), "cell": (0xb0b0b0, 0xb0b0b0)}
 for number, module in enumerate(modules[:len(palette)]):
     colours[module] = (palette[number], palette[number])
-colours.update({"macro": (0xf0d8a8, 0x8a5a00), "met4": (0x2e9e5b, 0x2e9e5b), "met5": (0x3050c0, 0x3050c0)})
+colours.update({"macro": (0xf0d8a8, 0x8a5a00), "met4": (0x2e9e5b, 0x2e9e5b), "met5": (0x3050c0, 0x3050c0),
+                "wire:met3": (0x5b8fd0, 0x5b8fd0), "wire:met4": (0xb02020, 0xb02020)})
 layers = {kind: picture.layer(pya.LayerInfo(number + 1, 0)) for number, kind in enumerate(colours)}
 for kind, box in entries:
     if kind not in layers:

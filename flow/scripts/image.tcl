@@ -1,12 +1,13 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
-read_db $level_dir/4_place.odb
+set stage [expr { [info exists ::env(STAGE)] ? $::env(STAGE) : "4_place" }]
+read_db $level_dir/$stage.odb
 set block [ord::get_db_block]
 
 # SHAPES FOR THE PICTURE
 # One line for each shape: kind and box in database units. Cells carry the
 # name of their module in the level, which gives them a colour. The picture
 # itself is drawn by klayout from this list.
-set shapes [open $level_dir/4_place_shapes.txt w]
+set shapes [open $level_dir/${stage}_shapes.txt w]
 puts $shapes "die [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -34,7 +35,32 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Routed pictures show the signal wires of met3 and met4 over the cells.
+if { $stage eq "6_final" } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $piece] } {
+        set shape [$piece cget -shape]
+        if { [$shape isVia] } {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if { $layer in {met3 met4} } {
+          puts $shapes "wire:$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        }
+      }
+    }
+  }
+}
 close $shapes
 
-exec klayout -zz -r $::env(PROJECT_DIR)/flow/scripts/image.py -rd shapes=$level_dir/4_place_shapes.txt \
+exec klayout -zz -r $::env(PROJECT_DIR)/flow/scripts/image.py -rd shapes=$level_dir/${stage}_shapes.txt \
   -rd output=$::env(IMAGE) -rd width=$::env(IMAGE_WIDTH) -rd height=$::env(IMAGE_HEIGHT)

@@ -167,8 +167,11 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 global_connect
 
 # REPAIR AND LEGALIZATION
+# Wires are held to 150 um. A longer met3 run, such as a pass-through bit
+# crossing half the engine, breaks the antenna side-area rule even with
+# several diodes, while 150 um passes with one and 30% margin.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 150
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
