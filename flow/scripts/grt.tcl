@@ -8,6 +8,10 @@ file mkdir $reports
 # Signals and the clock stay on met1 to met4 at both levels. Met5 carries
 # only the top's power straps.
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Stronger adjustments on met1 and met2 (0.45, 0.35, 0.2, 0.1) pushed wires
+# onto met3, where antenna repair then needed 372 diodes and overflowed
+# while it placed them, so all four layers keep the stock 0.2.
 set_global_routing_layer_adjustment met1-met4 0.2
 
 # GLOBAL ROUTE

@@ -161,6 +161,18 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$latch getMaster] getHeight]) }]
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+
+  # The engine's scan_out had only a tie before, so buffer_ports left it
+  # without a buffer, and the latch gets one in front of the port.
+  set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+  if { [llength $tail_pins] == 0 && $tail_net eq $port_net } {
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] scan_out_buffer_$chain]
+    set tail_net [odb::dbNet_create $block scan_tail_$chain]
+    [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
   [$latch findITerm Q] connect $tail_net
   puts "SCAN chain $chain: [llength $order] flops"
 }
