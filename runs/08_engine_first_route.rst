@@ -1,10 +1,10 @@
 08 First route of the engine
 ============================
 
-Flow commit e3148cb, on the RTL of bac054a. The engine went from its placed
-database through the new stages: clock tree, timing repair at both corners,
-global route with antenna repair, detailed route, fill and GDS, then a whole
-sign-off run.
+Flow commit 72113a9, with the engine RTL of bac054a, which has not changed
+since. The engine went from its placed database through the new stages:
+clock tree, timing repair at both corners, global route with antenna repair,
+detailed route, fill and GDS, then a whole sign-off run.
 
 Antennas at global route
 ------------------------

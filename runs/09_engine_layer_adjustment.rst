@@ -1,7 +1,7 @@
 09 Engine global route with stronger layer adjustments
 =====================================================
 
-Flow commit e3148cb with two changes in the working tree. Run 08 spent 17
+Flow commit 72113a9 with two changes in the working tree. Run 08 spent 17
 minutes in detailed routing, mostly on met1 shorts, so this run set the
 global-route layer adjustments to 0.45, 0.35, 0.2 and 0.1 on met1
 to met4 in place of 0.2 on all four. The placement stage also gained a

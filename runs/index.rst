@@ -4,8 +4,11 @@ Runs
 Every run that decided something, newest last. Bench figures are cycles per
 output tile from the workload run (goal at most 128). Placement figures are
 at ss_100C_1v60 with placement parasitics, 5% derates and 375 ps of setup
-uncertainty, with ideal clocks. Figures that rest on the SRAMs' typical-only
-views, which is every top-level timing figure, are estimates.
+uncertainty, with ideal clocks. Routed figures are sign-off's, from
+extracted parasitics and propagated clocks, with setup at ss_100C_1v60, hold
+at ff_n40C_1v95 and utilization as cells and taps over the core. Figures that
+rest on the SRAMs' typical-only views, which is every top-level timing
+figure, are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +123,28 @@ views, which is every top-level timing figure, are estimates.
      - n/a
      - 49.8% placed
      - met (estimate)
+   * - `08 <08_engine_first_route.rst>`_
+     - 72113a9
+     - engine
+     - GDS, sign-off
+     - +0.631
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 70.5%
+     - SIGNOFF FAIL: structure, electrical, gatesim, coverage, mutants, record
+   * - `09 <09_engine_layer_adjustment.rst>`_
+     - 72113a9
+     - engine
+     - global route (antenna repair)
+     - n/a
+     - n/a
+     - n/a
+     - GRT-0232
+     - n/a
+     - n/a
+     - failed; layer adjustments back to 0.2
    * - `10 <10_mutants.rst>`_
      - ccea8a2
      - top bench
@@ -131,3 +156,14 @@ views, which is every top-level timing figure, are estimates.
      - n/a
      - n/a
      - 29 of 30 and 17 of 20 caught
+   * - `11 <11_engine_route_signoff.rst>`_
+     - 62bab07
+     - engine
+     - GDS, sign-off
+     - +0.521
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 70.5%
+     - SIGNOFF FAIL: structure, gatesim (both open)
