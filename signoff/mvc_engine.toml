@@ -32,6 +32,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement"
 
+# Each chain ends in a negative-level latch, so that the next engine's first
+# scan flop captures on the same rising edge without a hold race between the
+# two clock trees.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches at the four chain ends, open only while the clock is low"
+
 # PORT BUDGETS
 # Derived in the note Engine port budgets from the floorplan and the top's registers.
 [[timing.port]]
