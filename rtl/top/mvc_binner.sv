@@ -427,10 +427,19 @@ module mvc_binner (
     bin_entry <= bin_p1_rdata;
   end
 
+  // ASSERTION ARMING
+  logic checks_armed;
+
+  mvc_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // PORT RULES
   // Neither memory may see a write and a read of one address in the same cycle.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(bin_p0_en && bin_p0_we && bin_p1_en && bin_p0_addr == bin_p1_addr));
       assert (!(prim_p0_en && prim_p0_we && prim_p1_en && prim_p0_addr == prim_p1_addr));
     end

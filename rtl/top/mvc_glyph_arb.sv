@@ -46,6 +46,15 @@ module mvc_glyph_arb (
   logic [7:0]       p0_read_q;
   logic [7:0]       p1_read_q;
 
+  // ASSERTION ARMING
+  logic checks_armed;
+
+  mvc_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // REQUEST QUEUES
   // Two entries per engine keep one read per cycle flowing behind a
   // registered gs_ready.
@@ -84,7 +93,7 @@ module mvc_glyph_arb (
     assign request[e] = (count != 2'd0) & ~(cfg_we & (queue_head[e] == cfg_addr));
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed) begin
         assert (!(push && count == 2'd2 && !grant[e]));
       end
     end
@@ -157,7 +166,7 @@ module mvc_glyph_arb (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(store_p0_en && store_p0_we && store_p1_en && store_p0_addr == store_p1_addr));
     end
   end
@@ -222,7 +231,7 @@ module mvc_glyph_arb (
 
     // One engine is granted at most one port in a cycle.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed) begin
         assert (!(from_p0 && from_p1));
       end
     end

@@ -96,6 +96,15 @@ module mvc_pixel_router (
       end
     end
 
+  // ASSERTION ARMING
+  logic checks_armed;
+
+  mvc_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
     // STORE
     for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
       logic             entry_clk;
@@ -138,7 +147,7 @@ module mvc_pixel_router (
 
     // A push into a full FIFO means the room margin is wrong.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed) begin
         assert (!(push_here && !pop && level == 5'd16));
       end
     end

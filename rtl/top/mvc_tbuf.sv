@@ -46,11 +46,20 @@ module mvc_tbuf (
   assign p0_rdata = p0_read_q;
   assign p1_rdata = p1_read_q;
 
+  // ASSERTION ARMING
+  logic checks_armed;
+
+  mvc_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // PORT RULE
   // The engine suppresses a port 1 read that meets a port 0 write of the
   // same word, because the macro gives no defined data for it.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(p0_en && p0_we && p1_en && p0_addr == p1_addr));
     end
   end

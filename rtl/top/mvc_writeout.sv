@@ -156,8 +156,17 @@ module mvc_writeout #(
     end
   end
 
+  // ASSERTION ARMING
+  logic checks_armed;
+
+  mvc_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(in_take && (in_last != (beat_count == 7'd127))));
     end
   end
