@@ -167,3 +167,14 @@ figure, are estimates.
      - 0
      - 70.5%
      - SIGNOFF FAIL: structure, gatesim (both open)
+   * - `12 <12_engine_signoff_pass.rst>`_
+     - d5325e1
+     - engine
+     - sign-off
+     - +0.521
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 158,129 um2 cells
+     - SIGNOFF PASS
