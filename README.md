@@ -27,6 +27,7 @@ on the engine's placement views, so it is an estimate.
 | Output rate | at most 128 cycles per tile | 128.69 on the workload, 129.14 on the spread run (open) | 06, bbf1242 |
 | Clock at ss, 1.60 V, 100 C | 12.5 ns; placed WNS no worse than -0.63 ns | engine +0.488 ns, top +0.144 ns after placement, ideal clocks | 07, 81cc7e7 |
 | Hold after placement | met | engine +0.030 ns, top +0.053 ns | 07, 81cc7e7 |
+| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.521 ns at ss_100C_1v60, hold +0.056 ns at ff_n40C_1v95 | 12, d5325e1 |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every cycle of every bench run and on the placed netlists | bench and `scripts/bus_latency.py`, 81cc7e7 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,259 cells | 07, 81cc7e7 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 30,198 cells | 07, 81cc7e7 |
@@ -35,8 +36,9 @@ on the engine's placement views, so it is an estimate.
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 703.80 x 342.72 um | 07, 81cc7e7 |
 | Scan | four chains per level | four per level, 633 flops per engine chain, each chain flushed | 07, 81cc7e7 |
 | Bench | every run passes | 7 of 7 runs pass; mutants 29 of 30 and 17 of 20 caught | 10, ccea8a2 |
-| Static IR drop | 2.0% top, 1.0% engine | not run | |
-| Sign-off at every level | SIGNOFF PASS | not reached | |
+| Static IR drop | 2.0% top, 1.0% engine | engine passes with ideal supplies on its met4 pins; top not run | 12, d5325e1 |
+| DRC and LVS | clean | engine clean; top not routed | 12, d5325e1 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: not routed | 12, d5325e1 |
 
 ## What is closed and what is open
 
@@ -46,8 +48,9 @@ interface (`doc/interface.rst`), the review record
 of both levels at full size, the self-checking bench (seven runs, all
 passing, mutants within the bars), constraints for the func and shift modes
 at both levels, synthesis, floorplan, power grid and placement with scan at
-both levels, the project's own scan, four-state, pin-order and bus checks,
-and CI.
+both levels, the engine's clock tree, routing, GDS and views with a whole
+sign-off run that passes, the project's own scan, four-state, pin-order and
+bus checks, and CI.
 
 Open, each listed in `signoff/pending` where a check sees it:
 
@@ -55,9 +58,9 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- Clock trees, routing, GDS, the engine's routed views, flat timing, IR drop,
-  DRC and LVS are in progress and not signed off.
-- Coverage and gate-level runs have not been run.
+- The engine is routed to GDS and gives SIGNOFF PASS (run 12). The top's
+  clock tree, routing, GDS, IR drop, DRC, LVS and sign-off, flat timing
+  across both levels, and the ECO build have not been run.
 
 ## Building and testing
 
@@ -65,7 +68,8 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs `signoff` on the functions of both levels, synthesizes the top, takes
+It runs `signoff` on the functions of both levels and the top's mutants,
+synthesizes the top, takes
 the engine through placement with the flow's checks, runs the early sign-off
 of both levels and checks the floorplan and scan targets. It ends with a line
 `N passed, N failed`.
