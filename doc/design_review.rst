@@ -31,8 +31,13 @@ The statuses come from these runs:
 - The floorplan check on the databases of run 07.
 - The blend check of the reference model.
 
-Gate-level runs, coverage, sign-off timing and the ECO bench have not been
-run yet.
+- The whole sign-off run of the routed engine (run 12): gate-level runs of
+  every bench run from all ones and three random starts on the synthesized
+  and routed engine netlists, coverage, and timing at both corners, all
+  passing.
+
+The top has not been routed, so its gate-level runs and sign-off timing have
+not been run, and the ECO bench has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +58,7 @@ run yet.
        the half takes a tile. A pixel whose bit is clear is empty in the
        layer test and background at the output.
      - reset run (gutter case after the reset), gate-level runs from random starts
-     - passed in the bench, gate-level runs not yet run. Mutant 106 (no
+     - passed in the bench and in the engine's gate-level runs (run 12). Mutant 106 (no
        reset of engine 1's stage-0 valid bit) survives, because its one stale
        write after reset lands in a half whose written map the next header
        clears.
