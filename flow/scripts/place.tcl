@@ -192,4 +192,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers come without supply connections.
+global_connect
+
 write_db $level_dir/4_place.odb
