@@ -155,10 +155,14 @@ cts-top grt-top route-top final-top: %-top:
 	$(MAKE) final-engine
 	$(MAKE) $($*-top-target)
 
+# The top builds its tree with a script of its own, which hangs the SRAMs
+# and engines on the register tree by hand.
+level_tree = $(if $(filter mvc_top,$(1)),cts_top.tcl,cts.tcl)
+
 $(BUILD_DIR)/%/cts.key: $(BUILD_DIR)/%/4_place.odb FORCE
-	$(call content_key,$@,$(BUILD_DIR)/$*/4_place.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_repair.tcl $(call level_sdc,$*))
+	$(call content_key,$@,$(BUILD_DIR)/$*/4_place.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/$(call level_tree,$*) $(SCRIPTS)/cts_repair.tcl $(call level_sdc,$*))
 $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/cts.key
-	$(call run_openroad,$(BUILD_DIR)/$*,cts.tcl,5_cts_tree,$(call level_sdc,$*),CORNERS=slow)
+	$(call run_openroad,$(BUILD_DIR)/$*,$(call level_tree,$*),5_cts_tree,$(call level_sdc,$*),CORNERS=slow)
 	$(call run_openroad,$(BUILD_DIR)/$*,cts_repair.tcl,5_cts,$(call level_sdc,$*))
 
 $(BUILD_DIR)/%/grt.key: $(BUILD_DIR)/%/5_cts.odb FORCE
