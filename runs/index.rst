@@ -178,3 +178,14 @@ figure, are estimates.
      - 0
      - 158,129 um2 cells
      - SIGNOFF PASS
+   * - `13 <13_top_clock_tree.rst>`_
+     - 34fbf56
+     - top
+     - global route (stopped)
+     - -1.056 (flow, after the tree)
+     - -86.22
+     - +0.042
+     - 13,842 edges
+     - n/a
+     - 53.0% after the tree
+     - not converged; floorplan band and tree trunks to change (estimate)
