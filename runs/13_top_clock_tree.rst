@@ -83,6 +83,12 @@ lie mainly in the band between the engine row and the north SRAMs, at x from
 1,600 to 2,800 um under the glyph store and the bin lists, where 19 routes
 meet 17 or 18 tracks.
 
+With the layer adjustment lowered from 0.2 to 0.1, which returns about 12% of
+the tracks where the band needs 10%, global route ran six rounds of 30
+iterations in 30 minutes without finishing and was stopped too. The routes
+over the macros have nowhere to go, so more tracks in the band alone do not
+settle it.
+
 No detailed route, GDS or sign-off run of the top was made. What the next
 run needs:
 
