@@ -58,9 +58,13 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The engine is routed to GDS and gives SIGNOFF PASS (run 12). The top's
-  clock tree, routing, GDS, IR drop, DRC, LVS and sign-off, flat timing
-  across both levels, and the ECO build have not been run.
+- The engine is routed to GDS and gives SIGNOFF PASS (run 12). The top has a
+  hand-balanced clock tree, but its global route did not converge (run 13):
+  about 10,600 overflowing edges lie over the macros, which block met1 to
+  met4, and about 2,700 in the band under the north SRAMs. Its setup WNS
+  after the tree is -1.056 ns (an estimate). Routing, GDS, IR drop, DRC, LVS,
+  sign-off, flat timing across both levels and the ECO build have not been
+  run.
 
 ## Building and testing
 
