@@ -44,6 +44,15 @@ module mvc_pixel_router (
 
   assign push_word = {push_last, push_layer, push_half, push_pos, push_mask, push_data};
 
+  // ASSERTION ARMING
+  logic checks_armed;
+
+  mvc_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   for (genvar e = 0; e < 4; e++) begin : g_fifo
     logic [STORE_DEPTH-1:0][WIDTH-1:0] store;
     logic [WIDTH-1:0] head;
@@ -95,15 +104,6 @@ module mvc_pixel_router (
         level       <= level + 5'(push_here) - 5'(pop);
       end
     end
-
-  // ASSERTION ARMING
-  logic checks_armed;
-
-  mvc_check_arm u_check_arm (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .armed (checks_armed)
-  );
 
     // STORE
     for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
