@@ -401,9 +401,18 @@ module eng_rmw #(
     end
   end
 
+  // ASSERTION ARMING
+  logic checks_armed;
+
+  mvc_check_arm u_check_arm (
+    .clk   (clk_core),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // PORT RULES
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(tb_p0_en && tb_p0_we && tb_p1_en && tb_p0_addr == tb_p1_addr));
       assert (!(output_read && compose_write));
       assert (!(output_read && issue));
