@@ -37,7 +37,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(THREADS) \
 
 .PHONY: all synth-engine floorplan-engine place-engine abstract-engine \
   synth-top floorplan-top place-top ci-engine-gpl images clean FORCE \
-  cts-engine grt-engine route-engine final-engine cts-top grt-top route-top final-top
+  cts-engine grt-engine route-engine final-engine cts-top grt-top route-top final-top \
+  handoff handoff-views checks flat-timing clock-tree signoff
 
 all: place-top
 
@@ -177,8 +178,9 @@ $(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/route.key
 
 $(BUILD_DIR)/%/final.key: $(BUILD_DIR)/%/6_route.odb FORCE
 	$(call content_key,$@,$(BUILD_DIR)/$*/6_route.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/final.tcl $(call level_sdc,$*))
-$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final_slow.spef \
-  $(BUILD_DIR)/%/6_final_typical.spef $(BUILD_DIR)/%/6_final_fast.spef &: $(BUILD_DIR)/%/final.key
+$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.sdc \
+  $(BUILD_DIR)/%/6_final_slow.spef $(BUILD_DIR)/%/6_final_typical.spef $(BUILD_DIR)/%/6_final_fast.spef &: \
+  $(BUILD_DIR)/%/final.key
 	$(call run_openroad,$(BUILD_DIR)/$*,final.tcl,6_final,$(call level_sdc,$*))
 
 # GDS
@@ -231,6 +233,148 @@ runs/%_place.png: $(BUILD_DIR)/%/4_place.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/ima
 runs/%_route.png: $(BUILD_DIR)/%/6_final.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/image.py
 	@mkdir -p runs
 	$(call run_openroad,$(BUILD_DIR)/$*,image.tcl,image_route,$(call level_sdc,$*),IMAGE=$(PROJECT_DIR)/$@ $(IMAGE_SIZE) STAGE=6_final)
+
+# HAND-OFF VIEWS
+# The top must be routed against the routed engine's views, so final-top
+# builds both levels and a second make, which then sees every final file,
+# makes the copies. Each copy has its own rule and follows its source.
+LEVELS := mvc_engine mvc_top
+HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typical fast
+
+HANDOFF_GDS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level).gds)
+HANDOFF_NETLISTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v)
+HANDOFF_SDC := $(foreach level,$(LEVELS),$(HANDOFF)/$(level).sdc)
+HANDOFF_FINAL_SDC := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)_final.sdc)
+HANDOFF_ENGINE_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mvc_engine_$(corner).spef)
+HANDOFF_TOP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mvc_top_$(corner).spef)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mvc_engine_$(corner).lib)
+HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SDC) $(HANDOFF_FINAL_SDC) \
+  $(HANDOFF_ENGINE_SPEF) $(HANDOFF_TOP_SPEF) $(HANDOFF)/mvc_engine.lef $(HANDOFF_LIBS)
+
+handoff: final-top
+	$(MAKE) handoff-views
+
+handoff-views: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+$(HANDOFF_FILES): | $(HANDOFF)
+$(HANDOFF):
+	mkdir -p $@
+
+$(HANDOFF_GDS): $(HANDOFF)/%.gds: $(BUILD_DIR)/%/6_final.gds
+	cp $< $@
+$(HANDOFF_NETLISTS): $(HANDOFF)/%.v: $(BUILD_DIR)/%/6_final.v
+	cp $< $@
+$(HANDOFF_ENGINE_SPEF): $(HANDOFF)/mvc_engine_%.spef: $(ENGINE)/6_final_%.spef
+	cp $< $@
+$(HANDOFF_TOP_SPEF): $(HANDOFF)/mvc_top_%.spef: $(TOP)/6_final_%.spef
+	cp $< $@
+$(HANDOFF)/mvc_engine.lef: $(ENGINE)/views/mvc_engine.lef
+	cp $< $@
+$(HANDOFF_LIBS): $(HANDOFF)/%.lib: $(ENGINE)/views/%.lib
+	cp $< $@
+
+# The committed constraints hold both modes and take SIGNOFF_MODE. The flow's
+# copy is the routed database's own, in the flow's mode (12.5 ns with scan_en
+# free) with propagated clocks, and needs no other file.
+$(HANDOFF_SDC): $(HANDOFF)/%.sdc: $(PROJECT_DIR)/sdc/%.sdc
+	cp $< $@
+$(HANDOFF_FINAL_SDC): $(HANDOFF)/%_final.sdc: $(BUILD_DIR)/%/6_final.sdc
+	cp $< $@
+
+# OWN CHECKS
+# The checks build nothing and read the final files as they stand, so a
+# missing database fails the checks that need it. A check passes when it
+# exits with 0 and prints a PASS line but no FAIL or OPEN line, because an
+# open item is still a miss at sign-off.
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_TIMEOUT ?= 2h
+CHECKS := check_floorplan scan_shift four_state pin_order bus_latency flat_timing clock_tree
+
+CHECK.check_floorplan = python3 scripts/check_floorplan.py --build $(BUILD_DIR) mvc_engine mvc_top
+CHECK.scan_shift = python3 scripts/scan_shift.py --engine-netlist $(ENGINE)/6_final.v \
+  --top-netlist $(TOP)/6_final.v --out $(CHECK_DIR)/scan_shift
+CHECK.four_state = python3 scripts/four_state.py --rtl $(PROJECT_DIR)/rtl --out $(CHECK_DIR)/four_state
+CHECK.pin_order = python3 scripts/pin_order.py --engine-db $(ENGINE)/6_final.odb \
+  --top-db $(TOP)/6_final.odb --out $(CHECK_DIR)/pin_order
+CHECK.bus_latency = python3 scripts/bus_latency.py --engine-netlist $(ENGINE)/6_final.v \
+  --top-netlist $(TOP)/6_final.v --out $(CHECK_DIR)/bus_latency
+CHECK.flat_timing = python3 scripts/flat_timing.py
+CHECK.clock_tree = sta -no_splash -exit scripts/clock_tree.tcl
+
+flat-timing: check-flat_timing
+	@grep -q '^PASS' $(CHECK_DIR)/flat_timing.result
+clock-tree: check-clock_tree
+	@grep -q '^PASS' $(CHECK_DIR)/clock_tree.result
+
+# Verdict line
+check-%: FORCE
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/$*.result
+	@cd $(PROJECT_DIR) && log=$(CHECK_DIR)/$*.log && status=0 && \
+	  echo '+ $(CHECK.$*)' > $$log && \
+	  PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) timeout $(CHECK_TIMEOUT) $(CHECK.$*) >> $$log 2>&1 || status=$$?; \
+	  miss=$$(grep -m1 -E '^(FAIL|OPEN)' $$log || true); \
+	  last=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+	  if [ $$status -eq 124 ]; then verdict="FAIL  $*: ran past $(CHECK_TIMEOUT)"; \
+	  elif [ -n "$$miss" ]; then verdict="FAIL  $*: $$(echo "$$miss" | sed -E 's/^[A-Z]+ +//')"; \
+	  elif [ $$status -ne 0 ]; then verdict="FAIL  $*: exit $$status, $$last"; \
+	  elif ! grep -q '^PASS' $$log; then verdict="FAIL  $*: printed no PASS line"; \
+	  else verdict="PASS  $*: $$last"; fi; \
+	  echo "$$verdict" | tee $(CHECK_DIR)/$*.result
+
+checks: $(addprefix check-,$(CHECKS))
+	@passed=0; for check in $(CHECKS); do \
+	  if grep -qs '^PASS' $(CHECK_DIR)/$$check.result; then passed=$$((passed + 1)); fi; \
+	done; \
+	echo "checks: $$passed of $(words $(CHECKS)) passed, logs in $(CHECK_DIR)"; \
+	[ $$passed -eq $(words $(CHECKS)) ]
+
+# SIGNOFF
+# The builds, the command on each level and the own checks all run even after
+# a failed step, so that one run shows every miss, and the summary at the end
+# fails on any of them. A build is skipped once an earlier one has failed,
+# because final-top would repeat the engine's failed stage for hours. The
+# engine is judged first, because the top's levels check reads its run.
+# The ECO build adds its target to SIGNOFF_BUILDS, and the variant eco of
+# each configuration to SIGNOFF_RUNS.
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+SIGNOFF_BUILDS := final-engine final-top
+SIGNOFF_RUNS := mvc_engine mvc_top
+SIGNOFF.mvc_engine = signoff run signoff/mvc_engine.toml -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_engine
+SIGNOFF.mvc_top = signoff run signoff/mvc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_top
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/*.built $(SIGNOFF_DIR)/*.log $(SIGNOFF_DIR)/summary.txt $(CHECK_DIR)/*.result
+	-for build in $(SIGNOFF_BUILDS); do $(MAKE) $(SIGNOFF_DIR)/$$build.built || break; done
+	-cd $(PROJECT_DIR) && export PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) && \
+	  $(foreach run,$(SIGNOFF_RUNS),{ $(SIGNOFF.$(run)) 2>&1 | tee $(SIGNOFF_DIR)/$(run).log || true; } &&) true
+	-$(MAKE) checks
+	@{ echo; echo "=== sign-off summary"; \
+	  for build in $(SIGNOFF_BUILDS); do \
+	    if [ -e $(SIGNOFF_DIR)/$$build.built ]; then echo "PASS  $$build"; \
+	    else echo "FAIL  $$build: did not finish"; fi; \
+	  done; \
+	  for run in $(SIGNOFF_RUNS); do \
+	    verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_DIR)/$$run.log 2>/dev/null | tail -n 1 || true); \
+	    case "$$verdict" in \
+	      "SIGNOFF PASS "*) echo "PASS  $$run: $$verdict";; \
+	      *) echo "FAIL  $$run: $${verdict:-no verdict in $(SIGNOFF_DIR)/$$run.log}";; \
+	    esac; \
+	  done; \
+	  for check in $(CHECKS); do \
+	    cat $(CHECK_DIR)/$$check.result 2>/dev/null || echo "FAIL  $$check: did not run"; \
+	  done; } | tee $(SIGNOFF_DIR)/summary.txt
+	@misses=$$(grep -c '^FAIL' $(SIGNOFF_DIR)/summary.txt || true); \
+	  echo "signoff: $$misses missed, summary in $(SIGNOFF_DIR)/summary.txt"; \
+	  [ $$misses -eq 0 ]
+
+$(SIGNOFF_DIR)/%.built: FORCE
+	@rm -f $@
+	$(MAKE) $*
+	@mkdir -p $(@D) && touch $@
 
 clean:
 	rm -rf $(ENGINE) $(TOP) $(SCRATCH)
