@@ -7,7 +7,7 @@
   "bench": {"top": "mvc_tb", "files": ["rtl/top/*.sv", "tb/*.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "instance": "dut.u_engine0",
             "plusargs": ["+test=workload", "+test=spread", "+test=fetch", "+test=overflow",
-                         "+test=overlap", "+test=reset", "+test=bus"]},
+                         "+test=overlap", "+test=reset", "+test=bus", "+test=glyphs"]},
   "spec": "doc/plan.rst",
   "model": "model/mvc_model.py",
   "macros": [],

@@ -45,11 +45,12 @@ def window(x0, x1, y0, y1, layer, source=0):
             source]
 
 
-def label(x0, y0, codes, colour, alpha):
-    length = len(codes)
-    padded = list(codes) + [0] * (5 - length)
+def label(x0, y0, codes, colour, alpha, length=None):
+    if length is None:
+        length = len(codes)
+    padded = list(codes) + [0] * (5 - len(codes))
     word2 = padded[0] | padded[1] << 7 | padded[2] << 14 | padded[3] << 21 | length << 28
-    return [tile_box(x0, x0 + 8 * length - 1, y0, y0 + 7, model.TEXT),
+    return [tile_box(x0, x0 + 8 * max(len(codes), 1) - 1, y0, y0 + 7, model.TEXT),
             x0 | y0 << 11 | alpha << 22,
             word2,
             colour | padded[4] << 24]
@@ -102,10 +103,10 @@ def glyph_codes(descriptors):
     return sorted(codes)
 
 
-def configuration_beats(background, descriptors):
+def configuration_beats(background, descriptors, prim_count=None):
     assert len(descriptors) <= model.DESCRIPTORS
     beats = [register(model.REGISTER_BACKGROUND, background),
-             register(model.REGISTER_PRIM_COUNT, len(descriptors)),
+             register(model.REGISTER_PRIM_COUNT, len(descriptors) if prim_count is None else prim_count),
              register(model.REGISTER_IRQ_ENABLE, 1)]
 
     for index, words in enumerate(descriptors):
@@ -361,6 +362,33 @@ def case_reset():
     return 0x000080, descriptors, check
 
 
+# CASE GLYPHS
+# 128 labels fill tile rows 0 to 2 from x 0 to 527 on four lines, two of which cross a
+# tile row. No window touches these rows, so all four engines draw text from the frame's
+# first cycles and compete for the glyph store. The labels of the first line all use the
+# glyphs of descriptor 0, which the bench writes again meanwhile. Length fields run from
+# 0 to 7 (6 and 7 count as 5). PRIM_COUNT is written as 197, which must count as 128.
+def case_glyphs():
+    lengths = [5, 7, 3, 6, 5, 1, 0, 4, 5, 2]
+    alphas = [255, 128, 200, 64]
+    descriptors = []
+    for i in range(128):
+        line = i // 32
+        x0 = 16 * (i % 32) + 3 * line
+        y0 = [0, 9, 20, 27][line]
+        codes = [(7 * (0 if line == 0 else i) + 3 * k) % 127 + 1 for k in range(5)]
+        colour = (0x10305F * (i + 1)) & 0xFFFFFF
+        descriptors.append(label(x0, y0, codes, colour, alphas[i % 4], length=lengths[i % len(lengths)]))
+
+    def check(frame):
+        assert frame.status == model.FRAME_DONE
+        assert frame.checked.all()
+        assert len(frame.primitives) == 128
+        assert max(len(listed(frame, column, row)) for row in range(3) for column in range(120)) <= 16
+
+    return 0x183018, descriptors, check, 197
+
+
 CASES = {
     "workload": case_workload,
     "overflow": case_overflow,
@@ -368,6 +396,7 @@ CASES = {
     "overlap": case_overlap,
     "gutter": case_gutter,
     "reset": case_reset,
+    "glyphs": case_glyphs,
 }
 
 
@@ -395,8 +424,8 @@ def main():
     arguments = parser.parse_args()
 
     for name in arguments.names:
-        background, descriptors, check = CASES[name]()
-        beats = configuration_beats(background, descriptors)
+        background, descriptors, check, *prim_count = CASES[name]()
+        beats = configuration_beats(background, descriptors, *prim_count)
         frame = model.run_frame(beats, model.BLENDS[arguments.blend])
         check(frame)
         write_case(os.path.join(arguments.output, name), beats, frame)

@@ -6,6 +6,7 @@ module mvc_tb;
   localparam longint CYCLE_LIMIT = 6_000_000;
   localparam int PROGRESS_LIMIT = 300_000;
   localparam int SPREAD_TILES = 2040;
+  localparam int GLYPH_ROUNDS = 40;
 
   // The fetch scheduler tracks the DMA closely enough that a workload frame at a fixed
   // latency of 32 stalls the source for a few dozen cycles. The limit allows about 30 times
@@ -412,6 +413,32 @@ module mvc_tb;
     run_frame(1, 1);
   endtask
 
+  // The glyphs of descriptor 0, which the first text line uses throughout, are
+  // written again, unchanged, while the first tiles draw. The writes take port 0
+  // of the glyph store from the engines and meet their reads of the same bytes.
+  task automatic test_glyphs();
+    logic [31:0] words [0:3];
+    logic [6:0]  codes [0:4];
+    int          rewrites;
+    load_case("glyphs");
+    for (int i = 0; i < config_count; i++)
+      if (config_beat[i][63:62] == 2'd1 && config_beat[i][56:48] < 9'd4)
+        words[config_beat[i][49:48]] = config_beat[i][31:0];
+    codes = '{words[2][6:0], words[2][13:7], words[2][20:14], words[2][27:21], words[3][30:24]};
+    initial_reset();
+    start_frame(-1);
+
+    rewrites = 0;
+    for (int round = 0; round < GLYPH_ROUNDS; round++)
+      for (int i = 0; i < config_count; i++)
+        if (config_beat[i][63:62] == 2'd2 && config_beat[i][57:51] inside {codes}) begin
+          u_source.write(config_beat[i]);
+          rewrites = rewrites + 1;
+        end
+    $display("glyph bytes written again during the frame %0d", rewrites);
+    run_frame(0, 0);
+  endtask
+
   task automatic test_bus();
     int first;
     load_case("workload");
@@ -517,6 +544,10 @@ module mvc_tb;
       "bus": begin
         u_sink.ready_mode = 1;
         test_bus();
+      end
+      "glyphs": begin
+        u_sink.ready_mode = 1;
+        test_glyphs();
       end
       default:
         fail($sformatf("unknown test %s", test));
