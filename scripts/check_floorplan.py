@@ -104,14 +104,18 @@ def dump(db_path, out_path):
             continue
         for guide in net.getGuides():
             layers["signal"].add(guide.getLayer().getRoutingLevel())
+        # The Python odb has no wire shape iterator, so routed wires are
+        # walked path by path.
         wire = net.getWire()
         if wire is not None:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                if not shape.isVia():
-                    layers["signal"].add(shape.getTechLayer().getRoutingLevel())
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            segment = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(segment):
+                    if not segment.shape.isVia():
+                        layers["signal"].add(segment.shape.getTechLayer().getRoutingLevel())
     names = {layer.getRoutingLevel(): layer.getName() for layer in db.getTech().getLayers()
              if layer.getType() == "ROUTING"}
     facts["layers"] = {kind: sorted(levels) for kind, levels in layers.items()}

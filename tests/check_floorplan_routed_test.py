@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+import argparse
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "check_floorplan.py"
+
+# DAMAGE
+# A detached met5 segment joins the routed wire of one bus net, so the
+# engine has a signal wire above met4.
+STRAY_WIRE = """
+import sys
+import odb
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+net = block.findNet("bus_in_data[0]")
+die = block.getDieArea()
+x = (die.xMin() + die.xMax()) // 2
+y = (die.yMin() + die.yMax()) // 2
+stray = odb.dbNet.create(block, "stray")
+wire = odb.dbWire.create(stray)
+encoder = odb.dbWireEncoder()
+encoder.begin(wire)
+encoder.newPath(db.getTech().findLayer("met5"), "ROUTED")
+encoder.addPoint(x, y)
+encoder.addPoint(x + 20000, y)
+encoder.end()
+net.getWire().append(wire)
+odb.dbNet.destroy(stray)
+odb.write_db(db, sys.argv[2])
+"""
+
+# CASES
+# Each case lays out a build folder of the engine from the floorplan and the
+# routed database, clean or damaged.
+CASES = {
+    "stray_met5_wire": {
+        "files": {"2_floorplan.odb": "floorplan", "6_final.odb": "damaged"},
+        "expected": ["FAIL  mvc_engine/layers/signal: signal wires on", "met4, met5"],
+    },
+}
+
+
+def run_case(name, case, sources, scratch):
+    level_dir = scratch / name / "build" / "mvc_engine"
+    level_dir.mkdir(parents=True)
+    for target, source in case["files"].items():
+        shutil.copy(sources[source], level_dir / target)
+    command = [sys.executable, str(CHECK), "mvc_engine", "--build", str(level_dir.parent),
+               "--pending", str(scratch / "no_pending_rows")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
+    output = result.stdout + result.stderr
+    print(f"=== {name}\n{output}")
+    failures = [f"{name}: missing '{line}'" for line in case["expected"] if line not in output]
+    if result.returncode == 0:
+        failures.append(f"{name}: the check passed on the bad inputs")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", nargs="?", type=Path, default=ROOT / "build" / "mvc_engine",
+                        help="engine build folder with 2_floorplan.odb and 6_final.odb or 6_route.odb")
+    args = parser.parse_args()
+    folder = args.folder.resolve()
+    routed = next((folder / name for name in ("6_final.odb", "6_route.odb") if (folder / name).exists()), None)
+    if routed is None or not (folder / "2_floorplan.odb").exists():
+        print(f"FAIL  no floorplan and routed database of the engine under {folder}")
+        return 1
+
+    failures = []
+    with tempfile.TemporaryDirectory() as scratch:
+        scratch = Path(scratch)
+        script = scratch / "damage.py"
+        script.write_text(STRAY_WIRE)
+        sources = {"floorplan": folder / "2_floorplan.odb", "routed": routed, "damaged": scratch / "damaged.odb"}
+        subprocess.run(["openroad", "-python", "-no_splash", str(script), str(routed), str(sources["damaged"])],
+                       check=True, capture_output=True, timeout=600)
+        print(f"      routed engine {routed}, damaged copy with a met5 segment on bus_in_data[0]")
+        for name, case in CASES.items():
+            failures += run_case(name, case, sources, scratch)
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    print(f"check_floorplan routed test: {'failed' if failures else 'the check failed on every bad input'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
