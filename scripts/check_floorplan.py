@@ -19,7 +19,6 @@ ASPECT = 2.5
 ASPECT_TOLERANCE = 0.005
 ENGINE_CHANNEL_UM = 40.0
 SCAN_CHAINS = 4
-PLACED_STAGE = 4
 SIGNAL_TOP_LAYER = "met4"
 ENGINE_COPIES = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
 PIN_SIDES = {
@@ -488,14 +487,15 @@ def check_chains(report, level, facts):
                 f"{scan['plain_flops']} flops outside scan" if not faults else "; ".join(faults[:6]))
 
 
+# Stages whose database the flow writes, latest first
+STAGES = ["6_final", "6_route", "5_grt", "5_cts", "4_place", "3_pdn", "2_floorplan"]
+
+
 def latest_database(level_dir):
-    staged = []
-    for path in level_dir.glob("[0-9]_*.odb"):
-        staged.append((int(path.name.split("_")[0]), path.name, path))
-    return max(staged)[2] if staged else None
+    return next((level_dir / f"{stage}.odb" for stage in STAGES if (level_dir / f"{stage}.odb").exists()), None)
 
 
-def check_level(report, level, build_dir, flow_dir, settings_only):
+def check_level(report, level, build_dir, flow_dir, settings_only, given=None):
     try:
         check_settings(report, level, flow_dir)
     except (OSError, RuntimeError) as error:
@@ -503,11 +503,19 @@ def check_level(report, level, build_dir, flow_dir, settings_only):
     if settings_only:
         return
 
-    level_dir = build_dir / level
+    # A given database is judged with the floorplan beside it.
+    level_dir = given.parent if given else build_dir / level
     floorplan = level_dir / "2_floorplan.odb"
-    latest = latest_database(level_dir)
+    latest = given or latest_database(level_dir)
+    if given and not given.exists():
+        report.item(f"{level}/database", False, f"no database {given}")
+        return
     if not floorplan.exists() or latest is None:
         report.item(f"{level}/database", False, f"no floorplan database under {level_dir}")
+        return
+    if latest.stem not in STAGES:
+        report.item(f"{level}/database", False,
+                    f"{latest.name} is not named after a stage ({', '.join(STAGES)}), so its placement is unknown")
         return
     stale = latest.stat().st_mtime < floorplan.stat().st_mtime
     if stale:
@@ -520,11 +528,11 @@ def check_level(report, level, build_dir, flow_dir, settings_only):
     except RuntimeError as error:
         report.item(f"{level}/database", False, str(error))
         return
-    print(f"      {level}: floorplan {floorplan.name}, latest {latest.name}")
+    print(f"      {level}: {floorplan.name} for utilization and {latest.name} for the rest, in {level_dir}")
     check_utilization(report, level, start)
     check_outline(report, level, facts)
     check_pins(report, level, facts)
-    placed = int(latest.name.split("_")[0]) >= PLACED_STAGE
+    placed = STAGES.index(latest.stem) <= STAGES.index("4_place")
     if level == "mvc_top":
         check_macros(report, facts, placed)
     check_layers(report, level, facts)
@@ -540,6 +548,8 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--flow", type=Path, default=ROOT / "flow")
     parser.add_argument("--pending", type=Path)
+    parser.add_argument("--engine-db", type=Path, help="database to judge instead of the latest stage's")
+    parser.add_argument("--top-db", type=Path, help="database to judge instead of the latest stage's")
     parser.add_argument("--settings-only", action="store_true")
     args = parser.parse_args()
     unknown = set(args.levels) - set(UTILIZATION)
@@ -551,7 +561,8 @@ def main():
     pending = args.pending or next((path for path in lists if path.exists()), lists[0])
     report = Report(pending)
     for level in args.levels or ["mvc_engine", "mvc_top"]:
-        check_level(report, level, args.build, args.flow, args.settings_only)
+        given = args.engine_db if level == "mvc_engine" else args.top_db
+        check_level(report, level, args.build, args.flow, args.settings_only, given)
     report.stale_rows()
     print(f"floorplan check: {report.passed} passed, {report.open} open, {report.failed} failed")
     return 1 if report.failed else 0

@@ -43,6 +43,17 @@ CASES = {
         "files": {"2_floorplan.odb": "floorplan", "6_final.odb": "damaged"},
         "expected": ["FAIL  mvc_engine/layers/signal: signal wires on", "met4, met5"],
     },
+    "final_over_route": {
+        "files": {"2_floorplan.odb": "floorplan", "6_route.odb": "routed", "6_final.odb": "damaged"},
+        "expected": ["2_floorplan.odb for utilization and 6_final.odb for the rest",
+                     "FAIL  mvc_engine/layers/signal: signal wires on", "met4, met5"],
+    },
+    "given_database": {
+        "files": {"2_floorplan.odb": "floorplan", "6_route.odb": "damaged", "6_final.odb": "routed"},
+        "arguments": ["--engine-db", "{level_dir}/6_route.odb"],
+        "expected": ["2_floorplan.odb for utilization and 6_route.odb for the rest",
+                     "FAIL  mvc_engine/layers/signal: signal wires on", "met4, met5"],
+    },
 }
 
 
@@ -53,6 +64,7 @@ def run_case(name, case, sources, scratch):
         shutil.copy(sources[source], level_dir / target)
     command = [sys.executable, str(CHECK), "mvc_engine", "--build", str(level_dir.parent),
                "--pending", str(scratch / "no_pending_rows")]
+    command += [argument.format(level_dir=level_dir) for argument in case.get("arguments", [])]
     result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
     output = result.stdout + result.stderr
     print(f"=== {name}\n{output}")

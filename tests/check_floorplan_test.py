@@ -6,6 +6,9 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_floorplan import latest_database  # noqa: E402
+
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 
 # ENGINE DAMAGE
@@ -97,7 +100,7 @@ def run_case(level, scratch):
         path.write_text(text.replace(old, new))
     script = scratch / "damage.py"
     script.write_text(case["damage"])
-    subprocess.run(["openroad", "-python", "-no_splash", str(script), str(build / level / databases[-1].name)],
+    subprocess.run(["openroad", "-python", "-no_splash", str(script), str(latest_database(build / level))],
                    check=True, capture_output=True)
 
     command = [sys.executable, str(CHECK), level, "--build", str(build), "--flow", str(flow),
