@@ -487,12 +487,36 @@ def check_chains(report, level, facts):
                 f"{scan['plain_flops']} flops outside scan" if not faults else "; ".join(faults[:6]))
 
 
-# Stages whose database the flow writes, latest first
+# Stages whose database the flow writes, latest first, with their keys
 STAGES = ["6_final", "6_route", "5_grt", "5_cts", "4_place", "3_pdn", "2_floorplan"]
+KEYS = {"6_final": "final", "6_route": "route", "5_grt": "grt", "5_cts": "cts", "4_place": "place",
+        "3_pdn": "pdn", "2_floorplan": "floorplan"}
 
 
 def latest_database(level_dir):
     return next((level_dir / f"{stage}.odb" for stage in STAGES if (level_dir / f"{stage}.odb").exists()), None)
+
+
+# The flow keys each stage on the content of its inputs and rebuilds a
+# database whose key is newer, so file dates between stages say nothing. A
+# database older than its own key is out of date by the flow's rule, and a
+# floorplan whose die or core differs from the judged database's belongs to
+# another run. Nothing else is known without rerunning the flow.
+def check_databases(report, level, floorplan, latest, start, facts):
+    faults = []
+    for database in dict.fromkeys([floorplan, latest]):
+        key = database.with_name(f"{KEYS[database.stem]}.key")
+        if key.exists() and key.stat().st_mtime > database.stat().st_mtime:
+            faults.append(f"{database.name} is older than its key {key.name}, so the flow would rebuild it")
+    for name in ("die", "core"):
+        if any(abs(a - b) > 0.001 for a, b in zip(start[name], facts[name])):
+            faults.append(f"{floorplan.name} has the {name} {start[name]} and {latest.name} {facts[name]}, "
+                          f"so they come from different floorplans")
+    keys = [f"{KEYS[d.stem]}.key" for d in dict.fromkeys([floorplan, latest])
+            if d.with_name(f"{KEYS[d.stem]}.key").exists()]
+    report.item(f"{level}/database", not faults, "; ".join(faults) if faults else
+                f"{latest.name} on the floorplan's die and core, "
+                + (f"each database newer than its key ({', '.join(keys)})" if keys else "no stage keys beside them"))
 
 
 def check_level(report, level, build_dir, flow_dir, settings_only, given=None):
@@ -517,11 +541,6 @@ def check_level(report, level, build_dir, flow_dir, settings_only, given=None):
         report.item(f"{level}/database", False,
                     f"{latest.name} is not named after a stage ({', '.join(STAGES)}), so its placement is unknown")
         return
-    stale = latest.stat().st_mtime < floorplan.stat().st_mtime
-    if stale:
-        report.item(f"{level}/database", False,
-                    f"{latest.name} is older than {floorplan.name}, so only the floorplan is judged")
-        latest = floorplan
     try:
         start = read_facts(floorplan)
         facts = start if latest == floorplan else read_facts(latest)
@@ -529,6 +548,7 @@ def check_level(report, level, build_dir, flow_dir, settings_only, given=None):
         report.item(f"{level}/database", False, str(error))
         return
     print(f"      {level}: {floorplan.name} for utilization and {latest.name} for the rest, in {level_dir}")
+    check_databases(report, level, floorplan, latest, start, facts)
     check_utilization(report, level, start)
     check_outline(report, level, facts)
     check_pins(report, level, facts)

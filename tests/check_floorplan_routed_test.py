@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import shutil
 import subprocess
 import sys
 import tempfile
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -35,9 +37,22 @@ odb.dbNet.destroy(stray)
 odb.write_db(db, sys.argv[2])
 """
 
+# The floorplan's die grows by 10 um to the east, as a floorplan of another
+# run would.
+WIDER_DIE = """
+import sys
+import odb
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+die = block.getDieArea()
+block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 10 * block.getDbUnitsPerMicron(), die.yMax()))
+odb.write_db(db, sys.argv[2])
+"""
+
 # CASES
-# Each case lays out a build folder of the engine from the floorplan and the
-# routed database, clean or damaged.
+# Each case lays out a build folder of the engine from the floorplan, the
+# routed database, clean or damaged, and stage keys, oldest file first.
 CASES = {
     "stray_met5_wire": {
         "files": {"2_floorplan.odb": "floorplan", "6_final.odb": "damaged"},
@@ -54,14 +69,33 @@ CASES = {
         "expected": ["2_floorplan.odb for utilization and 6_route.odb for the rest",
                      "FAIL  mvc_engine/layers/signal: signal wires on", "met4, met5"],
     },
+    "floorplan_rewritten_later": {
+        "files": {"floorplan.key": "key", "final.key": "key", "6_final.odb": "damaged", "2_floorplan.odb": "floorplan"},
+        "expected": ["PASS  mvc_engine/database: 6_final.odb on the floorplan's die and core",
+                     "FAIL  mvc_engine/layers/signal: signal wires on", "met4, met5"],
+    },
+    "key_newer_than_final": {
+        "files": {"floorplan.key": "key", "2_floorplan.odb": "floorplan", "6_final.odb": "routed", "final.key": "key"},
+        "expected": ["FAIL  mvc_engine/database: 6_final.odb is older than its key final.key"],
+    },
+    "floorplan_of_another_run": {
+        "files": {"2_floorplan.odb": "wider", "6_final.odb": "routed"},
+        "expected": ["FAIL  mvc_engine/database: 2_floorplan.odb has the die", "so they come from different floorplans"],
+    },
 }
 
 
 def run_case(name, case, sources, scratch):
     level_dir = scratch / name / "build" / "mvc_engine"
     level_dir.mkdir(parents=True)
-    for target, source in case["files"].items():
-        shutil.copy(sources[source], level_dir / target)
+    files = list(case["files"].items())
+    for age, (target, source) in enumerate(files):
+        if source == "key":
+            (level_dir / target).write_text(f"{age:064x}  -\n")
+        else:
+            shutil.copy(sources[source], level_dir / target)
+        stamp = time.time() - 60 * (len(files) - age)
+        os.utime(level_dir / target, (stamp, stamp))
     command = [sys.executable, str(CHECK), "mvc_engine", "--build", str(level_dir.parent),
                "--pending", str(scratch / "no_pending_rows")]
     command += [argument.format(level_dir=level_dir) for argument in case.get("arguments", [])]
@@ -88,12 +122,15 @@ def main():
     failures = []
     with tempfile.TemporaryDirectory() as scratch:
         scratch = Path(scratch)
-        script = scratch / "damage.py"
-        script.write_text(STRAY_WIRE)
-        sources = {"floorplan": folder / "2_floorplan.odb", "routed": routed, "damaged": scratch / "damaged.odb"}
-        subprocess.run(["openroad", "-python", "-no_splash", str(script), str(routed), str(sources["damaged"])],
-                       check=True, capture_output=True, timeout=600)
-        print(f"      routed engine {routed}, damaged copy with a met5 segment on bus_in_data[0]")
+        sources = {"floorplan": folder / "2_floorplan.odb", "routed": routed,
+                   "damaged": scratch / "damaged.odb", "wider": scratch / "wider.odb"}
+        for damage, source, target in ((STRAY_WIRE, routed, "damaged"), (WIDER_DIE, sources["floorplan"], "wider")):
+            script = scratch / f"{target}.py"
+            script.write_text(damage)
+            subprocess.run(["openroad", "-python", "-no_splash", str(script), str(source), str(sources[target])],
+                           check=True, capture_output=True, timeout=600)
+        print(f"      routed engine {routed}, damaged with a met5 segment on bus_in_data[0], "
+              f"and its floorplan with a die 10 um wider")
         for name, case in CASES.items():
             failures += run_case(name, case, sources, scratch)
     for failure in failures:

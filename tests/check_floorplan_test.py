@@ -85,7 +85,7 @@ def run_case(level, scratch):
     if not (source / "2_floorplan.odb").exists():
         return [f"no floorplan database under {source}"]
 
-    # Copies in stage order, so that each is newer than the one before
+    # Copies of every stage's database
     build = scratch / "build"
     (build / level).mkdir(parents=True)
     for database in databases:
