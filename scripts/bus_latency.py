@@ -5,7 +5,7 @@ import sys
 import time
 from pathlib import Path
 
-from netlists import (BUILD, CHECKS, CELL_DEFINES, CheckError, cell_sources, module_ports,
+from netlists import (BUILD, CHECKS, CELL_DEFINES, CheckError, absolute_path, cell_sources, module_ports,
                       require, run, sram_sources, write_netlist)
 
 LATENCY = 4
@@ -82,9 +82,9 @@ def bit_name(bit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", choices=["latest", "synth", "place", "final"], default="latest")
-    parser.add_argument("--top-netlist", type=Path)
-    parser.add_argument("--engine-netlist", type=Path)
-    parser.add_argument("--out", type=Path, default=CHECKS / "bus_latency")
+    parser.add_argument("--top-netlist", type=absolute_path)
+    parser.add_argument("--engine-netlist", type=absolute_path)
+    parser.add_argument("--out", type=absolute_path, default=CHECKS / "bus_latency")
     args = parser.parse_args()
 
     started = time.time()

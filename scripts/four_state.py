@@ -6,7 +6,7 @@ import time
 from pathlib import Path
 
 from netlists import (CELL_MODELS, CHECKS, CELL_DEFINES, ROOT, SRAM_MODELS, SRAMS, CheckError,
-                      cell_sources, module_ports, require, run, sram_sources)
+                      absolute_path, cell_sources, module_ports, require, run, sram_sources)
 
 PERIOD_NS = 12.5
 RESET_CYCLES = 8
@@ -139,8 +139,8 @@ def widths(netlist, names):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
-    parser.add_argument("--out", type=Path, default=CHECKS / "four_state")
+    parser.add_argument("--rtl", type=absolute_path, default=ROOT / "rtl")
+    parser.add_argument("--out", type=absolute_path, default=CHECKS / "four_state")
     args = parser.parse_args()
 
     started = time.time()

@@ -53,6 +53,12 @@ def sram_sources(folder):
     return sources
 
 
+# The simulators run inside the output folder, so every path given on the
+# command line is made absolute first.
+def absolute_path(text):
+    return Path(text).resolve()
+
+
 def require(path):
     path = Path(path)
     if not path.exists():

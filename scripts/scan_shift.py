@@ -8,7 +8,7 @@ from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from netlists import (CHECKS, LEVELS, CELL_DEFINES, OUTPUT_PINS, CheckError, cell_sources,
+from netlists import (CHECKS, LEVELS, CELL_DEFINES, OUTPUT_PINS, CheckError, absolute_path, cell_sources,
                       level_netlist, parse_netlist, run, sram_sources, write_module)
 
 CHAINS = 4
@@ -294,9 +294,9 @@ def check_level(level, traced, blocks, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("levels", nargs="*", metavar="mvc_engine|mvc_top")
-    parser.add_argument("--engine-netlist", type=Path)
-    parser.add_argument("--top-netlist", type=Path)
-    parser.add_argument("--out", type=Path, default=CHECKS / "scan_shift")
+    parser.add_argument("--engine-netlist", type=absolute_path)
+    parser.add_argument("--top-netlist", type=absolute_path)
+    parser.add_argument("--out", type=absolute_path, default=CHECKS / "scan_shift")
     args = parser.parse_args()
     levels = args.levels or LEVELS
     if set(levels) - set(LEVELS):
