@@ -120,15 +120,19 @@ proc unannotated_nets { } {
       set net [get_nets -quiet -of_objects [get_ports $name]]
     } else {
       set net [$pin net]
-      if { $net eq "NULL" } {
-        set net {}
+    }
+    set loads 0
+    if { $net ne "" && $net ne "NULL" } {
+      set pins [$net connected_pin_iterator]
+      while { [$pins has_next] } {
+        set other [$pins next]
+        if { $other ne $pin && ([$other is_leaf] || [$other is_top_level_port]) } {
+          incr loads
+        }
       }
+      $pins finish
     }
-    if { [llength $net] > 0 && [llength [get_pins -quiet -of_objects $net]] > 1 } {
-      dict incr counts unannotated
-    } else {
-      dict incr counts floating
-    }
+    dict incr counts [expr { $loads > 0 ? "unannotated" : "floating" }]
   }
   if { [dict get $counts unannotated] + [dict get $counts floating] != $total } {
     error "the parasitic annotation report lists [expr { [dict get $counts unannotated] + [dict get $counts floating] }] drivers but counts $total"

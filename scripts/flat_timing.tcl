@@ -168,7 +168,7 @@ if { [catch {
   # PARASITICS
   set annotation [unannotated_nets]
   puts "\nPARASITICS"
-  puts [format "  %d nets without parasitics, %d partly annotated drivers, %d unused outputs without a net" \
+  puts [format "  %d nets without parasitics, %d partly annotated drivers, %d unused outputs" \
     [dict get $annotation unannotated] [dict get $annotation partial] [dict get $annotation floating]]
   set unannotated [expr { [dict get $annotation unannotated] + [dict get $annotation partial] }]
   figure unannotated_nets $unannotated
