@@ -6,7 +6,7 @@ import time
 from pathlib import Path
 
 from netlists import (BUILD, CHECKS, CELL_DEFINES, CheckError, absolute_path, cell_sources, module_ports,
-                      require, run, sram_sources, write_netlist)
+                      require, run, sram_sources, write_bench, write_netlist)
 
 LATENCY = 4
 BITS = 144
@@ -37,42 +37,17 @@ def choose_netlists(stage, top_given, engine_given, folder):
     return written[0], written[1], DATABASES[stage]
 
 
-def write_bench(folder, ports):
-    lines = ["`timescale 1ns / 1ps", "module bus_bench;", "  reg clk_core = 1'b0;", "  reg rst_n = 1'b0;"]
-    for name, (direction, width) in ports.items():
-        if name in ("clk_core", "rst_n"):
-            continue
-        vector = f"[{width[0]}:{width[1]}] " if width else ""
-        lines.append(f"  {'wire' if direction == 'output' else 'reg'} {vector}{name}"
-                     + (";" if direction == "output" else " = 0;"))
-    lines += [f"  reg [{BITS - 1}:0] sent [0:{CYCLES - 1}];", f"  reg reset_low [0:{CYCLES - 1}];",
-              "  integer cycle;", "  integer log;", ""]
-    connections = ",\n".join(f"    .{name}({name})" for name in ports)
-    lines += ["  mvc_top dut (", connections, "  );", ""]
-    lines += [
-        f"  always #{PERIOD_NS / 2} clk_core = ~clk_core;",
-        "",
-        "  // Drive while the clock is low, sample before the rising edge",
-        "  initial begin",
-        '    $readmemh("bus_in.mem", sent);',
-        '    $readmemb("reset.mem", reset_low);',
-        '    log = $fopen("bus_out.txt", "w");',
-        f"    for (cycle = 0; cycle < {CYCLES}; cycle = cycle + 1) begin",
+def bus_bench(folder, ports):
+    body = [
         "      {bus_in_side, bus_in_data} = sent[cycle];",
         "      rst_n = !reset_low[cycle];",
         f"      #{PERIOD_NS / 2 - 1} $fwrite(log, \"%h\\n\", {{bus_out_side, bus_out_data}});",
         f"      #{PERIOD_NS / 2 + 1};",
-        "    end",
-        "    $fclose(log);",
-        "    $finish;",
-        "  end",
-        "",
-        "endmodule",
-        "",
     ]
-    bench = folder / "bus_bench.v"
-    bench.write_text("\n".join(lines))
-    return bench
+    declarations = [f"  reg [{BITS - 1}:0] sent [0:{CYCLES - 1}];", f"  reg reset_low [0:{CYCLES - 1}];"]
+    setup = ['    $readmemh("bus_in.mem", sent);', '    $readmemb("reset.mem", reset_low);']
+    return write_bench(folder, "bus_bench", "mvc_top", ports, PERIOD_NS / 2, CYCLES, "bus_out.txt",
+                       declarations, setup, body)
 
 
 def bit_name(bit):
@@ -109,7 +84,7 @@ def main():
             low.append("0" if level else "1")
         (folder / "reset.mem").write_text("\n".join(low) + "\n")
 
-        bench = write_bench(folder, ports)
+        bench = bus_bench(folder, ports)
         sources = [bench] + cell_sources() + sram_sources(folder) + [top, engine]
         run(["iverilog", "-g2005", "-o", folder / "bus.vvp", "-s", "bus_bench", *CELL_DEFINES, *sources],
             timeout=300, cwd=folder)

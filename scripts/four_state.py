@@ -6,7 +6,7 @@ import time
 from pathlib import Path
 
 from netlists import (CELL_MODELS, CHECKS, CELL_DEFINES, ROOT, SRAM_MODELS, SRAMS, CheckError,
-                      absolute_path, cell_sources, module_ports, require, run, sram_sources)
+                      absolute_path, cell_sources, module_ports, require, run, sram_sources, write_bench)
 
 PERIOD_NS = 12.5
 RESET_CYCLES = 8
@@ -81,28 +81,9 @@ def elaborate(rtl, folder):
     return require(out)
 
 
-def write_bench(folder, ports, signals):
-    lines = ["`timescale 1ns / 1ps", "module four_state_bench;", "  reg clk_core = 1'b0;", "  reg rst_n = 1'b0;"]
-    for name, (direction, width) in ports.items():
-        if name in ("clk_core", "rst_n"):
-            continue
-        vector = f"[{width[0]}:{width[1]}] " if width else ""
-        lines.append(f"  {'wire' if direction == 'output' else 'reg'} {vector}{name}"
-                     + (";" if direction == "output" else " = 0;"))
-    lines += [f"  reg [63:0] beats [0:{len(BEATS) - 1}];", "  integer sent;", "  integer cycle;",
-              "  integer log;", ""]
-    connections = ",\n".join(f"    .{name}({name})" for name in ports)
-    lines += ["  mvc_top dut (", connections, "  );", ""]
+def reset_bench(folder, ports, signals):
     watched = ", ".join(signal if signal in ports else f"dut.{signal}" for signal in signals)
-    lines += [
-        f"  always #{PERIOD_NS / 2} clk_core = ~clk_core;",
-        "",
-        "  // Drive while the clock is low, sample before the rising edge",
-        "  initial begin",
-        '    $readmemh("beats.mem", beats);',
-        '    log = $fopen("controls.txt", "w");',
-        "    sent = 0;",
-        f"    for (cycle = 0; cycle < {CYCLES}; cycle = cycle + 1) begin",
+    body = [
         f"      rst_n = cycle >= {RESET_CYCLES};",
         f"      src_tvalid = cycle >= {RESET_CYCLES + 4} && sent < {len(BEATS)};",
         f"      src_tdata = src_tvalid ? beats[sent] : 64'd0;",
@@ -113,17 +94,11 @@ def write_bench(folder, ports, signals):
         "        sent = sent + 1;",
         "      end",
         f"      #{PERIOD_NS / 2 + 1};",
-        "    end",
-        "    $fclose(log);",
-        "    $finish;",
-        "  end",
-        "",
-        "endmodule",
-        "",
     ]
-    bench = folder / "four_state_bench.v"
-    bench.write_text("\n".join(lines))
-    return bench
+    declarations = [f"  reg [63:0] beats [0:{len(BEATS) - 1}];", "  integer sent;"]
+    setup = ['    $readmemh("beats.mem", beats);', "    sent = 0;"]
+    return write_bench(folder, "four_state_bench", "mvc_top", ports, PERIOD_NS / 2, CYCLES, "controls.txt",
+                       declarations, setup, body)
 
 
 def widths(netlist, names):
@@ -152,7 +127,7 @@ def main():
         ports = module_ports(netlist, "mvc_top")
         sizes = widths(netlist, signals)
         (folder / "beats.mem").write_text("".join(f"{b:016x}\n" for b in BEATS))
-        bench = write_bench(folder, ports, signals)
+        bench = reset_bench(folder, ports, signals)
         sources = [bench] + cell_sources() + sram_sources(folder) + [netlist]
         run(["iverilog", "-g2012", "-o", folder / "four_state.vvp", "-s", "four_state_bench", *CELL_DEFINES,
              *sources], timeout=300, cwd=folder)

@@ -259,6 +259,45 @@ def module_ports(path, module):
     return ports
 
 
+# BENCHES
+# Ports map a name to its direction and width. The body runs once per cycle
+# and writes its samples to the log.
+def write_bench(folder, name, top, ports, half_period, cycles, log, declarations, setup, body, values=None):
+    values = values or {}
+    lines = ["`timescale 1ns / 1ps", f"module {name};", "  reg clk_core = 1'b0;"]
+    for port, (direction, width) in ports.items():
+        if port == "clk_core":
+            continue
+        vector = f"[{width[0]}:{width[1]}] " if width else ""
+        if direction == "output":
+            lines.append(f"  wire {vector}{port};")
+        else:
+            lines.append(f"  reg {vector}{port} = {values.get(port, '0')};")
+    lines += [*declarations, "  integer cycle;", "  integer log;", ""]
+    connections = ",\n".join(f"    .{port}({port})" for port in ports)
+    lines += [f"  {top} dut (", connections, "  );", ""]
+    lines += [
+        f"  always #{half_period} clk_core = ~clk_core;",
+        "",
+        "  // Drive while the clock is low, sample before the rising edge",
+        "  initial begin",
+        *setup,
+        f'    log = $fopen("{log}", "w");',
+        f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
+        *body,
+        "    end",
+        "    $fclose(log);",
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ]
+    bench = Path(folder) / f"{name}.v"
+    bench.write_text("\n".join(lines))
+    return bench
+
+
 # NETLIST WRITER
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
 

@@ -9,7 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from netlists import (CHECKS, LEVELS, CELL_DEFINES, OUTPUT_PINS, CheckError, absolute_path, cell_sources,
-                      level_netlist, parse_netlist, run, sram_sources, write_module)
+                      level_netlist, parse_netlist, run, sram_sources, write_bench, write_module)
 
 CHAINS = 4
 PERIOD_NS = 40
@@ -168,43 +168,17 @@ def shift_cone(module, blocks, chain):
 
 
 # SIMULATION
-def write_bench(folder, level, module, cycles):
-    lines = ["`timescale 1ns / 1ps", "module scan_bench;", "  reg clk_core = 1'b0;"]
-    for name, direction in module.ports.items():
-        if name == "clk_core":
-            continue
-        width = module.widths.get(name)
-        vector = f"[{width[0]}:{width[1]}] " if width else ""
-        if direction == "output":
-            lines.append(f"  wire {vector}{name};")
-        else:
-            value = "1'b1" if name in ("scan_en", "rst_n") else "0"
-            lines.append(f"  reg {vector}{name} = {value};")
-    lines += [f"  reg [{CHAINS - 1}:0] pattern [0:{cycles - 1}];", "  integer cycle;", "  integer log;", ""]
-    connections = ",\n".join(f"    .{name}({name})" for name in module.ports)
-    lines += [f"  {level} dut (", connections, "  );", ""]
-    lines += [
-        f"  always #{PERIOD_NS // 2} clk_core = ~clk_core;",
-        "",
-        "  // Drive while the clock is low, sample before the rising edge",
-        "  initial begin",
-        '    $readmemb("pattern.mem", pattern);',
-        '    log = $fopen("scan_out.txt", "w");',
-        f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
+def shift_bench(folder, level, module, cycles):
+    ports = {name: (direction, module.widths.get(name)) for name, direction in module.ports.items()}
+    body = [
         "      scan_in = pattern[cycle];",
         f"      #{PERIOD_NS // 2 - 5} $fwrite(log, \"%b\\n\", scan_out);",
         f"      #{PERIOD_NS // 2 + 5};",
-        "    end",
-        "    $fclose(log);",
-        "    $finish;",
-        "  end",
-        "",
-        "endmodule",
-        "",
     ]
-    bench = folder / "scan_bench.v"
-    bench.write_text("\n".join(lines))
-    return bench
+    declarations = [f"  reg [{CHAINS - 1}:0] pattern [0:{cycles - 1}];"]
+    setup = ['    $readmemb("pattern.mem", pattern);']
+    return write_bench(folder, "scan_bench", level, ports, PERIOD_NS // 2, cycles, "scan_out.txt",
+                       declarations, setup, body, values={"scan_en": "1'b1", "rst_n": "1'b1"})
 
 
 def streams(lengths):
@@ -243,7 +217,7 @@ def simulate_chain(folder, level, module, blocks, chain, pattern, cycles):
     cones += [(block.module, shift_cone(block.module, {}, chain)) for block in blocks.values()]
     files = [write_module(m, cells, folder / f"{m.name}_shift.v") for m, cells in cones]
     srams = [name for m, cells in cones for cell, name, pins in cells if cell.startswith("sky130_sram_")]
-    bench = write_bench(folder, level, module, cycles)
+    bench = shift_bench(folder, level, module, cycles)
     sources = [bench] + cell_sources() + (sram_sources(folder) if srams else []) + files
     started = time.time()
     run(["iverilog", "-g2005", "-o", folder / "scan.vvp", "-s", "scan_bench", *CELL_DEFINES, *sources],
