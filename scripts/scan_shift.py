@@ -39,6 +39,15 @@ class Chains:
         for source, target in module.assigns:
             self.aliases[source].append(target)
 
+        # Both netlists must come from one build.
+        for cell, name, pins in module.instances:
+            block = blocks.get(cell)
+            for pin, bits in pins.items() if block else []:
+                declared = len(block.module.bits(pin)) if pin in block.module.ports else 0
+                if len(bits) != declared:
+                    raise CheckError(f"{name}/{pin} has {len(bits)} bits in {module.name} and {declared} in {cell}, "
+                                     f"so the two netlists come from different builds")
+
     def scan_sinks(self, net, inverted, depth=0):
         found = []
         for index, pin, position in self.sinks.get(net, []):

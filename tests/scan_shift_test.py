@@ -27,6 +27,12 @@ CASES = {
 }
 
 
+# An engine netlist that declares one scan input fewer than the top
+# connects stands for netlists of two different builds.
+NARROWED = ("input [3:0] scan_in;", "input [2:0] scan_in;")
+NARROWED_EXPECTED = ["FAIL  scan_shift: u_engine0/scan_in has 4 bits in mvc_top and 3 in mvc_engine"]
+
+
 def damage(text, cell, index, pin):
     match = [m for m in CELL.finditer(text) if cell in m.group(1)][index]
     body = re.sub(rf"\.{pin}\([^)]*\)", f".{pin}(1'b0)", match.group(3), count=1)
@@ -65,6 +71,22 @@ def main():
             failures += [f"{name}: missing '{line}'" for line in case["expected"] if line not in output]
             if result.returncode == 0:
                 failures.append(f"{name}: the check passed on the bad netlist")
+        # Netlists of two builds
+        text = good["mvc_engine"].read_text()
+        if NARROWED[0] not in text:
+            failures.append(f"narrowed_engine: the engine netlist no longer holds '{NARROWED[0]}'")
+        else:
+            narrowed = scratch / "narrowed_engine.v"
+            narrowed.write_text(text.replace(NARROWED[0], NARROWED[1]))
+            print("=== narrowed_engine: scan_in declared with 3 bits in the engine")
+            command = [sys.executable, str(CHECK), "mvc_top", "--engine-netlist", str(narrowed),
+                       "--top-netlist", str(good["mvc_top"]), "--out", str(scratch / "narrowed_engine")]
+            result = subprocess.run(command, capture_output=True, text=True)
+            output = result.stdout + result.stderr
+            print(output)
+            failures += [f"narrowed_engine: missing '{line}'" for line in NARROWED_EXPECTED if line not in output]
+            if result.returncode == 0:
+                failures.append("narrowed_engine: the check passed on the bad netlists")
     for failure in failures:
         print(f"FAIL  {failure}")
     print(f"scan_shift test: {'failed' if failures else 'the check failed on every bad input'}")
