@@ -56,7 +56,7 @@ def sram_sources(folder):
 # The simulators run inside the output folder, so every path given on the
 # command line is made absolute first.
 def absolute_path(text):
-    return Path(text).resolve()
+    return Path(text).absolute()
 
 
 def require(path):
