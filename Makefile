@@ -292,7 +292,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 2h
 CHECKS := check_floorplan scan_shift four_state pin_order bus_latency flat_timing clock_tree
 
-CHECK.check_floorplan = python3 scripts/check_floorplan.py --build $(BUILD_DIR) mvc_engine mvc_top
+CHECK.check_floorplan = python3 scripts/check_floorplan.py --build $(BUILD_DIR) --engine-db $(ENGINE)/6_final.odb --top-db $(TOP)/6_final.odb mvc_engine mvc_top
 CHECK.scan_shift = python3 scripts/scan_shift.py --engine-netlist $(ENGINE)/6_final.v \
   --top-netlist $(TOP)/6_final.v --out $(CHECK_DIR)/scan_shift
 CHECK.four_state = python3 scripts/four_state.py --rtl $(PROJECT_DIR)/rtl --out $(CHECK_DIR)/four_state
