@@ -185,8 +185,8 @@ if { [catch {
     if { [llength $arrivals] == 0 } {
       error "no clocked register in $group"
     }
-    set engine_mean($group) [mean $arrivals]
-    puts [format "  %-10s %6d registers  %7.3f ns" $group [llength $arrivals] $engine_mean($group)]
+    set mean_arrival($group) [mean $arrivals]
+    puts [format "  %-10s %6d registers  %7.3f ns" $group [llength $arrivals] $mean_arrival($group)]
   }
 
   # SETUP
@@ -273,10 +273,10 @@ if { [catch {
       set hold_slack [extreme min $hold_slacks]
       if { $direction eq "input" } {
         set time [extreme max $late]
-        set used [expr { $time eq "" ? "" : $time - $engine_mean($engine) }]
+        set used [expr { $time eq "" ? "" : $time - $mean_arrival($engine) }]
       } else {
         set time [extreme min $late]
-        set used [expr { $time eq "" ? "" : $period - $setup_uncertainty - ($time - $engine_mean($engine)) }]
+        set used [expr { $time eq "" ? "" : $period - $setup_uncertainty - ($time - $mean_arrival($engine)) }]
       }
       if { $used eq "" && $hold_slack eq "" } {
         lappend untimed $name
