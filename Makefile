@@ -36,7 +36,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(THREADS) \
   ENGINE_SDC=$(ENGINE_SDC) TOP_SDC=$(TOP_SDC)
 
 .PHONY: all synth-engine floorplan-engine place-engine abstract-engine \
-  synth-top floorplan-top place-top ci-engine-gpl images clean FORCE \
+  synth-top floorplan-top place-top ci-engine-gpl images clean FORCE congestion-map-top \
   cts-engine grt-engine route-engine final-engine cts-top grt-top route-top final-top \
   handoff handoff-views checks flat-timing clock-tree signoff
 
@@ -133,6 +133,15 @@ $(TOP)/place.key: $(TOP)/3_pdn.odb FORCE
 	$(call content_key,$@,$(TOP)/3_pdn.odb $(ENGINE_VIEWS) $(LOAD) $(SCRIPTS)/place.tcl $(TOP_SDC))
 $(TOP)/4_place.odb: $(TOP)/place.key
 	$(call run_openroad,$(TOP),place.tcl,4_place,$(TOP_SDC))
+
+# CONGESTION MAP
+# A short global route of the placed top, drawn over its cells by unit, for
+# judging a floorplan at placement.
+congestion-map-top: $(TOP)/4_place_congestion.png
+$(TOP)/4_place_congestion.png: $(TOP)/4_place.odb $(SCRIPTS)/congestion_map.tcl $(SCRIPTS)/congestion_map.py
+	cd $(TOP) && MAP_DB=$< MAP_OUT=$(TOP)/4_place_map \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(SCRIPTS)/congestion_map.tcl 2>&1 | tee $(TOP)/logs/4_place_map.log
+	python3 $(SCRIPTS)/congestion_map.py $(TOP)/4_place_map $@
 
 # CLOCK TREE, ROUTING AND FINISH
 # The stages below serve both levels. The top's take the engine's views and

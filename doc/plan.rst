@@ -407,65 +407,72 @@ with the rules below, so a new synthesis moves the outlines without edits.
 - The top's core less the engines is the top's own cell area plus the SRAM
   area (5 x 284,538 + 2 x 203,273 = 1,829,239 um2), over 0.46. With the four
   engine outlines added and a 10 um core margin, this gives a 5:2 die.
-- The die height is stacked as in the table below. The engine takes the
-  height that is left, and its core area then gives its width.
+- The engines take the widest row that the die allows, with 40 um channels
+  and a 20 um margin at each end of the row for the bus's port buffers. The
+  engine's core area then gives its height, and the band above the engines
+  takes the height that is left in the stack below.
 - The tile buffers must stand at least 60 um apart, so the engine is at
-  least 683.1 + 60 - 40 = 703.1 um wide. Where that binds, the engine gets
-  lower and the band above it takes the height.
+  least 683.1 + 60 - 40 = 703.1 um wide.
 
-The north SRAMs get a register channel of their own because their port 1
-pins face north. Every SRAM's top edge lies 0.8 um above a multiple of
-6.9 um, and the engine row lies on the row grid, so the channels grow by a
-few microns over their minimum.
+The register channels are kept to what their registers and pins need. Each
+tile buffer's registers take about 2,300 um2, which a 40 um channel above it
+and a 20 um channel below it hold several times over. The north SRAMs get a
+20 um register channel of their own because their port 1 pins face north.
+Every SRAM's top edge lies 0.8 um above a multiple of 6.9 um, and the engine
+row lies on the row grid, so the channels grow by a few microns over their
+minimum.
 
-The band above the engines carries the ``out_`` buses east to the write-out
-arbiter. Over engine 3 it holds the buses of engines 0 to 2, 3 x 53 = 159
-wires. With half of the met3 tracks (0.68 um pitch) and a quarter of the
-met1 tracks (0.34 um, shared with cell pins) free, the band carries 1.47
-wires per micron and needs 108.8 um. The engines' north pins cross the band
-upright on met2 and met4 and do not take its tracks.
+The band above the engines is the top's main routing resource, since the
+top routes on met1 to met4 and every macro blocks all four. It carries the
+``out_`` buses east to the write-out arbiter (over engine 3 the buses of
+engines 0 to 2, 3 x 53 = 159 wires) and every net between the west and east
+halves of the die, and it holds the logic that serves the engines' north
+pins: the router's four FIFOs, the glyph arbiter and the write-out arbiter.
+The buses alone need 108.1 um (with half of the met3 tracks and a quarter of
+the met1 tracks free, 1.47 wires per micron), and that logic at the top's
+46% adds 78.6 um. In run 15, with a band of 200 um, 617 nets crossed its
+middle under the glyph store against about 700 horizontal tracks, so the
+band gets all the height that the widest engine row leaves, 278.96 um.
 
 ===============================================  ===========  ===============
-Row, south to north                              Minimum      Run 07
+Row, south to north                              Minimum      Run 15
                                                  (um)         (um)
 ===============================================  ===========  ===============
 core margin                                      10           10
-port 1 read registers of the tile buffers        30           36.56
+port 1 read registers of the tile buffers        20           22.76
 tile buffers TB0 to TB3                          416.54       416.54
-port 0 registers of the tile buffers             60           61.86
-engine row                                                    342.72
-band for the ``out_`` buses                      108.8        156.36
+port 0 registers of the tile buffers             40           40.30
+engine row                                                    269.28
+band above the engines                           186.7        278.96
 primitive store, bin lists, glyph store          446.46       446.46
-port 1 read registers of the north SRAMs         30           34.50
+port 1 read registers of the north SRAMs         20           20.70
 core margin                                      10           10
 **die height**                                                **1515.00**
 ===============================================  ===========  ===============
 
 .. note::
 
-   The figures of run 07 (placement of both levels at 81cc7e7) replace the
-   estimates below. They change with every synthesis until RTL freeze, and
-   this table is brought up to date at each synthesis that moves an
-   outline. Utilization is by the definitions above, at the floorplan.
+   The figures of run 15 (placement of both levels) replace the estimates
+   below. They change with every synthesis until RTL freeze, and this table
+   is brought up to date at each synthesis that moves an outline.
+   Utilization is by the definitions above, at the floorplan.
 
    ==========================  =====================  =====================
-   Figure                      Estimate               Run 07
+   Figure                      Estimate               Run 15
    ==========================  =====================  =====================
-   engine cells                17,000 (170,000 um2)   14,259 (118,963 um2)
-   top's own cells             15,000 (150,000 um2)   30,198 (304,118 um2)
-   engine outline              858.4 x 397.1 um       703.80 x 342.72 um
+   engine cells                17,000 (170,000 um2)   14,288 (118,854 um2)
+   top's own cells             15,000 (150,000 um2)   30,258 (304,324 um2)
+   engine outline              858.4 x 397.1 um       901.60 x 269.28 um
    die                         3,805.1 x 1,521.9 um   3,787.64 x 1,515.00 um
-   band height                 108.8 um               156.36 um
-   engine utilization          52%                    51.8%
+   band height                 108.8 um               278.96 um
+   engine utilization          52%                    51.7%
    top utilization             46%                    45.8%
    ==========================  =====================  =====================
 
 The top's own logic came out at twice its estimate, mostly in the binning
 unit (157,000 um2) and the router FIFOs (118,000 um2), while the engine came
-out smaller. The die therefore hardly moved, but the engine width is now set
-by the 60 um rule for the tile buffers (703.80 um, with the buffers 60.70 um
-apart), and the band has 47.56 um more than it needs. The plan's first guess
-of 0.73 x 0.48 mm for the engine would have left only 37 um for the band.
+out smaller. The die therefore hardly moved. The plan's first guess of
+0.73 x 0.48 mm for the engine would have left only 37 um for the band.
 
 Placement
 ~~~~~~~~~
@@ -476,14 +483,20 @@ Placement
   pass-through bus crosses this row through the engines.
 - The north SRAMs stand at R0 along the north channel, 60 um apart. The glyph
   store is in the middle, so that the four engines are about equally far
-  from it, with the primitive store to its west and the bin lists to its
-  east.
-- The parser, registers, binner and arbiters sit between and below the north
-  SRAMs. The north pins stand east of the bin lists. The write-out arbiter
-  sits at the east end of the engine row, and the tile and ``scan_out`` pins
-  leave on the east edge above it.
+  from it. The bin lists and then the primitive store follow to its east,
+  so that the binner, which reads both, stays east of the glyph store.
+- The parser, registers and binner sit east of the glyph store, below and
+  beside the north SRAMs. The north pins stand east of the primitive store.
+  The write-out arbiter sits at the east end of the engine row, and the tile
+  and ``scan_out`` pins leave on the east edge above it.
+- Each tile buffer's registers are fenced into the channels above and below
+  it, and no other logic enters them, because the top cannot route across
+  the engine row. The fences serve global placement only.
 - Soft blockages keep logic out of the channels between SRAMs, and rows stop
   5 um short of every macro.
+- The top's cells are placed at a density of 0.5 although its rows could
+  hold them at half that, so that the logic gathers near the pins that it
+  serves instead of spreading over every channel.
 
 Partitions route on met1 to met4. Top signals use met1 to met4, and met5
 carries only power.

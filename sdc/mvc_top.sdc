@@ -105,3 +105,12 @@ set_input_delay {*}$outside -max $scan_share [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_share [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+if {$mode eq "flow"} {
+  # scan_en is held at 0 in func and at 1 in shift, and the tester changes
+  # it only between shift cycles of 40 ns. In the flow it is free at the
+  # 12.5 ns clock, so its tree to every flop of the die gets three cycles
+  # (37.5 ns, within one shift cycle) and keeps its hold check at edge 0.
+  set_multicycle_path -setup 3 -from [get_ports scan_en]
+  set_multicycle_path -hold 2 -from [get_ports scan_en]
+}

@@ -57,15 +57,17 @@ for { set i 0 } { $i < 4 } { incr i } {
 
 # NORTH SRAMS
 # The glyph store sits at the middle of the die, so that the four engines
-# reach it over about equal distances, with the primitive store to its west
-# and the bin lists to its east. All three top edges lie on the 6.9 um pitch.
+# reach it over about equal distances. The bin lists and the primitive store
+# follow to its east, where the binner and the north pins are, so that the
+# binner does not straddle the glyph store. All three top edges lie on the
+# 6.9 um pitch.
 set north_gap 60.0
 set glyph_x [expr { round(($die_width - $small_width) / 2 / $site_width) * $site_width }]
-set prim_x [expr { round(($glyph_x - $north_gap - $tbuf_width) / $site_width) * $site_width }]
 set bin_x [expr { round(($glyph_x + $small_width + $north_gap) / $site_width) * $site_width }]
+set prim_x [expr { round(($bin_x + $small_width + $north_gap) / $site_width) * $site_width }]
 place_macro -macro_name $glyph_store -location [list $glyph_x [expr { $north_sram_top - $small_height }]] -orientation R0 -exact
-place_macro -macro_name $prim_store -location [list $prim_x [expr { $north_sram_top - $tbuf_height }]] -orientation R0 -exact
 place_macro -macro_name $bin_lists -location [list $bin_x [expr { $north_sram_top - $small_height }]] -orientation R0 -exact
+place_macro -macro_name $prim_store -location [list $prim_x [expr { $north_sram_top - $tbuf_height }]] -orientation R0 -exact
 
 # UTILIZATION
 set cell_area 0.0
@@ -116,6 +118,37 @@ foreach row [list $tile_buffers [list $prim_store $glyph_store $bin_lists]] {
 }
 puts "FLOORPLAN $channel_count soft blockages between SRAMs"
 
+# TILE-BUFFER FENCES
+# The port 1 channel under each tile buffer and the port 0 channel above it
+# hold that buffer's registers and nothing else. Without the fences the
+# router's FIFOs spilled into these channels, and their nets crossed the
+# engine row, where the top has no routing layer. Each fence reaches half
+# way into the gaps beside its buffer, and the soft blockages in the gaps
+# take the clock and repair buffers that belong to no fence.
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set engine_row_bottom [expr { round($engine_y * $dbu) }]
+for { set i 0 } { $i < 4 } { incr i } {
+  set box [[$block findInst [lindex $tile_buffers $i]] getBBox]
+  set tbuf [lindex [split [lindex $tile_buffers $i] /] 0]
+  set reach [expr { round($tbuf_gap / 2 * $dbu) }]
+  set region [odb::dbRegion_create $block ${tbuf}_channels]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr { [$box xMin] - $reach }] [$core_box yMin] [expr { [$box xMax] + $reach }] \
+    [expr { [$box yMin] - $halo_dbu }]
+  odb::dbBox_create $region [expr { [$box xMin] - $reach }] [expr { [$box yMax] + $halo_dbu }] \
+    [expr { [$box xMax] + $reach }] [expr { $engine_row_bottom - $halo_dbu }]
+  set group [odb::dbGroup_create $region ${tbuf}_cells]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [string match $tbuf/* [$inst getName]] && ![[$inst getMaster] isBlock] } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "FLOORPLAN fence for $tbuf with $members cells"
+}
+
 # BUS PINS
 # Top bus pins sit at the heights of engine 0's inputs on the west edge and
 # of engine 3's outputs on the east edge, so every bit runs straight.
@@ -133,12 +166,12 @@ foreach port {data side} width {128 16} {
 }
 
 # OTHER PINS
-# North pins stand east of the bin lists, above the parser and binner. The
+# North pins stand east of the primitive store, above the parser and binner. The
 # tile stream and scan outputs leave on the east edge above the engine row,
 # beside the write-out arbiter.
-set bin_right [expr { [[[$block findInst $bin_lists] getBBox] xMax] / 1e3 }]
+set prim_right [expr { [[[$block findInst $prim_store] getBBox] xMax] / 1e3 }]
 set north_ports [get_ports {clk_core rst_n src_* fetch_* irq scan_en scan_in*}]
-set_io_pin_constraint -pin_names $north_ports -region top:[format %.2f [expr { $bin_right + 20 }]]-[format %.2f [expr { $core_right - 20 }]]
+set_io_pin_constraint -pin_names $north_ports -region top:[format %.2f [expr { $prim_right + 20 }]]-[format %.2f [expr { $core_right - 20 }]]
 set east_low [expr { $engine_y + $engine_height + 20 }]
 set_io_pin_constraint -pin_names [get_ports {tile_* scan_out*}] -region right:[format %.2f $east_low]-[format %.2f [expr { $core_top - 20 }]]
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks

@@ -72,21 +72,49 @@ foreach row [$block getRows] {
   set free_area [expr { $free_area + [$box dx] * [$box dy] / 1e6 }]
 }
 set density [format %.2f [expr { min(0.9, $cell_area / $free_area + 0.1) }]]
-puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
-global_placement -density $density -timing_driven -routability_driven
+if { $design eq "mvc_top" } {
+  # The top's rows hold more than twice its cell area. At a density near that
+  # ratio the placer spread the router and binner over every channel and
+  # margin of the die, and the routability mode then doubled the cells'
+  # size on a congestion estimate that does not see the macros. At 0.5 the
+  # logic stays near the pins that it serves.
+  set density [expr { max($density, 0.5) }]
+  puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
+  global_placement -density $density -timing_driven
+} else {
+  puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
+  global_placement -density $density -timing_driven -routability_driven
+}
+
+# Fences serve global placement only. The detailed placer crashes in its
+# padding check beside a fence (signal 11 in checkPadding), so they go before
+# legalisation, and their cells stay where global placement put them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# The top's global placement leaves cells over the macros' edges, so its
+# flops are legalized before the chains are stitched by row.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if { $design eq "mvc_top" } {
+  detailed_placement
+}
 
 # SCAN CHAINS
-# Flops are cut into four strips of equal count from south to north, and
-# each strip is walked in 20 um columns, up one column and down the next.
-# The engine's chains run west to east, from scan_in to scan_out. At the
-# top they run east to west, so that each ends beside engine 0 and its
-# scan_in pin.
+# The engine's flops are cut into four strips of equal count from south to
+# north, and each strip is walked in 20 um columns, up one column and down
+# the next, west to east from scan_in to scan_out.
 set column 20.0
 
+# The port's buffer may have become a clkbuf in repair_design, and missing it
+# once put the top's lockup latch at the north pins, 3 mm from engine 0.
 proc inner_net { port } {
   set net [$port getNet]
   foreach iterm [$net getITerms] {
-    if { [string match sky130_fd_sc_hd__buf_* [[[$iterm getInst] getMaster] getName]] } {
+    if { [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]] } {
       set pin [expr { [$port getIoType] eq "INPUT" ? "X" : "A" }]
       return [[[$iterm getInst] findITerm $pin] getNet]
     }
@@ -101,20 +129,81 @@ foreach flop $flops {
 }
 set positions [lsort -real -index 2 $positions]
 set per_chain [expr { int(ceil([llength $positions] / double($chains))) }]
+
+# The top's flops lie in rows between macro rows that its wires cannot cross:
+# the south channel, the tile buffers' port 0 channel, the engine row with
+# the band above it, and the row of the north SRAMs. Each row is walked in
+# columns of its own, westwards and eastwards in turn from the north, so that
+# a chain changes rows only in the margins, and the walk is cut into four
+# chains. Strips across the rows sent every column over the engines.
+if { $design eq "mvc_top" } {
+  set engine_bottoms {}
+  set engine_tops {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "mvc_engine" } {
+      lappend engine_bottoms [[$inst getBBox] yMin]
+      lappend engine_tops [[$inst getBBox] yMax]
+    }
+  }
+  set engine_bottom [tcl::mathfunc::min {*}$engine_bottoms]
+  set engine_top [tcl::mathfunc::max {*}$engine_tops]
+  set tbuf_tops {}
+  set north_bottoms {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [[$inst getMaster] isBlock] && [$box yMax] <= $engine_bottom } {
+      lappend tbuf_tops [$box yMax]
+    } elseif { [[$inst getMaster] isBlock] && [$box yMin] >= $engine_top } {
+      lappend north_bottoms [$box yMin]
+    }
+  }
+  set bounds [list [expr { [tcl::mathfunc::max {*}$tbuf_tops] / 1e3 }] [expr { $engine_bottom / 1e3 }] \
+    [expr { [tcl::mathfunc::min {*}$north_bottoms] / 1e3 }]]
+
+  set walk {}
+  set westwards 1
+  for { set zone 3 } { $zone >= 0 } { incr zone -1 } {
+    set keyed {}
+    foreach item $positions {
+      lassign $item flop x y
+      set flop_zone 0
+      foreach bound $bounds {
+        if { $y >= $bound } {
+          incr flop_zone
+        }
+      }
+      if { $flop_zone != $zone } {
+        continue
+      }
+      set distance [expr { $westwards ? [$die xMax] / 1e3 - $x : $x }]
+      set index [expr { int($distance / $column) }]
+      lappend keyed [list $flop $index [expr { $index % 2 ? -$y : $y }]]
+    }
+    foreach item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+      lappend walk [lindex $item 0]
+    }
+    set westwards [expr { !$westwards }]
+  }
+}
+
 set open_outputs 0
 for { set chain 0 } { $chain < $chains } { incr chain } {
-  set strip [lrange $positions [expr { $chain * $per_chain }] [expr { ($chain + 1) * $per_chain - 1 }]]
-  set keyed {}
-  foreach item $strip {
-    lassign $item flop x y
-    if { $design eq "mvc_top" } {
-      set x [expr { [$die xMax] / 1e3 - $x }]
+  if { $design eq "mvc_top" } {
+    set order [lrange $walk [expr { $chain * $per_chain }] [expr { ($chain + 1) * $per_chain - 1 }]]
+  } else {
+    set strip [lrange $positions [expr { $chain * $per_chain }] [expr { ($chain + 1) * $per_chain - 1 }]]
+    set keyed {}
+    foreach item $strip {
+      lassign $item flop x y
+      set index [expr { int($x / $column) }]
+      set key [expr { $index % 2 ? -$y : $y }]
+      lappend keyed [list $flop $index $key]
     }
-    set index [expr { int($x / $column) }]
-    set key [expr { $index % 2 ? -$y : $y }]
-    lappend keyed [list $flop $index $key]
+    set order {}
+    foreach item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+      lappend order [lindex $item 0]
+    }
   }
-  set order [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
 
   set head_net [inner_net [$block findBTerm scan_in\[$chain\]]]
   set tail_pins {}
@@ -125,8 +214,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     }
   }
   set previous_net $head_net
-  foreach item $order {
-    set flop [lindex $item 0]
+  foreach flop $order {
     [$flop findITerm SCD] connect $previous_net
     set q [$flop findITerm Q]
     if { [$q getNet] eq "NULL" } {
