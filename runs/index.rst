@@ -189,3 +189,25 @@ figure, are estimates.
      - n/a
      - 53.0% after the tree
      - not converged; floorplan band and tree trunks to change (estimate)
+   * - `14 <14_coverage_and_mutants.rst>`_
+     - d0595a1
+     - top and engine bench
+     - coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lines and branches 100% at both levels; mutants 29 of 30, 17 of 20 (top) and 28 of 30, 18 of 20 (engine)
+   * - `15 <15_top_floorplan.rst>`_
+     - f2a9f0d
+     - top
+     - placement, short global route
+     - -0.185 (flow, placed)
+     - -0.18
+     - +0.126 (placed)
+     - 4,204 gcells (5 rounds; run 13: 10,774)
+     - n/a
+     - 45.8% at the floorplan
+     - floorplan reworked for routability; engine now 901.60 x 269.28 um (estimate)
