@@ -7,6 +7,18 @@ states. Rows 1 to 14 are the findings of that review. Rows 15 to 20 come
 from a second review of the plan, done by reading only, and their rules are
 now part of the specification.
 
+Rows 21 to 26 come from the second review of the floorplan, which covered the
+revision of run 15 (the widest engine row, the 279 um band and the tile-buffer
+fences). Its cases were worked on the floorplan scripts, the power grid of the
+top and the top placed at f2a9f0d against the routed engine's views, timed at
+ss_100C_1v60 with placement parasitics and ideal clocks. The outline
+(3,787.64 x 1,515.00 um, 2.500:1), the 40.00 um channels between engines, the
+148 pins on each side edge of the engine (at least 1.36 um apart on met3), the
+register channels (at most 47% filled, in the row margin west of engine 0),
+the tile-buffer read path (4 ns or more to spare in every cycle, an estimate
+on the typical SRAM view) and the utilization of both levels (51.6% and 45.8%
+at the floorplan) held.
+
 A high finding breaks the output or the rate in ordinary operation, a medium
 one in a particular case or configuration, and a low one costs margin or
 clarity. A status of "not yet run" means that the covering run has not been
@@ -35,6 +47,9 @@ The statuses come from these runs:
   every bench run from all ones and three random starts on the synthesized
   and routed engine netlists, coverage, and timing at both corners, all
   passing.
+- The placement timing of the top at f2a9f0d (WNS -0.333 ns, TNS -3.86 ns,
+  estimates) for rows 21 to 23 and 25, and a hand calculation on its met5
+  straps for row 24.
 
 The top has not been routed, so its gate-level runs and sign-off timing have
 not been run, and the ECO bench has not been run.
@@ -258,3 +273,93 @@ not been run, and the ECO bench has not been run.
      - The tile issuer compares pixel rectangles clipped to the tile.
      - reset run (gutter case, side-by-side windows), overlap run
      - passed
+   * - 21
+     - The reset of engine 0 misses its budget and fails flat. The second
+       stage of the reset synchronizer stands in the band above engine 3,
+       2.85 mm from engine 0's ``rst_n`` pin, and its net also feeds the
+       top's own registers, so the reset reaches engine 0 at 7.3 ns against a
+       budget of 4.0 ns. The engine's own reset path takes 5.1 ns.
+     - high
+     - Not made yet. A reset register in the top beside each engine's
+       ``rst_n`` pin, so that the engines leave reset one cycle after the top.
+       No budget can close the row, because the engine keeps at most 7.0 ns.
+     - the top's placement timing, flat timing, reset run
+     - open, -0.333 ns at placement
+   * - 22
+     - Engine 0's announce path runs from ``out_avail`` 1.9 mm east to the
+       write-out arbiter's decision logic and back to its ``out_start``
+       register beside engine 0. It takes 10.9 ns at the top against the
+       9.0 ns budget of the ``out_`` outputs. Engine 0's ``out_valid`` and
+       ``out_last`` reach the arbiter's skid buffer, 3.1 mm away, at 10.1
+       and 9.6 ns with the skew.
+     - high
+     - Not made yet. ``out_avail`` and the ``out_`` beats are registered in
+       the top beside each engine, and ``out_start`` is decided there from a
+       registered turn. The announce lead of 8 cycles and one more skid
+       entry take the added cycle. No budget closes the row, because the
+       engine's ``out_start`` input takes 5.8 ns.
+     - the top's placement timing, flat timing, workload run
+     - open, -0.035 ns at placement
+   * - 23
+     - The engine port budgets assumed 1.0 ns per mm of buffered route and
+       433 um from the end engines to the die edges. The flow puts a buffer
+       every 150 um, which costs 1.4 to 2.3 ns per mm, and run 15 moved the
+       end engines 1.6 to 3.2 mm from the units that serve them. The top's
+       part then exceeds the budget on ``pix_ready`` (7.9 against 7.0 ns),
+       the ``job_`` inputs (4.9 against 4.0), the ``gs_`` inputs (5.6
+       against 4.0), the ``tb_`` read data (3.2 against 3.0), ``stat_drop``
+       (7.2 against 7.0) and ``scan_en`` in shift mode (22.2 against 20.0).
+       Flat timing holds only because the routed engine uses less than its
+       share.
+     - medium
+     - Budgets derived again from the run 15 floorplan at 2.0 ns per mm.
+       Eight figures change, and the routed engine's timing views fit each
+       of them. The bus budgets of 7.5 ns still hold (7.44 and 7.40 ns at
+       the top).
+     - engine sign-off on the new figures, flat timing
+     - open, the engine's constraints carry the earlier figures
+   * - 24
+     - The top's 2.0% of IR drop fails with the feeds that the plan states.
+       The engines' 20.6 mW each (run 12) hang on the 10 VPWR and 9 VGND met5
+       straps over the engine row, 4.6 and 5.1 mA per strap. A 1.6 um strap
+       across the die is 67.5 ohm, and fed only at its west and east ends it
+       drops 38.7 mV (2.15%) on VPWR and 43.0 mV (2.39%) on VGND near the
+       middle, before vias and the top's own cells. The top's sign-off check
+       cannot show it, because the met5 straps are the top's supply pins and
+       sign-off feeds a net over the whole of its pins.
+     - medium
+     - Not made yet. Met5 straps of 3.2 um in the top's grid, which halves
+       the drop to about 1.1% and 1.2%, and the strap ends on the west and
+       east edges named as the supply sources of the top's sign-off run.
+     - the top's sign-off IR check with those sources
+     - open
+   * - 25
+     - The top's four lockup latches stand 2.6 to 4.0 mm from engine 0's
+       ``scan_in`` pins, near the north edge, instead of beside them. The
+       stitching places each latch at the first load of the ``scan_in`` net,
+       which is now a repeater that global placement left on the way. The
+       latch's half cycle then carries the whole wire, so engine 0's
+       ``scan_in`` is reached at 24.5 ns in shift mode against 26.0 ns, and
+       three chains miss by up to 0.268 ns at the flow's 12.5 ns, which
+       repair then chases.
+     - low
+     - Not made yet. The stitching follows the ``scan_in`` net through its
+       repeaters to engine 0's pin and places the latch there.
+     - the top's placement timing, shift-mode timing at sign-off, scan shift
+       simulation
+     - open
+   * - 26
+     - The plan places the binner east of the glyph store, the write-out
+       arbiter at the east end and each router FIFO above its engine, but only
+       the tile buffers' registers are fenced. In the placed top the list
+       builder, walk and job units lie at x = 736 to 1,948 um (the glyph
+       store spans 1,666 to 2,121 um), the write-out arbiter is strung along
+       the band from 937 to 3,506 um, and FIFO 2 stands above engine 1,
+       1.25 mm from engine 2's ``pix_`` pins. Budgets derived from the stated
+       positions do not hold.
+     - low
+     - The engine port budgets now take their routes from the placed top.
+       The plan's floorplan section is to state what the placer keeps, or the
+       units that the budgets rely on get fences.
+     - floorplan check, flat timing
+     - open
