@@ -7,45 +7,74 @@ the binning and arbitration logic and every chip-level port. The engine is a
 hard macro with its own GDS, abstract and timing views. Both levels use one
 clock, ``clk_core``, at 80 MHz, and one synchronous reset.
 
-The sizes below come from run 07, the placement of both levels at 81cc7e7.
-The floorplan scripts derive them from the synthesized netlists by the rules
-of the specification (Floorplan), so they move with every synthesis until
-RTL freeze.
+The sizes below come from run 15, the floorplan and placement of the top at
+f2a9f0d. The floorplan scripts derive them from the synthesized netlists by
+the rules of the specification (Floorplan), so they move with every
+synthesis until RTL freeze.
 
 Partition placement
 -------------------
 
-The engines are placed at R0 in one row with 40 um channels, centred on the
-die. Each tile buffer is mirrored about the x axis (MX) and centred under its
-engine. The north SRAMs stand at R0 along the north channel. Origins are
-lower-left corners in um, on a die of 3,787.64 x 1,515.00 um, as read from
-the placed top of run 07.
+The engines take the widest row that the die allows. They stand at R0 with
+40 um channels, centred on the die, and the row ends about 20 um inside the
+core on each side, where the bus's port buffers sit. Each tile buffer is
+mirrored about the x axis (MX), so that port 0 faces its engine, and is
+centred under it. The north SRAMs stand at R0 with their top edges below a
+20 um channel, from west to east the glyph store (at the middle of the die),
+the bin lists and the primitive store. Origins are lower-left corners in um,
+on a die of 3,787.64 x 1,515.00 um, as read from the placed top.
 
 ==============================  ==================================  =================  ===========
 Instance                        Master                              Origin             Orientation
 ==============================  ==================================  =================  ===========
-``u_engine0``                   ``mvc_engine`` (703.80 x 342.72)    425.96, 524.96     R0
-``u_engine1``                   ``mvc_engine``                      1169.76, 524.96    R0
-``u_engine2``                   ``mvc_engine``                      1913.56, 524.96    R0
-``u_engine3``                   ``mvc_engine``                      2657.36, 524.96    R0
-``u_tbuf0/u_sram/u_macro``      512x32 SRAM (683.1 x 416.54)        436.54, 46.56      MX
-``u_tbuf1/u_sram/u_macro``      512x32 SRAM                         1179.90, 46.56     MX
-``u_tbuf2/u_sram/u_macro``      512x32 SRAM                         1923.72, 46.56     MX
-``u_tbuf3/u_sram/u_macro``      512x32 SRAM                         2667.54, 46.56     MX
-``u_prim_store/u_macro``        512x32 SRAM                         923.22, 1053.96    R0
-``u_glyph_store/u_macro``       1024x8 SRAM (455.3 x 446.46)        1666.12, 1024.04   R0
-``u_bin_lists/u_macro``         1024x8 SRAM                         2181.32, 1024.04   R0
+``u_engine0``                   ``mvc_engine`` (901.60 x 269.28)    30.36, 489.60      R0
+``u_engine1``                   ``mvc_engine``                      971.96, 489.60     R0
+``u_engine2``                   ``mvc_engine``                      1913.56, 489.60    R0
+``u_engine3``                   ``mvc_engine``                      2855.16, 489.60    R0
+``u_tbuf0/u_sram/u_macro``      512x32 SRAM (683.1 x 416.54)        139.84, 32.76      MX
+``u_tbuf1/u_sram/u_macro``      512x32 SRAM                         1081.00, 32.76     MX
+``u_tbuf2/u_sram/u_macro``      512x32 SRAM                         2022.62, 32.76     MX
+``u_tbuf3/u_sram/u_macro``      512x32 SRAM                         2964.24, 32.76     MX
+``u_glyph_store/u_macro``       1024x8 SRAM (455.3 x 446.46)        1666.12, 1037.84   R0
+``u_bin_lists/u_macro``         1024x8 SRAM                         2181.32, 1037.84   R0
+``u_prim_store/u_macro``        512x32 SRAM                         2696.52, 1067.76   R0
 ==============================  ==================================  =================  ===========
 
 The floorplan script finds every macro by query and places it from these
 rules, so the table follows a new synthesis without edits to the script.
 
+The rows between the macros, from south to north:
+
+==========================================  ===========  =================================
+Row                                         Height (um)  Contents
+==========================================  ===========  =================================
+south channel, rows from y = 10.88 um       21.88        port 1 read registers
+tile buffers                                416.54       258.50 um apart
+port 0 channel                              40.30        port 0 registers
+engine row                                  269.28       bus port buffers at both ends
+band above the engines                      278.96       router, glyph and write-out
+                                                         arbiters, fetch and job units
+north SRAMs                                 446.46       59.90 um apart, list builder
+                                                         and tile walk to the west
+north channel                               20.70        port 1 read registers
+==========================================  ===========  =================================
+
+Each tile buffer's registers are fenced into the channels above and below
+it during global placement. The fence reaches half way into the gaps beside
+the buffer, and soft blockages keep other logic out of the gaps between
+SRAMs. Rows stop 5 um short of every macro. The end engines stand 30.36 um
+(west) and 30.88 um (east) from the die edges, so the row margins hold
+15.2 and 15.9 um of rows beside the engines' halos. The top has no routing
+layer over an engine or an SRAM, so nets cross the engine row only in the
+three channels and the two margins.
+
 Partition pins
 --------------
 
-``tb_`` pins face south towards the tile buffer. The bus and scan inputs are
-on the west edge and their outputs on the east edge. Every other pin,
-``clk_core``, ``rst_n`` and ``scan_en`` included, faces north.
+``tb_`` pins face south towards the tile buffer, between 405 and 497 um from
+the engine's west edge. The bus and scan inputs are on the west edge and
+their outputs on the east edge. Every other pin, ``clk_core``, ``rst_n`` and
+``scan_en`` included, faces north, between 264 and 685 um from the west edge.
 
 The pass-through bus crosses the engine row straight. Each engine has its
 bus pins at the same offsets on its west and east edges, and the top's
@@ -57,21 +86,28 @@ neighbour's bit order:
   bus.
 - Bit 0 is at the south end, and the bits rise northwards.
 
-The pins stand on met3, evenly spread over the engine's core height. The
-four scan pins of each edge take the slots at the quarter heights among the
-bus pins, so that ``scan_in[i]`` and ``scan_out[i]`` also face each other.
-The pin orders are written from the placed databases by
-``scripts/pin_order.py`` into ``build/checks/pin_order/``, one file per edge
-and level (``mvc_top_west.pins``, ``mvc_top_east.pins``,
-``mvc_engine_west.pins`` and ``mvc_engine_east.pins``). Each line gives the
-bus bit, the pin, its layer and its position. The script fails when a bit of
-an engine does not stand at the height of the die's pin of that bit. On the
-databases of run 07 the bus pins of the die run from 531.42 um (bit 0) to
-861.22 um (bit 143) on both edges.
+The pins stand on met3, evenly spread over the engine's core height, 148 on
+each side edge and at least 1.36 um apart. The four scan pins of each edge
+take the slots at the quarter heights among the bus pins, so that
+``scan_in[i]`` and ``scan_out[i]`` also face each other. The pin orders are
+written from the final databases by ``scripts/pin_order.py`` into
+``build/checks/pin_order/``, one file per edge and level
+(``mvc_top_west.pins``, ``mvc_top_east.pins``, ``mvc_engine_west.pins`` and
+``mvc_engine_east.pins``). Each line gives the bus bit, the pin, its layer
+and its position. The script fails when a bit of an engine does not stand at
+the height of the die's pin of that bit. In the placed top of run 15 the bus
+pins of the die run from 496.06 um (bit 0) to 752.42 um (bit 143) on both
+edges.
 
-On the north edge the pins run west to east in the order of their partners
-in the top: ``pix_``, ``job_``, ``gs_``, then ``clk_core``, ``rst_n`` and
-``scan_en``, then ``stat_`` and ``out_`` at the east end.
+On the engine's north edge the pins run west to east in the order of their
+partners in the top: ``pix_``, ``job_``, ``gs_``, then ``clk_core``,
+``rst_n`` and ``scan_en``, then ``stat_`` and ``out_`` at the east end.
+
+The top's north pins (clock, reset, source, fetch, interrupt, ``scan_en``
+and ``scan_in``) stand east of the primitive store, between x = 3,400 and
+3,573 um in run 15, above the parser and the reset synchronizer. The tile
+stream and ``scan_out`` leave on the east edge above the engine row, between
+y = 779 and 876 um.
 
 Top port budgets
 ----------------
@@ -163,18 +199,20 @@ Timing reports     flat setup and hold across both levels, with every level's
 Views so far
 ~~~~~~~~~~~~
 
-Both levels have been placed (run 07) but not given a clock tree or routed,
-so most of the views above do not exist yet:
+The engine was routed to GDS and signed off at its earlier outline (run 12),
+then built again at 901.60 x 269.28 um (run 15). The top has been placed at
+the run 15 floorplan but not routed, so several views above do not exist
+yet:
 
 - The engine's LEF abstract and its Liberty views at the slow, typical and
-  fast corners are written from its placed database. They rest on
-  placement parasitics and ideal clocks, so they are estimates.
+  fast corners are written from its routed database, each corner in a
+  session of its own.
 - The SDC of both levels and both modes exists and is used by every run.
-- Netlists of both levels are written from the placed databases, and the
-  scan shift and bus latency checks run on them. They are not the routed
-  netlists of the hand-off.
-- The pin orders of both bus edges exist at both levels.
-- GDS, SPEF, routed netlists and the flat timing reports do not exist yet.
+- Routed netlists, SPEF and GDS exist for the engine only.
+- The pin orders of both bus edges are written by ``make checks`` from the
+  final databases, which the top does not have yet.
+- The top's GDS, SPEF and routed netlist, and the flat timing reports, do
+  not exist yet.
 
 Estimates
 ---------
@@ -193,3 +231,54 @@ it so:
 Signoff derates these instances by 10% instead of 5%. The engine contains no
 SRAM. Its timing views are estimates only until it is routed, because they
 rest on placement parasitics until then.
+
+Make targets
+------------
+
+The targets below serve the hand-off and sign-off. Each reruns a flow stage
+only when the content of its inputs has changed, and ``THREADS`` (8 by
+default) sets the tool threads.
+
+=============================  ===============================================================
+Target                         Result
+=============================  ===============================================================
+``make congestion-map-top``    a short global route of the placed top (five rounds, congestion
+                               allowed), drawn over its cells by unit into
+                               ``build/mvc_top/4_place_congestion.png``
+``make handoff``               both levels routed to GDS (the engine first, because the top is
+                               routed against its views), then the hand-off files copied into
+                               ``build/handoff/``
+``make checks``                the project's own checks on the final files as they stand
+``make signoff``               every build, the sign-off command on each level and the own
+                               checks, with a summary of every miss
+=============================  ===============================================================
+
+The congestion map judges a floorplan at placement, before the clock tree.
+It overflows more than a full route, and its colours show which unit's cells
+stand under the overflowing gcells (magenta). The full route runs in the
+flow's global route stage.
+
+``make handoff`` copies the GDS and routed netlist of both levels, the
+committed SDC of both levels (both modes, chosen by ``SIGNOFF_MODE``), each
+level's own final SDC (the flow's mode with propagated clocks), the SPEF of
+both levels at the slow, typical and fast corners, and the engine's LEF and
+Liberty views. The pin orders and the flat timing reports come from
+``make checks``, and the budgets from this note and the engine port budgets.
+
+``make checks`` builds nothing. It runs the floorplan check, the scan shift
+simulation, the four-state simulation, the pin orders, the bus latency,
+flat timing and the clock tree check, each against the routed files, with a
+time-out of two hours (``CHECK_TIMEOUT``). Each check writes its log and a
+one-line verdict into ``build/checks/``. A check passes when it exits with 0
+and prints a PASS line but no FAIL or OPEN line, and the target fails unless
+all seven pass. ``make flat-timing`` and ``make clock-tree`` run one check
+each.
+
+``make signoff`` builds the engine and then the top to GDS, runs
+``signoff run`` on ``signoff/mvc_engine.toml`` and ``signoff/mvc_top.toml``
+(logs in ``build/signoff/``), then ``make checks``. Every step runs after a
+failed one, except that the builds stop at the first failure, so one run
+lists every miss. ``build/signoff/summary.txt`` gives a PASS or FAIL line
+for each build, level and check, and the target fails on any FAIL. The ECO
+build adds its target to ``SIGNOFF_BUILDS`` and its configurations to
+``SIGNOFF_RUNS``. The whole run takes hours and stays out of CI.
