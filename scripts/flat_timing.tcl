@@ -147,8 +147,11 @@ if { [catch {
       set label [string map {`` ""} [lindex $row $names_column]]
       set names [regexp -all -inline {``(\w+)``} [lindex $row $names_column]]
       set names [lmap {whole name} $names { set name }]
-      set budget [lindex $row $budget_column]
-      if { [llength $names] == 0 || ![string is double -strict $budget] } {
+      # A budget that the note marks open (for example "4.0, open") is one
+      # that no budget can close, and it is held to its figure all the same.
+      set status ""
+      if { [llength $names] == 0
+           || ![regexp {^([0-9]+(?:\.[0-9]+)?)(?:, (open))?$} [lindex $row $budget_column] -> budget status] } {
         error "cannot read the budget row '[join $row { | }]' of $budget_file"
       }
       if { $direction_column eq "" } {
@@ -158,7 +161,7 @@ if { [catch {
       } else {
         error "cannot read the direction of '$label' in $budget_file"
       }
-      lappend budget_rows [list $names $direction $budget $label]
+      lappend budget_rows [list $names $direction $budget $label $status]
     }
   }
   if { [llength $budget_rows] < 10 } {
@@ -287,8 +290,8 @@ if { [catch {
       if { $budget_row eq "" } {
         error "no budget in $budget_file for $direction $port of $engine"
       }
-      lassign $budget_row names row_direction budget label
-      set key [list $label $direction]
+      lassign $budget_row names row_direction budget label status
+      set key [list $label $direction $status]
       set item [list $engine $name $setup_slack $hold_slack $used $budget]
       dict lappend edge_rows $key $item
     }
@@ -297,15 +300,15 @@ if { [catch {
   # The worst of the four engines for each budget row.
   puts "\nENGINE EDGES ($corner)"
   if { $corner eq "slow" } {
-    puts [format "  %-28s %-4s %7s %7s %7s %8s %-10s %8s %-10s" Ports Dir Budget Used Margin Setup Engine Hold Engine]
+    puts [format "  %-28s %-9s %7s %7s %7s %8s %-10s %8s %-10s" Ports Dir Budget Used Margin Setup Engine Hold Engine]
   } else {
-    puts [format "  %-28s %-4s %8s %-10s" Ports Dir Hold Engine]
+    puts [format "  %-28s %-9s %8s %-10s" Ports Dir Hold Engine]
   }
   set worst_pin [dict create]
   set budget_margin ""
   set over_budget {}
   dict for {key items} $edge_rows {
-    lassign $key label direction
+    lassign $key label direction status
     set worst_setup ""
     set worst_hold ""
     set worst_used ""
@@ -332,6 +335,9 @@ if { [catch {
       }
     }
     set direction_label [dict get {input in output out} $direction]
+    if { $status ne "" } {
+      append direction_label ", $status"
+    }
     if { [info exists over] } {
       lassign $worst_used used used_engine used_name
       lappend over_budget [format "budget: %s (%s), %d pins over, worst %s with %.3f ns outside the engine against %.3f ns" \
@@ -344,11 +350,11 @@ if { [catch {
       if { [number $margin] && ($budget_margin eq "" || $margin < $budget_margin) } {
         set budget_margin $margin
       }
-      puts [format "  %-28s %-4s %7.3f %7s %7s %8s %-10s %8s %-10s" $label $direction_label $budget \
+      puts [format "  %-28s %-9s %7.3f %7s %7s %8s %-10s %8s %-10s" $label $direction_label $budget \
         [ns $used] [ns $margin] [ns [lindex $worst_setup 0]] [lindex $worst_setup 1] \
         [ns [lindex $worst_hold 0]] [lindex $worst_hold 1]]
     } else {
-      puts [format "  %-28s %-4s %8s %-10s" $label $direction_label [ns [lindex $worst_hold 0]] [lindex $worst_hold 1]]
+      puts [format "  %-28s %-9s %8s %-10s" $label $direction_label [ns [lindex $worst_hold 0]] [lindex $worst_hold 1]]
     }
   }
   if { [llength $untimed] > 0 } {

@@ -26,7 +26,7 @@ CASES = {
                                  "expected": ["FAIL  parasitics:", "nets are not or only partly annotated"]},
     "hold_uncertainty_5ns": {"corner": "fast", "sdc": "set_clock_uncertainty -hold 5.0 [get_clocks clk_core]\n",
                              "expected": ["FAIL  hold: worst slack"]},
-    "pixel_budget_0p5ns": {"corner": "slow", "budget": ("``pix_`` inputs", "4.0", "0.5"),
+    "pixel_budget_0p5ns": {"corner": "slow", "budget": ("``pix_`` inputs", "0.5"),
                            "expected": ["FAIL  budget: pix_ inputs (in)"]},
 }
 
@@ -66,14 +66,17 @@ def link_build(build, folder, case):
                 target.symlink_to(source.resolve())
 
 
-def spoil_budgets(folder, row_label, old, new):
+def spoil_budgets(folder, row_label, new):
     lines = (ROOT / "doc" / "budgets.rst").read_text().splitlines()
     start = next(i for i, line in enumerate(lines) if line.strip() == f"* - {row_label}")
-    row_end = next(i for i in range(start + 1, len(lines)) if lines[i].strip().startswith("* -"))
-    cells = [i for i in range(start, row_end) if lines[i].strip() == f"- {old}"]
-    if not cells:
-        raise ValueError(f"no cell {old} in the budget row {row_label}")
-    lines[cells[0]] = lines[cells[0]].replace(old, new)
+    header = max(i for i in range(start) if lines[i].strip().startswith("* - Ports"))
+    titles = []
+    for line in lines[header:]:
+        if titles and line.strip().startswith("* -"):
+            break
+        titles.append(line.strip().lstrip("* ").removeprefix("- "))
+    cell = start + titles.index("Budget (ns)")
+    lines[cell] = lines[cell].split("-")[0] + f"- {new}"
     path = folder / "budgets.rst"
     path.write_text("\n".join(lines) + "\n")
     return path
