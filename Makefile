@@ -36,7 +36,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(THREADS) \
   ENGINE_SDC=$(ENGINE_SDC) TOP_SDC=$(TOP_SDC)
 
 .PHONY: all synth-engine floorplan-engine place-engine abstract-engine \
-  synth-top floorplan-top place-top ci-engine-gpl images clean FORCE congestion-map-top \
+  synth-top floorplan-top place-top ci-engine-gpl images clean FORCE congestion-map-top power-sources \
   cts-engine grt-engine route-engine final-engine cts-top grt-top route-top final-top \
   handoff handoff-views checks flat-timing clock-tree signoff
 
@@ -142,6 +142,14 @@ $(TOP)/4_place_congestion.png: $(TOP)/4_place.odb $(SCRIPTS)/congestion_map.tcl 
 	cd $(TOP) && MAP_DB=$< MAP_OUT=$(TOP)/4_place_map \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(SCRIPTS)/congestion_map.tcl 2>&1 | tee $(TOP)/logs/4_place_map.log
 	python3 $(SCRIPTS)/congestion_map.py $(TOP)/4_place_map $@
+
+# POWER FEED POINTS
+# Sign-off feeds the top at both ends of every met5 strap, as the package
+# does, and not along the straps' whole length. The list is committed and
+# written again from the power grid with this target when the grid changes.
+power-sources: $(TOP)/3_pdn.odb $(SCRIPTS)/power_sources.tcl
+	SOURCES_DB=$(TOP)/3_pdn.odb SOURCES_OUT=$(PROJECT_DIR)/signoff/mvc_top.sources.toml \
+	  $(OPENROAD) -exit -no_init $(SCRIPTS)/power_sources.tcl
 
 # CLOCK TREE, ROUTING AND FINISH
 # The stages below serve both levels. The top's take the engine's views and

@@ -1,4 +1,5 @@
-include = "signoff/mvc_top.limits.toml"
+# The feed points of the power grid are written by make power-sources.
+include = ["signoff/mvc_top.limits.toml", "signoff/mvc_top.sources.toml"]
 design = "design.json"
 patience = 4
 

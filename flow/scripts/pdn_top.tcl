@@ -14,12 +14,14 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # CORE GRID
 # Met5 straps cross the whole die and are fed at their west and east ends.
+# At 1.6 um wide, the straps over the middle of the engine row dropped about
+# 2.2% from the ends alone, over the top's 2.0% share, so they are 3.2 um.
 # Met4 straps stop at the macros' halos, so they only serve the top's own
 # rows.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

@@ -121,6 +121,24 @@ proc inner_net { port } {
   }
   return $net
 }
+# The latch goes beside the engine pin that the chain feeds, past any
+# repeaters that repair put on the way from the scan_in port.
+proc sink_through_buffers { iterm } {
+  while { [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]] } {
+    set loads {}
+    foreach load [[[[$iterm getInst] findITerm X] getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads $load
+      }
+    }
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set iterm [lindex $loads 0]
+  }
+  return $iterm
+}
+
 set die [$block getDieArea]
 set positions {}
 foreach flop $flops {
@@ -233,7 +251,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   [$latch findITerm D] connect $previous_net
   [$latch findITerm GATE_N] connect [[$block findBTerm clk_core] getNet]
   if { [llength $tail_pins] > 0 } {
-    lassign [[lindex $tail_pins 0] getAvgXY] -> x y
+    lassign [[sink_through_buffers [lindex $tail_pins 0]] getAvgXY] -> x y
     set tail_net [odb::dbNet_create $block scan_link_$chain]
     foreach iterm $tail_pins {
       $iterm connect $tail_net

@@ -50,11 +50,14 @@ set sram_pitch_y 6.9
 set sram_offset_y 0.8
 
 # STACK FROM SOUTH TO NORTH
-# The register channels beside the SRAMs are kept to what their registers
-# and pins need, so that the band above the engines gets the height.
+# The register channels beside the tile buffers are kept to what their
+# registers and pins need, so that the band above the engines gets the
+# height. The north channel also carries the primitive store's port 1 data
+# west to the list builder, and at 20 um it was the one place where run 16's
+# global route overflowed.
 set south_channel 20.0
 set port0_channel 40.0
-set north_channel 20.0
+set north_channel 30.0
 set engine_channel 40.0
 set row_margin 20.0
 lassign [lef_size $view_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lef] tbuf_width tbuf_height
