@@ -211,3 +211,14 @@ figure, are estimates.
      - n/a
      - 45.8% at the floorplan
      - floorplan reworked for routability; engine now 901.60 x 269.28 um (estimate)
+   * - `16 <16_engine_outline_and_top_route.rst>`_
+     - f2a9f0d
+     - engine; top
+     - engine sign-off; top global route (stopped)
+     - engine +0.571; top -0.307 (flow, after the tree)
+     - 0; -1.00
+     - engine +0.065; top +0.046
+     - top: 380 edges after 50 rounds at 0.1, all in the north channel
+     - engine 0
+     - engine 71.4%
+     - engine SIGNOFF FAIL (electrical on one net, record); top not routed (estimate)
