@@ -469,6 +469,13 @@ core margin                                      10           10
    top utilization             46%                    45.8%
    ==========================  =====================  =====================
 
+With run 15's synthesis the rules give a die of 3,787.64 x 1,515.00 um, an
+area of 5,738,275 um2. The height is the root of the 5:2 equation for the
+core area (the top's own cells and SRAMs over 0.46, plus the four engine
+outlines), snapped so that the north SRAMs' top edge lies on the 6.9 um
+pitch, and the width is 2.5 times the height on the site grid. This area
+becomes the ``die_area_um2`` goal when the RTL is frozen.
+
 The top's own logic came out at twice its estimate, mostly in the binning
 unit (157,000 um2) and the router FIFOs (118,000 um2), while the engine came
 out smaller. The die therefore hardly moved. The plan's first guess of

@@ -12,45 +12,50 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top (run 07): tile buffers along the south edge,
-the four engines above them, and the primitive store, glyph store and bin
-lists along the north edge.
+The picture is the placed top of run 16: tile buffers along the south edge,
+the four engines above them, the band of top logic above the engines, and
+the glyph store, bin lists and primitive store along the north edge.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
-at. Every top-level timing figure rests on the SRAMs' typical-only views and
-on the engine's placement views, so it is an estimate.
+at. Every top-level timing figure rests on the SRAMs' typical-only views,
+so it is an estimate. **The design is not signed off**: the engine's last
+sign-off run fails on one net's slew and capacitance, and the top has not
+been routed.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.69 on the workload, 129.14 on the spread run (open) | 06, bbf1242 |
-| Clock at ss, 1.60 V, 100 C | 12.5 ns; placed WNS no worse than -0.63 ns | engine +0.488 ns, top +0.144 ns after placement, ideal clocks | 07, 81cc7e7 |
-| Hold after placement | met | engine +0.030 ns, top +0.053 ns | 07, 81cc7e7 |
-| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.521 ns at ss_100C_1v60, hold +0.056 ns at ff_n40C_1v95 | 12, d5325e1 |
-| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every cycle of every bench run and on the placed netlists | bench and `scripts/bus_latency.py`, 81cc7e7 |
-| Engine size | about 17,000 cells (at most 51,000) | 14,259 cells | 07, 81cc7e7 |
-| Top size, own logic | about 15,000 cells (at most 45,000) | 30,198 cells | 07, 81cc7e7 |
-| Engine utilization | 52% at the floorplan | 51.8% (60.7% placed) | 07, 81cc7e7 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% (49.8% placed) | 07, 81cc7e7 |
-| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 703.80 x 342.72 um | 07, 81cc7e7 |
-| Scan | four chains per level | four per level, 633 flops per engine chain, each chain flushed | 07, 81cc7e7 |
-| Bench | every run passes | 7 of 7 runs pass; mutants 29 of 30 and 17 of 20 caught | 10, ccea8a2 |
-| Static IR drop | 2.0% top, 1.0% engine | engine passes with ideal supplies on its met4 pins; top not run | 12, d5325e1 |
-| DRC and LVS | clean | engine clean; top not routed | 12, d5325e1 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: not routed | 12, d5325e1 |
+| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.571 ns at ss_100C_1v60, hold +0.065 ns at ff_n40C_1v95 | 16, f2a9f0d |
+| Engine slew and capacitance | Liberty's limits | 6 pins over slew, 3 over capacitance, all on one net (open) | 16, f2a9f0d |
+| Top after the clock tree | setup and hold met | setup -0.307 ns at ss (flow, estimate), hold +0.046 ns at ff | 16, f2a9f0d |
+| Top global route | no overflow | 380 edges after 50 rounds at a 0.1 adjustment, in the north channel (open) | 16, f2a9f0d |
+| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the placed netlists | bench and `scripts/bus_latency.py` |
+| Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 16, f2a9f0d |
+| Top size, own logic | about 15,000 cells (at most 45,000) | 30,258 cells | 15, f2a9f0d |
+| Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15 and 16, f2a9f0d |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% | 15, f2a9f0d |
+| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
+| Scan | four chains per level | four per level, 633 flops per engine chain; engine chains flushed on the routed netlist | 16, f2a9f0d |
+| Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
+| Static IR drop | 2.0% top, 1.0% engine | engine 0.007% with ideal supplies on its met4 pins; top not run | 16, f2a9f0d |
+| DRC and LVS | clean | engine clean; top not routed | 16, f2a9f0d |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF FAIL (electrical, record); mvc_top: not routed | 16, f2a9f0d |
 
 ## What is closed and what is open
 
-Closed for the trial netlist: the specification (`doc/plan.rst`), the
-interface (`doc/interface.rst`), the review record
-(`doc/design_review.rst`), the reference model with its blend check, the RTL
-of both levels at full size, the self-checking bench (seven runs, all
-passing, mutants within the bars), constraints for the func and shift modes
-at both levels, synthesis, floorplan, power grid and placement with scan at
-both levels, the engine's clock tree, routing, GDS and views with a whole
-sign-off run that passes, the project's own scan, four-state, pin-order and
-bus checks, and CI.
+Closed: the specification (`doc/plan.rst`), the interface
+(`doc/interface.rst`), the review record with a second review of the revised
+floorplan (`doc/design_review.rst`), the engine port budgets, the reference
+model with its blend check, the RTL of both levels at full size, the
+self-checking bench (eight runs, all passing, 100% line and branch coverage
+at both levels, mutants within the bars), constraints for the func and shift
+modes at both levels, synthesis, floorplan, power grid, placement and scan at
+both levels, the engine's clock tree, routing, GDS and views, the top's clock
+tree, the project's own checks (floorplan, scan shift, four-state, pin order,
+bus latency, flat timing and clock tree), `make checks`, `make signoff`,
+`make handoff`, and CI with coverage.
 
 Open, each listed in `signoff/pending` where a check sees it:
 
@@ -58,13 +63,23 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The engine is routed to GDS and gives SIGNOFF PASS (run 12). The top has a
-  hand-balanced clock tree, but its global route did not converge (run 13):
-  about 10,600 overflowing edges lie over the macros, which block met1 to
-  met4, and about 2,700 in the band under the north SRAMs. Its setup WNS
-  after the tree is -1.056 ns (an estimate). Routing, GDS, IR drop, DRC, LVS,
-  sign-off, flat timing across both levels and the ECO build have not been
-  run.
+- The engine's sign-off run at its new outline (run 16) fails on one net in
+  `u_rmw` whose routed load breaks the slew and capacitance limits, and on
+  the record, whose figures moved with the outline. A post-route repair on
+  extracted parasitics is the next step.
+- The top's floorplan was reworked for routability (run 15). Its global
+  route then stuck only in the north channel above the primitive store
+  (run 16), which is 30 um again at 3b312ba. The top's global route to
+  convergence, detailed route, GDS, IR drop, DRC, LVS and sign-off, and flat
+  timing on routed netlists, have not been run.
+- The second review (`doc/design_review.rst`, rows 21 to 26) found that
+  engine 0's reset and its `out_avail` to `out_start` path cross the die in
+  one cycle. A reset register per engine is prepared and tested on the
+  bench on the branch `reset-register`, but not merged, because the top's
+  layout run is built from the RTL on main. The `out_` path is not changed
+  yet.
+- The RTL is not frozen, so the die area is not yet a locked goal.
+- No ECO build has been made.
 
 ## Building and testing
 
@@ -72,18 +87,32 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs `signoff` on the functions of both levels and the top's mutants,
-synthesizes the top, takes
-the engine through placement with the flow's checks, runs the early sign-off
-of both levels and checks the floorplan and scan targets. It ends with a line
-`N passed, N failed`.
+It runs `signoff` on the functions and coverage of both levels and the top's
+mutants, synthesizes the top, takes the engine through placement with the
+flow's checks, runs the early sign-off of both levels and checks the
+floorplan and scan targets. It ends with a line `N passed, N failed`.
+
+`make signoff` is the sign-off run. It takes hours, so it runs outside CI.
+From a clean checkout it builds both levels to GDS, the engine first, runs
+`signoff` on the engine and then on the top (reports in
+`build/signoff/<level>/`), and then runs `make checks`. A failed step does
+not stop the steps after it, except that the top is not built once the
+engine's build has failed, so one run shows every miss. It ends with a
+summary in `build/signoff/summary.txt` and fails unless every level gives
+SIGNOFF PASS and every check passes.
 
 | Make target | Result |
 | --- | --- |
 | `make synth-engine`, `make synth-top` | ORFS synthesis, `build/<level>/1_synth.v` |
 | `make floorplan-engine`, `make floorplan-top` | `2_floorplan.odb` |
 | `make place-engine`, `make place-top` | `3_pdn.odb`, `4_place.odb` and a timing report |
+| `make cts-<level>`, `grt-<level>`, `route-<level>`, `final-<level>` | clock tree, global route, detailed route, fill, GDS, SPEF per corner |
 | `make abstract-engine` | the engine's LEF and Liberty views, one corner per session |
+| `make congestion-map-top` | a short global route of the placed top drawn over its units |
+| `make power-sources` | the top's supply feed points for sign-off, from its power grid |
+| `make handoff` | both levels to GDS, then the hand-off views in `build/handoff/` |
+| `make checks`, `make check-<name>` | the own checks on the final files, one verdict line each, logs in `build/checks/` |
+| `make signoff` | both levels to GDS, `signoff` on each level, the own checks and a summary |
 | `make ci-engine-gpl` | the engine through placement with the CI checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 | `python3 model/check_blend.py` | checks both blend formulas over every input |
@@ -94,7 +123,7 @@ the committed files.
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
+OpenROAD and OpenSTA (`sta`), OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK
 with `sky130_fd_sc_hd` and `sky130_sram_macros` in `$PDK_ROOT`.
 
@@ -105,10 +134,10 @@ with `sky130_fd_sc_hd` and `sky130_sram_macros` in `$PDK_ROOT`.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model, the blend check and the case generator |
-| `tests/` | generated test cases and the floorplan check's own test |
+| `tests/` | generated test cases and the tests of the own checks |
 | `sdc/` | constraints of both levels, by mode |
 | `flow/`, `Makefile` | ORFS synthesis settings and the project's Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `scripts/` | the floorplan and scan target check |
+| `scripts/` | the own checks: floorplan, scan shift, four-state, pin order, bus latency, flat timing, clock tree |
 | `doc/` | specification, interface, budgets, integration notes, review record |
 | `runs/` | run table, run records and layout pictures |
