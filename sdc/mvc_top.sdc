@@ -113,4 +113,12 @@ if {$mode eq "flow"} {
   # (37.5 ns, within one shift cycle) and keeps its hold check at edge 0.
   set_multicycle_path -setup 3 -from [get_ports scan_en]
   set_multicycle_path -hold 2 -from [get_ports scan_en]
+
+  # Scan data moves only in shift mode too. Where a chain changes row or
+  # level its hop runs across the die, up to 3 mm from the last flop of the
+  # top's segment to the lockup latch at engine 0, so scan data gets the
+  # same three cycles.
+  set scan_data [concat [get_pins -hierarchical */SCD] [get_pins scan_lockup_*/D] [get_pins u_engine*/scan_in*]]
+  set_multicycle_path -setup 3 -to $scan_data
+  set_multicycle_path -hold 2 -to $scan_data
 }
