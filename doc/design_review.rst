@@ -280,9 +280,11 @@ not been run, and the ECO bench has not been run.
        top's own registers, so the reset reaches engine 0 at 7.3 ns against a
        budget of 4.0 ns. The engine's own reset path takes 5.1 ns.
      - high
-     - Not made yet. A reset register in the top beside each engine's
-       ``rst_n`` pin, so that the engines leave reset one cycle after the top.
-       No budget can close the row, because the engine keeps at most 7.0 ns.
+     - A reset register in the top beside each engine's ``rst_n`` pin, so
+       that the engines leave reset one cycle after the top. No budget can
+       close the row, because the engine keeps at most 7.0 ns. Made on the
+       branch ``reset-register``, where the bench, coverage and mutants pass;
+       not yet on main, whose RTL the top's layout is being built from.
      - the top's placement timing, flat timing, reset run
      - open, -0.333 ns at placement
    * - 22
@@ -328,11 +330,12 @@ not been run, and the ECO bench has not been run.
        cannot show it, because the met5 straps are the top's supply pins and
        sign-off feeds a net over the whole of its pins.
      - medium
-     - Not made yet. Met5 straps of 3.2 um in the top's grid, which halves
-       the drop to about 1.1% and 1.2%, and the strap ends on the west and
-       east edges named as the supply sources of the top's sign-off run.
+     - Met5 straps of 3.2 um in the top's grid, which halves the drop to
+       about 1.1% and 1.2%, and the strap ends on the west and east edges
+       named as the supply sources of the top's sign-off run (3b312ba,
+       ``make power-sources``).
      - the top's sign-off IR check with those sources
-     - open
+     - made, not yet measured
    * - 25
      - The top's four lockup latches stand 2.6 to 4.0 mm from engine 0's
        ``scan_in`` pins, near the north edge, instead of beside them. The
@@ -343,11 +346,14 @@ not been run, and the ECO bench has not been run.
        three chains miss by up to 0.268 ns at the flow's 12.5 ns, which
        repair then chases.
      - low
-     - Not made yet. The stitching follows the ``scan_in`` net through its
-       repeaters to engine 0's pin and places the latch there.
+     - The stitching follows the ``scan_in`` net through its repeaters to
+       engine 0's pin and places the latch there (3b312ba). The hop from the
+       top's last flop to the latch then carries the wire, so the flow's
+       constraints time scan data at three cycles, as shift mode does at
+       40 ns.
      - the top's placement timing, shift-mode timing at sign-off, scan shift
        simulation
-     - open
+     - made, not yet measured at sign-off
    * - 26
      - The plan places the binner east of the glyph store, the write-out
        arbiter at the east end and each router FIFO above its engine, but only
