@@ -222,3 +222,14 @@ figure, are estimates.
      - engine 0
      - engine 71.4%
      - engine SIGNOFF FAIL (electrical on one net, record); top not routed (estimate)
+   * - `17 <17_top_global_route.rst>`_
+     - 7a0d01c
+     - top
+     - global route (stopped)
+     - +0.016 (flow, after the tree)
+     - 0
+     - met (0.05 margin)
+     - not converged after three rounds of 50
+     - n/a
+     - 45.8% at the floorplan
+     - band 265 um with a 30 um north channel; congestion map not finished (estimate)
