@@ -12,7 +12,7 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of run 16: tile buffers along the south edge,
+The picture is the placed top of run 17: tile buffers along the south edge,
 the four engines above them, the band of top logic above the engines, and
 the glyph store, bin lists and primitive store along the north edge.
 
@@ -29,8 +29,8 @@ been routed.
 | Output rate | at most 128 cycles per tile | 128.69 on the workload, 129.14 on the spread run (open) | 06, bbf1242 |
 | Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.571 ns at ss_100C_1v60, hold +0.065 ns at ff_n40C_1v95 | 16, f2a9f0d |
 | Engine slew and capacitance | Liberty's limits | 6 pins over slew, 3 over capacitance, all on one net (open) | 16, f2a9f0d |
-| Top after the clock tree | setup and hold met | setup -0.307 ns at ss (flow, estimate), hold +0.046 ns at ff | 16, f2a9f0d |
-| Top global route | no overflow | 380 edges after 50 rounds at a 0.1 adjustment, in the north channel (open) | 16, f2a9f0d |
+| Top after the clock tree | setup and hold met | setup +0.016 ns at ss (flow, estimate), hold met at a 0.05 ns margin | 17, 7a0d01c |
+| Top global route | no overflow | not converged after three rounds of 50 with a 30 um north channel (open) | 17, 7a0d01c |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the placed netlists | bench and `scripts/bus_latency.py` |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 16, f2a9f0d |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 30,258 cells | 15, f2a9f0d |
@@ -69,9 +69,10 @@ Open, each listed in `signoff/pending` where a check sees it:
   extracted parasitics is the next step.
 - The top's floorplan was reworked for routability (run 15). Its global
   route then stuck only in the north channel above the primitive store
-  (run 16), which is 30 um again at 3b312ba. The top's global route to
-  convergence, detailed route, GDS, IR drop, DRC, LVS and sign-off, and flat
-  timing on routed netlists, have not been run.
+  (run 16). With that channel at 30 um again, the clock tree meets the
+  flow's timing, but global route did not converge in three rounds and was
+  stopped (run 17). The top's detailed route, GDS, IR drop, DRC, LVS and
+  sign-off, and flat timing on routed netlists, have not been run.
 - The second review (`doc/design_review.rst`, rows 21 to 26) found that
   engine 0's reset and its `out_avail` to `out_start` path cross the die in
   one cycle. A reset register per engine is prepared and tested on the
