@@ -282,3 +282,34 @@ lists every miss. ``build/signoff/summary.txt`` gives a PASS or FAIL line
 for each build, level and check, and the target fails on any FAIL. The ECO
 build adds its target to ``SIGNOFF_BUILDS`` and its configurations to
 ``SIGNOFF_RUNS``. The whole run takes hours and stays out of CI.
+
+Flat timing
+-----------
+
+The top is timed flat in OpenSTA across both levels. Each session links the
+routed netlists of ``mvc_top`` and ``mvc_engine``, so that every
+``u_engineN`` is the whole engine, and reads the top's SPEF and the engine's
+SPEF once for each instance, into one set of parasitics, so that a net that
+crosses an engine edge is timed as one network. The session then reads
+``sdc/mvc_top.sdc`` with propagated clocks, for one mode (``SIGNOFF_MODE``,
+``func`` or ``shift``) at one corner (``CORNER``, ``slow`` or ``fast``).
+
+``python3 scripts/flat_timing.py`` runs the four sessions and writes one log
+for each and ``summary.txt`` in ``build/checks/flat_timing/``. A session
+reports the parasitic annotation, the mean clock arrival of every level, the
+worst setup (slow corner) and hold paths, and for each budget row of the
+engine port budgets the top's part of the worst of the four engines against
+its budget. A session fails on negative slack, on a top part over its budget
+at the slow corner, on any net without parasitics, on a missing file and on
+any report or budget row that it cannot read.
+
+``scripts/clock_tree.tcl`` reports, for one corner, the arrival of
+``clk_core`` at the clock pin of every register of the top's own logic, of
+each engine and at each SRAM clock pin, with the mean, least, greatest and
+spread of each group, each engine's insertion delay from its own ``clk_core``
+pin, and each engine's and SRAM pin's distance from the top's mean. It fails
+beyond 0.3 ns for an engine and 0.5 ns for an SRAM pin, the skews that the
+engine port budgets assume. It runs once at each corner.
+
+Figures on the SRAM paths and clock pins rest on the typical SRAM view and
+are estimates. Neither script has yet been run on a routed top.
