@@ -1,5 +1,5 @@
-# Writes the top's supply feed points for sign-off's static IR drop: both
-# ends of every met5 strap, where the die is fed from the west and east.
+# Writes the top's supply feed points for sign-off's static IR drop: each end of
+# a met5 strap that reaches the die's west or east edge, where the die is fed.
 read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
