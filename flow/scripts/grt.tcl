@@ -10,9 +10,17 @@ file mkdir $reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Stronger adjustments on met1 and met2 (0.45, 0.35, 0.2, 0.1) pushed wires
-# onto met3, where antenna repair then needed 372 diodes and overflowed
-# while it placed them, so all four layers keep the stock 0.2.
-set_global_routing_layer_adjustment met1-met4 0.2
+# onto the engine's met3, where antenna repair then needed 372 diodes and
+# overflowed while it placed them, so the engine keeps the stock 0.2.
+# The top uses 22% of its tracks, but at 0.2 and 0.1 single gcells at the
+# macros' pin fields stayed one track over after 50 iterations and the
+# router did not converge. At 0.05 it converges in one round, and detailed
+# routing has the space around those gcells.
+if { $design eq "mvc_top" } {
+  set_global_routing_layer_adjustment met1-met4 0.05
+} else {
+  set_global_routing_layer_adjustment met1-met4 0.2
+}
 
 # GLOBAL ROUTE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -20,8 +28,10 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
+# Routed wires come out longer than the global route's, so slew and
+# capacitance are repaired with a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
