@@ -318,7 +318,10 @@ CHECK.pin_order = python3 scripts/pin_order.py --engine-db $(ENGINE)/6_final.odb
 CHECK.bus_latency = python3 scripts/bus_latency.py --engine-netlist $(ENGINE)/6_final.v \
   --top-netlist $(TOP)/6_final.v --out $(CHECK_DIR)/bus_latency
 CHECK.flat_timing = python3 scripts/flat_timing.py
-CHECK.clock_tree = sta -no_splash -exit scripts/clock_tree.tcl
+# One session for each corner, because with both loaded the tree's latency
+# mixes them.
+CHECK.clock_tree = bash -c "status=0; for corner in slow fast; do \
+  CORNER=\$$corner SIGNOFF_MODE=func sta -no_splash -exit scripts/clock_tree.tcl || status=1; done; exit \$$status"
 
 flat-timing: check-flat_timing
 	@grep -q '^PASS' $(CHECK_DIR)/flat_timing.result
