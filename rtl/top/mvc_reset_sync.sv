@@ -2,16 +2,24 @@
 module mvc_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_top_n
 );
 
   logic stage1_n;
 
-  // Both edges of the internal reset fall on clock edges, so assertion also
-  // waits two edges. The bench and the interface rely on exactly two.
+  // The second stage asserts two edges after rst_n falls, and the port
+  // handshakes close on it. The first stage feeds nothing but the second.
   always_ff @(posedge clk) begin
     stage1_n   <= rst_n;
     rst_sync_n <= stage1_n;
+  end
+
+  // The top's logic is reset one edge after the second stage, at the same
+  // edges as the engines' reset registers, so that neither level leaves reset
+  // while the other still holds state from before it.
+  always_ff @(posedge clk) begin
+    rst_top_n <= rst_sync_n;
   end
 
 endmodule

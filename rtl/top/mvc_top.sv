@@ -38,7 +38,12 @@ module mvc_top (
 );
 
   logic                rst_sync_n;
+  logic                rst_top_n;
+  logic [3:0]          engine_rst_n;
+  logic                source_ready;
   logic                fetch_request;
+  logic                tile_valid;
+  logic                irq_level;
 
   // PARSER OUTPUTS
   logic                pix_push;
@@ -151,18 +156,29 @@ module mvc_top (
   mvc_reset_sync u_reset_sync (
     .clk        (clk_core),
     .rst_n      (rst_n),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_sync_n),
+    .rst_top_n  (rst_top_n)
   );
+
+  // PORT HANDSHAKES
+  // The units gate these with the top's reset, which releases one edge after
+  // the second synchroniser stage. Gating them with the second stage as well
+  // closes them at the edge that asserts it, one edge before the top's logic
+  // and the engines enter reset.
+  assign src_tready  = source_ready & rst_sync_n;
+  assign fetch_valid = fetch_request & rst_top_n & rst_sync_n;
+  assign tile_tvalid = tile_valid & rst_sync_n;
+  assign irq         = irq_level & rst_sync_n;
 
   // SOURCE PARSER
   mvc_src_parser u_src_parser (
     .clk            (clk_core),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_top_n),
     .src_tdata      (src_tdata),
     .src_tuser      (src_tuser),
     .src_tlast      (src_tlast),
     .src_tvalid     (src_tvalid),
-    .src_tready     (src_tready),
+    .src_tready     (source_ready),
     .src_room       (src_room),
     .pix_push       (pix_push),
     .pix_engine     (pix_engine),
@@ -186,7 +202,7 @@ module mvc_top (
   // REGISTERS
   mvc_regs u_regs (
     .clk                 (clk_core),
-    .rst_n               (rst_sync_n),
+    .rst_n               (rst_top_n),
     .reg_we              (reg_we),
     .reg_addr            (reg_addr),
     .reg_data            (reg_data),
@@ -200,13 +216,13 @@ module mvc_top (
     .prim_count          (prim_count),
     .frame_count         (frame_count),
     .status              (status),
-    .irq                 (irq)
+    .irq                 (irq_level)
   );
 
   // BINNING UNIT
   mvc_binner u_binner (
     .clk                 (clk_core),
-    .rst_n               (rst_sync_n),
+    .rst_n               (rst_top_n),
     .frame_start         (frame_start),
     .prim_count          (prim_count),
     .background          (background),
@@ -246,10 +262,6 @@ module mvc_top (
     .flag_layer_conflict (flag_layer_conflict)
   );
 
-  // The fetch register is gated like the other port handshakes, so that no
-  // request transfers at the first edge that sees the internal reset.
-  assign fetch_valid = fetch_request & rst_sync_n;
-
   // PRIMITIVE STORE
   mvc_sram_32x512 u_prim_store (
     .clk      (clk_core),
@@ -286,7 +298,7 @@ module mvc_top (
   // PIXEL ROUTER
   mvc_pixel_router u_pixel_router (
     .clk         (clk_core),
-    .rst_n       (rst_sync_n),
+    .rst_n       (rst_top_n),
     .scan_en     (scan_en),
     .push        (pix_push),
     .push_engine (pix_engine),
@@ -311,7 +323,7 @@ module mvc_top (
   // GLYPH STORE
   mvc_glyph_arb u_glyph_arb (
     .clk            (clk_core),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_top_n),
     .cfg_we         (cfg_glyph_we),
     .cfg_addr       (cfg_glyph_addr),
     .cfg_data       (cfg_glyph_data),
@@ -345,7 +357,7 @@ module mvc_top (
   // WRITE-OUT ARBITER
   mvc_writeout u_writeout (
     .clk           (clk_core),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_top_n),
     .frame_start   (frame_start),
     .status        (status),
     .frame_count   (frame_count),
@@ -361,7 +373,7 @@ module mvc_top (
     .tile_tdata    (tile_tdata),
     .tile_tuser    (tile_tuser),
     .tile_tlast    (tile_tlast),
-    .tile_tvalid   (tile_tvalid),
+    .tile_tvalid   (tile_valid),
     .tile_tready   (tile_tready)
   );
 
@@ -377,7 +389,7 @@ module mvc_top (
   // ENGINE 0
   mvc_tbuf u_tbuf0 (
     .clk      (clk_core),
-    .rst_n    (rst_sync_n),
+    .rst_n    (rst_top_n),
     .p0_en    (tb_p0_en[0]),
     .p0_we    (tb_p0_we[0]),
     .p0_addr  (tb_p0_addr[0]),
@@ -388,9 +400,19 @@ module mvc_top (
     .p1_rdata (tb_p1_rdata[0])
   );
 
+  // The engine's reset comes from a register beside its rst_n pin, because
+  // one net from the synchroniser cannot cross the die within the engine's
+  // input budget. It is a copy of the top's reset register, so the engine
+  // enters and leaves reset at the same edges as the top's logic.
+  mvc_engine_reset u_engine_reset0 (
+    .clk          (clk_core),
+    .rst_n        (rst_sync_n),
+    .engine_rst_n (engine_rst_n[0])
+  );
+
   mvc_engine u_engine0 (
     .clk_core       (clk_core),
-    .rst_n          (rst_sync_n),
+    .rst_n          (engine_rst_n[0]),
     .pix_valid      (pix_valid[0]),
     .pix_ready      (pix_ready[0]),
     .pix_data       (pix_data[0]),
@@ -438,7 +460,7 @@ module mvc_top (
   // ENGINE 1
   mvc_tbuf u_tbuf1 (
     .clk      (clk_core),
-    .rst_n    (rst_sync_n),
+    .rst_n    (rst_top_n),
     .p0_en    (tb_p0_en[1]),
     .p0_we    (tb_p0_we[1]),
     .p0_addr  (tb_p0_addr[1]),
@@ -449,9 +471,15 @@ module mvc_top (
     .p1_rdata (tb_p1_rdata[1])
   );
 
+  mvc_engine_reset u_engine_reset1 (
+    .clk          (clk_core),
+    .rst_n        (rst_sync_n),
+    .engine_rst_n (engine_rst_n[1])
+  );
+
   mvc_engine u_engine1 (
     .clk_core       (clk_core),
-    .rst_n          (rst_sync_n),
+    .rst_n          (engine_rst_n[1]),
     .pix_valid      (pix_valid[1]),
     .pix_ready      (pix_ready[1]),
     .pix_data       (pix_data[1]),
@@ -499,7 +527,7 @@ module mvc_top (
   // ENGINE 2
   mvc_tbuf u_tbuf2 (
     .clk      (clk_core),
-    .rst_n    (rst_sync_n),
+    .rst_n    (rst_top_n),
     .p0_en    (tb_p0_en[2]),
     .p0_we    (tb_p0_we[2]),
     .p0_addr  (tb_p0_addr[2]),
@@ -510,9 +538,15 @@ module mvc_top (
     .p1_rdata (tb_p1_rdata[2])
   );
 
+  mvc_engine_reset u_engine_reset2 (
+    .clk          (clk_core),
+    .rst_n        (rst_sync_n),
+    .engine_rst_n (engine_rst_n[2])
+  );
+
   mvc_engine u_engine2 (
     .clk_core       (clk_core),
-    .rst_n          (rst_sync_n),
+    .rst_n          (engine_rst_n[2]),
     .pix_valid      (pix_valid[2]),
     .pix_ready      (pix_ready[2]),
     .pix_data       (pix_data[2]),
@@ -560,7 +594,7 @@ module mvc_top (
   // ENGINE 3
   mvc_tbuf u_tbuf3 (
     .clk      (clk_core),
-    .rst_n    (rst_sync_n),
+    .rst_n    (rst_top_n),
     .p0_en    (tb_p0_en[3]),
     .p0_we    (tb_p0_we[3]),
     .p0_addr  (tb_p0_addr[3]),
@@ -571,9 +605,15 @@ module mvc_top (
     .p1_rdata (tb_p1_rdata[3])
   );
 
+  mvc_engine_reset u_engine_reset3 (
+    .clk          (clk_core),
+    .rst_n        (rst_sync_n),
+    .engine_rst_n (engine_rst_n[3])
+  );
+
   mvc_engine u_engine3 (
     .clk_core       (clk_core),
-    .rst_n          (rst_sync_n),
+    .rst_n          (engine_rst_n[3]),
     .pix_valid      (pix_valid[3]),
     .pix_ready      (pix_ready[3]),
     .pix_data       (pix_data[3]),
