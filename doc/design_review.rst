@@ -280,11 +280,18 @@ not been run, and the ECO bench has not been run.
        top's own registers, so the reset reaches engine 0 at 7.3 ns against a
        budget of 4.0 ns. The engine's own reset path takes 5.1 ns.
      - high
-     - A reset register in the top beside each engine's ``rst_n`` pin, so
-       that the engines leave reset one cycle after the top. No budget can
-       close the row, because the engine keeps at most 7.0 ns. Made on the
-       branch ``reset-register``, where the bench, coverage and mutants pass;
-       not yet on main, whose RTL the top's layout is being built from.
+     - A reset register in the top beside each engine's ``rst_n`` pin and
+       one more after the second synchronizer stage for the top's own logic,
+       so that both levels enter and leave reset at the same edges and a
+       one-cycle ``rst_n`` pulse stays a complete reset. The port handshakes
+       are also gated with the second stage and close at its edge as before.
+       No budget can close the row, because the engine keeps at most 7.0 ns.
+       Made on branch reset-stretch, where the bench at both levels,
+       coverage (100% of lines and branches) and mutants (29 of 30, 17 of
+       20) pass. The reset run with its pulse cut to one cycle passes 39 of
+       40 seeds, and the one miss found no cycle to reset into. The
+       four-state check fails at cycle 4, one edge after the later reset of
+       the top, until its first checked cycle moves from 4 to 5.
      - the top's placement timing, flat timing, reset run
      - open, -0.333 ns at placement
    * - 22

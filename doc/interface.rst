@@ -443,8 +443,10 @@ Reset
 -----
 
 ``rst_n`` passes a two-stage synchroniser, so the internal reset asserts on
-the second rising edge after ``rst_n`` falls and releases on the second rising
-edge after it rises. The clock runs during reset. ``src_tready``,
+the second rising edge after ``rst_n`` falls and releases on the third rising
+edge after it rises. The top's logic and the engines enter reset one edge
+after the ports close and leave it together at that third edge, so ``rst_n``
+may be low at a single rising edge. The clock runs during reset. ``src_tready``,
 ``fetch_valid``, ``tile_tvalid`` and ``irq`` are registers gated with the
 internal reset, so they are low from the first edge at which the internal
 reset is asserted to the first edge after it releases, and no transfer takes

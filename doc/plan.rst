@@ -369,14 +369,18 @@ uses the rising edge. The SRAM clock pins hang on the register tree, and the
 top's tree is balanced to the insertion delay that the engines' timing views
 give.
 
-The block has one clock domain and one reset. ``rst_n`` passes the
-two-stage synchronizer in ``mvc_reset_sync``, so the internal reset asserts
-and releases on ``clk_core`` edges while the clock runs. The internal reset
-drives the top's control registers and each engine's own ``rst_n``. Only
-control state is reset. Every valid and ready at a top port is gated with the
-internal reset, so no transfer completes while the logic behind the port is
-in reset. The outcome of a reset at the ports is given in the interface
-specification (Reset).
+The block has one clock domain and one reset. ``rst_n`` passes the two-stage
+synchronizer in ``mvc_reset_sync``, so the internal reset asserts and
+releases on ``clk_core`` edges while the clock runs. The top's control
+registers are reset from a register after the second stage, and each engine
+from a copy of that register beside its ``rst_n`` pin, so the top and the
+engines enter and leave reset at the same edges and the route across the die
+ends at a register instead of inside an engine's input budget. The port
+handshakes are gated with the second stage as well, which closes them one
+edge earlier. Only control state is reset. Every valid and ready at a top
+port is gated with the internal reset, so no transfer completes while the
+logic behind the port is in reset. The outcome of a reset at the ports is
+given in the interface specification (Reset).
 
 Floorplan
 ---------
