@@ -144,9 +144,12 @@ Reset and scan hookup
 ---------------------
 
 ``rst_n`` enters on the north edge and passes the two-stage synchronizer
-``u_reset_sync``. The internal reset drives the top's control registers and
-the ``rst_n`` pin of every engine as an ordinary synchronous path. The clock
-must run during reset. The pass-through bus is not reset.
+``u_reset_sync``. One register after its second stage resets the top's
+control registers, and one register beside each engine (``u_engine_reset0``
+to ``u_engine_reset3``) drives that engine's ``rst_n`` pin, so both levels
+enter and leave reset at the same edges and no reset net crosses the die in
+one cycle. The port handshakes are also gated with the second stage. The
+clock must run during reset. The pass-through bus is not reset.
 
 The top has four scan chains. Chain i runs from ``scan_in[i]`` on the north
 edge through the top's own segment i, then through chain i of

@@ -15,9 +15,10 @@ RESET_CYCLES = 8
 # start, so the run is long enough to see the tile stream stall on tile_tready.
 CYCLES = 2300
 
-# Checking starts once the two-stage synchroniser has asserted the internal
-# reset and one more edge has passed, so it covers the rest of the reset too.
-FIRST_CHECKED = 4
+# Checking starts once the register after the two-stage synchroniser has
+# put the top and the engines into reset and one more edge has passed, so it
+# covers the rest of the reset too.
+FIRST_CHECKED = 5
 
 # SIGNALS
 # Top ports, then the nets in mvc_top that carry the valid, ready, ask and

@@ -210,7 +210,7 @@ module mvc_tb;
   // RESET
   // The source and sink drop their state at the edge after rst_n rises, and the
   // first beat is written so that it is offered from the edge that releases the
-  // internal reset.
+  // synchroniser's second stage, one edge before the top's logic leaves reset.
   task automatic pulse_reset(input int low_cycles, input bit send_first, input logic [63:0] first);
     @(negedge clk_core);
     rst_n = 1'b0;
