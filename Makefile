@@ -184,7 +184,7 @@ $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/cts.key
 	$(call run_openroad,$(BUILD_DIR)/$*,cts_repair.tcl,5_cts,$(call level_sdc,$*))
 
 $(BUILD_DIR)/%/grt.key: $(BUILD_DIR)/%/5_cts.odb FORCE
-	$(call content_key,$@,$(BUILD_DIR)/$*/5_cts.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/grt.tcl $(call level_sdc,$*))
+	$(call content_key,$@,$(BUILD_DIR)/$*/5_cts.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/grt.tcl $(SCRIPTS)/grt_$*.tcl $(call level_sdc,$*))
 $(BUILD_DIR)/%/5_grt.odb: $(BUILD_DIR)/%/grt.key
 	$(call run_openroad,$(BUILD_DIR)/$*,grt.tcl,5_grt,$(call level_sdc,$*))
 

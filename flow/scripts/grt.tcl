@@ -9,37 +9,30 @@ file mkdir $reports
 # only the top's power straps.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Stronger adjustments on met1 and met2 (0.45, 0.35, 0.2, 0.1) pushed wires
-# onto the engine's met3, where antenna repair then needed 372 diodes and
-# overflowed while it placed them, so the engine keeps the stock 0.2.
-# The top uses 22% of its tracks, but at 0.2 and 0.1 single gcells at the
-# macros' pin fields stayed one track over after 50 iterations and the
-# router did not converge. At 0.05 it converges in one round, and detailed
-# routing has the space around those gcells.
-if { $design eq "mvc_top" } {
-  set_global_routing_layer_adjustment met1-met4 0.05
-} else {
-  set_global_routing_layer_adjustment met1-met4 0.2
-}
+# Each level sets its layer adjustments and the parasitics that its repairs
+# read in a file of its own, so that a change at one level leaves the other's
+# stage as it is.
+source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
 
 # GLOBAL ROUTE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# REPAIR ON GLOBAL-ROUTE PARASITICS
+# REPAIR
 # Routed wires come out longer than the global route's, so slew and
-# capacitance are repaired with a margin.
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+# capacitance are repaired with a margin. The router follows each repair
+# incrementally.
 global_route -start_incremental
+estimate_parasitics $repair_parasitics
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
+global_route -start_incremental
+estimate_parasitics $repair_parasitics
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 

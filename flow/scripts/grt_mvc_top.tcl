@@ -1,0 +1,12 @@
+# The top uses 22% of its tracks, but at 0.2 and 0.1 single gcells at the
+# macros' pin fields stayed one track over after 50 iterations and the router
+# did not converge. At 0.05 it converges in one round, and detailed routing
+# has the space around those gcells.
+set_global_routing_layer_adjustment met1-met4 0.05
+
+# On global-route parasitics every repaired net is routed again over the
+# whole die's grid, and repair_design had not finished its first pass after
+# 15 minutes, so the top's repairs read placement parasitics. The margins of
+# repair_design cover the difference, and the reports after repair read the
+# global route.
+set repair_parasitics -placement
