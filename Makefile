@@ -183,10 +183,14 @@ $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/cts.key
 	$(call run_openroad,$(BUILD_DIR)/$*,$(call level_tree,$*),5_cts_tree,$(call level_sdc,$*),CORNERS=slow)
 	$(call run_openroad,$(BUILD_DIR)/$*,cts_repair.tcl,5_cts,$(call level_sdc,$*))
 
+# The top also routes globally with a script of its own, which repairs on
+# placement parasitics and leaves diodes to the detailed route.
+level_grt = $(if $(filter mvc_top,$(1)),grt_top.tcl,grt.tcl)
+
 $(BUILD_DIR)/%/grt.key: $(BUILD_DIR)/%/5_cts.odb FORCE
-	$(call content_key,$@,$(BUILD_DIR)/$*/5_cts.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/grt.tcl $(SCRIPTS)/grt_$*.tcl $(call level_sdc,$*))
+	$(call content_key,$@,$(BUILD_DIR)/$*/5_cts.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/$(call level_grt,$*) $(SCRIPTS)/grt_$*.tcl $(call level_sdc,$*))
 $(BUILD_DIR)/%/5_grt.odb: $(BUILD_DIR)/%/grt.key
-	$(call run_openroad,$(BUILD_DIR)/$*,grt.tcl,5_grt,$(call level_sdc,$*))
+	$(call run_openroad,$(BUILD_DIR)/$*,$(call level_grt,$*),5_grt,$(call level_sdc,$*))
 
 $(BUILD_DIR)/%/route.key: $(BUILD_DIR)/%/5_grt.odb FORCE
 	$(call content_key,$@,$(BUILD_DIR)/$*/5_grt.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/route.tcl $(call level_sdc,$*))

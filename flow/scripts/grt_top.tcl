@@ -1,0 +1,43 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_design $level_dir/5_cts.odb
+set reports $level_dir/reports
+file mkdir $reports
+
+# LAYERS
+set_routing_layers -signal met1-met4 -clock met3-met4
+source $::env(PROJECT_DIR)/flow/scripts/grt_mvc_top.tcl
+
+# GLOBAL ROUTE
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR
+global_route -start_incremental
+estimate_parasitics $repair_parasitics
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+global_route -start_incremental
+estimate_parasitics $repair_parasitics
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# ANTENNAS
+# After global route 1,166 of the top's nets broke the antenna rules. Jumpers
+# mended 621 of them. Diodes for the other 545, beside the gates, then left
+# the incremental route overflowing for over 15 minutes, so the top takes
+# jumpers only here and leaves the diodes to the antenna rounds of detailed
+# routing, where the router finds room for them itself.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -jumper_only
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db $level_dir/5_grt.odb
