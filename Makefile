@@ -163,13 +163,16 @@ level_views = $(if $(filter mvc_top,$(1)),$(ENGINE_VIEWS) $(SRAM_LEFS) $(SRAM_LI
 cts-engine: $(ENGINE)/5_cts_timing.rpt
 grt-engine: $(ENGINE)/5_grt_timing.rpt
 route-engine: $(ENGINE)/6_route.odb
+eco-engine: $(ENGINE)/6_eco.odb
 final-engine: $(ENGINE)/6_final_timing.rpt $(ENGINE)/6_final.gds
 
 cts-top-target := $(TOP)/5_cts_timing.rpt
 grt-top-target := $(TOP)/5_grt_timing.rpt
 route-top-target := $(TOP)/6_route.odb
+eco-top-target := $(TOP)/6_eco.odb
 final-top-target := $(TOP)/6_final_timing.rpt $(TOP)/6_final.gds
-cts-top grt-top route-top final-top: %-top:
+.PHONY: eco-engine eco-top
+cts-top grt-top route-top eco-top final-top: %-top:
 	$(MAKE) final-engine
 	$(MAKE) $($*-top-target)
 
@@ -197,8 +200,16 @@ $(BUILD_DIR)/%/route.key: $(BUILD_DIR)/%/5_grt.odb FORCE
 $(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/route.key
 	$(call run_openroad,$(BUILD_DIR)/$*,route.tcl,6_route,$(call level_sdc,$*))
 
-$(BUILD_DIR)/%/final.key: $(BUILD_DIR)/%/6_route.odb FORCE
-	$(call content_key,$@,$(BUILD_DIR)/$*/6_route.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/final.tcl $(call level_sdc,$*))
+# Routed wires can come out far longer than the global route's, so slew and
+# capacitance are repaired again on extracted parasitics, and only the nets
+# whose pins changed are routed again.
+$(BUILD_DIR)/%/eco.key: $(BUILD_DIR)/%/6_route.odb FORCE
+	$(call content_key,$@,$(BUILD_DIR)/$*/6_route.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_$*.tcl $(call level_sdc,$*))
+$(BUILD_DIR)/%/6_eco.odb: $(BUILD_DIR)/%/eco.key
+	$(call run_openroad,$(BUILD_DIR)/$*,eco.tcl,6_eco,$(call level_sdc,$*))
+
+$(BUILD_DIR)/%/final.key: $(BUILD_DIR)/%/6_eco.odb FORCE
+	$(call content_key,$@,$(BUILD_DIR)/$*/6_eco.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/final.tcl $(call level_sdc,$*))
 $(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.sdc \
   $(BUILD_DIR)/%/6_final_slow.spef $(BUILD_DIR)/%/6_final_typical.spef $(BUILD_DIR)/%/6_final_fast.spef &: \
   $(BUILD_DIR)/%/final.key
