@@ -98,6 +98,22 @@ foreach inst [$block getInsts] {
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
   }
 }
+
+# The first 15 um above the engine row hold no rows. With cells, rails and
+# taps there, the gcells where the engines' north pins meet the band's
+# east-west wiring stayed one or two tracks over, and global route did not
+# converge. Without rows it converges in one round.
+set strip_low [expr { round(($engine_y + $engine_height) * [$block getDbUnitsPerMicron]) }]
+set strip_high [expr { $strip_low + round(15.0 * [$block getDbUnitsPerMicron]) }]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $strip_low && [$box yMax] <= $strip_high } {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "FLOORPLAN $removed rows removed above the engine row"
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
 
 set channel_count 0
