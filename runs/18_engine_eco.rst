@@ -17,8 +17,9 @@ Run 16's routed database
 ------------------------
 
 The stage was first run by hand on a copy of run 16's ``6_route.odb``, in a
-form that differed only where nothing changes. It resized three drivers (``_6307_`` and ``_6495_`` from a31oi_1 to a31oi_2,
-``u_pixel_in/_420_`` from o21ai_0 to o21ai_1) and routed 13 nets again:
+form that differed only where nothing changes. It resized three drivers
+(``_6307_`` and ``_6495_`` from a31oi_1 to a31oi_2, ``u_pixel_in/_420_``
+from o21ai_0 to o21ai_1) and routed 13 nets again:
 
 ::
 
