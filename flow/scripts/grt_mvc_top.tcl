@@ -6,7 +6,6 @@ set_global_routing_layer_adjustment met1-met4 0.05
 
 # On global-route parasitics every repaired net is routed again over the
 # whole die's grid, and repair_design had not finished its first pass after
-# 15 minutes, so the top's repairs read placement parasitics. The margins of
-# repair_design cover the difference, and the reports after repair read the
-# global route.
+# 15 minutes, so the top's slew and capacitance repair reads placement
+# parasitics, with margins for the difference.
 set repair_parasitics -placement

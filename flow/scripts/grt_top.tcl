@@ -20,8 +20,10 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+# Timing is repaired on the global route's parasitics. Repaired on placement
+# parasitics, the band's long nets read 2.1 ns worse once routed globally.
 global_route -start_incremental
-estimate_parasitics $repair_parasitics
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
