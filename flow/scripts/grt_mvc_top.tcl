@@ -1,8 +1,11 @@
 # The top uses 22% of its tracks, but at 0.2 and 0.1 single gcells at the
 # macros' pin fields stayed one track over after 50 iterations and the router
-# did not converge. At 0.05 it converges in one round, and detailed routing
-# has the space around those gcells.
-set_global_routing_layer_adjustment met1-met4 0.05
+# did not converge. At 0.05 run 17's placement converged in one round, but
+# run 19's did not in 190 iterations: about 800 nets cross the band where it
+# enters under the glyph store, against about 770 tracks. The top therefore
+# takes every track, and detailed routing keeps the space that the rest of
+# the die leaves unused.
+set_global_routing_layer_adjustment met1-met4 0.0
 
 # On global-route parasitics every repaired net is routed again over the
 # whole die's grid, and repair_design had not finished its first pass after
