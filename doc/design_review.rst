@@ -19,6 +19,9 @@ the tile-buffer read path (4 ns or more to spare in every cycle, an estimate
 on the typical SRAM view) and the utilization of both levels (51.6% and 45.8%
 at the floorplan) held.
 
+Row 27 comes from the timing of run 19's global route, read at
+ss_100C_1v60 on the global route's parasitics with the tree built.
+
 A high finding breaks the output or the rate in ordinary operation, a medium
 one in a particular case or configuration, and a low one costs margin or
 clarity. A status of "not yet run" means that the covering run has not been
@@ -294,7 +297,7 @@ not been run, and the ECO bench has not been run.
        told where the engines' reset registers go; they are judged on the
        top's placement timing.
      - the top's placement timing, flat timing, reset run
-     - open, -0.333 ns at placement
+     - made (4b46543); not yet timed on a routed top
    * - 22
      - Engine 0's announce path runs from ``out_avail`` 1.9 mm east to the
        write-out arbiter's decision logic and back to its ``out_start``
@@ -374,6 +377,26 @@ not been run, and the ECO bench has not been run.
      - low
      - The engine port budgets now take their routes from the placed top.
        The plan's floorplan section is to state what the placer keeps, or the
-       units that the budgets rely on get fences.
+       units that the budgets rely on get fences. Run 19 tried a fence for
+       the binner, the source parser and the register file east of the glyph
+       store: as an L around the SRAMs it could not be legalised, and as a
+       rectangle under them it made the band east of the glyph store
+       overflow.
      - floorplan check, flat timing
+     - open
+   * - 27
+     - The source parser's beat registers stand at the north-east pins and
+       drive router FIFO 0, 3 mm west, and the register file, through about
+       25 buffers each, with no register on the way. After the clock tree
+       the worst such path (``beat_data[56]`` to a clock-gate enable of FIFO
+       0) misses by 0.392 ns in the flow's mode, and on the global route's
+       parasitics 285 endpoints miss by up to 1.891 ns before repair, which
+       ends near -0.55 ns (``u_regs/background[19]``). Detailed routing is
+       not started from there.
+     - high
+     - Not made yet. A register slice on the beat bus in the band, which
+       adds a cycle to the source path, or the register file fenced beside
+       the source parser. Either needs the bench, its rates, coverage and
+       mutants again.
+     - the top's global-route timing, workload run
      - open

@@ -233,3 +233,25 @@ figure, are estimates.
      - n/a
      - 45.8% at the floorplan
      - band 265 um with a 30 um north channel; congestion map not finished (estimate)
+   * - `18 <18_engine_eco.rst>`_
+     - 731a0f7
+     - engine
+     - sign-off
+     - +0.583
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 71.4%
+     - SIGNOFF PASS; post-route repair stage added; built again at 1388a57 on a new machine with equal figures
+   * - `19 <19_top_band_crossing.rst>`_
+     - 1388a57, 0c78fc9
+     - engine; top
+     - engine sign-off; top global route
+     - engine +0.583; top -0.392 (flow, after the tree), about -0.6 (global route, after repair)
+     - top -191.9 before repair
+     - engine +0.066; top met (0.05 margin)
+     - top: none at layer adjustment 0 (0.05: not converged after 190 iterations)
+     - engine 0
+     - top 45.8% at the floorplan
+     - engine SIGNOFF PASS again; top global route converges; detailed route not started on setup (estimate)

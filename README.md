@@ -12,36 +12,41 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of run 17: tile buffers along the south edge,
-the four engines above them, the band of top logic above the engines, and
-the glyph store, bin lists and primitive store along the north edge.
+The picture is the placed top of run 19, built at 1388a57: tile buffers
+along the south edge, the four engines above them, the band of top logic
+above the engines, and the glyph store, bin lists and primitive store along
+the north edge. About 800 nets cross the band where it enters under the
+glyph store, which is where global route overflowed until the top took
+every routing track (0c78fc9).
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
-so it is an estimate. **The design is not signed off**: the engine's last
-sign-off run fails on one net's slew and capacitance, and the top has not
-been routed.
+so it is an estimate. **The design is not signed off**: the engine signs
+off (SIGNOFF PASS), and the top's global route now converges, but its setup
+at global route misses by about 0.6 ns on the source parser's long beat
+paths, so the top has not been routed.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Output rate | at most 128 cycles per tile | 128.69 on the workload, 129.14 on the spread run (open) | 06, bbf1242 |
-| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.571 ns at ss_100C_1v60, hold +0.065 ns at ff_n40C_1v95 | 16, f2a9f0d |
-| Engine slew and capacitance | Liberty's limits | 6 pins over slew, 3 over capacitance, all on one net (open) | 16, f2a9f0d |
-| Top after the clock tree | setup and hold met | setup +0.016 ns at ss (flow, estimate), hold met at a 0.05 ns margin | 17, 7a0d01c |
-| Top global route | no overflow | not converged after three rounds of 50 with a 30 um north channel (open) | 17, 7a0d01c |
+| Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
+| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.583 ns at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95 | 18 and 19, 731a0f7 and 1388a57 |
+| Engine slew and capacitance | Liberty's limits | none over either | 18 and 19, 731a0f7 and 1388a57 |
+| Top after the clock tree | setup and hold met | setup -0.392 ns at ss on router FIFO 0's clock-gate enables (flow, estimate), hold met at a 0.05 ns margin (open) | 19, 1388a57 |
+| Top global route | no overflow | no overflow at layer adjustment 0, in 2 minutes (0.05: not converged after 190 iterations) | 19, 0c78fc9 |
+| Top at global route | setup within 0.1 ns, to start detailed routing | 285 endpoints missed by up to 1.891 ns before repair, about -0.6 ns after (open) | 19, 0c78fc9 |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the placed netlists | bench and `scripts/bus_latency.py` |
-| Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 16, f2a9f0d |
+| Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 30,258 cells | 15, f2a9f0d |
-| Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15 and 16, f2a9f0d |
+| Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
 | Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% | 15, f2a9f0d |
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
 | Scan | four chains per level | four per level, 633 flops per engine chain; engine chains flushed on the routed netlist | 16, f2a9f0d |
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
-| Static IR drop | 2.0% top, 1.0% engine | engine 0.007% with ideal supplies on its met4 pins; top not run | 16, f2a9f0d |
-| DRC and LVS | clean | engine clean; top not routed | 16, f2a9f0d |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF FAIL (electrical, record); mvc_top: not routed | 16, f2a9f0d |
+| Static IR drop | 2.0% top, 1.0% engine | engine 0.008% with ideal supplies on its met4 pins; top not run | 19, 1388a57 |
+| DRC and LVS | clean | engine clean; top not routed | 19, 1388a57 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: not routed, not run | 19, 1388a57 |
 
 ## What is closed and what is open
 
@@ -52,8 +57,9 @@ model with its blend check, the RTL of both levels at full size, the
 self-checking bench (eight runs, all passing, 100% line and branch coverage
 at both levels, mutants within the bars), constraints for the func and shift
 modes at both levels, synthesis, floorplan, power grid, placement and scan at
-both levels, the engine's clock tree, routing, GDS and views, the top's clock
-tree, the project's own checks (floorplan, scan shift, four-state, pin order,
+both levels, the engine's clock tree, routing, post-route repair, GDS and
+views, the engine's sign-off (SIGNOFF PASS, runs 18 and 19), the top's
+clock tree, the project's own checks (floorplan, scan shift, four-state, pin order,
 bus latency, flat timing and clock tree), `make checks`, `make signoff`,
 `make handoff`, and CI with coverage.
 
@@ -63,22 +69,24 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The engine's sign-off run at its new outline (run 16) fails on one net in
-  `u_rmw` whose routed load breaks the slew and capacitance limits, and on
-  the record, whose figures moved with the outline. A post-route repair on
-  extracted parasitics is the next step.
-- The top's floorplan was reworked for routability (run 15). Its global
-  route then stuck only in the north channel above the primitive store
-  (run 16). With that channel at 30 um again, the clock tree meets the
-  flow's timing, but global route did not converge in three rounds and was
-  stopped (run 17). The top's detailed route, GDS, IR drop, DRC, LVS and
-  sign-off, and flat timing on routed netlists, have not been run.
+- The top is not routed. Its global route did not converge in runs 13 to
+  19: about 800 nets cross the band above the engines where it enters under
+  the glyph store, against about 770 horizontal tracks where cells stand.
+  Fences, blockages and cut rows tried in run 19 broke placement or moved
+  the congestion; taking every track (layer adjustment 0, 0c78fc9) made it
+  converge with no overflow. Setup at global route then misses by about
+  0.6 ns on paths from the source parser's beat registers, 3 mm through
+  about 25 buffers to router FIFO 0 and the register file, with no register
+  on the way (review row 27), so detailed routing was not started. The
+  top's detailed route, GDS, IR drop, DRC, LVS and sign-off, and flat timing
+  on routed netlists, have not been run, and `signoff/pending` holds no top
+  rows from a sign-off run, since none was made.
 - The second review (`doc/design_review.rst`, rows 21 to 26) found that
   engine 0's reset and its `out_avail` to `out_start` path cross the die in
-  one cycle. A reset register per engine is prepared and tested on the
-  bench on the branch `reset-register`, but not merged, because the top's
-  layout run is built from the RTL on main. The `out_` path is not changed
-  yet.
+  one cycle. A reset register per engine is on main (4b46543), tested on
+  the bench and by the four-state check, but not yet timed on a routed top.
+  The `out_` path is not changed yet, and the units that the port budgets
+  rely on are not fenced (rows 22, 23 and 26).
 - The RTL is not frozen, so the die area is not yet a locked goal.
 - No ECO build has been made.
 
@@ -107,7 +115,7 @@ SIGNOFF PASS and every check passes.
 | `make synth-engine`, `make synth-top` | ORFS synthesis, `build/<level>/1_synth.v` |
 | `make floorplan-engine`, `make floorplan-top` | `2_floorplan.odb` |
 | `make place-engine`, `make place-top` | `3_pdn.odb`, `4_place.odb` and a timing report |
-| `make cts-<level>`, `grt-<level>`, `route-<level>`, `final-<level>` | clock tree, global route, detailed route, fill, GDS, SPEF per corner |
+| `make cts-<level>`, `grt-<level>`, `route-<level>`, `eco-<level>`, `final-<level>` | clock tree, global route, detailed route, post-route repair on extracted parasitics, fill, GDS, SPEF per corner |
 | `make abstract-engine` | the engine's LEF and Liberty views, one corner per session |
 | `make congestion-map-top` | a short global route of the placed top drawn over its units |
 | `make power-sources` | the top's supply feed points for sign-off, from its power grid |
