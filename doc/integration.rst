@@ -52,11 +52,11 @@ south channel, rows from y = 10.88 um       21.88        port 1 read registers
 tile buffers                                416.54       258.50 um apart
 port 0 channel                              40.30        port 0 registers
 engine row                                  269.28       bus port buffers at both ends
-band above the engines                      278.96       router, glyph and write-out
+band above the engines                      265.16       router, glyph and write-out
                                                          arbiters, fetch and job units
 north SRAMs                                 446.46       59.90 um apart, list builder
                                                          and tile walk to the west
-north channel                               20.70        port 1 read registers
+north channel                               33.66        port 1 read registers
 ==========================================  ===========  =================================
 
 Each tile buffer's registers are fenced into the channels above and below
@@ -67,6 +67,12 @@ SRAMs. Rows stop 5 um short of every macro. The end engines stand 30.36 um
 15.2 and 15.9 um of rows beside the engines' halos. The top has no routing
 layer over an engine or an SRAM, so nets cross the engine row only in the
 three channels and the two margins.
+
+The first 15 um of the band hold no rows, so that the engines' north pins
+meet the band's east-west wiring on free met1. About 800 nets cross the
+band where it passes under the glyph store, against about 770 horizontal
+tracks where cells stand, so the top's global route takes every track (no
+layer adjustment) and leaves the spare room to detailed routing.
 
 Partition pins
 --------------
