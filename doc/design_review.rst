@@ -390,9 +390,10 @@ not been run, and the ECO bench has not been run.
        25 buffers each, with no register on the way. After the clock tree
        the worst such path (``beat_data[56]`` to a clock-gate enable of FIFO
        0) misses by 0.392 ns in the flow's mode, and on the global route's
-       parasitics 285 endpoints miss by up to 1.891 ns before repair, which
-       ends near -0.55 ns (``u_regs/background[19]``). Detailed routing is
-       not started from there.
+       parasitics 285 endpoints miss by up to 1.891 ns before repair. Repair
+       closes them only with many resized cells and buffers on these paths,
+       and the route round the crowded column under the glyph store then
+       undoes it (run 19).
      - high
      - Not made yet. A register slice on the beat bus in the band, which
        adds a cycle to the source path, or the register file fenced beside

@@ -104,6 +104,10 @@ Each was taken through placement in a scratch build and judged there.
 * On the post-tree database, a hard blockage over the column from 1,641 to
   1,870 um and legalisation. 3,955 cells moved out of the column, on
   average 215 um, and the placement's wire length rose by 22%.
+* The rows cut only from 1,641 to 1,870 um. Placement converged, but ended
+  at -0.563 ns of setup after its repair (FIFO 0's write pointer), against
+  0.000 ns without the cut. Its route was not judged, since the next item
+  came first.
 
 Every track (0c78fc9)
 ---------------------
@@ -127,19 +131,35 @@ overflow in 2 minutes 3 seconds:
 
 The repair of slew and capacitance on placement parasitics then found 1,469
 slew and 53 capacitance violations, resized 1,348 cells and inserted 324
-buffers. On the global route's parasitics, 285 endpoints missed setup,
-by up to 1.891 ns (TNS -191.9 ns), first at ``u_pixel_router/g_fifo[0].head[22]``.
-Repair brought the worst to about -0.45 ns within 480 iterations and then
-moved between -0.45 and -0.60 ns, at ``u_regs/background[19]`` (its enable).
-The repair was still running at iteration 1,120 when this record was
-written.
+buffers. On the global route's parasitics, 285 endpoints missed setup, by up
+to 1.891 ns (TNS -191.9 ns), first at ``u_pixel_router/g_fifo[0].head[22]``.
+Timing repair closed them in about 1,200 iterations (+0.003 ns), and hold
+repair reached +0.018 ns against its 0.05 ns margin (RSZ-0064). Jumpers then
+cut the antenna violations from 989 to 434, and check_antennas counts 268
+nets and 278 pins left for the detailed route's diodes. But after the last
+incremental route the stage ends far from closure:
 
-The failing paths start at the source parser's beat registers beside the
-north-east pins and end in router FIFO 0, above engine 0, or in the
-register file. Placed, the path to ``u_regs/background[19]`` runs through
-25 buffers and takes 7.3 ns of wire from the parser to the register file's
-decode. No register stands on the way (review row 27). The flow's entry
-check for detailed routing asks for setup within 0.1 ns of closure at
-global route, so no detailed route was started.
+::
+
+    worst slack max -1.61
+    worst slack min 0.02
+    SLEW 721 CAP 13        (global-route parasitics, 5_grt.odb)
+    u_binner/u_fetch/wire19018/A            0.500    2.902   -2.402 (VIOLATED)
+
+The worst path runs from ``u_src_parser/beat_data[0]`` to the glyph
+arbiter. One of its nets (``net24365``) joins two buffers 139 um apart, at
+(1,738, 968) and (1,599, 979) um, in the crowded column, and carries
+0.464 pF, the load of about 2.5 mm of wire: with every track taken there,
+the incremental route sends the nets that repair touched round the column.
+The fetch unit's worst path has a net of 0.395 pF in the same place. So the
+adjustment of 0 makes the route converge, but not the timing, and the cause
+stays the demand across the column. The flow's entry check for detailed
+routing asks for setup within 0.1 ns of closure at global route, so no
+detailed route was started.
+
+The placed source paths are long as well: the placed path from
+``beat_data[50]`` to ``u_regs/background[19]`` runs through 25 buffers and
+takes 7.3 ns of wire from the parser to the register file's decode, with no
+register on the way (review row 27).
 
 No detailed route, GDS, sign-off or flat timing of the top was made.

@@ -248,10 +248,10 @@ figure, are estimates.
      - 1388a57, 0c78fc9
      - engine; top
      - engine sign-off; top global route
-     - engine +0.583; top -0.392 (flow, after the tree), about -0.6 (global route, after repair)
-     - top -191.9 before repair
+     - engine +0.583; top -0.392 (flow, after the tree), -1.61 (end of global route)
+     - top -47.8 (end of global route)
      - engine +0.066; top met (0.05 margin)
      - top: none at layer adjustment 0 (0.05: not converged after 190 iterations)
      - engine 0
      - top 45.8% at the floorplan
-     - engine SIGNOFF PASS again; top global route converges; detailed route not started on setup (estimate)
+     - engine SIGNOFF PASS again; top global route converges at adjustment 0 with detours round one column; detailed route not started on setup (estimate)

@@ -17,16 +17,16 @@ along the south edge, the four engines above them, the band of top logic
 above the engines, and the glyph store, bin lists and primitive store along
 the north edge. About 800 nets cross the band where it enters under the
 glyph store, which is where global route overflowed until the top took
-every routing track (0c78fc9).
+every routing track (0c78fc9), and where nets are still sent round.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off**: the engine signs
-off (SIGNOFF PASS), and the top's global route now converges, but its setup
-at global route misses by about 0.6 ns on the source parser's long beat
-paths, so the top has not been routed.
+off (SIGNOFF PASS), and the top's global route now converges, but only by
+sending nets round one crowded column, and setup then misses by 1.61 ns,
+so the top has not been routed.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -35,7 +35,7 @@ paths, so the top has not been routed.
 | Engine slew and capacitance | Liberty's limits | none over either | 18 and 19, 731a0f7 and 1388a57 |
 | Top after the clock tree | setup and hold met | setup -0.392 ns at ss on router FIFO 0's clock-gate enables (flow, estimate), hold met at a 0.05 ns margin (open) | 19, 1388a57 |
 | Top global route | no overflow | no overflow at layer adjustment 0, in 2 minutes (0.05: not converged after 190 iterations) | 19, 0c78fc9 |
-| Top at global route | setup within 0.1 ns, to start detailed routing | 285 endpoints missed by up to 1.891 ns before repair, about -0.6 ns after (open) | 19, 0c78fc9 |
+| Top at global route | setup within 0.1 ns, to start detailed routing | -1.61 ns and 721 slew misses at the stage's end, from nets routed round the column; repair had reached +0.003 ns before the last incremental route (open) | 19, 0c78fc9 |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the placed netlists | bench and `scripts/bus_latency.py` |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 30,258 cells | 15, f2a9f0d |
@@ -74,10 +74,11 @@ Open, each listed in `signoff/pending` where a check sees it:
   the glyph store, against about 770 horizontal tracks where cells stand.
   Fences, blockages and cut rows tried in run 19 broke placement or moved
   the congestion; taking every track (layer adjustment 0, 0c78fc9) made it
-  converge with no overflow. Setup at global route then misses by about
-  0.6 ns on paths from the source parser's beat registers, 3 mm through
-  about 25 buffers to router FIFO 0 and the register file, with no register
-  on the way (review row 27), so detailed routing was not started. The
+  converge with no overflow, but the nets that repair touched are then
+  routed round the full column (one net joins buffers 139 um apart with
+  0.464 pF), and setup ends at -1.61 ns, so detailed routing was not
+  started. The paths from the source parser's beat registers also run 3 mm
+  through about 25 buffers with no register on the way (review row 27). The
   top's detailed route, GDS, IR drop, DRC, LVS and sign-off, and flat timing
   on routed netlists, have not been run, and `signoff/pending` holds no top
   rows from a sign-off run, since none was made.
