@@ -104,10 +104,11 @@ Each was taken through placement in a scratch build and judged there.
 * On the post-tree database, a hard blockage over the column from 1,641 to
   1,870 um and legalisation. 3,955 cells moved out of the column, on
   average 215 um, and the placement's wire length rose by 22%.
-* The rows cut only from 1,641 to 1,870 um. Placement converged, but ended
+* The rows cut only from 1,641 to 1,870 um. Placement converged and ended
   at -0.563 ns of setup after its repair (FIFO 0's write pointer), against
-  0.000 ns without the cut. Its route was not judged, since the next item
-  came first.
+  0.000 ns without the cut, and the clock-tree stage met setup (+0.002 ns)
+  and hold. With every track taken (below), its global route had not
+  converged after 50 extra iterations and was stopped in the second round.
 
 Every track (0c78fc9)
 ---------------------
