@@ -10,7 +10,7 @@ Engine
 ------
 
 ``make final-engine`` and ``make abstract-engine`` took 40 minutes at eight
-threads. The engine's sign-off run gave the same figures as run 18 to the
+threads, synthesis of both levels included. The engine's sign-off run gave the same figures as run 18 to the
 last digit, and the record check passed:
 
 ::
@@ -45,12 +45,13 @@ Global route
 Global route at a layer adjustment of 0.05 (``grt_top.tcl``) ran 190 extra
 iterations in four rounds over 65 minutes without converging, and was
 stopped. A route of the same database with congestion allowed and ten
-iterations (the project's congestion map script, with the same adjustment)
+iterations (a copy of the project's congestion map script set to the same
+adjustment)
 left 345 gcell edges over capacity, 266 of them by one track and 79 by two
 to seven, and nearly all in one column: x = 1,640 to 1,860 um, y = 740 to
-1,080 um. That is where the
-band above the engines enters under the glyph store, whose west edge stands
-at 1,666 um. Under the glyph store the band is 245 um high.
+1,080 um. That is where the band above the engines enters under the glyph
+store, whose west edge stands at 1,666 um. Under the glyph store the band
+is 265 um high and holds 245 um of rows.
 
 The crossing was counted from the post-tree database, as nets whose pins lie
 on both sides of a vertical line and at least one pin below the glyph store:
@@ -63,8 +64,8 @@ on both sides of a vertical line and at least one pin below the glyph store:
 The figure at 1,900 um holds the 144 pass-through nets between engines 1
 and 2, which cross in the engine row. Against this stand about 770
 horizontal tracks across the band where cells stand (the router's capacity
-of 15 to 24 per gcell on met1 and met3 together). Of the 871 nets that
-spanned x = 1,662 um, 280 joined parts of one binner unit or one write-out
+of 11 to 24 per gcell on met1 and met3 together). Of the 871 nets that
+spanned x = 1,662 um, 282 joined parts of one binner unit or one write-out
 unit that the placer had spread across that line (the job unit 89, the walk
 unit 55, the build unit 44, the fetch unit 37, the write-out arbiter 57).
 Counted on the unbuffered netlist, the walk and build units share 248 nets,
@@ -85,13 +86,13 @@ Each was taken through placement in a scratch build and judged there.
   placement repair failed on more than 1,000 cells, whose repair buffers
   found no room next to the crowded fence.
 * The same fence as one rectangle under the two SRAMs (271,609 um2). The
-  placer takes the area of every placement blockage on the die (the five
-  soft blockages between SRAMs, 376,960 um2) off each region's free area,
-  so the region's target density came out negative and its cells
-  overflowed it 3.5 times.
+  placer counted 376,960 um2 of fixed area against each region, about the
+  area of the five soft blockages between SRAMs, so the region's target
+  density came out negative and its cells overflowed it 3.5 times.
 * A hard placement blockage over the empty area west of the glyph store
-  above a 110 um strip. Its area went off the tile buffers' fences in the
-  same way, and the placer stopped at its first iteration (GPL-0304).
+  above a 110 um strip. The fixed area counted against each tile buffer's
+  fence grew by about the blockage's area, and the placer stopped at its
+  first iteration (GPL-0304).
 * The rectangle fence again, with the gaps between tile buffers held by
   their fences instead of soft blockages. Placement converged, but the
   binner in a 170 um strip made the whole band east of the glyph store
@@ -151,7 +152,7 @@ The worst path runs from ``u_src_parser/beat_data[0]`` to the glyph
 arbiter. One of its nets (``net24365``) joins two buffers 139 um apart, at
 (1,738, 968) and (1,599, 979) um, in the crowded column, and carries
 0.464 pF, the load of about 2.5 mm of wire: with every track taken there,
-the incremental route sends the nets that repair touched round the column.
+the last incremental routes send such nets round the column.
 The fetch unit's worst path has a net of 0.395 pF in the same place. So the
 adjustment of 0 makes the route converge, but not the timing, and the cause
 stays the demand across the column. The flow's entry check for detailed
