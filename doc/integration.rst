@@ -20,9 +20,10 @@ The engines take the widest row that the die allows. They stand at R0 with
 core on each side, where the bus's port buffers sit. Each tile buffer is
 mirrored about the x axis (MX), so that port 0 faces its engine, and is
 centred under it. The north SRAMs stand at R0 with their top edges below a
-20 um channel, from west to east the glyph store (at the middle of the die),
-the bin lists and the primitive store. Origins are lower-left corners in um,
-on a die of 3,787.64 x 1,515.00 um, as read from the placed top.
+33.66 um channel: the glyph store over the channel between engines 0 and 1,
+and the bin lists and the primitive store east of the middle of the die.
+Origins are lower-left corners in um, on a die of 3,787.64 x 1,515.00 um,
+as read from the placed top (the north SRAMs from run 19).
 
 ==============================  ==================================  =================  ===========
 Instance                        Master                              Origin             Orientation
@@ -35,9 +36,9 @@ Instance                        Master                              Origin      
 ``u_tbuf1/u_sram/u_macro``      512x32 SRAM                         1081.00, 32.76     MX
 ``u_tbuf2/u_sram/u_macro``      512x32 SRAM                         2022.62, 32.76     MX
 ``u_tbuf3/u_sram/u_macro``      512x32 SRAM                         2964.24, 32.76     MX
-``u_glyph_store/u_macro``       1024x8 SRAM (455.3 x 446.46)        1666.12, 1037.84   R0
-``u_bin_lists/u_macro``         1024x8 SRAM                         2181.32, 1037.84   R0
-``u_prim_store/u_macro``        512x32 SRAM                         2696.52, 1067.76   R0
+``u_glyph_store/u_macro``       1024x8 SRAM (455.3 x 446.46)        724.50, 1024.04    R0
+``u_bin_lists/u_macro``         1024x8 SRAM                         2181.32, 1024.04   R0
+``u_prim_store/u_macro``        512x32 SRAM                         2696.52, 1053.96   R0
 ==============================  ==================================  =================  ===========
 
 The floorplan script finds every macro by query and places it from these
@@ -54,25 +55,25 @@ port 0 channel                              40.30        port 0 registers
 engine row                                  269.28       bus port buffers at both ends
 band above the engines                      265.16       router, glyph and write-out
                                                          arbiters, fetch and job units
-north SRAMs                                 446.46       59.90 um apart, list builder
-                                                         and tile walk to the west
+north SRAMs                                 446.46       bin lists and primitive store
+                                                         59.90 um apart, glyph store
+                                                         over engines 0 and 1
 north channel                               33.66        port 1 read registers
 ==========================================  ===========  =================================
 
 Each tile buffer's registers are fenced into the channels above and below
 it during global placement. The fence reaches half way into the gaps beside
-the buffer, and soft blockages keep other logic out of the gaps between
-SRAMs. Rows stop 5 um short of every macro. The end engines stand 30.36 um
+the buffer, and soft blockages keep other logic out of the gaps between the
+tile buffers and between the bin lists and the primitive store. Rows stop 5 um short of every macro. The end engines stand 30.36 um
 (west) and 30.88 um (east) from the die edges, so the row margins hold
 15.2 and 15.9 um of rows beside the engines' halos. The top has no routing
 layer over an engine or an SRAM, so nets cross the engine row only in the
 three channels and the two margins.
 
 The first 15 um of the band hold no rows, so that the engines' north pins
-meet the band's east-west wiring on free met1. About 800 nets cross the
-band where it passes under the glyph store, against about 770 horizontal
-tracks where cells stand, so the top's global route takes every track (no
-layer adjustment) and leaves the spare room to detailed routing.
+meet the band's east-west wiring on free met1. The top's global route takes
+every track (no layer adjustment), since the band under the north SRAMs is
+where most of the top's east-west nets pass.
 
 Partition pins
 --------------

@@ -492,19 +492,24 @@ Placement
   towards the engine, and each is centred under its engine.
 - The four engines sit at R0 with 40 um channels, centred on the die. The
   pass-through bus crosses this row through the engines.
-- The north SRAMs stand at R0 along the north channel, 60 um apart. The glyph
-  store is in the middle, so that the four engines are about equally far
-  from it. The bin lists and then the primitive store follow to its east,
-  so that the binner, which reads both, stays east of the glyph store.
-- The parser, registers and binner sit east of the glyph store, below and
-  beside the north SRAMs. The north pins stand east of the primitive store.
+- The north SRAMs stand at R0 along the north channel. The bin lists and the
+  primitive store stand 60 um apart east of the middle of the die, and the
+  binner, which reads both, beside and below them. The glyph store stands
+  over the channel between engines 0 and 1, and the area between it and the
+  bin lists stays open to the north edge. With the glyph store in the
+  middle, next to the bin lists, the three made one wall, and about 800
+  nets crossed the band under its west edge against about 770 tracks
+  (run 19).
+- The parser, registers and binner sit below and beside the bin lists and
+  the primitive store. The north pins stand east of the primitive store.
   The write-out arbiter sits at the east end of the engine row, and the tile
   and ``scan_out`` pins leave on the east edge above it.
 - Each tile buffer's registers are fenced into the channels above and below
   it, and no other logic enters them, because the top cannot route across
   the engine row. The fences serve global placement only.
-- Soft blockages keep logic out of the channels between SRAMs, and rows stop
-  5 um short of every macro.
+- Soft blockages keep logic out of the channels between the tile buffers
+  and between the bin lists and the primitive store, and rows stop 5 um
+  short of every macro.
 - The top's cells are placed at a density of 0.5 although its rows could
   hold them at half that, so that the logic gathers near the pins that it
   serves instead of spreading over every channel.

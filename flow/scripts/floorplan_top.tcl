@@ -56,14 +56,17 @@ for { set i 0 } { $i < 4 } { incr i } {
 }
 
 # NORTH SRAMS
-# The glyph store sits at the middle of the die, so that the four engines
-# reach it over about equal distances. The bin lists and the primitive store
-# follow to its east, where the binner and the north pins are, so that the
-# binner does not straddle the glyph store. All three top edges lie on the
-# 6.9 um pitch.
+# The bin lists and the primitive store stand east of the middle of the die,
+# 60 um apart, where the binner and the north pins are. The glyph store
+# stands over the channel between engines 0 and 1. At the middle, beside the
+# bin lists, it made one wall with them, and about 800 nets crossed the band
+# under its west edge, where global route overflowed (run 19). The area
+# between the glyph store and the bin lists is left open to the north edge.
+# All three top edges lie on the 6.9 um pitch.
 set north_gap 60.0
-set glyph_x [expr { round(($die_width - $small_width) / 2 / $site_width) * $site_width }]
-set bin_x [expr { round(($glyph_x + $small_width + $north_gap) / $site_width) * $site_width }]
+set middle_x [expr { round(($die_width - $small_width) / 2 / $site_width) * $site_width }]
+set bin_x [expr { round(($middle_x + $small_width + $north_gap) / $site_width) * $site_width }]
+set glyph_x [expr { round(($engine_x0 + $engine_width + $engine_channel / 2 - $small_width / 2) / $site_width) * $site_width }]
 set prim_x [expr { round(($bin_x + $small_width + $north_gap) / $site_width) * $site_width }]
 place_macro -macro_name $glyph_store -location [list $glyph_x [expr { $north_sram_top - $small_height }]] -orientation R0 -exact
 place_macro -macro_name $bin_lists -location [list $bin_x [expr { $north_sram_top - $small_height }]] -orientation R0 -exact
@@ -90,7 +93,8 @@ puts [format "UTILIZATION top cells %.0f and SRAMs %.0f um2 over core less engin
 
 # KEEP-OUTS AND TAPS
 # Rows stop 5 um short of every macro. Soft blockages keep the placer's
-# logic out of the channels between SRAMs, whose mouths global routing needs.
+# logic out of the channels between the tile buffers and between the bin
+# lists and the primitive store, whose mouths global routing needs.
 set halo 5.0
 set halo_dbu [expr { round($halo * [$block getDbUnitsPerMicron]) }]
 foreach inst [$block getInsts] {
@@ -117,7 +121,7 @@ puts "FLOORPLAN $removed rows removed above the engine row"
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
 
 set channel_count 0
-foreach row [list $tile_buffers [list $prim_store $glyph_store $bin_lists]] {
+foreach row [list $tile_buffers [list $prim_store $bin_lists]] {
   set boxes {}
   foreach name $row {
     lappend boxes [[$block findInst $name] getBBox]

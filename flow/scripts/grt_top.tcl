@@ -8,6 +8,16 @@ file mkdir $reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(PROJECT_DIR)/flow/scripts/grt_mvc_top.tcl
 
+# CLOCK RULES
+# Repair's incremental route stopped on a clock net of the router's FIFOs
+# with a heap underflow in the maze router (GRT-0183), which the tree's
+# non-default rules cause, so the clock nets route with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
