@@ -255,3 +255,14 @@ figure, are estimates.
      - engine 0
      - top 45.8% at the floorplan
      - engine SIGNOFF PASS again; top global route converges at adjustment 0 with detours round one column; detailed route not started on setup (estimate)
+   * - `20 <20_top_glyph_store_west.rst>`_
+     - d093b0e
+     - top
+     - detailed route (stopped)
+     - -0.02 (end of global route)
+     - -0.1
+     - +0.05
+     - none at global route
+     - 31,107 after eight iterations (stopped)
+     - 45.8% at the floorplan
+     - glyph store over engines 0 and 1; global route converges with timing; detailed route not finished (estimate)

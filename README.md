@@ -12,30 +12,30 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of run 19, built at 1388a57: tile buffers
+The picture is the placed top of run 20, built at d093b0e: tile buffers
 along the south edge, the four engines above them, the band of top logic
-above the engines, and the glyph store, bin lists and primitive store along
-the north edge. About 800 nets cross the band where it enters under the
-glyph store, which is where global route overflowed until the top took
-every routing track (0c78fc9), and where nets are still sent round.
+above the engines, and along the north edge the glyph store (over engines 0
+and 1), the bin lists and the primitive store, with the binner in the open
+area between them.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off**: the engine signs
-off (SIGNOFF PASS), and the top's global route now converges, but only by
-sending nets round one crowded column, and setup then misses by 1.61 ns,
-so the top has not been routed.
+off (SIGNOFF PASS), and the top's global route now converges with setup
+at -0.02 ns, but its detailed route was stopped with 31,107 violations after
+eight iterations, so the top has no GDS and no sign-off run.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
 | Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.583 ns at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95 | 18 and 19, 731a0f7 and 1388a57 |
 | Engine slew and capacitance | Liberty's limits | none over either | 18 and 19, 731a0f7 and 1388a57 |
-| Top after the clock tree | setup and hold met | setup -0.392 ns at ss on router FIFO 0's clock-gate enables (flow, estimate), hold met at a 0.05 ns margin (open) | 19, 1388a57 |
-| Top global route | no overflow | no overflow at layer adjustment 0, in 2 minutes (0.05: not converged after 190 iterations) | 19, 0c78fc9 |
-| Top at global route | setup within 0.1 ns, to start detailed routing | -1.61 ns and 721 slew misses at the stage's end, from nets routed round the column; repair had reached +0.003 ns before the last incremental route (open) | 19, 0c78fc9 |
+| Top after the clock tree | setup and hold met | setup -0.025 ns at ss (flow, estimate), hold met at a 0.05 ns margin | 20, d093b0e |
+| Top global route | no overflow | no overflow at layer adjustment 0, in 39 s | 20, d093b0e |
+| Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.02 ns, hold +0.05 ns (estimate) | 20, d093b0e |
+| Top detailed route | no violation | 31,107 after eight iterations, stopped (open) | 20, d093b0e |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the placed netlists | bench and `scripts/bus_latency.py` |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 30,258 cells | 15, f2a9f0d |
@@ -69,19 +69,19 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The top is not routed. Its global route did not converge in runs 13 to
-  19: about 800 nets cross the band above the engines where it enters under
-  the glyph store, against about 770 horizontal tracks where cells stand.
-  Fences, blockages and cut rows tried in run 19 broke placement or moved
-  the congestion; taking every track (layer adjustment 0, 0c78fc9) made it
-  converge with no overflow, but the nets that repair touched are then
-  routed round the full column (one net joins buffers 139 um apart with
-  0.464 pF), and setup ends at -1.61 ns, so detailed routing was not
-  started. The paths from the source parser's beat registers also run 3 mm
-  through about 25 buffers with no register on the way (review row 27). The
-  top's detailed route, GDS, IR drop, DRC, LVS and sign-off, and flat timing
-  on routed netlists, have not been run, and `signoff/pending` holds no top
-  rows from a sign-off run, since none was made.
+- The top is not routed. Its global route overflowed in runs 13 to 19
+  where the band above the engines entered under the wall of the three
+  north SRAMs. With the glyph store moved over engines 0 and 1 (run 20,
+  d093b0e) the global route converges and ends at -0.02 ns of setup, but
+  its detailed route, with every met1 and met2 track given to the global
+  route, still had 31,107 violations (mostly met1 shorts) after eight
+  iterations and was stopped. A larger met1 and met2 adjustment is next.
+  The top's GDS, IR drop, DRC, LVS and sign-off, and flat timing on routed
+  netlists, have not been run, and `signoff/pending` holds no top rows from
+  a sign-off run, since none was made. The engine port budgets were derived
+  with the glyph store in the middle and were not derived again.
+- The source parser's beat paths run 3 mm through about 25 buffers with no
+  register on the way (review row 27).
 - The second review (`doc/design_review.rst`, rows 21 to 26) found that
   engine 0's reset and its `out_avail` to `out_start` path cross the die in
   one cycle. A reset register per engine is on main (4b46543), tested on
