@@ -71,7 +71,7 @@ Detailed route (stopped)
 ------------------------
 
 The flow's routing stage (``route.tcl``) was started on this database and
-stopped after eight iterations in 83 minutes, when the session's time for
+stopped in its ninth iteration after about 100 minutes, when the session's time for
 runs ran out. The violations fell steadily but slowly, mostly shorts on
 met1 and met2:
 

@@ -260,7 +260,7 @@ figure, are estimates.
      - top
      - detailed route (stopped)
      - -0.02 (end of global route)
-     - -0.1
+     - n/a
      - +0.05
      - none at global route
      - 31,107 after eight iterations (stopped)
