@@ -23,7 +23,7 @@ centred under it. The north SRAMs stand at R0 with their top edges below a
 33.66 um channel: the glyph store over the channel between engines 0 and 1,
 and the bin lists and the primitive store east of the middle of the die.
 Origins are lower-left corners in um, on a die of 3,787.64 x 1,515.00 um,
-as read from the placed top (the north SRAMs from run 19).
+as read from the placed top (the north SRAMs from run 20).
 
 ==============================  ==================================  =================  ===========
 Instance                        Master                              Origin             Orientation

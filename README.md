@@ -38,7 +38,7 @@ eight iterations, so the top has no GDS and no sign-off run.
 | Top detailed route | no violation | 31,107 after eight iterations, stopped (open) | 20, d093b0e |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the placed netlists | bench and `scripts/bus_latency.py` |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
-| Top size, own logic | about 15,000 cells (at most 45,000) | 30,258 cells | 15, f2a9f0d |
+| Top size, own logic | about 15,000 cells (at most 45,000) | 30,268 cells | 19, 1388a57 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
 | Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% | 15, f2a9f0d |
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
