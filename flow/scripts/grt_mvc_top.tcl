@@ -2,10 +2,16 @@
 # macros' pin fields stayed one track over after 50 iterations and the router
 # did not converge. At 0.05 run 19's placement did not converge in 190
 # iterations, since about 800 nets crossed the band under the north SRAMs'
-# wall. With every track taken it converges, and with the glyph store moved
-# (run 20) also with timing, but detailed routing then had met1 and met2
-# shorts left, so met1 and met2 are likely to need some adjustment again.
-set_global_routing_layer_adjustment met1-met4 0.0
+# wall. With every track taken run 20 converged with timing, but its detailed
+# route was left with met1 and met2 shorts where the router FIFOs and the job
+# queues stand west of the bin lists. With the cells padded (run 21), 0.3,
+# 0.2 and 0.05 on met1 to met3 still overflowed there (337 edges after 50
+# iterations), while 0.15 on met1 and 0.1 on met2, which the cells' pins and
+# rails crowd, converged with met3 and met4 left whole.
+set_global_routing_layer_adjustment met1 0.15
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # On global-route parasitics every repaired net is routed again over the
 # whole die's grid, and repair_design had not finished its first pass after

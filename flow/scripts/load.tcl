@@ -50,4 +50,13 @@ proc load_design { input } {
 
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+
+  # The top's cells keep one site free on either side in every
+  # legalisation. Run 20's detailed route left its shorts where global
+  # placement had packed the router FIFOs and the job queues to 0.80 of the
+  # rows in 50 um squares, far over the target of 0.5; with the padding the
+  # densest square holds 0.68 (run 21).
+  if { $design eq "mvc_top" } {
+    set_placement_padding -global -left 1 -right 1
+  }
 }

@@ -78,9 +78,11 @@ if { $design eq "mvc_top" } {
   # margin of the die, and the routability mode then doubled the cells'
   # size on a congestion estimate that does not see the macros. At 0.5 the
   # logic stays near the pins that it serves.
+  # Global placement pads each cell by one site on either side as well, so
+  # that it spreads the clusters that detailed placement then keeps apart.
   set density [expr { max($density, 0.5) }]
   puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
-  global_placement -density $density -timing_driven
+  global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
 } else {
   puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
   global_placement -density $density -timing_driven -routability_driven
