@@ -20,7 +20,8 @@ on the typical SRAM view) and the utilization of both levels (51.6% and 45.8%
 at the floorplan) held.
 
 Row 27 comes from the timing of run 19's global route, read at
-ss_100C_1v60 on the global route's parasitics with the tree built.
+ss_100C_1v60 on the global route's parasitics with the tree built. Row 28
+comes from the detailed routes of run 21.
 
 A high finding breaks the output or the rate in ordinary operation, a medium
 one in a particular case or configuration, and a low one costs margin or
@@ -54,8 +55,11 @@ The statuses come from these runs:
   estimates) for rows 21 to 23 and 25, and a hand calculation on its met5
   straps for row 24.
 
-The top has not been routed, so its gate-level runs and sign-off timing have
-not been run, and the ECO bench has not been run.
+- The whole sign-off run of the top on the capped route of run 21
+  (SIGNOFF FAIL): its gate-level runs, bench, coverage, mutants, IR and
+  power pass; routing, DRC, LVS, antenna, slack, clocks, electrical,
+  structure, equiv and rtl fail, each listed in signoff/pending. The ECO
+  bench has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +350,8 @@ not been run, and the ECO bench has not been run.
        named as the supply sources of the top's sign-off run (3b312ba,
        ``make power-sources``).
      - the top's sign-off IR check with those sources
-     - made, not yet measured
+     - made; the top's IR check passes (run 21, 2 of 2 items, an estimate
+       on the SRAMs' typical-only views)
    * - 25
      - The top's four lockup latches stand 2.6 to 4.0 mm from engine 0's
        ``scan_in`` pins, near the north edge, instead of beside them. The
@@ -364,7 +369,9 @@ not been run, and the ECO bench has not been run.
        40 ns.
      - the top's placement timing, shift-mode timing at sign-off, scan shift
        simulation
-     - made, not yet measured at sign-off
+     - made; at sign-off (run 21) the latches' clock net is unbuffered
+       (848.59 ps of slew at tt) and the scan paths into engine 0 miss by
+       up to 12.791 ns at ss, so open
    * - 26
      - The plan places the binner east of the glyph store, the write-out
        arbiter at the east end and each router FIFO above its engine, but only
@@ -401,3 +408,17 @@ not been run, and the ECO bench has not been run.
        mutants again.
      - the top's global-route timing, workload run
      - open
+   * - 28
+     - The job queues' parked and skid words and the router FIFOs sit
+       packed west of the bin lists (x = 1,800 to 2,100 um, y = 780 to
+       900 um), above engines 1 and 2. Padded by one site (run 21), the
+       densest 50 um square still holds 0.68 of the rows; an unlimited
+       detailed route came down to 489 violations in 17 iterations and
+       then stalled there, and the capped route leaves 6,489.
+     - high
+     - Not made yet. Each router FIFO placed above its own engine (row
+       26), which takes three of its four output buses out of that area,
+       and the job queues spread by a lower local density or a fence.
+     - the top's detailed route, sign-off routing, DRC and LVS
+     - open
+

@@ -266,3 +266,14 @@ figure, are estimates.
      - 31,107 after eight iterations (stopped)
      - 45.8% at the floorplan
      - glyph store over engines 0 and 1; global route converges with timing; detailed route not finished (estimate)
+   * - `21 <21_top_padding.rst>`_
+     - c520977, 82d5ca4
+     - top
+     - GDS and whole sign-off run (SIGNOFF FAIL)
+     - -12.791 at ss (sign-off, lockup-latch scan paths); -0.660 in the flow's mode
+     - -16.71 (flow)
+     - +0.009 (sign-off)
+     - none at global route
+     - 6,489 after the capped route; 594 at the deck
+     - 52.0% routed (flow's count)
+     - cells padded one site; route held to nine iterations; eco stopped; sign-off: 19 passed, 11 failed, goals open (estimate)

@@ -12,41 +12,49 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of run 20, built at d093b0e: tile buffers
+The picture is the placed top of run 21, built at c520977: tile buffers
 along the south edge, the four engines above them, the band of top logic
 above the engines, and along the north edge the glyph store (over engines 0
 and 1), the bin lists and the primitive store, with the binner in the open
 area between them.
+
+![Routed top level](runs/mvc_top_route.png)
+
+The routed top of run 21 (82d5ca4), with met3 and met4 over the cells; its
+route was held to nine iterations and still has violations.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off**: the engine signs
-off (SIGNOFF PASS), and the top's global route now converges with setup
-at -0.02 ns, but its detailed route was stopped with 31,107 violations after
-eight iterations, so the top has no GDS and no sign-off run.
+off (SIGNOFF PASS). The top now reaches GDS and a whole sign-off run (run 21,
+82d5ca4), which fails: its route, held to nine iterations, leaves 6,489
+violations in the job queues' area, and the scan paths into engine 0 miss
+setup by 12.8 ns at ss behind unbuffered lockup latches.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
 | Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.583 ns at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95 | 18 and 19, 731a0f7 and 1388a57 |
 | Engine slew and capacitance | Liberty's limits | none over either | 18 and 19, 731a0f7 and 1388a57 |
-| Top after the clock tree | setup and hold met | setup -0.025 ns at ss (flow, estimate), hold met at a 0.05 ns margin | 20, d093b0e |
-| Top global route | no overflow | no overflow at layer adjustment 0, in 39 s | 20, d093b0e |
-| Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.02 ns, hold +0.05 ns (estimate) | 20, d093b0e |
-| Top detailed route | no violation | 31,107 after eight iterations, stopped (open) | 20, d093b0e |
+| Top after the clock tree | setup and hold met | setup -0.016 ns at ss (flow, estimate), hold met at a 0.05 ns margin | 21, c520977 |
+| Top global route | no overflow | no overflow at 0.15, 0.1, 0 and 0 on met1 to met4 | 21, c520977 |
+| Top at global route | setup within 0.1 ns, to start detailed routing | setup +0.01 ns, hold +0.05 ns (estimate) | 21, c520977 |
+| Top detailed route | no violation | 6,489 after the capped route (open); 489 after 17 unlimited iterations, stopped | 21, 82d5ca4 and c520977 |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup -12.791 ns (lockup-latch scan paths into engine 0), hold +0.009 ns; flow's mode: setup -0.660 ns (open, estimates) | 21, 82d5ca4 |
+| Top power | none stated | 217.37 mW on the workload (sign-off, estimate) | 21, 82d5ca4 |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the placed netlists | bench and `scripts/bus_latency.py` |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 30,268 cells | 19, 1388a57 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% | 15, f2a9f0d |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.0% routed with taps (flow's count) | 15, f2a9f0d; 21, 82d5ca4 |
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
 | Scan | four chains per level | four per level, 633 flops per engine chain; engine chains flushed on the routed netlist | 16, f2a9f0d |
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
-| Static IR drop | 2.0% top, 1.0% engine | engine 0.008% with ideal supplies on its met4 pins; top not run | 19, 1388a57 |
-| DRC and LVS | clean | engine clean; top not routed | 19, 1388a57 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: not routed, not run | 19, 1388a57 |
+| Static IR drop | 2.0% top, 1.0% engine | engine 0.008% with ideal supplies on its met4 pins; top passes with the strap-end feeds (estimate) | 19, 1388a57; 21, 82d5ca4 |
+| DRC and LVS | clean | engine clean; top 594 deck violations and 107 LVS shorts (open) | 19, 1388a57; 21, 82d5ca4 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: SIGNOFF FAIL, 19 checks passed, 11 failed, goals open | 19, 1388a57; 21, 82d5ca4 |
 
 ## What is closed and what is open
 
@@ -69,17 +77,23 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The top is not routed. Its global route overflowed in runs 13 to 19
-  where the band above the engines entered under the wall of the three
-  north SRAMs. With the glyph store moved over engines 0 and 1 (run 20,
-  d093b0e) the global route converges and ends at -0.02 ns of setup, but
-  its detailed route, with every met1 and met2 track given to the global
-  route, still had 31,107 violations (mostly met1 shorts) after eight
-  iterations and was stopped. A larger met1 and met2 adjustment is next.
-  The top's GDS, IR drop, DRC, LVS and sign-off, and flat timing on routed
-  netlists, have not been run, and `signoff/pending` holds no top rows from
-  a sign-off run, since none was made. The engine port budgets were derived
-  with the glyph store in the middle and were not derived again.
+- The top is routed but not clean (run 21). With its cells padded by a site
+  (c520977) the global route converges at +0.01 ns of setup, and the
+  detailed route falls from 66,555 violations to 489 in 17 iterations but
+  stalls in the job queues' area west of the bin lists (review row 28).
+  The route is held to nine iterations (82d5ca4) so that the top reaches
+  GDS: its sign-off run fails routing, DRC, LVS and antenna on the 6,489
+  violations left, slack and clocks on the unbuffered lockup latches before
+  engine 0 (review row 25), electrical (772 slew pins) because the ECO
+  stage was stopped, structure and equiv on the unlisted lockup latches and
+  tied outputs, and rtl on 1,245 registers that it reports as differing
+  from the RTL, not yet diagnosed. Each is a row in `signoff/pending`. The
+  top of run 21 was built in a scratch folder by the stage scripts, and the
+  engine was not built again after the script changes of c520977 and
+  82d5ca4, which touch only the top's branches; the flat-timing and
+  clock-tree checks have not been run on the routed top. The engine port
+  budgets were derived with the glyph store in the middle and were not
+  derived again.
 - The source parser's beat paths run 3 mm through about 25 buffers with no
   register on the way (review row 27).
 - The second review (`doc/design_review.rst`, rows 21 to 26) found that
