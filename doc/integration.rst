@@ -72,8 +72,12 @@ three channels and the two margins.
 
 The first 15 um of the band hold no rows, so that the engines' north pins
 meet the band's east-west wiring on free met1. The top's global route takes
-every track (no layer adjustment), since the band under the north SRAMs is
-where most of the top's east-west nets pass.
+every track of met3 and met4 and holds back 0.15 of met1 and 0.1 of met2,
+which cell pins and rails crowd (run 21), since the band under the north
+SRAMs is where most of the top's east-west nets pass. The top's cells keep
+one site free on either side in placement and in every legalisation, and
+its detailed route is held to nine iterations and one antenna round of
+three (run 21); what that leaves is a sign-off miss.
 
 Partition pins
 --------------
