@@ -77,7 +77,7 @@ which cell pins and rails crowd (run 21), since the band under the north
 SRAMs is where most of the top's east-west nets pass. The top's cells keep
 one site free on either side in placement and in every legalisation, and
 its detailed route is held to nine iterations and one antenna round of
-three (run 21); what that leaves is a sign-off miss.
+four (run 21); what that leaves is a sign-off miss.
 
 Partition pins
 --------------

@@ -109,9 +109,10 @@ Capped route, final stage, GDS and sign-off
 -------------------------------------------
 
 Commit 82d5ca4 holds the top's route to iterations 0 to 8 and its antenna
-round to three iterations. The stage was run again on the same global-route
+round to iterations 0 to 3 (its message says eight and three, counting the
+limit that the router is given). The stage was run again on the same global-route
 database at eight threads; its first nine iterations repeated the counts
-above. Antenna repair then placed 1,240 diodes, and the three iterations
+above. Antenna repair then placed 1,240 diodes, and the four iterations
 after it left 6,489 violations and 24 antenna nets:
 
 ::

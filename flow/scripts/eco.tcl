@@ -143,8 +143,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 if { $changed_insts > 0 } {
   set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -verbose 1]
   # The top's routed database still has violations (route.tcl), and the
-  # router would work on all of them again, so its rounds stop after three
-  # iterations, with one antenna round.
+  # router would work on all of them again, so its rounds stop after
+  # iteration 3 (four iterations), with one antenna round.
   set antenna_rounds 3
   if { $design eq "mvc_top" } {
     lappend route_args -droute_end_iter 3

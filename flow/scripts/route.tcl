@@ -16,8 +16,8 @@ if { $setup_wns < -0.1 } {
 # DETAILED ROUTE
 set_routing_layers -signal met1-met4 -clock met3-met4
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
-# The top's route is held to eight iterations, and each antenna round to
-# three. Run 21's route took 17 iterations and two hours to come down to
+# The top's route stops after iteration 8 (nine iterations), and its one
+# antenna round after iteration 3 (four). Run 21's route took 17 iterations and two hours to come down to
 # 489 violations, nearly all in the job queues west of the bin lists, and
 # its iterations then took ten minutes each for a few per cent. What is
 # left stays in the database as misses of sign-off's routing and DRC
