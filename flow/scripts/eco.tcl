@@ -142,18 +142,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # even an idle detailed route of the engine takes about 90 s.
 if { $changed_insts > 0 } {
   set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -verbose 1]
-  # The top's routed database still has violations (route.tcl), and the
-  # router would work on all of them again, so its rounds stop after
-  # iteration 3 (four iterations), with one antenna round.
-  set antenna_rounds 3
-  if { $design eq "mvc_top" } {
-    lappend route_args -droute_end_iter 3
-    set antenna_rounds 1
-  }
-  detailed_route {*}$route_args
+  # The top's routed database still has violations, and the router would
+  # work on all of them again, so each round takes the level's limit from
+  # load.tcl.
+  detailed_route {*}$route_args {*}$round_route_args
   for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
     repair_antennas sky130_fd_sc_hd__diode_2
-    detailed_route {*}$route_args
+    detailed_route {*}$route_args {*}$round_route_args
   }
 }
 check_antennas -report_file $reports/eco_antennas.rpt

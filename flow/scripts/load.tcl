@@ -8,6 +8,24 @@ set engine_view_dir $build_dir/mvc_engine/views
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set sdc_file $::env(SDC_FILE)
 
+# DETAILED ROUTING LIMITS
+# The engine's routes run until they are clean, with up to three antenna
+# rounds. The top's first route stops after iteration 8 (nine iterations),
+# and each later round, of antenna repair or of the ECO, after iteration 3
+# (four), with one antenna round. Run 21's unlimited route took 17
+# iterations and two hours to come down to 489 violations, nearly all in
+# the job queues west of the bin lists, at ten minutes an iteration for a
+# few per cent. What is left stays in the database as misses of sign-off's
+# routing and DRC checks, to be mended by a placement change.
+set first_route_args {}
+set round_route_args {}
+set antenna_rounds 3
+if { $design eq "mvc_top" } {
+  set first_route_args [list -droute_end_iter 8]
+  set round_route_args [list -droute_end_iter 3]
+  set antenna_rounds 1
+}
+
 proc load_design { input } {
   global design platform_dir cell_lib_dir sram_view_dir engine_view_dir srams sdc_file
 

@@ -16,27 +16,14 @@ if { $setup_wns < -0.1 } {
 # DETAILED ROUTE
 set_routing_layers -signal met1-met4 -clock met3-met4
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
-# The top's route stops after iteration 8 (nine iterations), and its one
-# antenna round after iteration 3 (four). Run 21's route took 17 iterations and two hours to come down to
-# 489 violations, nearly all in the job queues west of the bin lists, and
-# its iterations then took ten minutes each for a few per cent. What is
-# left stays in the database as misses of sign-off's routing and DRC
-# checks, to be mended by a placement change.
-set antenna_rounds 3
-set first_args {}
-set antenna_args {}
-if { $design eq "mvc_top" } {
-  set first_args [list -droute_end_iter 8]
-  set antenna_rounds 1
-  set antenna_args [list -droute_end_iter 3]
-}
-detailed_route {*}$route_args {*}$first_args
+# The level's iteration limits and antenna rounds are set in load.tcl.
+detailed_route {*}$route_args {*}$first_route_args
 
 # ANTENNAS
 # Diodes added now need another detailed route.
 for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
   repair_antennas sky130_fd_sc_hd__diode_2
-  detailed_route {*}$route_args {*}$antenna_args
+  detailed_route {*}$route_args {*}$round_route_args
 }
 check_antennas -report_file $reports/route_antennas.rpt
 
