@@ -35,11 +35,25 @@ gds = "build/mvc_engine/6_final.gds"
 lib = { slow = "build/mvc_engine/views/mvc_engine_slow.lib", typical = "build/mvc_engine/views/mvc_engine_typical.lib", fast = "build/mvc_engine/views/mvc_engine_fast.lib" }
 
 # SCAN
+# The top's own segment of each chain is stitched in between scan_in and
+# engine 0, so engine 0's scan_in pins are driven from the segment's lockup
+# latch instead of the port. With scan_en low the engine's scan muxes ignore
+# them, so they are held for the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where each chain leaves the top's segment for engine 0, open only while the clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["fetch_data[29]", "fetch_data[30]", "fetch_data[31]"]
+reason = "bits 31 to 29 of the fetch request word are reserved and sent as zero"
 
 # RESET
 [[crossing]]
