@@ -53,29 +53,29 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set pixel_in [get_ports -filter "direction == input" pix_*]
 set_input_delay {*}$outside -max 4.0 $pixel_in
 set_input_delay {*}$outside -min 0.0 $pixel_in
-set_output_delay {*}$outside -max 7.0 [get_ports pix_ready]
+set_output_delay {*}$outside -max 8.5 [get_ports pix_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports pix_ready]
 
 # JOBS
 set job_in [get_ports -filter "direction == input" job_*]
 set job_out [get_ports -filter "direction == output" job_*]
-set_input_delay {*}$outside -max 4.0 $job_in
+set_input_delay {*}$outside -max 6.0 $job_in
 set_input_delay {*}$outside -min 0.0 $job_in
-set_output_delay {*}$outside -max 7.0 $job_out
+set_output_delay {*}$outside -max 9.0 $job_out
 set_output_delay {*}$outside -min 0.0 $job_out
 
 # GLYPH READS
 set glyph_in [get_ports -filter "direction == input" gs_*]
 set glyph_out [get_ports -filter "direction == output" gs_*]
-set_input_delay {*}$outside -max 4.0 $glyph_in
+set_input_delay {*}$outside -max 6.0 $glyph_in
 set_input_delay {*}$outside -min 0.0 $glyph_in
-set_output_delay {*}$outside -max 7.0 $glyph_out
+set_output_delay {*}$outside -max 7.5 $glyph_out
 set_output_delay {*}$outside -min 0.0 $glyph_out
 
 # TILE BUFFER
 set tile_buffer_in [get_ports -filter "direction == input" tb_*]
 set tile_buffer_out [get_ports -filter "direction == output" tb_*]
-set_input_delay {*}$outside -max 3.0 $tile_buffer_in
+set_input_delay {*}$outside -max 3.5 $tile_buffer_in
 set_input_delay {*}$outside -min 0.0 $tile_buffer_in
 set_output_delay {*}$outside -max 4.0 $tile_buffer_out
 set_output_delay {*}$outside -min 0.0 $tile_buffer_out
@@ -89,7 +89,7 @@ set_output_delay {*}$outside -max 9.0 $tile_out
 set_output_delay {*}$outside -min 0.0 $tile_out
 
 # STATUS
-set_output_delay {*}$outside -max 7.0 [get_ports stat_*]
+set_output_delay {*}$outside -max 7.5 [get_ports stat_*]
 set_output_delay {*}$outside -min 0.0 [get_ports stat_*]
 
 # PASS-THROUGH BUS
@@ -105,10 +105,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports {bus_out_data* bus_out_side*}]
 # Scan budgets are shares of the mode's period. The lockup latch at the end of
 # each chain launches scan_out on the falling edge, so scan_in, which comes
 # from the neighbour's latch, arrives late in the cycle (65%) and scan_out
-# leaves 35% outside. scan_en crosses the top from its north pin (50%).
+# leaves 35% outside. scan_en crosses the top from its north pin (60%).
+# The flow times shift paths at the functional period, where the engine's
+# own scan_en tree does not fit in 40% of 12.5 ns, and repair_timing
+# chasing it crashed (signal 11), so the flow keeps the earlier 50%.
+set scan_en_share [expr { $mode eq "flow" ? 0.50 : 0.60 }]
 set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.35 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_en]
+set_input_delay {*}$outside -max [expr {$scan_en_share * $period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

@@ -52,13 +52,23 @@ name = "rst_n"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["pix_*", "job_*", "gs_*"]
+name = "pix_*"
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 7.0]
+output_ns = [0.0, 8.5]
+
+[[timing.port]]
+name = "job_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "gs_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = "tb_*"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 3.5]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
@@ -68,7 +78,7 @@ output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "stat_*"
-output_ns = [0.0, 7.0]
+output_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = "bus_in_*"
@@ -88,4 +98,4 @@ output_pct = [0.0, 35.0]
 
 [[timing.port]]
 name = "scan_en"
-input_pct = [0.0, 50.0]
+input_pct = [0.0, 60.0]
