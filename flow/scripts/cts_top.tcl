@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 # balances it as a whole, which clocked the engines' registers 1.5 ns before
 # the top's. SRAM and engine clock pins leave the net here and are hung on
 # the register tree by hand once it is built.
+# The builder takes no latch enable as a sink, so the scan lockup latches
+# were left on the pin's own net, 3 mm long (849 ps of slew in run 21). They
+# are hung on the register tree in the same way.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -14,6 +17,8 @@ foreach inst [$block getInsts] {
     set pins {clk0 clk1}
   } elseif { $master eq "mvc_engine" } {
     set pins {clk_core}
+  } elseif { [string match scan_lockup_* [$inst getName]] } {
+    set pins {GATE_N}
   } else {
     continue
   }
@@ -165,8 +170,8 @@ while { $removed } {
 estimate_parasitics -placement
 
 # MACROS
-# An SRAM pin should see the registers' mean arrival, an engine pin that
-# arrival less the insertion delay of the engine's slow view.
+# An SRAM or latch pin should see the registers' mean arrival, an engine
+# pin that arrival less the insertion delay of the engine's slow view.
 set mean [mean [lmap item [register_arrivals] { lindex $item 1 }]]
 set view [read [open $engine_view_dir/mvc_engine_slow.lib]]
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> engine_insertion
