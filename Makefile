@@ -61,7 +61,7 @@ $(ENGINE)/synth.key: FORCE
 	$(call content_key,$@,$(ENGINE_RTL) $(ENGINE_SDC) $(PROJECT_DIR)/flow/engine/config.mk $(PROJECT_DIR)/flow/common.mk)
 
 $(TOP)/synth.key: $(SRAM_LIBS) FORCE
-	$(call content_key,$@,$(TOP_RTL) $(TOP_SDC) $(SRAM_LIBS) $(PROJECT_DIR)/flow/top/config.mk $(PROJECT_DIR)/flow/common.mk)
+	$(call content_key,$@,$(TOP_RTL) $(TOP_SDC) $(SRAM_LIBS) $(PROJECT_DIR)/flow/top/config.mk $(PROJECT_DIR)/flow/common.mk $(SCRIPTS)/synth_arrays.tcl)
 
 # The black-box engines keep their parameters in the top netlist, which the
 # OpenROAD reader does not accept, so they are dropped from the copy.

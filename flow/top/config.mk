@@ -17,6 +17,7 @@ export SYNTH_BLACKBOXES = mvc_engine
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_arrays.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # CORNERS
