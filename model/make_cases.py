@@ -419,7 +419,7 @@ def write_case(folder, beats, frame):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=list(CASES), help="cases to write (default: all)")
-    parser.add_argument("--blend", choices=sorted(model.BLENDS), default="frozen")
+    parser.add_argument("--blend", choices=sorted(model.BLENDS), default=model.BLEND)
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
     arguments = parser.parse_args()
 

@@ -67,6 +67,10 @@ def blend_rounded(a, s, d):
 
 BLENDS = {"frozen": blend, "rounded": blend_rounded}
 
+# The ECO patch sets this to "rounded". The generated cases, the RTL sweep of
+# the blend check and both command lines follow it.
+BLEND = "frozen"
+
 
 def flag_names(status):
     return " ".join(name for bit, name in FLAG_NAMES if status & bit) or "none"
@@ -332,7 +336,7 @@ def compose_tile(tile, fetched, overlays, background, glyphs, blend_function):
 
 
 # FRAME
-def run_frame(beats, blend_function=blend):
+def run_frame(beats, blend_function=BLENDS[BLEND]):
     configuration = read_configuration(beats)
     primitives = read_primitives(configuration)
     lists, status = bin_frame(primitives)
@@ -406,7 +410,7 @@ def summary(frame):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config", help="configuration beats, one 64-bit word in hex a line")
-    parser.add_argument("--blend", choices=sorted(BLENDS), default="frozen")
+    parser.add_argument("--blend", choices=sorted(BLENDS), default=BLEND)
     parser.add_argument("--tile", type=int, action="append", default=[], help="print the beats of this tile")
     parser.add_argument("--requests", action="store_true", help="print every fetch request word")
     arguments = parser.parse_args()
