@@ -366,6 +366,39 @@ checks: $(addprefix check-,$(CHECKS))
 	echo "checks: $$passed of $(words $(CHECKS)) passed, logs in $(CHECK_DIR)"; \
 	[ $$passed -eq $(words $(CHECKS)) ]
 
+# ECO
+# The rounded blend is kept as patches in eco/ and applied to a copy of the
+# sources, so that the committed RTL and scripts still rebuild the frozen
+# database. The copy's cases are written again from its patched model, since
+# the bench reads its expected tiles from them. ECO_PATCHES may name another
+# set of patches for a trial.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_PATCHES ?= $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
+ECO_COPIED := Makefile design.json designs doc flow model rtl scripts sdc signoff tb tests
+
+.PHONY: eco-sources eco-bench
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cd $(PROJECT_DIR) && cp -a $(ECO_COPIED) $(ECO_SOURCES)/
+	for file in $(ECO_PATCHES); do echo "patch $$file"; patch -p1 -d $(ECO_SOURCES) < $$file; done
+	cd $(ECO_SOURCES) && python3 model/make_cases.py
+
+# The bench runs once, under the engine's configuration, because the top's
+# runs are the same simulation. Both checks run even when the first fails. A
+# pending row could turn a failed bench into an open item, so the target also
+# asks for the bench's own PASS line.
+eco-bench: eco-sources
+	@cd $(ECO_SOURCES) && blend=PASS && bench=PASS && \
+	  { python3 model/check_blend.py --rtl --work $(ECO_DIR)/blend_sweep || blend=FAIL; } && \
+	  { signoff run signoff/mvc_engine.toml --only design,bench -j $(THREADS) \
+	      --out $(ECO_DIR)/bench 2>&1 | tee $(ECO_DIR)/bench.log || bench=FAIL; } && \
+	  { grep -q '^PASS  bench' $(ECO_DIR)/bench.log || bench=FAIL; } && \
+	  echo "eco-bench: blend check $$blend, bench $$bench" && \
+	  [ $$blend = PASS ] && [ $$bench = PASS ]
+
 # SIGNOFF
 # The builds, the command on each level and the own checks all run even after
 # a failed step, so that one run shows every miss, and the summary at the end
