@@ -58,8 +58,10 @@ The statuses come from these runs:
 - The whole sign-off run of the top on the capped route of run 21
   (SIGNOFF FAIL): its gate-level runs, bench, coverage, mutants, IR and
   power pass; routing, DRC, LVS, antenna, slack, clocks, electrical,
-  structure, equiv and rtl fail, each listed in signoff/pending. The ECO
-  bench has not been run.
+  structure, equiv and rtl fail, each listed in signoff/pending.
+- ``make eco-bench`` on the ECO patches: the blend check with its sweep of
+  the patched lane over every (a, s, d), and the eight bench runs against
+  cases written from the patched model, all passing.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +165,7 @@ The statuses come from these runs:
        normalize stage.
      - blend check of both formulas over every (a, s, d), ECO bench against
        the updated model, signoff timing
-     - blend check passed, ECO bench and timing not yet run
+     - blend check, lane sweep and ECO bench passed, timing not yet run
    * - 9
      - With an asynchronously asserted reset, ``src_tready`` is still 1 at
        the first edge of reset, so the DMA counts a beat delivered that the

@@ -583,3 +583,56 @@ The frozen engine is built to take this change in place:
 - The normalize stage runs from each lane's sum register to the write data
   register (``tb_p0_wdata``). Every path through it keeps at least 4 ns of
   setup slack at ss_100C_1v60.
+
+Function of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO lane drops the ``+ d`` term, so the sum register holds
+``n = a*s + (255-a)*d``, at most 65,025, in all 16 bits. The normalize
+stage then computes ``t = n + 128`` and ``(t + (t >> 8)) >> 8``, which
+equals ``(n + 127) // 255`` for every (a, s, d) with no carry out of 16
+bits. This is the reference model's rounded blend. Because 255 is odd, no
+quotient falls halfway between two integers, so no tie rule is needed. An
+opaque overlay (alpha 255) now gives its own colour exactly, and alpha 0
+leaves the destination unchanged.
+
+The destination's delay register goes with the ``+ d`` term, so the lane
+keeps 48 flip-flops, as many as the frozen lane has once synthesis has
+removed its low sum bits. A Yosys synthesis of the lane alone at
+ss_100C_1v60 gives 5,654 um2 against 5,579 um2 for the frozen lane, so the
+change needs far less than the 850 um2 per lane kept for it.
+
+The frozen RTL and cases stay as they are. The change is kept in ``eco/``
+as two patches for ``patch -p1``:
+
+- ``eng_blend.patch`` changes the lane.
+- ``model.patch`` sets the model's ``BLEND`` switch to ``rounded``.
+
+The bench reads its expected tile signatures from the generated cases, so
+the cases are not patched but written again from the patched model.
+``make eco-bench`` copies the sources to ``build/eco/src``, applies the
+patches, writes the cases there and runs two checks in the copy:
+
+- The blend check with ``--rtl``. It proves both lane forms against the
+  model over every (a, s, d) and within 16 bits, and it simulates the
+  patched ``eng_blend`` in Verilator over all 2^24 inputs against the
+  model's selected blend.
+- The bench under the engine's configuration, by
+  ``signoff run signoff/mvc_engine.toml --only design,bench``.
+
+The target fails when either check fails. ``ECO_PATCHES`` names another set
+of patches for a trial. We ran the target three ways, and only the
+committed patches pass:
+
+=================================  ============================  ==============
+Patches                            RTL sweep against the model   Bench runs
+=================================  ============================  ==============
+both patches in ``eco/``           0 mismatches                  8 of 8 pass
+truncating lane (``t = n``)        8,611,560 mismatches          0 of 8 pass
+model patch only, frozen lane      8,285,719 mismatches          0 of 8 pass
+=================================  ============================  ==============
+
+Every case changes under the rounded blend, from 12 tiles in the overlap
+case to 1,252 in the workload, so each bench run compares some blended
+tiles. The workload, fetch, reset and glyphs cases draw opaque text at
+alpha 255.

@@ -103,7 +103,9 @@ Open, each listed in `signoff/pending` where a check sees it:
   The `out_` path is not changed yet, and the units that the port budgets
   rely on are not fenced (rows 22, 23 and 26).
 - The RTL is not frozen, so the die area is not yet a locked goal.
-- No ECO build has been made.
+- No ECO build has been made. The ECO's RTL and model patches pass their
+  blend check and bench (`make eco-bench`), but the ECO has no layout and
+  no sign-off configuration yet.
 
 ## Building and testing
 
@@ -139,7 +141,8 @@ SIGNOFF PASS and every check passes.
 | `make signoff` | both levels to GDS, `signoff` on each level, the own checks and a summary |
 | `make ci-engine-gpl` | the engine through placement with the CI checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
-| `python3 model/check_blend.py` | checks both blend formulas over every input |
+| `python3 model/check_blend.py` | checks both blend formulas over every input, and with `--rtl` sweeps the lane's RTL against the model |
+| `make eco-bench` | the ECO patches applied to a copy in `build/eco/src`, then the blend check and the bench run there |
 
 `build/` is a scratch folder and may be a link. Every result is rebuilt from
 the committed files.
@@ -156,7 +159,8 @@ with `sky130_fd_sc_hd` and `sky130_sram_macros` in `$PDK_ROOT`.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and in `tb/blend/` the blend lane's sweep |
+| `eco/` | the late blend change as patches to the frozen sources |
 | `model/` | the reference model, the blend check and the case generator |
 | `tests/` | generated test cases and the tests of the own checks |
 | `sdc/` | constraints of both levels, by mode |
