@@ -10,20 +10,19 @@ set sdc_file $::env(SDC_FILE)
 
 # DETAILED ROUTING LIMITS
 # The engine's routes run until they are clean, with up to three antenna
-# rounds. The top's first route stops after iteration 8 (nine iterations),
-# and each later round, of antenna repair or of the ECO, after iteration 3
-# (four), with one antenna round. Run 21's unlimited route took 17
-# iterations and two hours to come down to 489 violations, nearly all in
-# the job queues west of the bin lists, at ten minutes an iteration for a
-# few per cent. What is left stays in the database as misses of sign-off's
-# routing and DRC checks, to be mended by a placement change.
+# rounds. The top's routes stop after iteration 24 and each of its two
+# antenna rounds and its ECO round after iteration 16, so that a route that
+# stalls, as run 21's did at ten minutes an iteration, still ends. With 300 um
+# wires the top's route came down to 208 violations in six iterations, the
+# later ones taking two minutes, and its first antenna round placed about
+# 1,600 diodes, which four iterations could not route again.
 set first_route_args {}
 set round_route_args {}
 set antenna_rounds 3
 if { $design eq "mvc_top" } {
-  set first_route_args [list -droute_end_iter 8]
-  set round_route_args [list -droute_end_iter 3]
-  set antenna_rounds 1
+  set first_route_args [list -droute_end_iter 24]
+  set round_route_args [list -droute_end_iter 16]
+  set antenna_rounds 2
 }
 
 proc load_design { input } {

@@ -81,8 +81,33 @@ if { $design eq "mvc_top" } {
   # Global placement pads each cell by one site on either side as well, so
   # that it spreads the clusters that detailed placement then keeps apart.
   set density [expr { max($density, 0.5) }]
+
+  # The job queues, router FIFO 2 and the middle of the write-out arbiter
+  # meet in the band over the inner halves of engines 1 and 2, where run 21
+  # filled 100 um squares to 0.65 and its detailed route stalled. A partial
+  # blockage holds that part of the band to 70% while the placer runs.
+  set engine_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "mvc_engine" } {
+      lappend engine_boxes [$inst getBBox]
+    }
+  }
+  set engine_boxes [lsort -command {apply {{a b} { expr { [$a xMin] - [$b xMin] } }}} $engine_boxes]
+  lassign [lrange $engine_boxes 1 2] engine1 engine2
+  set band_top [[$block getCoreArea] yMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [[$inst getMaster] isBlock] && [$box yMin] >= [$engine1 yMax] } {
+      set band_top [expr { min($band_top, [$box yMin]) }]
+    }
+  }
+  set crowded [odb::dbBlockage_create $block [expr { ([$engine1 xMin] + [$engine1 xMax]) / 2 }] [$engine1 yMax] \
+    [expr { ([$engine2 xMin] + [$engine2 xMax]) / 2 }] $band_top]
+  $crowded setMaxDensity 70
+
   puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
   global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
+  odb::dbBlockage_destroy $crowded
 } else {
   puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
   global_placement -density $density -timing_driven -routability_driven
@@ -287,11 +312,15 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 global_connect
 
 # REPAIR AND LEGALIZATION
-# Wires are held to 150 um. A longer met3 run, such as a pass-through bit
-# crossing half the engine, breaks the antenna side-area rule even with
-# several diodes, while 150 um passes with one and 30% margin.
+# The engine's wires are held to 150 um. A longer met3 run, such as a
+# pass-through bit crossing half the engine, breaks the antenna side-area
+# rule even with several diodes, while 150 um passes with one and 30% margin.
+# At the top that limit put 13,655 buffers (a fifth of its cell area) on the
+# long nets, 8,501 of them in the band above the engines. Its wires are held
+# to 300 um, which halves them and leaves a similar count of nets for diodes.
+set max_wire [expr { $design eq "mvc_top" ? 300 : 150 }]
 estimate_parasitics -placement
-repair_design -max_wire_length 150
+repair_design -max_wire_length $max_wire
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
