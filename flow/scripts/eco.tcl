@@ -73,7 +73,10 @@ source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
 global_route -start_incremental
 set before [instance_records]
 
-repair_design -verbose
+# The kit's extraction in sign-off read one engine driver 0.5% over its slew
+# and capacitance limits where this stage's own extraction read it just
+# under, so the repair keeps a margin of 5%.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -repair_tns 100 -verbose
 }
