@@ -121,4 +121,15 @@ if {$mode eq "flow"} {
   set scan_data [concat [get_pins -hierarchical */SCD] [get_pins scan_lockup_*/D] [get_pins u_engine*/scan_in*]]
   set_multicycle_path -setup 3 -to $scan_data
   set_multicycle_path -hold 2 -to $scan_data
+} elseif {$mode eq "func"} {
+  # The engines' timing views keep a setup check at scan_in that no case
+  # analysis can switch off, so the hop from the top's segment through the
+  # lockup latch to engine 0 is timed in func mode as well. With scan_en at
+  # 0 nothing there is sampled: the engine's rtl check proves every engine
+  # register equal to the RTL, which reads no scan_in, with scan_en held at
+  # 0. The hop gets the flow's three cycles. It is named from the latches,
+  # which drive nothing else, so that flat timing through the engine's
+  # netlist sees the same exception.
+  set_multicycle_path -setup 3 -from [get_cells scan_lockup_*]
+  set_multicycle_path -hold 2 -from [get_cells scan_lockup_*]
 }
