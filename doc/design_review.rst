@@ -318,7 +318,8 @@ The statuses come from these runs:
        entry take the added cycle. No budget closes the row, because the
        engine's ``out_start`` input takes 5.8 ns.
      - the top's placement timing, flat timing, workload run
-     - open, -0.035 ns at placement
+     - open; on run 22's routed top these paths meet setup at sign-off
+       and flat, but 3 ``out_`` pins take 10.218 ns against their 9.0 ns
    * - 23
      - The engine port budgets assumed 1.0 ns per mm of buffered route and
        433 um from the end engines to the die edges. The flow puts a buffer
@@ -336,7 +337,11 @@ The statuses come from these runs:
        of them. The bus budgets of 7.5 ns still hold (7.44 and 7.40 ns at
        the top).
      - engine sign-off on the new figures, flat timing
-     - open, the engine's constraints carry the earlier figures
+     - made (9b8a487); the engine rebuilt with them signs off (run 22,
+       setup +0.179 ns). The flow's 12.5 ns mode keeps the earlier 50% for
+       ``scan_en``, which the engine's own tree cannot meet at 60%. Flat
+       timing of run 22 still puts 3 ``out_`` pins over their 9.0 ns
+       (row 22) and engine 0's ``scan_in`` over its share
    * - 24
      - The top's 2.0% of IR drop fails with the feeds that the plan states.
        The engines' 20.6 mW each (run 12) hang on the 10 VPWR and 9 VGND met5
@@ -371,9 +376,11 @@ The statuses come from these runs:
        40 ns.
      - the top's placement timing, shift-mode timing at sign-off, scan shift
        simulation
-     - made; at sign-off (run 21) the latches' clock net is unbuffered
-       (848.59 ps of slew at tt) and the scan paths into engine 0 miss by
-       up to 12.791 ns at ss, so open
+     - made; the latches' enables now hang on the register tree
+       (7110869) and sign-off's clocks check passes (run 22). The engines'
+       timing views time ``scan_in`` in func mode as well, where nothing is
+       sampled, so the top's func mode gives those pins three cycles, as
+       the flow does, with the engine's rtl check as the proof
    * - 26
      - The plan places the binner east of the glyph store, the write-out
        arbiter at the east end and each router FIFO above its engine, but only
@@ -418,9 +425,14 @@ The statuses come from these runs:
        detailed route came down to 489 violations in 17 iterations and
        then stalled there, and the capped route leaves 6,489.
      - high
-     - Not made yet. Each router FIFO placed above its own engine (row
-       26), which takes three of its four output buses out of that area,
-       and the job queues spread by a lower local density or a fence.
+     - The crowding came mostly from repeaters. The placement stage held
+       every top wire to 150 um, as the engine needs for its pass-through
+       bits, and so put 13,655 buffers on the long nets, 8,501 of them in
+       the band and about 150 in each 100 x 80 um window of the stall. The
+       top's wires are now held to 300 um, which leaves about 6,000, and a
+       partial blockage holds the band over the inner halves of engines 1
+       and 2 to 70% while the global placer runs (560a7a3). The FIFOs are
+       still not fenced (row 26).
      - the top's detailed route, sign-off routing, DRC and LVS
-     - open
+     - made; the top's first route was clean after 23 iterations (run 22)
 

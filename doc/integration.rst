@@ -75,9 +75,18 @@ meet the band's east-west wiring on free met1. The top's global route takes
 every track of met3 and met4 and holds back 0.15 of met1 and 0.1 of met2,
 which cell pins and rails crowd (run 21), since the band under the north
 SRAMs is where most of the top's east-west nets pass. The top's cells keep
-one site free on either side in placement and in every legalisation, and
-its detailed route is held to nine iterations and one antenna round of
-four (run 21); what that leaves is a sign-off miss.
+one site free on either side in placement and in every legalisation.
+
+The top's wires are held to 300 um in the placement stage's repair, where
+the engine keeps 150 um for its pass-through bits. At 150 um the top had
+13,655 repeaters, most of them in the band, and its detailed route stalled
+among them (runs 21 and 22). While the global placer runs, a partial
+blockage also holds the band over the inner halves of engines 1 and 2 to
+70%, where the job queues, router FIFO 2 and the write-out arbiter meet.
+The top's detailed route stops after iteration 24 and each of its two
+antenna rounds after iteration 16. About 1,600 diodes go in after the
+first route, since its longer wires break the antenna ratio on some 1,000
+nets.
 
 Partition pins
 --------------

@@ -277,3 +277,14 @@ figure, are estimates.
      - 6,489 after the capped route; 594 at the deck
      - 52.0% routed (flow's count)
      - cells padded one site; route held to nine iterations; eco stopped; sign-off: 19 passed, 11 failed, goals open (estimate)
+   * - `22 <22_top_wire_buffers.rst>`_
+     - 560a7a3, e3514cc, b4538ab
+     - engine; top
+     - engine sign-off; top GDS and whole sign-off run
+     - engine +0.179; top -0.215 at ss (sign-off, one endpoint)
+     - top -0.21 (flow)
+     - engine +0.066; top +0.046 (sign-off)
+     - none at global route
+     - 0 at both levels (route and deck); top 12 antenna nets
+     - top 51.5% routed (flow's count)
+     - top wires held to 300 um and a partial blockage in the band; route clean; engine SIGNOFF PASS; top misses antenna, slack, electrical, goals (estimate)

@@ -12,49 +12,50 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of run 21, built at c520977: tile buffers
-along the south edge, the four engines above them, the band of top logic
-above the engines, and along the north edge the glyph store (over engines 0
-and 1), the bin lists and the primitive store, with the binner in the open
-area between them.
+The picture is the placed top of run 22, built by the stage scripts of
+560a7a3: tile buffers along the south edge, the four engines above them,
+the band of top logic above the engines, and along the north edge the glyph
+store (over engines 0 and 1), the bin lists and the primitive store, with
+the binner in the open area between them.
 
 ![Routed top level](runs/mvc_top_route.png)
 
-The routed top of run 21 (82d5ca4), with met3 and met4 over the cells; its
-route was held to nine iterations and still has violations.
+The routed top of run 22 (560a7a3), with met3 and met4 over the cells. Its
+detailed route is clean.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off**: the engine signs
-off (SIGNOFF PASS). The top now reaches GDS and a whole sign-off run (run 21,
-82d5ca4), which fails: its route, held to nine iterations, leaves 6,489
-violations in the job queues' area, and the scan paths into engine 0 miss
-setup by 12.8 ns at ss behind unbuffered lockup latches.
+off (SIGNOFF PASS, run 22). The top of run 22 (560a7a3) routes clean and
+passes DRC, LVS, equivalence, the rtl check, structure, routing and clocks
+at sign-off, and misses on 12 antenna nets, 761 pins over the 0.5 ns slew
+limit at ss (nearly all engine inputs) with 4 SRAM outputs over
+capacitance, one setup endpoint at -0.215 ns, and the rate goal.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
-| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.583 ns at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95 | 18 and 19, 731a0f7 and 1388a57 |
-| Engine slew and capacitance | Liberty's limits | none over either | 18 and 19, 731a0f7 and 1388a57 |
-| Top after the clock tree | setup and hold met | setup -0.016 ns at ss (flow, estimate), hold met at a 0.05 ns margin | 21, c520977 |
-| Top global route | no overflow | no overflow at 0.15, 0.1, 0 and 0 on met1 to met4 | 21, c520977 |
-| Top at global route | setup within 0.1 ns, to start detailed routing | setup +0.01 ns, hold +0.05 ns (estimate) | 21, c520977 |
-| Top detailed route | no violation | 6,489 after the capped route (open); 489 after 17 unlimited iterations, stopped | 21, 82d5ca4 and c520977 |
-| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup -12.791 ns (lockup-latch scan paths into engine 0), hold +0.009 ns; flow's mode: setup -0.660 ns (open, estimates) | 21, 82d5ca4 |
-| Top power | none stated | 217.37 mW on the workload (sign-off, estimate) | 21, 82d5ca4 |
-| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the placed netlists | bench and `scripts/bus_latency.py` |
+| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.179 ns at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95 | 22, e3514cc |
+| Engine slew and capacitance | Liberty's limits | none over either | 22, e3514cc |
+| Top after the clock tree | setup and hold met | lockup latches on the register tree; engine registers up to 0.795 ns after the top's at ss (own clock-tree check fails, open) | 22, 560a7a3 |
+| Top global route | no overflow | no overflow at 0.15, 0.1, 0 and 0 on met1 to met4 | 22, 560a7a3 |
+| Top at global route | setup within 0.1 ns, to start detailed routing | setup +0.02 ns, hold +0.04 ns (estimate) | 22, 560a7a3 |
+| Top detailed route | no violation | none after 23 iterations and two antenna rounds; 12 antenna nets left (open) | 22, 560a7a3 |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup -0.215 ns at ss (one endpoint, open), hold +0.046 ns; flat: setup -0.214 ns, hold +0.011 ns (estimates) | 22, 560a7a3 with the constraints of b4538ab |
+| Top power | none stated | 219.29 mW on the workload (sign-off, estimate) | 22, 560a7a3 |
+| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 22 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
-| Top size, own logic | about 15,000 cells (at most 45,000) | 30,268 cells | 19, 1388a57 |
+| Top size, own logic | about 15,000 cells (at most 45,000) | 31,838 cells at sign-off synthesis | 22, 560a7a3 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.0% routed with taps (flow's count) | 15, f2a9f0d; 21, 82d5ca4 |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 51.5% routed with taps (flow's count) | 15, f2a9f0d; 22, 560a7a3 |
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
-| Scan | four chains per level | four per level, 633 flops per engine chain; engine chains flushed on the routed netlist | 16, f2a9f0d |
+| Scan | four chains per level | four per level, 633 flops per engine chain, 4,630 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 22, 560a7a3 |
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
-| Static IR drop | 2.0% top, 1.0% engine | engine 0.008% with ideal supplies on its met4 pins; top passes with the strap-end feeds (estimate) | 19, 1388a57; 21, 82d5ca4 |
-| DRC and LVS | clean | engine clean; top 594 deck violations and 107 LVS shorts (open) | 19, 1388a57; 21, 82d5ca4 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: SIGNOFF FAIL, 19 checks passed, 11 failed, goals open | 19, 1388a57; 21, 82d5ca4 |
+| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 22, e3514cc and 560a7a3 |
+| DRC and LVS | clean | clean at both levels | 22, e3514cc and 560a7a3 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: SIGNOFF FAIL, 19 passed, misses in antenna, slack, electrical, goals and record (open); equiv, rtl, structure, routing, drc, lvs and clocks failed only on pending rows that nothing failed under, now removed | 22, e3514cc and 560a7a3 |
 
 ## What is closed and what is open
 
@@ -66,8 +67,9 @@ self-checking bench (eight runs, all passing, 100% line and branch coverage
 at both levels, mutants within the bars), constraints for the func and shift
 modes at both levels, synthesis, floorplan, power grid, placement and scan at
 both levels, the engine's clock tree, routing, post-route repair, GDS and
-views, the engine's sign-off (SIGNOFF PASS, runs 18 and 19), the top's
-clock tree, the project's own checks (floorplan, scan shift, four-state, pin order,
+views, the engine's sign-off (SIGNOFF PASS, runs 18, 19 and 22), the top's
+clock tree, detailed route, GDS, DRC, LVS and equivalence (run 22), the
+project's own checks (floorplan, scan shift, four-state, pin order,
 bus latency, flat timing and clock tree), `make checks`, `make signoff`,
 `make handoff`, and CI with coverage.
 
@@ -77,35 +79,39 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The top is routed but not clean (run 21). With its cells padded by a site
-  (c520977) the global route converges at +0.01 ns of setup, and the
-  detailed route falls from 66,555 violations to 489 in 17 iterations but
-  stalls in the job queues' area west of the bin lists (review row 28).
-  The route is held to nine iterations (82d5ca4) so that the top reaches
-  GDS: its sign-off run fails routing, DRC, LVS and antenna on the 6,489
-  violations left, slack and clocks on the unbuffered lockup latches before
-  engine 0 (review row 25), electrical (772 slew pins) because the ECO
-  stage was stopped, structure and equiv on the unlisted lockup latches and
-  tied outputs, and rtl on 1,245 registers that it reports as differing
-  from the RTL, not yet diagnosed. Each is a row in `signoff/pending`. The
-  top of run 21 was built in a scratch folder by the stage scripts, and the
-  engine was not built again after the script changes of c520977 and
-  82d5ca4, which touch only the top's branches; the flat-timing and
-  clock-tree checks have not been run on the routed top. The engine port
-  budgets were derived with the glyph store in the middle and were not
-  derived again.
+- The top of run 22 routes clean, but its sign-off still misses on 12
+  antenna nets, 761 pins over the 0.5 ns slew limit at ss (nearly all
+  engine inputs and their diodes) and 4 SRAM outputs over capacitance, and
+  one setup endpoint (`fetch_data[15]`, -0.215 ns at ss). The ECO stage
+  repaired most of the slew misses but its new buffers took setup to
+  -1.069 ns, so the final stage ran on the routed database (run 22). The
+  top of run 22 was built in a scratch folder by the stage scripts of
+  560a7a3 against the engine of e3514cc, and its func-mode constraints were
+  changed afterwards (b4538ab) in a mode that the flow does not read. A
+  `make` from this commit builds the engine again from placement, with the
+  same result expected, since the scripts changed only in the top's
+  branches; that rebuild has not been run.
+- The project's clock-tree check fails on run 22: the engines' registers
+  arrive up to 0.795 ns after the top's at ss (limit 0.3 ns) and two tile
+  buffers' clk0 pins up to 0.636 ns (limit 0.5 ns), because the tree's taps
+  near those pins are late. The flat-timing check fails on its budget items
+  (`out_` outputs 10.2 ns against 9.0, row 22; engine 0's `scan_in` 31.6 ns
+  against 26.0 in shift mode), while its setup misses only on the
+  `fetch_data[15]` endpoint and hold passes.
 - The source parser's beat paths run 3 mm through about 25 buffers with no
   register on the way (review row 27).
 - The second review (`doc/design_review.rst`, rows 21 to 26) found that
   engine 0's reset and its `out_avail` to `out_start` path cross the die in
   one cycle. A reset register per engine is on main (4b46543), tested on
-  the bench and by the four-state check, but not yet timed on a routed top.
-  The `out_` path is not changed yet, and the units that the port budgets
-  rely on are not fenced (rows 22, 23 and 26).
+  the bench and by the four-state check, and meets timing on the routed
+  top of run 22. The `out_` path is not changed yet, and the units that the
+  port budgets rely on are not fenced (rows 22 and 26).
 - The RTL is not frozen, so the die area is not yet a locked goal.
 - No ECO build has been made. The ECO's RTL and model patches pass their
   blend check and bench (`make eco-bench`), but the ECO has no layout and
   no sign-off configuration yet.
+- The top's sign-off figures are not yet recorded in `runs/signoff.csv`,
+  which waits for a top run that passes the other checks.
 
 ## Building and testing
 
