@@ -129,7 +129,11 @@ if {$mode eq "flow"} {
   # register equal to the RTL, which reads no scan_in, with scan_en held at
   # 0. The hop gets the flow's three cycles. It is named from the latches,
   # which drive nothing else, so that flat timing through the engine's
-  # netlist sees the same exception.
-  set_multicycle_path -setup 3 -from [get_cells scan_lockup_*]
-  set_multicycle_path -hold 2 -from [get_cells scan_lockup_*]
+  # netlist sees the same exception. The synthesised netlist has no latches
+  # yet, since placement inserts them.
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups] > 0} {
+    set_multicycle_path -setup 3 -from $lockups
+    set_multicycle_path -hold 2 -from $lockups
+  }
 }
