@@ -30,7 +30,25 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name mvc_engine_$corner $view_dir/mvc_engine_$corner.lib
 
 # LAYOUT VIEW
+# The abstract states no antenna gate area, so each input pin gets the gate
+# area of the cells that its net reaches inside the engine, taken from the
+# cells' LEF. A nominal area would ask the top for diodes on nets that the
+# engine's own input buffers protect.
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $view_dir/mvc_engine_raw.lef
-  exec python3 $::env(PROJECT_DIR)/flow/scripts/macro_views.py lef $view_dir/mvc_engine_raw.lef $view_dir/mvc_engine.lef
+  set channel [open $view_dir/mvc_engine_gates.txt w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        puts $channel "[$bterm getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  close $channel
+  exec python3 $::env(PROJECT_DIR)/flow/scripts/macro_views.py lef $view_dir/mvc_engine_raw.lef $view_dir/mvc_engine.lef \
+    --gates $view_dir/mvc_engine_gates.txt --cell-lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 }
