@@ -32,7 +32,7 @@ write_timing_model -scene $corner -library_name mvc_engine_$corner $view_dir/mvc
 # LAYOUT VIEW
 # The abstract states no antenna gate area, so each input pin gets the gate
 # area of the cells that its net reaches inside the engine, taken from the
-# cells' LEF. A nominal area would ask the top for diodes on nets that the
+# cells' LEF. Diodes inside are left out, which errs on the safe side. A nominal area would ask the top for diodes on nets that the
 # engine's own input buffers protect.
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $view_dir/mvc_engine_raw.lef
@@ -43,8 +43,9 @@ if { $corner eq "slow" } {
       continue
     }
     foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        puts $channel "[$bterm getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [$iterm isInputSignal] && ![string match sky130_fd_sc_hd__diode_* $master] } {
+        puts $channel "[$bterm getName] $master [[$iterm getMTerm] getName]"
       }
     }
   }
