@@ -141,6 +141,10 @@ module mvc_top (
   logic [3:0]          out_ready;
   logic [3:0][47:0]    out_data;
   logic [3:0]          out_last;
+  logic [3:0]          out_turn;
+  logic [3:0]          beat_valid;
+  logic [3:0][47:0]    beat_data;
+  logic [3:0]          beat_last;
   logic [1:0]          out_engine;
   logic                out_streaming;
   logic [3:0]          stat_done;
@@ -362,12 +366,12 @@ module mvc_top (
     .status        (status),
     .frame_count   (frame_count),
     .frame_done    (frame_done),
-    .out_avail     (out_avail),
+    .out_turn      (out_turn),
     .out_start     (out_start),
-    .out_valid     (out_valid),
     .out_ready     (out_ready),
-    .out_data      (out_data),
-    .out_last      (out_last),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_last     (beat_last),
     .out_engine    (out_engine),
     .out_streaming (out_streaming),
     .tile_tdata    (tile_tdata),
@@ -408,6 +412,24 @@ module mvc_top (
     .clk          (clk_core),
     .rst_n        (rst_sync_n),
     .engine_rst_n (engine_rst_n[0])
+  );
+
+  // The engine's out_ port ends in a slice of registers beside it, so that
+  // no path runs from an engine output across the die and back. The
+  // write-out arbiter at the east end sees only the slices' registers.
+  mvc_out_slice u_out_slice0 (
+    .clk        (clk_core),
+    .rst_n      (engine_rst_n[0]),
+    .turn       (out_turn[0]),
+    .beat_valid (beat_valid[0]),
+    .beat_data  (beat_data[0]),
+    .beat_last  (beat_last[0]),
+    .out_avail  (out_avail[0]),
+    .out_start  (out_start[0]),
+    .out_valid  (out_valid[0]),
+    .out_ready  (out_ready[0]),
+    .out_data   (out_data[0]),
+    .out_last   (out_last[0])
   );
 
   mvc_engine u_engine0 (
@@ -477,6 +499,21 @@ module mvc_top (
     .engine_rst_n (engine_rst_n[1])
   );
 
+  mvc_out_slice u_out_slice1 (
+    .clk        (clk_core),
+    .rst_n      (engine_rst_n[1]),
+    .turn       (out_turn[1]),
+    .beat_valid (beat_valid[1]),
+    .beat_data  (beat_data[1]),
+    .beat_last  (beat_last[1]),
+    .out_avail  (out_avail[1]),
+    .out_start  (out_start[1]),
+    .out_valid  (out_valid[1]),
+    .out_ready  (out_ready[1]),
+    .out_data   (out_data[1]),
+    .out_last   (out_last[1])
+  );
+
   mvc_engine u_engine1 (
     .clk_core       (clk_core),
     .rst_n          (engine_rst_n[1]),
@@ -544,6 +581,21 @@ module mvc_top (
     .engine_rst_n (engine_rst_n[2])
   );
 
+  mvc_out_slice u_out_slice2 (
+    .clk        (clk_core),
+    .rst_n      (engine_rst_n[2]),
+    .turn       (out_turn[2]),
+    .beat_valid (beat_valid[2]),
+    .beat_data  (beat_data[2]),
+    .beat_last  (beat_last[2]),
+    .out_avail  (out_avail[2]),
+    .out_start  (out_start[2]),
+    .out_valid  (out_valid[2]),
+    .out_ready  (out_ready[2]),
+    .out_data   (out_data[2]),
+    .out_last   (out_last[2])
+  );
+
   mvc_engine u_engine2 (
     .clk_core       (clk_core),
     .rst_n          (engine_rst_n[2]),
@@ -609,6 +661,21 @@ module mvc_top (
     .clk          (clk_core),
     .rst_n        (rst_sync_n),
     .engine_rst_n (engine_rst_n[3])
+  );
+
+  mvc_out_slice u_out_slice3 (
+    .clk        (clk_core),
+    .rst_n      (engine_rst_n[3]),
+    .turn       (out_turn[3]),
+    .beat_valid (beat_valid[3]),
+    .beat_data  (beat_data[3]),
+    .beat_last  (beat_last[3]),
+    .out_avail  (out_avail[3]),
+    .out_start  (out_start[3]),
+    .out_valid  (out_valid[3]),
+    .out_ready  (out_ready[3]),
+    .out_data   (out_data[3]),
+    .out_last   (out_last[3])
   );
 
   mvc_engine u_engine3 (

@@ -1,6 +1,6 @@
 // Write-out arbiter: takes finished tiles from the engines in raster order onto the tile stream.
 module mvc_writeout #(
-  parameter int FIRST_SLOT = 1792       // earliest first announce of a frame, in cycles after its start
+  parameter int FIRST_SLOT = 1792       // earliest first turn of a frame, in cycles after its start
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,13 +11,13 @@ module mvc_writeout #(
   input  logic [7:0]       frame_count,
   output logic             frame_done,
 
-  // ENGINE OUTPUT PORTS
-  input  logic [3:0]       out_avail,
-  output logic [3:0]       out_start,
-  input  logic [3:0]       out_valid,
+  // ENGINE OUTPUT SLICES
+  output logic [3:0]       out_turn,
+  input  logic [3:0]       out_start,
   output logic [3:0]       out_ready,
-  input  logic [3:0][47:0] out_data,
-  input  logic [3:0]       out_last,
+  input  logic [3:0]       beat_valid,
+  input  logic [3:0][47:0] beat_data,
+  input  logic [3:0]       beat_last,
 
   // SCHEDULE HINTS
   output logic [1:0]       out_engine,
@@ -34,19 +34,23 @@ module mvc_writeout #(
   localparam logic [12:0] TILES = 13'd8160;
   localparam int START_BITS = $clog2(FIRST_SLOT + 1);
 
-  // The next engine is announced this many beats before the current tile
+  // The next engine's turn is given this many beats before the current tile
   // ends. It covers the engine's 8-cycle drain, its tile-buffer read and its
   // output register, so that the next tile's first beat is waiting when the
-  // current tile's last beat has been taken.
-  localparam logic [6:0] START_BEAT = 7'd112;
+  // current tile's last beat has been taken. Beats are counted a cycle after
+  // they leave the engine, and the turn takes one more register to reach it,
+  // so the engine is announced 16 beats ahead.
+  localparam logic [6:0] START_BEAT = 7'd110;
 
   logic        frame_active;
   logic        frame_first;
   logic [START_BITS-1:0] start_count;
   logic        start_hold;
-  logic [12:0] announce_index;
-  logic [1:0]  announce_engine;
-  logic        announce;
+  logic [12:0] turn_index;
+  logic [1:0]  turn_engine;
+  logic        give_turn;
+  logic        waiting;             // a turn is out and its engine has not started
+  logic        started;
   logic [12:0] stream_tile;
   logic [1:0]  stream_engine;
   logic [1:0]  ahead;
@@ -58,16 +62,22 @@ module mvc_writeout #(
   logic        in_last;
   logic        in_frame_end;
   logic        tile_end;
+  logic        last_grant;
+  logic [1:0]  ready_engine;
 
   logic        main_valid;
   logic        main_frame_end;
   logic        main_free;
-  logic        skid_valid;
-  logic        skid_valid_next;
-  logic [47:0] skid_data;
-  logic        skid_user;
-  logic        skid_last;
-  logic        skid_frame_end;
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        skid_push;
+  logic        skid_pop;
+  logic        skid_slot;           // entry written by a push
+  logic        skid_room;
+  logic [1:0][47:0] skid_data;
+  logic [1:0]  skid_user;
+  logic [1:0]  skid_last;
+  logic [1:0]  skid_frame_end;
   logic        load_user;
   logic        load_frame_end;
   logic        tile_take;
@@ -87,51 +97,58 @@ module mvc_writeout #(
 
   assign start_hold = start_count != START_BITS'(FIRST_SLOT);
 
-  // ANNOUNCE
-  assign announce_engine = announce_index[1:0];
-  assign stream_engine   = stream_tile[1:0];
+  // TURNS
+  // The slice beside the engine announces the tile once it is finished, and
+  // its out_start comes back here as the tile's start. No other turn is given
+  // until then.
+  assign turn_engine   = turn_index[1:0];
+  assign stream_engine = stream_tile[1:0];
 
-  assign announce = frame_active
-                  & !start_hold
-                  & (announce_index != TILES)
-                  & out_avail[announce_engine]
-                  & ((ahead == 2'd0) | ((ahead == 2'd1) & (beat_count >= START_BEAT)));
+  assign give_turn = frame_active
+                   & !start_hold
+                   & !waiting
+                   & (turn_index != TILES)
+                   & ((ahead == 2'd0) | ((ahead == 2'd1) & (beat_count >= START_BEAT)));
+
+  assign started = |out_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_start <= 4'd0;
+      out_turn <= 4'd0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        out_start[e] <= announce & (announce_engine == 2'(e));
+        out_turn[e] <= give_turn & (turn_engine == 2'(e));
       end
     end
   end
 
   // ENGINE BEATS
-  assign in_take      = |(out_valid & out_ready);
-  assign in_data      = out_data[stream_engine];
-  assign in_last      = out_last[stream_engine];
+  assign in_take      = |beat_valid;
+  assign in_data      = beat_data[stream_engine];
+  assign in_last      = beat_last[stream_engine];
   assign tile_end     = in_take & in_last;
   assign in_frame_end = tile_end & (stream_tile == TILES - 13'd1);
 
-  assign ahead_next = ahead + 2'(announce) - 2'(tile_end);
+  assign ahead_next = ahead + 2'(started) - 2'(tile_end);
 
   // FRAME AND TILE COUNTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active   <= 1'b0;
       frame_first    <= 1'b0;
-      announce_index <= 13'd0;
+      turn_index     <= 13'd0;
       stream_tile    <= 13'd0;
       ahead          <= 2'd0;
       beat_count     <= 7'd0;
+      waiting        <= 1'b0;
     end else if (frame_start) begin
       frame_active   <= 1'b1;
       frame_first    <= 1'b1;
-      announce_index <= 13'd0;
+      turn_index     <= 13'd0;
       stream_tile    <= 13'd0;
       ahead          <= 2'd0;
       beat_count     <= 7'd0;
+      waiting        <= 1'b0;
     end else begin
       if (tile_take & main_frame_end) begin
         frame_active <= 1'b0;
@@ -141,9 +158,11 @@ module mvc_writeout #(
         frame_first <= 1'b0;
       end
 
-      if (announce) begin
-        announce_index <= announce_index + 13'd1;
+      if (give_turn) begin
+        turn_index <= turn_index + 13'd1;
       end
+
+      waiting <= (waiting | give_turn) & ~started;
 
       if (tile_end) begin
         stream_tile <= stream_tile + 13'd1;
@@ -168,6 +187,9 @@ module mvc_writeout #(
   always_ff @(posedge clk) begin
     if (checks_armed) begin
       assert (!(in_take && (in_last != (beat_count == 7'd127))));
+      assert ((beat_valid & (beat_valid - 4'd1)) == 4'd0);
+      assert ((out_start & (out_start - 4'd1)) == 4'd0);
+      assert (!(skid_push && (skid_count == 2'd2)));
     end
   end
 
@@ -177,48 +199,74 @@ module mvc_writeout #(
       out_engine    <= 2'd0;
       out_streaming <= 1'b0;
     end else begin
-      if (announce) begin
-        out_engine <= announce_engine;
+      if (started) begin
+        out_engine <= {out_start[3] | out_start[2], out_start[3] | out_start[1]};
       end
 
       out_streaming <= (ahead_next != 2'd0);
     end
   end
 
+  // OUT_READY HAND-OVER
+  // A beat reaches this unit a cycle after it leaves its engine, so out_ready
+  // moves to the next engine in the cycle in which the current tile's last
+  // beat is granted, not when it arrives. An engine that has offered its
+  // first beat keeps out_valid high until the last one has left, so 127
+  // arrivals and a granted cycle mean that the last beat leaves in it.
+  assign last_grant   = out_ready[stream_engine] & ((beat_count + 7'(in_take)) == 7'd127);
+  assign ready_engine = stream_engine + 2'(tile_end) + 2'(last_grant);
+
   // SKID BUFFER
-  // out_ready is a register per engine, so a beat can arrive while the tile
-  // stream stalls, and the skid register holds it.
+  // out_ready is a register per engine and the slice adds a cycle, so up to
+  // two beats arrive after out_ready falls, and the skid holds both. A beat
+  // granted in this cycle still counts against the room for the next one.
   assign tile_take       = main_valid & tile_tready;
   assign main_free       = ~main_valid | tile_tready;
-  assign skid_valid_next = ~main_free & (skid_valid | in_take);
+  assign skid_pop        = main_free & (skid_count != 2'd0);
+  assign skid_push       = in_take & ~(main_free & (skid_count == 2'd0));
+  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  assign skid_slot       = (skid_count - 2'(skid_pop)) != 2'd0;
+  assign skid_room       = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~(|out_ready));
 
-  assign load_user      = skid_valid ? skid_user : (in_take & frame_first);
-  assign load_frame_end = skid_valid ? skid_frame_end : in_frame_end;
+  assign load_user      = (skid_count != 2'd0) ? skid_user[0] : (in_take & frame_first);
+  assign load_frame_end = (skid_count != 2'd0) ? skid_frame_end[0] : in_frame_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= 2'd0;
       out_ready  <= 4'd0;
     end else begin
       if (main_free) begin
-        main_valid <= skid_valid | in_take;
+        main_valid <= (skid_count != 2'd0) | in_take;
       end
 
-      skid_valid <= skid_valid_next;
+      skid_count <= skid_count_next;
 
       for (int e = 0; e < 4; e++) begin
-        out_ready[e] <= ~skid_valid_next & (ahead_next != 2'd0) & (stream_engine + 2'(tile_end) == 2'(e));
+        out_ready[e] <= skid_room & (ahead_next != 2'd0) & (ready_engine == 2'(e));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~main_free & ~skid_valid) begin
-      skid_data      <= in_data;
-      skid_user      <= frame_first;
-      skid_last      <= in_last;
-      skid_frame_end <= in_frame_end;
+    if (skid_push & ~skid_slot) begin
+      skid_data[0]      <= in_data;
+      skid_user[0]      <= frame_first;
+      skid_last[0]      <= in_last;
+      skid_frame_end[0] <= in_frame_end;
+    end else if (skid_pop) begin
+      skid_data[0]      <= skid_data[1];
+      skid_user[0]      <= skid_user[1];
+      skid_last[0]      <= skid_last[1];
+      skid_frame_end[0] <= skid_frame_end[1];
+    end
+
+    if (skid_push & skid_slot) begin
+      skid_data[1]      <= in_data;
+      skid_user[1]      <= frame_first;
+      skid_last[1]      <= in_last;
+      skid_frame_end[1] <= in_frame_end;
     end
   end
 
@@ -226,10 +274,10 @@ module mvc_writeout #(
   // register, with FRAME_DONE already set.
   always_ff @(posedge clk) begin
     if (main_free) begin
-      tile_tdata[47:0]  <= skid_valid ? skid_data : in_data;
+      tile_tdata[47:0]  <= (skid_count != 2'd0) ? skid_data[0] : in_data;
       tile_tdata[63:48] <= load_frame_end ? {frame_count, status | 8'h01} : 16'd0;
       tile_tuser        <= load_user;
-      tile_tlast        <= skid_valid ? skid_last : tile_end;
+      tile_tlast        <= (skid_count != 2'd0) ? skid_last[0] : tile_end;
       main_frame_end    <= load_frame_end;
     end
   end
