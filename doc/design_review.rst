@@ -62,6 +62,8 @@ The statuses come from these runs:
 - ``make eco-bench`` on the ECO patches: the blend check with its sweep of
   the patched lane over every (a, s, d), and the eight bench runs against
   cases written from the patched model, all passing.
+- For row 22, the eight runs of the RTL bench, coverage and mutants of the
+  top and the four-state check on the RTL of a9f1431, all passing.
 
 .. list-table::
    :header-rows: 1
@@ -312,14 +314,22 @@ The statuses come from these runs:
        ``out_last`` reach the arbiter's skid buffer, 3.1 mm away, at 10.1
        and 9.6 ns with the skew.
      - high
-     - Not made yet. ``out_avail`` and the ``out_`` beats are registered in
-       the top beside each engine, and ``out_start`` is decided there from a
-       registered turn. The announce lead of 8 cycles and one more skid
-       entry take the added cycle. No budget closes the row, because the
-       engine's ``out_start`` input takes 5.8 ns.
-     - the top's placement timing, flat timing, workload run
-     - open; on run 22's routed top these paths meet setup at sign-off
-       and flat, but 3 ``out_`` pins take 10.218 ns against their 9.0 ns
+     - Each engine's ``out_`` port ends in a slice of registers beside it
+       (``mvc_out_slice``, a9f1431). The slice registers the beats and pulses
+       ``out_start`` on the edge after ``out_avail``, once the arbiter's
+       registered turn has come. Turns go out at beat 110 instead of 112, so
+       the announce still leads by 16 beats, and the skid holds two beats.
+       ``out_ready`` stays a register in the arbiter and passes to the next
+       engine in the cycle in which the last beat is granted, which relies
+       on the engine keeping ``out_valid`` high through a tile.
+     - the top's placement timing, flat timing, workload run, assertions in
+       the RTL (``out_valid`` held through a tile, one slice beat per cycle,
+       no skid overflow)
+     - made; the bench passes with ``tile_cycles`` at 128.64 before and
+       after (spread run 128.80 before, 128.62 after). Coverage is 100% of
+       lines and branches, mutants 29 of 30 and 17 of 20 with the same
+       survivors, and the four-state check passes. Not yet placed or timed,
+       and the slices are not fenced beside their engines
    * - 23
      - The engine port budgets assumed 1.0 ns per mm of buffered route and
        433 um from the end engines to the die edges. The flow puts a buffer

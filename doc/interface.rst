@@ -586,7 +586,7 @@ Partition ports
    * - ``out_start``
      - in
      - 1
-     - one-cycle slot announcement from the write-out arbiter
+     - one-cycle slot announcement, from a register beside the engine
    * - ``out_valid``, ``out_ready``
      - out, in
      - 1, 1
@@ -674,15 +674,26 @@ Output slot
 ~~~~~~~~~~~
 
 The write-out arbiter serves engines in the order of tiles, engine n mod 4
-for tile n. When the next engine holds ``out_avail``, the arbiter pulses its
-``out_start``. The first tile of a frame is announced no earlier than 1,792
-cycles after the frame starts, so that every engine holds two tiles with
-their pixels in before the stream begins. An ``out_start`` while ``out_avail`` is low is ignored, and
-``out_avail`` falls on the edge after it. The engine stops issuing compose
-reads at once and starts its output reads once its last compose write has
-left, W+1 cycles later, where W is the write stage (7 with three blend lanes,
-8 with two, 9 with one). Its first ``out_valid`` comes 12, 13 or 14 cycles
-after ``out_start``, and it then offers the tile's 128 beats on ``out_`` in
-order. The arbiter forwards
-them to the tile stream with back-pressure. After the last beat the engine
-pulses ``stat_done``.
+for tile n. It gives the next engine its turn 16 beats before the current
+tile ends, and the engine's ``out_start`` register in the top pulses on the
+first edge at which the engine holds ``out_avail`` and has its turn. The
+first tile of a frame is announced no earlier than 1,792 cycles after the
+frame starts, so that every engine holds two tiles with their pixels in
+before the stream begins. An ``out_start`` while ``out_avail`` is low is
+ignored, and ``out_avail`` falls on the edge after it. The engine stops
+issuing compose reads at once and starts its output reads once its last
+compose write has left, W+1 cycles later, where W is the write stage (7 with
+three blend lanes, 8 with two, 9 with one). Its first ``out_valid`` comes
+12, 13 or 14 cycles after ``out_start``, and it then offers the tile's 128
+beats on ``out_`` in order. From its first ``out_valid`` to its last beat,
+``out_valid`` stays high, so a beat is offered in every cycle after one in
+which a beat left. The arbiter relies on this to hand ``out_ready`` to the
+next engine in the cycle in which the last beat leaves, and an assertion in
+the top checks it. The arbiter forwards the beats to the tile stream with
+back-pressure. After the last beat the engine pulses ``stat_done``.
+
+Every ``out_`` port ends at registers in the top beside its engine, in
+``mvc_out_slice``. The engine's beats reach the arbiter one cycle after they
+leave the engine. ``out_ready`` is a register in the arbiter, so up to two
+beats arrive after it falls, and the arbiter's skid buffer holds two beats
+besides its output register.

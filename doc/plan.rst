@@ -66,6 +66,8 @@ top     ``mvc_glyph_arb``           glyph reads of four engines onto the two
 top     ``mvc_tbuf`` (x4)           tile-buffer wrapper with the read
                                     registers beside the macro
 top     ``mvc_writeout``            write-out arbiter, raster tile order
+top     ``mvc_out_slice`` (x4)      registers of one engine's ``out_`` port,
+                                    beside the engine
 top     ``mvc_reset_sync``,         the only places that instantiate kit cells
         ``mvc_clock_gate``,         or macros
         SRAM wrappers
@@ -243,6 +245,40 @@ window pixels are complete waits until the earlier tile's overlays are drawn.
 This matches the issuer's list pointer, which walks each engine's tiles in
 the same order. Within a tile, overlays are drawn in descriptor order after
 every window pixel of the tile is written.
+
+Write-out
+~~~~~~~~~
+
+The write-out arbiter stands at the east end of the engine row, up to
+3.2 mm from engine 0's ``out_`` pins. Every ``out_`` port therefore ends in
+a slice of registers beside its engine (``mvc_out_slice``), which registers
+the beats and drives ``out_start``, and the arbiter sees only the slice's
+registers. Each crossing of the die takes a whole cycle, and no path runs
+from an engine output to the arbiter and back. The slice and the arbiter
+exchange 53 wires per engine, as many as the ``out_`` port has.
+
+- The arbiter gives the next engine its turn when 110 beats of the current
+  tile have arrived, which is one cycle after they leave the engine. The
+  slice holds the turn until ``out_avail`` is high and pulses ``out_start``
+  on the next edge. The engine is thus announced 16 beats before the
+  current tile ends, and a late tile is announced on the edge after it is
+  finished.
+- The arbiter counts a tile as started when the slice's ``out_start`` comes
+  back, and no other turn is given until then. The schedule hints to the
+  fetch scheduler change one edge after ``out_start``.
+- ``out_ready`` stays a register in the arbiter. It moves to the next engine
+  in the cycle in which the current tile's last beat is granted, because
+  the beat itself arrives a cycle later. This relies on the engine keeping
+  ``out_valid`` high from its first beat to its last, which an assertion in
+  the slice checks.
+- The skid buffer holds two beats, since two can still arrive after
+  ``out_ready`` falls. A beat granted in the current cycle counts against
+  its room, so the tile stream loses no cycle when a stall of
+  ``tile_tready`` ends.
+
+The turn register and the beat registers add two cycles before the frame's
+first beat, and one cycle where a late tile restarts a stream that has run
+dry. Tiles that are ready in time keep their timing.
 
 Binning and fetch
 -----------------
@@ -503,7 +539,9 @@ Placement
 - The parser, registers and binner sit below and beside the bin lists and
   the primitive store. The north pins stand east of the primitive store.
   The write-out arbiter sits at the east end of the engine row, and the tile
-  and ``scan_out`` pins leave on the east edge above it.
+  and ``scan_out`` pins leave on the east edge above it. Each engine's
+  ``out_`` slice belongs beside the engine's ``out_`` pins, but it is not
+  fenced, so the placer decides where it stands.
 - Each tile buffer's registers are fenced into the channels above and below
   it, and no other logic enters them, because the top cannot route across
   the engine row. The fences serve global placement only.
