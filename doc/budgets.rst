@@ -253,6 +253,11 @@ engine on these ports, which the design review asks for, the top's part falls
 to about 1.5 ns for the inputs and 2.0 ns for the outputs, and the present
 budgets of 4.0, 5.0 and 9.0 ns hold.
 
+The ``out_`` outputs and ``out_start`` now end at the ``out_`` slice beside
+each engine. ``out_ready`` is still launched by the arbiter at the east end,
+so its row keeps its 3.2 mm route. The figures above come from the placement
+at f2a9f0d and stand until the top is placed with the slices.
+
 The ``tb_`` outputs get more than the top needs. The SRAM views are typical
 only and carry a 10% derate, and every address pin needs a buffer next to it
 to hold its edge, so the spare time stays with the top.
