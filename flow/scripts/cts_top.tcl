@@ -80,7 +80,7 @@ proc find_taps { } {
       set inst [$iterm getInst]
       set output [$inst findITerm X]
       if { ![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
-           || [$output getNet] eq "NULL" } {
+           || [string match clock_feed* [$inst getName]] || [$output getNet] eq "NULL" } {
         continue
       }
       lassign [$output getAvgXY] -> x y
@@ -176,14 +176,222 @@ set mean [mean [lmap item [register_arrivals] { lindex $item 1 }]]
 set view [read [open $engine_view_dir/mvc_engine_slow.lib]]
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> engine_insertion
 puts [format "CTS mean register arrival %.3f ns, engine insertion delay %.3f ns" $mean $engine_insertion]
-set taps [find_taps]
+
+# FEEDS
+# In run 22 no tree buffer near engines 1 and 3 was early enough, and their
+# registers arrived up to 0.8 ns after the top's. Each group of hand-hung
+# pins therefore gets a feed of its own: a chain of clock buffers from
+# beside an early tree buffer to beside the pins, one every 1,600 um at
+# most, each moved off any macro to the macro's nearest edge.
+# Pins with one target within 150 um of each other share a feed. A feed's
+# delay is first taken as 0.58 ns plus 0.44 ps per micron, as a fit to the
+# first trial's feeds gave at ss.
+set feed_step 1600.0
+set feed_base 0.58
+set feed_per_um 0.00044
+set db [ord::get_db]
+set feed_groups {}
 foreach iterm $macro_clocks {
   set insertion [expr { [[[$iterm getInst] getMaster] getName] eq "mvc_engine" ? $engine_insertion : 0.0 }]
-  hang $iterm [expr { $mean - $insertion }] $taps
+  set target [expr { $mean - $insertion }]
+  lassign [$iterm getAvgXY] -> x y
+  set x [expr { $x / 1e3 }]
+  set y [expr { $y / 1e3 }]
+  set found -1
+  for { set index 0 } { $index < [llength $feed_groups] } { incr index } {
+    lassign [lindex $feed_groups $index] group_target group_x group_y group_pins
+    if { abs($group_target - $target) < 0.001 && abs($group_x - $x) + abs($group_y - $y) < 150 } {
+      set found $index
+      break
+    }
+  }
+  if { $found < 0 } {
+    lappend feed_groups [list $target $x $y [list $iterm]]
+  } else {
+    set count [llength $group_pins]
+    set group_x [expr { ($group_x * $count + $x) / ($count + 1) }]
+    set group_y [expr { ($group_y * $count + $y) / ($count + 1) }]
+    lset feed_groups $found [list $target $group_x $group_y [concat $group_pins [list $iterm]]]
+  }
 }
+
+proc best_tap { target x y taps } {
+  global feed_base feed_per_um
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap output tap_x tap_y arrival
+    set distance [expr { abs($tap_x / 1e3 - $x) + abs($tap_y / 1e3 - $y) }]
+    set cost [expr { abs($arrival + $feed_base + $feed_per_um * $distance - $target) + 0.00005 * $distance }]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  return $best
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr { [$box xMin] / 1e3 - 5 }] [expr { [$box yMin] / 1e3 - 5 }] \
+      [expr { [$box xMax] / 1e3 + 5 }] [expr { [$box yMax] / 1e3 + 5 }]]
+  }
+}
+
+proc place_at { inst x y } {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if { $x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max } {
+      set edges [list [list [expr { $x - $x_min }] $x_min $y] [list [expr { $x_max - $x }] $x_max $y] \
+        [list [expr { $y - $y_min }] $x $y_min] [list [expr { $y_max - $y }] $x $y_max]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
+    }
+  }
+  $inst setLocation [expr { round($x * 1e3) }] [expr { round($y * 1e3) }]
+  $inst setPlacementStatus PLACED
+}
+
+# The chain runs along x first, then along y.
+proc build_feed { index tap x y pins } {
+  global block db feed_step
+  lassign $tap output tap_x tap_y
+  set tap_x [expr { $tap_x / 1e3 }]
+  set tap_y [expr { $tap_y / 1e3 }]
+  set distance [expr { abs($x - $tap_x) + abs($y - $tap_y) }]
+  set count [expr { max(2, int(ceil($distance / $feed_step)) + 1) }]
+  set net [$output getNet]
+  set buffers {}
+  for { set step 0 } { $step < $count } { incr step } {
+    set along [expr { $distance * $step / ($count - 1) }]
+    set run_x [expr { abs($x - $tap_x) }]
+    if { $along <= $run_x } {
+      set buffer_x [expr { $tap_x + ($x > $tap_x ? $along : -$along) }]
+      set buffer_y $tap_y
+    } else {
+      set buffer_x $x
+      set buffer_y [expr { $tap_y + ($y > $tap_y ? 1 : -1) * ($along - $run_x) }]
+    }
+    set master [expr { $step == $count - 1 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16" }]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] clock_feed${index}_$step]
+    place_at $buffer $buffer_x $buffer_y
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_feed${index}_$step]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend buffers $buffer
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  return $buffers
+}
+
+proc pin_mean { pins } {
+  set arrivals {}
+  foreach iterm $pins {
+    lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+  return [mean $arrivals]
+}
+
+set taps [find_taps]
+set feeds {}
+for { set index 0 } { $index < [llength $feed_groups] } { incr index } {
+  lassign [lindex $feed_groups $index] target x y pins
+  set tap [best_tap $target $x $y $taps]
+  lappend feeds [list $tap [build_feed $index $tap $x $y $pins]]
+}
+global_connect
 estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
+
+# Three rounds of moving feeds. The slope of feed delay over distance is
+# fitted to all feeds, and each feed's own delay, carried to another tap's
+# distance by that slope, predicts its arrival from that tap. A feed moves
+# only where that gains at least 20 ps.
+proc feed_state { index } {
+  global feed_groups feeds
+  lassign [lindex $feed_groups $index] target x y pins
+  lassign [lindex $feeds $index] tap buffers
+  set tap_arrival [get_property [get_pins [[lindex $buffers 0] getName]/A] arrival_max_rise]
+  lassign $tap output tap_x tap_y
+  set distance [expr { abs($tap_x / 1e3 - $x) + abs($tap_y / 1e3 - $y) }]
+  return [list $distance [expr { [pin_mean $pins] - $tap_arrival }]]
+}
+
+for { set round 1 } { $round <= 3 } { incr round } {
+  set sum_d 0.0
+  set sum_t 0.0
+  set sum_dd 0.0
+  set sum_dt 0.0
+  set count [llength $feed_groups]
+  for { set index 0 } { $index < $count } { incr index } {
+    lassign [feed_state $index] distance delay
+    set sum_d [expr { $sum_d + $distance }]
+    set sum_t [expr { $sum_t + $delay }]
+    set sum_dd [expr { $sum_dd + $distance * $distance }]
+    set sum_dt [expr { $sum_dt + $distance * $delay }]
+  }
+  set spread [expr { $count * $sum_dd - $sum_d * $sum_d }]
+  if { $count > 1 && $spread > 0 } {
+    set feed_per_um [expr { max(0.0, ($count * $sum_dt - $sum_d * $sum_t) / $spread) }]
+  }
+  puts [format "CTS feed delay slope, round %d: %.3f ps per um" $round [expr { $feed_per_um * 1e3 }]]
+
+  set taps [find_taps]
+  set moved 0
+  for { set index 0 } { $index < $count } { incr index } {
+    lassign [lindex $feed_groups $index] target x y pins
+    lassign [lindex $feeds $index] tap buffers
+    lassign [feed_state $index] old_distance old_delay
+    set error [expr { abs([pin_mean $pins] - $target) }]
+    set best ""
+    set best_cost 1e9
+    foreach candidate $taps {
+      lassign $candidate output tap_x tap_y arrival
+      set distance [expr { abs($tap_x / 1e3 - $x) + abs($tap_y / 1e3 - $y) }]
+      set predicted [expr { $arrival + $old_delay + $feed_per_um * ($distance - $old_distance) }]
+      set cost [expr { abs($predicted - $target) + 0.00005 * $distance }]
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best $candidate
+      }
+    }
+    if { $best_cost > $error - 0.02
+         || [[[lindex $best 0] getNet] getName] eq [[[lindex $tap 0] getNet] getName] } {
+      continue
+    }
+    foreach iterm $pins {
+      if { [$iterm getNet] ne "NULL" } {
+        $iterm disconnect
+      }
+    }
+    foreach buffer $buffers {
+      foreach iterm [list [$buffer findITerm A] [$buffer findITerm X]] {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if { [llength [$net getITerms]] == 0 } {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $buffer
+    }
+    lset feeds $index [list $best [build_feed $index $best $x $y $pins]]
+    incr moved
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts "CTS feed round $round moved $moved of $count feeds"
+}
+
+for { set index 0 } { $index < [llength $feed_groups] } { incr index } {
+  lassign [lindex $feed_groups $index] target x y pins
+  lassign [lindex $feeds $index] tap buffers
+  puts [format "CTS feed %d: %d pins at (%.0f, %.0f), %d buffers from %s, target %.3f ns, arrival %.3f ns" \
+    $index [llength $pins] $x $y [llength $buffers] [[[lindex $tap 0] getNet] getName] $target [pin_mean $pins]]
+}
 
 # BALANCE
 set all {}

@@ -105,9 +105,68 @@ if { $design eq "mvc_top" } {
     [expr { ([$engine2 xMin] + [$engine2 xMax]) / 2 }] $band_top]
   $crowded setMaxDensity 70
 
+  # ENGINE PORT SLICES
+  # Each engine's out_ slice and reset register serve that engine alone, but
+  # the timing-driven placer pulled engine 0's slice 1.5 mm east towards the
+  # write-out arbiter. Their cells go into the first rows over the engine's
+  # out_ and rst_n pins and stay there while the placer runs. A fence of
+  # that size made the placer diverge (GPL-0304).
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set held {}
+  for { set index 0 } { $index < 4 } { incr index } {
+    set engine [$block findInst u_engine$index]
+    set origin [$engine getBBox]
+    set pin_min 1e12
+    set pin_max -1e12
+    foreach mterm [[$engine getMaster] getMTerms] {
+      if { [string match out_* [$mterm getName]] || [$mterm getName] eq "rst_n" } {
+        set pin_box [[lindex [$mterm getMPins] 0] getBBox]
+        set pin_min [expr { min($pin_min, [$origin xMin] + [$pin_box xMin]) }]
+        set pin_max [expr { max($pin_max, [$origin xMin] + [$pin_box xMax]) }]
+      }
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+      if { [string match u_out_slice$index/* [$inst getName]] || [string match u_engine_reset$index/* [$inst getName]] } {
+        lappend cells $inst
+      }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if { [$box yMin] >= [$origin yMax] && [$box xMin] <= $pin_min && [$box xMax] >= $pin_max } {
+        lappend rows [list [$box yMin] $row]
+      }
+    }
+    set rows [lsort -integer -index 0 $rows]
+    set row_index 0
+    set row [lindex $rows $row_index 1]
+    set x $pin_min
+    foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $cells] {
+      set width [[$inst getMaster] getWidth]
+      if { $x + $width + $site_width > $pin_max } {
+        incr row_index
+        set row [lindex $rows $row_index 1]
+        set x $pin_min
+      }
+      set row_x [[$row getBBox] xMin]
+      set x [expr { $row_x + (($x - $row_x + $site_width - 1) / $site_width + 1) * $site_width }]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      set x [expr { $x + $width + $site_width }]
+    }
+    puts [format "PLACE %d cells of u_out_slice%d and u_engine_reset%d held in %d rows over its pins" \
+      [llength $cells] $index $index [expr { $row_index + 1 }]]
+  }
+
   puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
   global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
   odb::dbBlockage_destroy $crowded
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 } else {
   puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
   global_placement -density $density -timing_driven -routability_driven
