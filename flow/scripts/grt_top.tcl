@@ -32,8 +32,14 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Timing is repaired on the global route's parasitics. Repaired on placement
 # parasitics, the band's long nets read 2.1 ns worse once routed globally.
+# Slew and capacitance are repaired again on them first: the placement's
+# estimate missed about 720 nets that the route sends round the band, and
+# the routed top of run 22 still had 761 pins over the slew limit.
 global_route -start_incremental
 estimate_parasitics -global_routing
+puts [format "GRT before the second repair: %d pins over the slew limit, %d over the capacitance limit" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
@@ -52,4 +58,6 @@ check_antennas -report_file $reports/grt_antennas.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+puts [format "GRT end: %d pins over the slew limit, %d over the capacitance limit" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 write_db $level_dir/5_grt.odb
