@@ -49,6 +49,102 @@ repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A buffer placed by hand goes beside any macro that it would stand on.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr { [$box xMin] / 1e3 - 5 }] [expr { [$box yMin] / 1e3 - 5 }] \
+      [expr { [$box xMax] / 1e3 + 5 }] [expr { [$box yMax] / 1e3 + 5 }]]
+  }
+}
+
+proc place_at { inst x y } {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if { $x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max } {
+      set edges [list [list [expr { $x - $x_min }] $x_min $y] [list [expr { $x_max - $x }] $x_max $y] \
+        [list [expr { $y - $y_min }] $x $y_min] [list [expr { $y_max - $y }] $x $y_max]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
+    }
+  }
+  $inst setLocation [expr { round($x * 1e3) }] [expr { round($y * 1e3) }]
+  $inst setPlacementStatus PLACED
+}
+
+# LONG TREE NETS
+# Some of the builder's nets run round the tile buffers to leaves on both
+# sides, up to 0.6 pF and 0.9 ns of slew at ss against the 0.5 ns limit.
+# On a net whose slew is over 0.4 ns, the loads over 120 um from the driver
+# are grouped within 120 um of the farthest one and get a clock buffer of
+# their own half way between the driver and the group's centre. Four passes
+# take the new nets in turn.
+set db [ord::get_db]
+set split 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if { [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"
+         && [get_property [get_pins [$inst getName]/X] slew_max] > 0.4 } {
+      lappend drivers $output
+    }
+  }
+  foreach output $drivers {
+    set net [$output getNet]
+    lassign [$output getAvgXY] -> driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $output || [$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] -> x y
+      set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / 1e3 }]
+      if { $distance > 120 } {
+        lappend far [list $distance [expr { $x / 1e3 }] [expr { $y / 1e3 }] $iterm]
+      }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    while { [llength $far] > 0 } {
+      lassign [lindex $far 0] -> seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load -> x y
+        if { abs($x - $seed_x) + abs($y - $seed_y) <= 120 } {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr { $sum_x + [lindex $load 1] }]
+        set sum_y [expr { $sum_y + [lindex $load 2] }]
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] clock_split_$split]
+      place_at $buffer [expr { ($sum_x / [llength $group] + $driver_x / 1e3) / 2 }] \
+        [expr { ($sum_y / [llength $group] + $driver_y / 1e3) / 2 }]
+      set branch [odb::dbNet_create $block clock_split_$split]
+      $branch setSigType CLOCK
+      [$buffer findITerm X] connect $branch
+      foreach load $group {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      incr split
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+puts "CTS $split clock buffers on long tree nets"
+
 # TAPS
 # A pin hung by hand takes one of the tree's buffers that no clock gate lies
 # behind: the one whose arrival at the slow corner is nearest the pin's
@@ -181,15 +277,14 @@ puts [format "CTS mean register arrival %.3f ns, engine insertion delay %.3f ns"
 # In run 22 no tree buffer near engines 1 and 3 was early enough, and their
 # registers arrived up to 0.8 ns after the top's. Each group of hand-hung
 # pins therefore gets a feed of its own: a chain of clock buffers from
-# beside an early tree buffer to beside the pins, one every 1,600 um at
+# beside an early tree buffer to beside the pins, one every 1,200 um at
 # most, each moved off any macro to the macro's nearest edge.
 # Pins with one target within 150 um of each other share a feed. A feed's
 # delay is first taken as 0.58 ns plus 0.44 ps per micron, as a fit to the
 # first trial's feeds gave at ss.
-set feed_step 1600.0
+set feed_step 1200.0
 set feed_base 0.58
 set feed_per_um 0.00044
-set db [ord::get_db]
 set feed_groups {}
 foreach iterm $macro_clocks {
   set insertion [expr { [[[$iterm getInst] getMaster] getName] eq "mvc_engine" ? $engine_insertion : 0.0 }]
@@ -229,29 +324,6 @@ proc best_tap { target x y taps } {
     }
   }
   return $best
-}
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr { [$box xMin] / 1e3 - 5 }] [expr { [$box yMin] / 1e3 - 5 }] \
-      [expr { [$box xMax] / 1e3 + 5 }] [expr { [$box yMax] / 1e3 + 5 }]]
-  }
-}
-
-proc place_at { inst x y } {
-  global macro_boxes
-  foreach box $macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    if { $x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max } {
-      set edges [list [list [expr { $x - $x_min }] $x_min $y] [list [expr { $x_max - $x }] $x_max $y] \
-        [list [expr { $y - $y_min }] $x $y_min] [list [expr { $y_max - $y }] $x $y_max]]
-      lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
-    }
-  }
-  $inst setLocation [expr { round($x * 1e3) }] [expr { round($y * 1e3) }]
-  $inst setPlacementStatus PLACED
 }
 
 # The chain runs along x first, then along y.

@@ -76,7 +76,16 @@ set before [instance_records]
 # The kit's extraction in sign-off read one engine driver 0.5% over its slew
 # and capacitance limits where this stage's own extraction read it just
 # under, so the repair keeps a margin of 5%.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+# Nets that the repair makes have no extracted parasitics, and on the top
+# it sized such nets as if they had no wire (a clkbuf_1 for 0.09 pF, 1.65 ns
+# of slew, in run 22). The top therefore repairs on the global route's
+# parasitics, as its global-route stage does, with that stage's margin.
+if { $design eq "mvc_top" } {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+} else {
+  repair_design -slew_margin 5 -cap_margin 5 -verbose
+}
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -repair_tns 100 -verbose
 }
@@ -145,9 +154,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # even an idle detailed route of the engine takes about 90 s.
 if { $changed_insts > 0 } {
   set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -verbose 1]
-  # The top's routed database still has violations, and the router would
-  # work on all of them again, so each round takes the level's limit from
-  # load.tcl.
+  # Each round takes the level's iteration limit from load.tcl, so that a
+  # round that stalls on the top still ends.
   detailed_route {*}$route_args {*}$round_route_args
   for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
     repair_antennas sky130_fd_sc_hd__diode_2
