@@ -405,6 +405,16 @@ uses the rising edge. The SRAM clock pins hang on the register tree, and the
 top's tree is balanced to the insertion delay that the engines' timing views
 give.
 
+At the top, the tree builder's tree serves the top's own registers and
+clock gates. Where its nets run round the tile buffers to leaves on both
+sides, a clock buffer is placed half way to each distant group of loads, so
+that no clock pin sees more than the 0.5 ns slew limit at ss. The SRAM clock
+pins, the engines' ``clk_core`` pins and the lockup latches leave the
+builder's tree and get feeds of their own, two or three clock buffers from a
+tree buffer whose arrival suits them. An SRAM or latch pin is aimed at the
+registers' mean arrival, and an engine pin at that arrival less the engine's
+insertion delay from its slow timing view.
+
 The block has one clock domain and one reset. ``rst_n`` passes the two-stage
 synchronizer in ``mvc_reset_sync``, so the internal reset asserts and
 releases on ``clk_core`` edges while the clock runs. The top's control
