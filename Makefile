@@ -322,7 +322,7 @@ $(HANDOFF_FINAL_SDC): $(HANDOFF)/%_final.sdc: $(BUILD_DIR)/%/6_final.sdc
 # open item is still a miss at sign-off.
 CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 2h
-CHECKS := check_floorplan scan_shift four_state pin_order bus_latency flat_timing clock_tree
+CHECKS := check_floorplan scan_shift four_state pin_order bus_latency flat_timing clock_tree eco_scan_shift
 
 CHECK.check_floorplan = python3 scripts/check_floorplan.py --build $(BUILD_DIR) --engine-db $(ENGINE)/6_final.odb --top-db $(TOP)/6_final.odb mvc_engine mvc_top
 CHECK.scan_shift = python3 scripts/scan_shift.py --engine-netlist $(ENGINE)/6_final.v \
@@ -399,6 +399,90 @@ eco-bench: eco-sources
 	  echo "eco-bench: blend check $$blend, bench $$bench" && \
 	  [ $$blend = PASS ] && [ $$bench = PASS ]
 
+# ECO BUILD
+# The patched copy is synthesised as the flow synthesises the engine, and
+# flow/scripts/eco_lane.py takes from it each lane's sum and normalize gates.
+# eco_blend.tcl copies them into the frozen routed database and places and
+# routes them globally. From there the ECO build runs the level's own route,
+# post-route repair, fill, GDS and view stages in its own folder. ECO_START
+# may name a frozen database that another build folder holds.
+ECO_ENGINE := $(ECO_DIR)/mvc_engine
+ECO_START ?= $(ENGINE)/6_final.odb
+ECO_FINAL := $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc \
+  6_final_slow.spef 6_final_typical.spef 6_final_fast.spef,$(ECO_ENGINE)/$(file))
+ECO_VIEWS := $(ECO_ENGINE)/views/mvc_engine.lef $(ECO_ENGINE)/views/mvc_engine_slow.lib \
+  $(ECO_ENGINE)/views/mvc_engine_typical.lib $(ECO_ENGINE)/views/mvc_engine_fast.lib
+
+.PHONY: eco-synth eco-layout eco-signoff
+
+eco-synth: $(ECO_ENGINE)/1_synth.v
+eco-layout: $(ECO_ENGINE)/6_final_timing.rpt $(ECO_ENGINE)/6_final.gds $(ECO_VIEWS)
+
+$(ECO_ENGINE)/synth.key: FORCE
+	$(call content_key,$@,$(ENGINE_RTL) $(ECO_PATCHES) $(ENGINE_SDC) $(PROJECT_DIR)/flow/engine/config.mk $(PROJECT_DIR)/flow/common.mk)
+$(ECO_ENGINE)/1_synth.v: $(ECO_ENGINE)/synth.key
+	$(MAKE) eco-sources
+	$(ORFS) DESIGN_CONFIG=$(ECO_SOURCES)/flow/engine/config.mk WORK_HOME=$(ECO_ENGINE)/orfs do-yosys-canonicalize do-yosys
+	cp $(ECO_ENGINE)/orfs/results/$(PLATFORM)/mvc_engine/base/1_2_yosys.v $@
+	cp $(ECO_ENGINE)/orfs/reports/$(PLATFORM)/mvc_engine/base/synth_stat.txt $(ECO_ENGINE)/1_synth_stat.txt
+	python3 $(SCRIPTS)/cell_count.py $(ECO_ENGINE)/1_synth_stat.txt | tee $(ECO_ENGINE)/1_synth_cells.txt
+
+$(ECO_ENGINE)/lane_patch.tcl: $(ECO_ENGINE)/1_synth.v $(SCRIPTS)/eco_lane.py $(PROJECT_DIR)/scripts/netlists.py
+	python3 $(SCRIPTS)/eco_lane.py $< $@
+
+$(ECO_ENGINE)/patch.key: $(ECO_START) $(ECO_ENGINE)/lane_patch.tcl FORCE
+	$(call content_key,$@,$(ECO_START) $(ECO_ENGINE)/lane_patch.tcl $(LOAD) $(SCRIPTS)/eco_blend.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
+$(ECO_ENGINE)/5_patch.odb $(ECO_ENGINE)/5_grt.odb &: $(ECO_ENGINE)/patch.key
+	$(call run_openroad,$(ECO_ENGINE),eco_blend.tcl,5_patch,$(ENGINE_SDC),ECO_START=$(ECO_START) ECO_PATCH=$(ECO_ENGINE)/lane_patch.tcl)
+
+$(ECO_ENGINE)/route.key: $(ECO_ENGINE)/5_grt.odb FORCE
+	$(call content_key,$@,$(ECO_ENGINE)/5_grt.odb $(LOAD) $(SCRIPTS)/route.tcl $(ENGINE_SDC))
+$(ECO_ENGINE)/6_route.odb: $(ECO_ENGINE)/route.key
+	$(call run_openroad,$(ECO_ENGINE),route.tcl,6_route,$(ENGINE_SDC))
+
+$(ECO_ENGINE)/eco.key: $(ECO_ENGINE)/6_route.odb FORCE
+	$(call content_key,$@,$(ECO_ENGINE)/6_route.odb $(LOAD) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
+$(ECO_ENGINE)/6_eco.odb: $(ECO_ENGINE)/eco.key
+	$(call run_openroad,$(ECO_ENGINE),eco.tcl,6_eco,$(ENGINE_SDC))
+
+$(ECO_ENGINE)/final.key: $(ECO_ENGINE)/6_eco.odb FORCE
+	$(call content_key,$@,$(ECO_ENGINE)/6_eco.odb $(LOAD) $(SCRIPTS)/final.tcl $(ENGINE_SDC))
+$(ECO_FINAL) &: $(ECO_ENGINE)/final.key
+	$(call run_openroad,$(ECO_ENGINE),final.tcl,6_final,$(ENGINE_SDC))
+
+$(ECO_ENGINE)/6_final_timing.rpt: $(ECO_ENGINE)/6_final.odb $(SCRIPTS)/report.tcl
+	$(call run_openroad,$(ECO_ENGINE),report.tcl,6_final_report,$(ENGINE_SDC),STAGE=6_final)
+
+# The top cell keeps the engine's name, as the top's GDS expects.
+$(ECO_ENGINE)/6_final.gds: $(ECO_ENGINE)/6_final.def $(FLOW_HOME)/util/def2stream.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt \
+	  --output $(ECO_ENGINE)/klayout.lyt --reference-dir $(ECO_ENGINE) --lef-files $(call level_lefs,mvc_engine)
+	cd $(ECO_ENGINE) && klayout -zz -rd design_name=mvc_engine -rd in_def=6_final.def \
+	  -rd in_files="$(call level_gds,mvc_engine)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
+
+$(ECO_ENGINE)/abstract.key: $(ECO_ENGINE)/6_final.odb FORCE
+	$(call content_key,$@,$(ECO_ENGINE)/6_final.odb $(foreach c,slow typical fast,$(ECO_ENGINE)/6_final_$(c).spef) $(LOAD) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/macro_views.py $(ENGINE_SDC))
+$(ECO_VIEWS) &: $(ECO_ENGINE)/abstract.key
+	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_slow,$(ENGINE_SDC),CORNERS=slow ABSTRACT_STAGE=6_final)
+	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_typical,$(ENGINE_SDC),CORNERS=typical ABSTRACT_STAGE=6_final)
+	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_fast,$(ENGINE_SDC),CORNERS=fast ABSTRACT_STAGE=6_final)
+
+# ECO SIGN-OFF
+# The variant runs in the patched copy, so that the bench compares against
+# the patched model's cases. The frozen database is given by path, because
+# the copy's relative path to it holds only when ECO_START is the default.
+SIGNOFF.mvc_engine-eco = (cd $(ECO_SOURCES) && signoff run signoff/mvc_engine.toml -D variant=eco \
+  -D frozen=$(abspath $(ECO_START)) -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_engine-eco)
+
+eco-signoff: eco-sources
+	@mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF.mvc_engine-eco) 2>&1 | tee $(SIGNOFF_DIR)/mvc_engine-eco.log
+
+CHECK.eco_scan_shift = python3 scripts/scan_shift.py mvc_engine --engine-netlist $(ECO_ENGINE)/6_final.v \
+  --out $(CHECK_DIR)/eco_scan_shift
+
 # SIGNOFF
 # The builds, the command on each level and the own checks all run even after
 # a failed step, so that one run shows every miss, and the summary at the end
@@ -408,8 +492,8 @@ eco-bench: eco-sources
 # The ECO build adds its target to SIGNOFF_BUILDS, and the variant eco of
 # each configuration to SIGNOFF_RUNS.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-SIGNOFF_BUILDS := final-engine final-top
-SIGNOFF_RUNS := mvc_engine mvc_top
+SIGNOFF_BUILDS := final-engine final-top eco-layout
+SIGNOFF_RUNS := mvc_engine mvc_top mvc_engine-eco
 SIGNOFF.mvc_engine = signoff run signoff/mvc_engine.toml -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_engine
 SIGNOFF.mvc_top = signoff run signoff/mvc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_top
 

@@ -1,11 +1,10 @@
-include = "signoff/mvc_engine.limits.toml"
-design = "designs/mvc_engine.json"
+# The frozen build is the variant base. The ECO build is the variant eco
+# (-D variant=eco), and its files and [frozen] table stand in its own file.
+include = ["signoff/mvc_engine.limits.toml", "signoff/mvc_engine_$variant.toml"]
 patience = 2
 
-[files]
-synth = "build/mvc_engine/1_synth.v"
-odb = "build/mvc_engine/6_final.odb"
-gds = "build/mvc_engine/6_final.gds"
+[vars]
+variant = "base"
 
 # MODES
 [[mode]]

@@ -1,0 +1,32 @@
+# This variant runs in the patched copy of the sources that make eco-sources
+# writes to build/eco/src, so that the bench reads the cases of the patched
+# model. Its paths count from there, and make gives the frozen database by
+# its own path.
+name = "mvc_engine-eco"
+design = "designs/mvc_engine.json"
+
+[vars]
+frozen = "../../mvc_engine/6_final.odb"
+
+[files]
+synth = "../mvc_engine/1_synth.v"
+odb = "../mvc_engine/6_final.odb"
+gds = "../mvc_engine/6_final.gds"
+
+# FROZEN LAYOUT
+# Only the blend lanes, the write data register that takes their results and
+# the scan successors of the removed registers may change.
+[frozen]
+start = "$frozen"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = [
+  "u_rmw.g_lane*.u_blend._*",
+  "u_rmw.g_lane*.u_blend.eco*",
+  "u_rmw.g_lane*.u_blend.destination_delayed*",
+  "u_rmw.g_lane*.u_blend.sum*",
+  "u_rmw.g_lane*.u_blend.biased*",
+  "u_rmw.g_lane*.u_blend.source_product*",
+  "u_rmw.g_lane*.u_blend.destination_product*",
+  "u_rmw.tb_p0_wdata*",
+]
+reason = "the ECO replaces each lane's sum and normalize gates, removes the destination delay registers and adds the low sum registers on their clock leaves and chain slots; the product registers' outputs now feed the new gates, and the write data register takes the rounded quotient"
