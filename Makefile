@@ -402,8 +402,8 @@ eco-bench: eco-sources
 # ECO BUILD
 # The patched copy is synthesised as the flow synthesises the engine, and
 # flow/scripts/eco_lane.py takes from it each lane's sum and normalize gates.
-# eco_blend.tcl copies them into the frozen routed database and places and
-# routes them globally. From there the ECO build runs the level's own route,
+# eco_blend.tcl copies them into the frozen routed database, places them and
+# routes the changed nets. From there the ECO build runs the level's own
 # post-route repair, fill, GDS and view stages in its own folder. ECO_START
 # may name a frozen database that another build folder holds.
 ECO_ENGINE := $(ECO_DIR)/mvc_engine
@@ -432,13 +432,8 @@ $(ECO_ENGINE)/lane_patch.tcl: $(ECO_ENGINE)/1_synth.v $(SCRIPTS)/eco_lane.py $(P
 
 $(ECO_ENGINE)/patch.key: $(ECO_START) $(ECO_ENGINE)/lane_patch.tcl FORCE
 	$(call content_key,$@,$(ECO_START) $(ECO_ENGINE)/lane_patch.tcl $(LOAD) $(SCRIPTS)/eco_blend.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
-$(ECO_ENGINE)/5_patch.odb $(ECO_ENGINE)/5_grt.odb &: $(ECO_ENGINE)/patch.key
-	$(call run_openroad,$(ECO_ENGINE),eco_blend.tcl,5_patch,$(ENGINE_SDC),ECO_START=$(ECO_START) ECO_PATCH=$(ECO_ENGINE)/lane_patch.tcl)
-
-$(ECO_ENGINE)/route.key: $(ECO_ENGINE)/5_grt.odb FORCE
-	$(call content_key,$@,$(ECO_ENGINE)/5_grt.odb $(LOAD) $(SCRIPTS)/route.tcl $(ENGINE_SDC))
-$(ECO_ENGINE)/6_route.odb: $(ECO_ENGINE)/route.key
-	$(call run_openroad,$(ECO_ENGINE),route.tcl,6_route,$(ENGINE_SDC))
+$(ECO_ENGINE)/5_patch.odb $(ECO_ENGINE)/5_grt.odb $(ECO_ENGINE)/6_route.odb &: $(ECO_ENGINE)/patch.key
+	$(call run_openroad,$(ECO_ENGINE),eco_blend.tcl,6_route,$(ENGINE_SDC),ECO_START=$(ECO_START) ECO_PATCH=$(ECO_ENGINE)/lane_patch.tcl)
 
 $(ECO_ENGINE)/eco.key: $(ECO_ENGINE)/6_route.odb FORCE
 	$(call content_key,$@,$(ECO_ENGINE)/6_route.odb $(LOAD) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
@@ -469,6 +464,27 @@ $(ECO_VIEWS) &: $(ECO_ENGINE)/abstract.key
 	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_typical,$(ENGINE_SDC),CORNERS=typical ABSTRACT_STAGE=6_final)
 	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_fast,$(ENGINE_SDC),CORNERS=fast ABSTRACT_STAGE=6_final)
 
+# ECO TOP
+# The top's database stays as it is. Its GDS is streamed again from its own
+# DEF with the ECO engine's GDS and abstract, with the LEF paths counted from
+# the DEF's folder as above.
+ECO_TOP := $(ECO_DIR)/mvc_top
+ECO_TOP_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(SRAM_LEFS) $(ECO_ENGINE)/views/mvc_engine.lef
+ECO_TOP_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(ECO_ENGINE)/6_final.gds
+
+.PHONY: eco-top-gds
+eco-top-gds: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.gds: $(TOP)/6_final.def $(ECO_ENGINE)/6_final.gds $(ECO_VIEWS) $(SRAM_LEFS) $(FLOW_HOME)/util/def2stream.py
+	@mkdir -p $(ECO_TOP)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/$(PLATFORM).lyt \
+	  --output $(ECO_TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(ECO_TOP_LEFS)
+	cd $(ECO_TOP) && klayout -zz -rd design_name=mvc_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(ECO_TOP_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
+
 # ECO SIGN-OFF
 # The variant runs in the patched copy, so that the bench compares against
 # the patched model's cases. The frozen database is given by path, because
@@ -476,8 +492,13 @@ $(ECO_VIEWS) &: $(ECO_ENGINE)/abstract.key
 SIGNOFF.mvc_engine-eco = (cd $(ECO_SOURCES) && signoff run signoff/mvc_engine.toml -D variant=eco \
   -D frozen=$(abspath $(ECO_START)) -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_engine-eco)
 
+SIGNOFF.mvc_top-eco = (cd $(ECO_SOURCES) && signoff run signoff/mvc_top.toml -D variant=eco \
+  -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_top-eco)
+
+# The copy has no lock to compare with, so the lock check runs from here.
 eco-signoff: eco-sources
 	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/mvc_engine.toml -D variant=eco --only lock --out $(SIGNOFF_DIR)/mvc_engine-eco-lock
 	$(SIGNOFF.mvc_engine-eco) 2>&1 | tee $(SIGNOFF_DIR)/mvc_engine-eco.log
 
 CHECK.eco_scan_shift = python3 scripts/scan_shift.py mvc_engine --engine-netlist $(ECO_ENGINE)/6_final.v \
@@ -492,8 +513,8 @@ CHECK.eco_scan_shift = python3 scripts/scan_shift.py mvc_engine --engine-netlist
 # The ECO build adds its target to SIGNOFF_BUILDS, and the variant eco of
 # each configuration to SIGNOFF_RUNS.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-SIGNOFF_BUILDS := final-engine final-top eco-layout
-SIGNOFF_RUNS := mvc_engine mvc_top mvc_engine-eco
+SIGNOFF_BUILDS := final-engine final-top eco-layout eco-top-gds
+SIGNOFF_RUNS := mvc_engine mvc_top mvc_engine-eco mvc_top-eco
 SIGNOFF.mvc_engine = signoff run signoff/mvc_engine.toml -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_engine
 SIGNOFF.mvc_top = signoff run signoff/mvc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_top
 

@@ -636,3 +636,54 @@ Every case changes under the rounded blend, from 12 tiles in the overlap
 case to 1,252 in the workload, so each bench run compares some blended
 tiles. The workload, fetch, reset and glyphs cases draw opaque text at
 alpha 255.
+
+Layout of the ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO is a script on the frozen engine's routed database
+(``build/mvc_engine/6_final.odb``). The frozen RTL, constraints and flow
+scripts are not edited, so ``make final-engine`` still rebuilds that
+database. ``make eco-layout`` builds the ECO engine in ``build/eco/mvc_engine``
+in these steps:
+
+1. The patched copy of the sources is synthesised by the flow's own
+   synthesis, with the engine's settings. Only the three lane modules come
+   out different from the frozen netlist.
+2. ``flow/scripts/eco_lane.py`` takes from each lane module the gates in
+   the fan-in of the sum registers and of the ``result`` outputs, with their
+   connections to the registers.
+3. ``flow/scripts/eco_blend.tcl`` loads the frozen database and removes its
+   fill. In each lane it removes the old sum gates and the eight
+   destination delay registers, creates the new gates, and connects them to
+   the frozen product and sum registers by register name. The eight low sum
+   registers are scan flip-flops (``sdfxtp``) that take the place, clock leaf
+   and chain slot of the removed registers, so every chain keeps its length.
+   Gates left without loads are swept. The new gates start at the centre of
+   the cells that they connect to, and the detailed placer legalizes them with
+   every other cell locked. The nets whose pins changed lose their wires, and
+   the incremental global route and the detailed route with its antenna
+   rounds route them again.
+4. The level's post-route repair (``eco.tcl``) and final stage
+   (``final.tcl``) run on the result as they do on the frozen engine,
+   followed by the GDS and the three timing views, one corner a session.
+
+A database is written after each stage: ``5_patch.odb`` (edited and placed),
+``5_grt.odb``, ``6_route.odb``, ``6_eco.odb`` and ``6_final.odb``.
+``ECO_START`` can name a frozen database held in another build folder.
+
+The ECO build is signed off as the variant ``eco`` of the engine's
+configuration (``signoff/mvc_engine_eco.toml``), with the same locked
+limits. ``make eco-signoff`` runs it inside the patched copy, so that the
+bench, gate simulation and the rtl check use the patched RTL and the cases
+of the patched model, and runs the lock check from the project's root,
+since the copy has no lock to compare with. Its ``[frozen]`` table holds the
+ports, pins, pin order and outline to the frozen database exactly. It also
+holds placement, the clock tree and the logic, except for the lane cells, the
+write data register that takes the lanes' results, and the scan successors of
+the removed registers. The equivalence check compares the ECO layout with the
+synthesised patched RTL. ``make check-eco_scan_shift`` flushes the four chains
+of the ECO netlist.
+
+The top's ECO variant keeps the top's routed database and takes the engine's
+GDS and views from the ECO build. ``make eco-top-gds`` streams the top's GDS
+again from its DEF with the ECO engine's GDS.

@@ -1,12 +1,18 @@
 # The feed points of the power grid are written by make power-sources.
-include = ["signoff/mvc_top.limits.toml", "signoff/mvc_top.sources.toml"]
+# The frozen build is the variant base. The ECO build is the variant eco
+# (-D variant=eco), which keeps the top's database and takes the engine's
+# GDS and views from the ECO build.
+include = ["signoff/mvc_top.limits.toml", "signoff/mvc_top.sources.toml", "signoff/mvc_top_$variant.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+build = "build"
+
 [files]
-synth = "build/mvc_top/1_synth.v"
-odb = "build/mvc_top/6_final.odb"
-gds = "build/mvc_top/6_final.gds"
+synth = "$build/mvc_top/1_synth.v"
+odb = "$build/mvc_top/6_final.odb"
 
 # MODES
 [[mode]]
@@ -22,17 +28,11 @@ sdc = ["sdc/mvc_top.sdc"]
 # kit's abstracts lack, so that antenna repair and checks see the nets.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/mvc_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/mvc_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/mvc_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-
-[[macro]]
-name = "mvc_engine"
-lef = "build/mvc_engine/views/mvc_engine.lef"
-gds = "build/mvc_engine/6_final.gds"
-lib = { slow = "build/mvc_engine/views/mvc_engine_slow.lib", typical = "build/mvc_engine/views/mvc_engine_typical.lib", fast = "build/mvc_engine/views/mvc_engine_fast.lib" }
+lef = "$build/mvc_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # SCAN
 # The top's own segment of each chain is stitched in between scan_in and

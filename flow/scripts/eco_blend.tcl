@@ -59,16 +59,10 @@ proc cell_area { } {
   return $area
 }
 
-# FILL AND GLOBAL ROUTE
-# The router follows every edit below, so the incremental global route starts
-# before the netlist changes.
 remove_fillers
 set area_before [cell_area]
 set cells_before [llength [$block getInsts]]
 set before [instance_records]
-set_routing_layers -signal met1-met4 -clock met3-met4
-source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
-global_route -start_incremental
 
 # LANE EDITS
 set new_cells {}
@@ -388,6 +382,14 @@ while { $changed } {
 puts "ECO $swept dead cells swept"
 global_connect
 
+# GLOBAL ROUTE
+# The incremental global route starts once the netlist is edited, because
+# ending it after nets had been destroyed under it crashed the router
+# (signal 11 in updateDirtyRoutes). It then follows the placement below.
+set_routing_layers -signal met1-met4 -clock met3-met4
+source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
+global_route -start_incremental
+
 # PLACEMENT
 # The new gates start at the centre of the cells they connect to, and the
 # detailed placer then moves only them: every other cell is locked.
@@ -481,3 +483,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 write_db $level_dir/5_grt.odb
+
+# DETAILED ROUTE AND ANTENNAS
+# The router runs in this session, because a new one does not take the
+# incremental route's guides back from the database.
+set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args {*}$first_route_args
+for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
+  repair_antennas sky130_fd_sc_hd__diode_2
+  detailed_route {*}$route_args {*}$round_route_args
+}
+check_antennas -report_file $reports/route_antennas.rpt
+
+if { ![design_is_routed] } {
+  error "unrouted nets remain"
+}
+write_db $level_dir/6_route.odb
