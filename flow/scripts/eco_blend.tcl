@@ -468,6 +468,51 @@ foreach name [dict keys $changed_nets] {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_blend.rpt
 
+# LOCAL NETS
+# The incremental route gives no guide to a new net whose pins lie in one
+# routing tile, and the detailed router then leaves it open (five nets on
+# the first run). Each such net gets the guides that a full global route
+# gives a local net: its tiles on li1 and met1.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+proc tile_span { edges low high } {
+  set first [lindex $edges 0]
+  set last [lindex $edges end]
+  foreach edge $edges {
+    if { $edge <= $low } {
+      set first $edge
+    }
+    if { $edge >= $high } {
+      set last $edge
+      break
+    }
+  }
+  return [list $first $last]
+}
+set guided 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0
+       || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  lassign [tile_span $grid_x $x_low $x_high] x_low x_high
+  lassign [tile_span $grid_y $y_low $y_high] y_low y_high
+  foreach layer {li1 met1} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+  }
+  incr guided
+}
+puts "ECO $guided local nets given guides"
+
 set moved 0
 dict for {name record} $before {
   if { [dict exists $after $name] && [lrange [dict get $after $name] 1 2] ne [lrange $record 1 2] } {
