@@ -370,12 +370,13 @@ checks: $(addprefix check-,$(CHECKS))
 # The rounded blend is kept as patches in eco/ and applied to a copy of the
 # sources, so that the committed RTL and scripts still rebuild the frozen
 # database. The copy's cases are written again from its patched model, since
-# the bench reads its expected tiles from them. ECO_PATCHES may name another
-# set of patches for a trial.
+# the bench reads its expected tiles from them. The copy takes runs/ as well,
+# because the ECO variant's sign-off record stands in runs/signoff.csv.
+# ECO_PATCHES may name another set of patches for a trial.
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_PATCHES ?= $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
-ECO_COPIED := Makefile design.json designs doc flow model rtl scripts sdc signoff tb tests
+ECO_COPIED := Makefile design.json designs doc flow model rtl runs scripts sdc signoff tb tests
 
 .PHONY: eco-sources eco-bench
 
