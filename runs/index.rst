@@ -288,3 +288,14 @@ figure, are estimates.
      - 0 at both levels (route and deck); top 12 antenna nets
      - top 51.5% routed (flow's count)
      - top wires held to 300 um and a partial blockage in the band; route clean; engine SIGNOFF PASS; top misses antenna, slack, electrical, goals (estimate)
+   * - `23 <23_engine_eco.rst>`_
+     - 69fa6fe, 34bbef2
+     - engine ECO
+     - ECO layout and whole sign-off run of the variant eco
+     - +0.166 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - not reported by the incremental route
+     - 0 (route and deck)
+     - 71.3%
+     - 642 cells added, 536 removed, none moved; normalize stage +2.713 ns in lane 2

@@ -55,7 +55,7 @@ capacitance, one setup endpoint at -0.215 ns, and the rate goal.
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
 | Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 22, e3514cc and 560a7a3 |
 | DRC and LVS | clean | clean at both levels | 22, e3514cc and 560a7a3 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: SIGNOFF FAIL, 19 passed, misses in antenna, slack, electrical, goals and record (open); equiv, rtl, structure, routing, drc, lvs and clocks failed only on pending rows that nothing failed under, now removed | 22, e3514cc and 560a7a3 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: SIGNOFF FAIL, 19 passed, misses in antenna, slack, electrical, goals and record (open); equiv, rtl, structure, routing, drc, lvs and clocks failed only on pending rows that nothing failed under, now removed; ECO engine (variant eco): SIGNOFF PASS, 27 passed; top's ECO variant not run | 22, e3514cc and 560a7a3; 23 |
 
 ## What is closed and what is open
 
@@ -107,9 +107,10 @@ Open, each listed in `signoff/pending` where a check sees it:
   top of run 22. The `out_` path is not changed yet, and the units that the
   port budgets rely on are not fenced (rows 22 and 26).
 - The RTL is not frozen, so the die area is not yet a locked goal.
-- No ECO build has been made. The ECO's RTL and model patches pass their
-  blend check and bench (`make eco-bench`), but the ECO has no layout and
-  no sign-off configuration yet.
+- The ECO engine (run 23) gives SIGNOFF PASS as the variant `eco` of the
+  engine's configuration, with its pins and outline equal to the frozen
+  database's. The top's ECO variant has a configuration and a GDS target but
+  has not run, since no routed top exists yet.
 - The top's sign-off figures are not yet recorded in `runs/signoff.csv`,
   which waits for a top run that passes the other checks.
 
@@ -125,9 +126,10 @@ flow's checks, runs the early sign-off of both levels and checks the
 floorplan and scan targets. It ends with a line `N passed, N failed`.
 
 `make signoff` is the sign-off run. It takes hours, so it runs outside CI.
-From a clean checkout it builds both levels to GDS, the engine first, runs
-`signoff` on the engine and then on the top (reports in
-`build/signoff/<level>/`), and then runs `make checks`. A failed step does
+From a clean checkout it builds both levels to GDS, the engine first, then
+the ECO engine and the top's GDS with it, runs `signoff` on the engine, the
+top and the variant `eco` of each (reports in `build/signoff/<name>/`), and
+then runs `make checks`. A failed step does
 not stop the steps after it, except that the top is not built once the
 engine's build has failed, so one run shows every miss. It ends with a
 summary in `build/signoff/summary.txt` and fails unless every level gives
@@ -149,6 +151,9 @@ SIGNOFF PASS and every check passes.
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 | `python3 model/check_blend.py` | checks both blend formulas over every input, and with `--rtl` sweeps the lane's RTL against the model |
 | `make eco-bench` | the ECO patches applied to a copy in `build/eco/src`, then the blend check and the bench run there |
+| `make eco-layout` | the ECO engine from the frozen `6_final.odb` to GDS, SPEF and views in `build/eco/mvc_engine/` |
+| `make eco-signoff` | `signoff` on the engine's variant `eco`, run in the patched copy |
+| `make eco-top-gds` | the frozen top streamed again with the ECO engine's GDS, `build/eco/mvc_top/6_final.gds` |
 
 `build/` is a scratch folder and may be a link. Every result is rebuilt from
 the committed files.
