@@ -679,8 +679,10 @@ of the patched model, and runs the lock check from the project's root,
 since the copy has no lock to compare with. Its ``[frozen]`` table holds the
 ports, pins, pin order and outline to the frozen database exactly. It also
 holds placement, the clock tree and the logic, except for the lane cells, the
-write data register that takes the lanes' results, and the scan successors of
-the removed registers. The equivalence check compares the ECO layout with the
+write data register that takes the lanes' results, and the two registers that
+follow removed ones in the scan chains. The copy takes ``runs/`` as well, so
+that the record check compares with the variant's row in
+``runs/signoff.csv``. The equivalence check compares the ECO layout with the
 synthesised patched RTL. ``make check-eco_scan_shift`` flushes the four chains
 of the ECO netlist.
 

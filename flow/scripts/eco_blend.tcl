@@ -59,6 +59,8 @@ proc cell_area { } {
   return $area
 }
 
+# FILL
+# Fill goes for the placer and comes back in the final stage.
 remove_fillers
 set area_before [cell_area]
 set cells_before [llength [$block getInsts]]
