@@ -96,6 +96,15 @@ variant's figures to ``runs/signoff.csv``:
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS mvc_engine-eco: 27 passed; not applicable: lock, macros, rebuilt, levels, goals, faults, record
 
+A third run, by ``make eco-signoff`` with that row committed, passed the
+lock check from the project's root and the record in the copy:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mvc_engine-eco: 28 passed; not applicable: lock, macros, rebuilt, levels, goals, faults
+
 The frozen check counted 642 cells added, 536 removed and none resized or
 moved, and 2,880 nets routed again. The equivalence check proved all 2,530
 registers and 261 outputs of the layout against the synthesised patched RTL.
