@@ -119,19 +119,21 @@ diodes                    224                  234
 cell area                 163,743 um2          164,112 um2
 setup slack, ss           +0.116 ns (flow)     +0.105 ns (flow), +0.166 ns (sign-off)
 hold slack, ff            +0.085 ns (flow)     +0.078 ns (flow), +0.060 ns (sign-off)
-normalize stage, ss       at least 4 ns        +2.713 ns (lane 2), +3.976, +4.106
-wire length               636,571 um           648,150 um
+normalize stage, ss       +9.984 ns (lane 2)   +2.713 ns (lane 2)
+wire length               636,571 um           648,146 um
 power, workload           21.74 mW             21.85 mW
 DRC, LVS, antennas        clean                clean (sign-off)
 scan chains               633, 633, 633, 631   633, 633, 633, 631
 ========================  ===================  ===================
 
-The frozen sign-off figures (wire length, power) are the recorded ones of
-run 22; the frozen database rebuilt here has the same cell area and was not
-signed off again. The flow's figures come from each build's own final
-report. The normalize stage of lane 2 now keeps 2.7 ns instead of the 4 ns
-reserved, because its area-mapped result gates (``a21oi_1``, ``nor3_1``)
-drive a 32 fF wire to ``tb_p0_wdata[4]``. Every chain of the ECO netlist
+The frozen wire length, power and DRC are the sign-off figures recorded at
+e3514cc in ``runs/signoff.csv``. The frozen database rebuilt here has the
+same cell area and was not signed off again. The flow's figures come from each build's own final
+report. The normalize stage is timed from each build's own slow SPEF, from
+the sum registers of each lane (lanes 0 and 1: +10.299 and +10.319 ns
+frozen, +3.976 and +4.106 ns after the ECO). Lane 2 now keeps 2.7 ns, less
+than the 4 ns that the plan reserved, because its area-mapped result gates
+(``a21oi_1``, ``nor3_1``) drive a 32 fF wire to ``tb_p0_wdata[4]``. Every chain of the ECO netlist
 flushes (``make check-eco_scan_shift``).
 
 Checks seen to fail
