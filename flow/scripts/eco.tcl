@@ -76,21 +76,20 @@ set before [instance_records]
 # The kit's extraction in sign-off read one engine driver 0.5% over its slew
 # and capacitance limits where this stage's own extraction read it just
 # under, so the repair keeps a margin of 5%.
-# Nets that the repair makes have no extracted parasitics, and on the top
-# it sized such nets as if they had no wire (a clkbuf_1 for 0.09 pF, 1.65 ns
-# of slew, in run 22). The top therefore repairs on the global route's
-# parasitics, as its global-route stage does, with that stage's margin.
-if { $design eq "mvc_top" } {
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-} else {
+#
+# The top's repair is left out. Run 22's repair sized its new nets as if
+# they had no wire (a clkbuf_1 for 0.09 pF, setup -1.069 ns), and run 23's,
+# on the global route's parasitics, put its cells into the fetch unit's
+# crowded corner under the bin lists, where the route then stalled at about
+# 600 violations. The top's stage only finishes the route.
+if { $design ne "mvc_top" } {
   repair_design -slew_margin 5 -cap_margin 5 -verbose
-}
-if { [sta::worst_slack -max] < 0 } {
-  repair_timing -setup -repair_tns 100 -verbose
-}
-if { [sta::worst_slack -min] < 0 } {
-  repair_timing -hold -hold_margin 0.05 -verbose
+  if { [sta::worst_slack -max] < 0 } {
+    repair_timing -setup -repair_tns 100 -verbose
+  }
+  if { [sta::worst_slack -min] < 0 } {
+    repair_timing -hold -hold_margin 0.05 -verbose
+  }
 }
 
 # LEGALIZATION
@@ -152,7 +151,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # DETAILED ROUTE AND ANTENNAS
 # A repair that changed nothing leaves the routed database as it is, since
 # even an idle detailed route of the engine takes about 90 s.
-if { $changed_insts > 0 } {
+# The top's route stage can end with a few violations or antenna nets at
+# its iteration limit, so the top is always routed again here.
+if { $changed_insts > 0 || $design eq "mvc_top" } {
   set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -verbose 1]
   # Each round takes the level's iteration limit from load.tcl, so that a
   # round that stalls on the top still ends.
