@@ -7,6 +7,20 @@ filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 check_placement
 global_connect
 
+# NAMES
+# The top's clock feeds and splits name each buffer and its output net
+# alike, which Verilog takes as one name declared twice. Such nets get a
+# suffix before any file is written.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if { [[ord::get_db_block] findInst $name] ne "NULL" } {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "FINAL $renamed nets renamed"
+
 write_db $level_dir/6_final.odb
 
 # HAND-OFF FILES
