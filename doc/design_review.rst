@@ -328,8 +328,10 @@ The statuses come from these runs:
      - made; the bench passes with ``tile_cycles`` at 128.64 before and
        after (spread run 128.80 before, 128.62 after). Coverage is 100% of
        lines and branches, mutants 29 of 30 and 17 of 20 with the same
-       survivors, and the four-state check passes. Not yet placed or timed,
-       and the slices are not fenced beside their engines
+       survivors, and the four-state check passes. Each slice and its
+       engine's reset register are held in the rows over the engine's pins
+       while the placer runs (cc0e350). On the routed top of run 24 every
+       ``out_`` budget holds in flat timing
    * - 23
      - The engine port budgets assumed 1.0 ns per mm of buffered route and
        433 um from the end engines to the die edges. The flow puts a buffer
@@ -409,7 +411,9 @@ The statuses come from these runs:
        rectangle under them it made the band east of the glyph store
        overflow.
      - floorplan check, flat timing
-     - open
+     - open; the ``out_`` slices and the engines' reset registers are held
+       over their engines' pins in placement (run 24), the other units are
+       not
    * - 27
      - The source parser's beat registers stand at the north-east pins and
        drive router FIFO 0, 3 mm west, and the register file, through about
@@ -426,7 +430,8 @@ The statuses come from these runs:
        the source parser. Either needs the bench, its rates, coverage and
        mutants again.
      - the top's global-route timing, workload run
-     - open
+     - open; in run 24 the path ``beat_data[56]`` to a clock-gate enable of
+       FIFO 1 misses setup by 0.119 ns at sign-off, 8 endpoints
    * - 28
      - The job queues' parked and skid words and the router FIFOs sit
        packed west of the bin lists (x = 1,800 to 2,100 um, y = 780 to

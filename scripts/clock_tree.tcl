@@ -98,4 +98,7 @@ if { [llength $failures] > 0 } {
   exit 1
 }
 puts "CLOCK TREE PASS $session"
+# The make target's verdict asks for a line that starts with PASS.
+puts [format "PASS  clock tree %s: engines within %.3f ns and SRAM clock pins within %.3f ns of the top's registers" \
+  $session [expr { abs($worst_engine) }] [expr { abs($worst_sram) }]]
 exit 0

@@ -12,46 +12,49 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of run 22, built by the stage scripts of
-560a7a3: tile buffers along the south edge, the four engines above them,
-the band of top logic above the engines, and along the north edge the glyph
-store (over engines 0 and 1), the bin lists and the primitive store, with
-the binner in the open area between them.
+The picture is the placed top of run 24, built by `make` at aadd684: tile
+buffers along the south edge, the four engines above them, the band of top
+logic above the engines, and along the north edge the glyph store (over
+engines 0 and 1), the bin lists and the primitive store, with the binner in
+the open area between them.
 
 ![Routed top level](runs/mvc_top_route.png)
 
-The routed top of run 22 (560a7a3), with met3 and met4 over the cells. Its
+The routed top of run 24 (aadd684), with met3 and met4 over the cells. Its
 detailed route is clean.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
-so it is an estimate. **The design is not signed off**: the engine signs
-off (SIGNOFF PASS, run 22). The top of run 22 (560a7a3) routes clean and
-passes DRC, LVS, equivalence, the rtl check, structure, routing and clocks
-at sign-off, and misses on 12 antenna nets, 761 pins over the 0.5 ns slew
-limit at ss (nearly all engine inputs) with 4 SRAM outputs over
-capacitance, one setup endpoint at -0.215 ns, and the rate goal.
+so it is an estimate. **The design is not signed off**: the engine and the
+ECO engine sign off (SIGNOFF PASS, runs 22 to 24 and 23). The top of run 24
+(aadd684) routes clean and passes DRC, equivalence, the rtl check,
+structure, routing and 24 other checks at sign-off, and misses on 1 antenna
+net, 284 pins over the 0.5 ns slew limit at ss, 1 SRAM output over
+capacitance, setup by 0.119 ns on the parser's beat path (review row 27),
+hold by 0.025 ns at ff, 3 register clock pins over the clock slew limit, and
+the rate goal. Its LVS check stopped because the engine's GDS had been
+streamed again after the engine's sign-off run.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
-| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.179 ns at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95 | 22, e3514cc |
+| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.179 ns at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95 | 22, e3514cc; the same database rebuilt by `make` in run 24 |
 | Engine slew and capacitance | Liberty's limits | none over either | 22, e3514cc |
-| Top after the clock tree | setup and hold met | lockup latches on the register tree; engine registers up to 0.795 ns after the top's at ss (own clock-tree check fails, open) | 22, 560a7a3 |
-| Top global route | no overflow | no overflow at 0.15, 0.1, 0 and 0 on met1 to met4 | 22, 560a7a3 |
-| Top at global route | setup within 0.1 ns, to start detailed routing | setup +0.02 ns, hold +0.04 ns (estimate) | 22, 560a7a3 |
-| Top detailed route | no violation | none after 23 iterations and two antenna rounds; 12 antenna nets left (open) | 22, 560a7a3 |
-| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup -0.215 ns at ss (one endpoint, open), hold +0.046 ns; flat: setup -0.214 ns, hold +0.011 ns (estimates) | 22, 560a7a3 with the constraints of b4538ab |
+| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines +0.064 to +0.151 ns at ss and +0.026 to +0.062 ns at ff, SRAM clock pins within 0.380 and 0.135 ns (clock-tree check passes, extracted); 3 register clock pins over 150 ps of slew at tt (sign-off clocks, open) | 24, aadd684 |
+| Top global route | no overflow | no overflow at 0.15, 0.1, 0 and 0 on met1 to met4 | 24, aadd684 |
+| Top at global route | setup within 0.1 ns, to start detailed routing | setup +0.01 ns, hold +0.05 ns, 68 pins over the slew limit (estimate) | 24, aadd684 |
+| Top detailed route | no violation | 2 left after 24 iterations and two antenna rounds, none after the ECO stage's route; 1 antenna net left (open) | 24, aadd684 |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup -0.119 ns at ss (8 endpoints on the parser's beat path, review row 27), hold -0.025 ns at ff (2 endpoints), open; flat: setup -0.118 ns, hold -0.025 ns (estimates) | 24, aadd684 |
 | Top power | none stated | 219.29 mW on the workload (sign-off, estimate) | 22, 560a7a3 |
-| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 22 |
+| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 24 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 31,838 cells at sign-off synthesis | 22, 560a7a3 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 51.5% routed with taps (flow's count) | 15, f2a9f0d; 22, 560a7a3 |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 50.6% placed, 51.9% routed with taps (flow's count) | 15, f2a9f0d; 24, aadd684 |
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
-| Scan | four chains per level | four per level, 633 flops per engine chain, 4,630 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 22, 560a7a3 |
+| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 24, aadd684 |
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
 | Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 22, e3514cc and 560a7a3 |
 | DRC and LVS | clean | clean at both levels | 22, e3514cc and 560a7a3 |
@@ -67,11 +70,14 @@ self-checking bench (eight runs, all passing, 100% line and branch coverage
 at both levels, mutants within the bars), constraints for the func and shift
 modes at both levels, synthesis, floorplan, power grid, placement and scan at
 both levels, the engine's clock tree, routing, post-route repair, GDS and
-views, the engine's sign-off (SIGNOFF PASS, runs 18, 19 and 22), the top's
-clock tree, detailed route, GDS, DRC, LVS and equivalence (run 22), the
-project's own checks (floorplan, scan shift, four-state, pin order,
-bus latency, flat timing and clock tree), `make checks`, `make signoff`,
-`make handoff`, and CI with coverage.
+views, the engine's sign-off (SIGNOFF PASS, runs 18, 19, 22 and 24), the
+ECO engine's layout and sign-off (SIGNOFF PASS as the variant `eco`, run
+23), the `out_` register slices of review row 22 (run 24: the `out_`
+budgets now hold in flat timing), the top's clock tree (the project's
+clock-tree check passes on run 24), detailed route, GDS, DRC and
+equivalence, the project's own checks (floorplan, scan shift, four-state,
+pin order, bus latency, flat timing and clock tree), `make checks`, `make
+signoff`, `make handoff`, and CI with coverage.
 
 Open, each listed in `signoff/pending` where a check sees it:
 
@@ -79,38 +85,31 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The top of run 22 routes clean, but its sign-off still misses on 12
-  antenna nets, 761 pins over the 0.5 ns slew limit at ss (nearly all
-  engine inputs and their diodes) and 4 SRAM outputs over capacitance, and
-  one setup endpoint (`fetch_data[15]`, -0.215 ns at ss). The ECO stage
-  repaired most of the slew misses but its new buffers took setup to
-  -1.069 ns, so the final stage ran on the routed database (run 22). The
-  top of run 22 was built in a scratch folder by the stage scripts of
-  560a7a3 against the engine of e3514cc, and its func-mode constraints were
-  changed afterwards (b4538ab) in a mode that the flow does not read. A
-  `make` from this commit builds the engine again from placement, with the
-  same result expected, since the scripts changed only in the top's
-  branches; that rebuild has not been run.
-- The project's clock-tree check fails on run 22: the engines' registers
-  arrive up to 0.795 ns after the top's at ss (limit 0.3 ns) and two tile
-  buffers' clk0 pins up to 0.636 ns (limit 0.5 ns), because the tree's taps
-  near those pins are late. The flat-timing check fails on its budget items
-  (`out_` outputs 10.2 ns against 9.0, row 22; engine 0's `scan_in` 31.6 ns
-  against 26.0 in shift mode), while its setup misses only on the
-  `fetch_data[15]` endpoint and hold passes.
+- The top of run 24 misses at sign-off on 1 antenna net, 284 pins over the
+  0.5 ns slew limit at ss (the worst in the fetch unit's crowded corner under
+  the bin lists, and 32 at the engines' `out_data` pins, whose edge the
+  engine's own output wire sets) and 1 SRAM output over capacitance, setup
+  by 0.119 ns at ss on the parser's beat path into router FIFO 1 (review row
+  27), hold by 0.025 ns at ff on two scan inputs, and 3 register clock pins
+  over 150 ps of slew at tt. The top's ECO stage only routes again: its
+  repair, on extracted parasitics in run 22 and on the global route's in run
+  24, made the route worse both times (runs 22 and 24).
+- The top's LVS check in run 24 stopped because the engine's GDS had been
+  streamed again after the engine's sign-off run: `make` runs the engine's
+  final stage again whenever a later target asks for it, with the same
+  database but a new GDS date. The engine's sign-off was run again on that
+  GDS, and the top's LVS with it (run 24).
+- The flat-timing check fails on the same setup and hold paths and on two
+  budget items: engine 0's `scan_in` (28.9 ns outside the engine against
+  26.0 in shift mode) and 10 tile-buffer read-data pins (up to 3.86 ns
+  against 3.5).
 - The source parser's beat paths run 3 mm through about 25 buffers with no
-  register on the way (review row 27).
-- The second review (`doc/design_review.rst`, rows 21 to 26) found that
-  engine 0's reset and its `out_avail` to `out_start` path cross the die in
-  one cycle. A reset register per engine is on main (4b46543), tested on
-  the bench and by the four-state check, and meets timing on the routed
-  top of run 22. The `out_` path is not changed yet, and the units that the
-  port budgets rely on are not fenced (rows 22 and 26).
+  register on the way (review row 27), and the units that the port budgets
+  rely on are still not fenced (row 26); only the `out_` slices and the
+  engines' reset registers are held beside their engines.
 - The RTL is not frozen, so the die area is not yet a locked goal.
-- The ECO engine (run 23) gives SIGNOFF PASS as the variant `eco` of the
-  engine's configuration, with its pins and outline equal to the frozen
-  database's. The top's ECO variant has a configuration and a GDS target but
-  has not run, since no routed top exists yet.
+- The top's ECO variant (the top's database with the ECO engine's GDS and
+  views) has a configuration and a GDS target but has not been run.
 - The top's sign-off figures are not yet recorded in `runs/signoff.csv`,
   which waits for a top run that passes the other checks.
 
