@@ -299,3 +299,14 @@ figure, are estimates.
      - 0 (route and deck)
      - 71.3%
      - 642 cells added, 536 removed, none moved; normalize stage +2.713 ns in lane 2
+   * - `24 <24_top_clock_feeds.rst>`_
+     - 08cc71d, cc0e350, 4707c66, d089749, aadd684
+     - engine; top
+     - both levels rebuilt by ``make``; top GDS and whole sign-off run
+     - engine +0.179; top -0.119 at ss (sign-off)
+     - top -0.46 (sign-off)
+     - engine +0.066; top -0.025 (sign-off)
+     - none at global route
+     - top 2 after the route, 0 after the ECO stage's route; 1 antenna net
+     - top 51.9% routed (flow's count)
+     - out_ slices held over their engines; clock feeds and split tree nets (clock-tree check passes); sign-off misses antenna, electrical, slack, clocks, LVS (estimate)
