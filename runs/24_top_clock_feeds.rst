@@ -123,13 +123,21 @@ Whole run of ``mvc_top`` at -j 8 on the final database of aadd684::
     FAIL  clocks       slew/func/tt_025C_1v80: 245.06 ps (at most 150), u_tbuf1/p0_rdata[2]$_DFF_P_/CLK; 3 of 8657 pins over
     ERROR lvs          inside/mvc_engine: nothing shows that this macro is clean: give its SPICE as netlist,
                        or give its gds and sign that off first
+    FAIL  levels       mvc_engine: no run of its own has judged this GDS
 
 The LVS error comes from the engine's GDS, which ``make final-top`` had
 streamed again after the engine's sign-off run. ``make`` runs the engine's
 final stage again whenever a later target asks for it: the database comes
 out byte for byte the same, but the SPEF and GDS carry a new date. Why the
 grouped rule is remade has not been found. The engine's sign-off was run
-again on the new GDS.
+again on the new GDS (SIGNOFF PASS, 28 passed), and then the top's LVS and
+levels checks alone::
+
+    PASS  lvs          12 of 12 items passed, 728 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+With them the top passes 25 checks. Power on the workload is 137.51 mW
+(219.29 mW in run 22), and synthesis gives 32,104 cells.
 
 Own checks
 ----------
@@ -155,3 +163,9 @@ four-state          PASS
 The clock-tree check printed its pass as ``CLOCK TREE PASS``, which the make
 target does not take as a verdict, so it could never pass through ``make
 checks``; it now also prints a line that starts with ``PASS``.
+
+Not run: the top's ECO variant (``make eco-top-gds`` and sign-off with
+``-D variant=eco``). ``make eco-layout`` was run again in this build from
+the frozen database; its flow report gives setup +0.105 ns and hold
++0.078 ns, and the ECO's scan flush passes, but its sign-off was not run
+again here.

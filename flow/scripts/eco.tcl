@@ -78,7 +78,7 @@ set before [instance_records]
 # under, so the repair keeps a margin of 5%.
 #
 # The top's repair is left out. Run 22's repair sized its new nets as if
-# they had no wire (a clkbuf_1 for 0.09 pF, setup -1.069 ns), and run 23's,
+# they had no wire (a clkbuf_1 for 0.09 pF, setup -1.069 ns), and run 24's,
 # on the global route's parasitics, put its cells into the fetch unit's
 # crowded corner under the bin lists, where the route then stalled at about
 # 600 violations. The top's stage only finishes the route.

@@ -28,14 +28,13 @@ detailed route is clean.
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off**: the engine and the
-ECO engine sign off (SIGNOFF PASS, runs 22 to 24 and 23). The top of run 24
-(aadd684) routes clean and passes DRC, equivalence, the rtl check,
-structure, routing and 24 other checks at sign-off, and misses on 1 antenna
+ECO engine sign off (SIGNOFF PASS, runs 24 and 23). The top of run 24
+(aadd684) routes clean and passes DRC, LVS, equivalence, the rtl check,
+structure, routing and 19 other checks at sign-off, and misses on 1 antenna
 net, 284 pins over the 0.5 ns slew limit at ss, 1 SRAM output over
 capacitance, setup by 0.119 ns on the parser's beat path (review row 27),
-hold by 0.025 ns at ff, 3 register clock pins over the clock slew limit, and
-the rate goal. Its LVS check stopped because the engine's GDS had been
-streamed again after the engine's sign-off run.
+hold by 0.025 ns at ff, 3 register clock pins over the clock slew limit at
+tt, and the rate goal.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -47,18 +46,18 @@ streamed again after the engine's sign-off run.
 | Top at global route | setup within 0.1 ns, to start detailed routing | setup +0.01 ns, hold +0.05 ns, 68 pins over the slew limit (estimate) | 24, aadd684 |
 | Top detailed route | no violation | 2 left after 24 iterations and two antenna rounds, none after the ECO stage's route; 1 antenna net left (open) | 24, aadd684 |
 | Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup -0.119 ns at ss (8 endpoints on the parser's beat path, review row 27), hold -0.025 ns at ff (2 endpoints), open; flat: setup -0.118 ns, hold -0.025 ns (estimates) | 24, aadd684 |
-| Top power | none stated | 219.29 mW on the workload (sign-off, estimate) | 22, 560a7a3 |
+| Top power | none stated | 137.51 mW on the workload (sign-off, estimate) | 24, aadd684 |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 24 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
-| Top size, own logic | about 15,000 cells (at most 45,000) | 31,838 cells at sign-off synthesis | 22, 560a7a3 |
+| Top size, own logic | about 15,000 cells (at most 45,000) | 32,104 cells at sign-off synthesis | 24, aadd684 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
 | Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 50.6% placed, 51.9% routed with taps (flow's count) | 15, f2a9f0d; 24, aadd684 |
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
 | Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 24, aadd684 |
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
-| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 22, e3514cc and 560a7a3 |
-| DRC and LVS | clean | clean at both levels | 22, e3514cc and 560a7a3 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS; mvc_top: SIGNOFF FAIL, 19 passed, misses in antenna, slack, electrical, goals and record (open); equiv, rtl, structure, routing, drc, lvs and clocks failed only on pending rows that nothing failed under, now removed; ECO engine (variant eco): SIGNOFF PASS, 27 passed; top's ECO variant not run | 22, e3514cc and 560a7a3; 23 |
+| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 24, aadd684 |
+| DRC and LVS | clean | clean at both levels; the top's LVS was run again after the engine's sign-off had judged its restreamed GDS | 24, aadd684 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; ECO engine (variant eco): SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF FAIL, 25 passed (LVS and levels in a second run after the engine's), failed: clocks; open: antenna, slack, electrical, goals, record; top's ECO variant not run | 24, aadd684; 23, 34bbef2 |
 
 ## What is closed and what is open
 
@@ -94,11 +93,11 @@ Open, each listed in `signoff/pending` where a check sees it:
   over 150 ps of slew at tt. The top's ECO stage only routes again: its
   repair, on extracted parasitics in run 22 and on the global route's in run
   24, made the route worse both times (runs 22 and 24).
-- The top's LVS check in run 24 stopped because the engine's GDS had been
-  streamed again after the engine's sign-off run: `make` runs the engine's
-  final stage again whenever a later target asks for it, with the same
-  database but a new GDS date. The engine's sign-off was run again on that
-  GDS, and the top's LVS with it (run 24).
+- `make` runs the engine's final stage again whenever a later target asks
+  for it. The database comes out the same, but the GDS and SPEF carry a new
+  date, and the top's LVS and levels checks then refuse the engine's GDS
+  until the engine's sign-off has judged it. In run 24 the engine was signed
+  off again and the top's LVS passed in a second run.
 - The flat-timing check fails on the same setup and hold paths and on two
   budget items: engine 0's `scan_in` (28.9 ns outside the engine against
   26.0 in shift mode) and 10 tile-buffer read-data pins (up to 3.86 ns
