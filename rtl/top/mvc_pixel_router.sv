@@ -44,6 +44,29 @@ module mvc_pixel_router (
 
   assign push_word = {push_last, push_layer, push_half, push_pos, push_mask, push_data};
 
+  // PUSH SLICE
+  // The parser stands at the north pins, up to 3 mm from the FIFOs, and the
+  // FIFO entries' clock-gate enables decode the beat's engine. One register
+  // stage on the way splits that wire. Each level still counts a beat from
+  // the cycle it enters the slice, so src_room and fifo_level keep their
+  // timing and the room rule is unchanged.
+  logic             slice_valid;
+  logic [1:0]       slice_engine;
+  logic [WIDTH-1:0] slice_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+    end else begin
+      slice_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_engine <= push_engine;
+    slice_word   <= push_word;
+  end
+
   // ASSERTION ARMING
   logic checks_armed;
 
@@ -63,6 +86,7 @@ module mvc_pixel_router (
     logic [3:0]       store_count;
     logic [4:0]       level;
     logic             push_here;
+    logic             slice_here;
     logic             pop;
     logic             head_free;
     logic             store_empty;
@@ -73,12 +97,13 @@ module mvc_pixel_router (
 
     // CONTROL
     assign push_here   = push & (push_engine == 2'(e));
+    assign slice_here  = slice_valid & (slice_engine == 2'(e));
     assign pop         = head_valid & pix_ready[e];
     assign head_free   = ~head_valid | pop;
     assign store_empty = (store_count == 4'd0);
     assign store_read  = head_free & ~store_empty;
-    assign head_load   = head_free & (push_here | ~store_empty);
-    assign store_write = push_here & ~(head_free & store_empty);
+    assign head_load   = head_free & (slice_here | ~store_empty);
+    assign store_write = slice_here & ~(head_free & store_empty);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -89,7 +114,7 @@ module mvc_pixel_router (
         level         <= 5'd0;
       end else begin
         if (head_free) begin
-          head_valid <= push_here | ~store_empty;
+          head_valid <= slice_here | ~store_empty;
         end
 
         if (store_write) begin
@@ -118,7 +143,7 @@ module mvc_pixel_router (
       );
 
       always_ff @(posedge entry_clk) begin
-        word <= push_word;
+        word <= slice_word;
       end
 
       assign store[i] = word;
@@ -135,7 +160,7 @@ module mvc_pixel_router (
     );
 
     always_ff @(posedge head_clk) begin
-      head <= store_empty ? push_word : store_word;
+      head <= store_empty ? slice_word : store_word;
     end
 
     // ENGINE PINS
