@@ -73,6 +73,46 @@ proc place_at { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
+# REGISTERS ON UPPER TREE NETS
+# The builder hangs a few registers on nets that also drive its clock
+# buffers. Such a net runs hundreds of microns, and in run 24 three of these
+# clock pins had 245 ps of slew at tt against 150. Each such register moves
+# to the output net of the nearest clock buffer on its net.
+set rehung 0
+foreach inst [$block getInsts] {
+  if { ![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  lassign [$clock getAvgXY] -> x y
+  set nearest ""
+  set nearest_distance 1e12
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__clkbuf_* [[$load getMaster] getName]]
+         || [[$load findITerm X] getNet] eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> load_x load_y
+    set distance [expr { abs($load_x - $x) + abs($load_y - $y) }]
+    if { $distance < $nearest_distance } {
+      set nearest_distance $distance
+      set nearest $load
+    }
+  }
+  if { $nearest ne "" } {
+    $clock disconnect
+    $clock connect [[$nearest findITerm X] getNet]
+    incr rehung
+  }
+}
+estimate_parasitics -placement
+puts "CTS $rehung registers moved from upper tree nets to their nearest clock buffer"
+
 # LONG TREE NETS
 # Some of the builder's nets run round the tile buffers to leaves on both
 # sides, up to 0.6 pF and 0.9 ns of slew at ss against the 0.5 ns limit.

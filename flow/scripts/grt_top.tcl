@@ -35,13 +35,18 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # Slew and capacitance are repaired again on them first: the placement's
 # estimate missed about 720 nets that the route sends round the band, and
 # the routed top of run 22 still had 761 pins over the slew limit.
+# The detailed route lengthens nets further. In run 24, with a margin of 10%
+# here, 88 nets ended over the limit at sign-off, most between 0.5 and
+# 0.7 ns, so the margin is now 30%.
+# Hold is repaired with 0.1 ns of margin. With 0.05 ns the flow's own final
+# report read +0.011 ns and sign-off's extraction -0.025 ns at ff.
 global_route -start_incremental
 estimate_parasitics -global_routing
 puts [format "GRT before the second repair: %d pins over the slew limit, %d over the capacitance limit" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
