@@ -425,13 +425,17 @@ The statuses come from these runs:
        and the route round the crowded column under the glyph store then
        undoes it (run 19).
      - high
-     - Not made yet. A register slice on the beat bus in the band, which
-       adds a cycle to the source path, or the register file fenced beside
-       the source parser. Either needs the bench, its rates, coverage and
-       mutants again.
+     - A register stage between the parser and the four FIFOs (84eedc3).
+       The FIFO levels count a beat as it enters the stage, so the room rule
+       and the fetch scheduler's model keep their timing, and the beat
+       reaches the engine one cycle later. The register file's writes keep
+       their path.
      - the top's global-route timing, workload run
-     - open; in run 24 the path ``beat_data[56]`` to a clock-gate enable of
-       FIFO 1 misses setup by 0.119 ns at sign-off, 8 endpoints
+     - made; bench 11 of 11 items, coverage 100%, ``tile_cycles`` 128.69
+       and 128.52 on the spread run (128.64 and 128.62 before). In run 24
+       the path ``beat_data[56]`` to a clock-gate enable of FIFO 1 missed
+       setup by 0.119 ns at sign-off; run 25 is the first layout with the
+       stage
    * - 28
      - The job queues' parked and skid words and the router FIFOs sit
        packed west of the bin lists (x = 1,800 to 2,100 um, y = 780 to
