@@ -105,23 +105,6 @@ if { $design eq "mvc_top" } {
     [expr { ([$engine2 xMin] + [$engine2 xMax]) / 2 }] $band_top]
   $crowded setMaxDensity 70
 
-  # The north SRAMs' pins face the band, and the fetch unit and the bin
-  # lists' address and data buffers packed the rows under them. In run 24
-  # 52 of the slew misses at sign-off lay within 70 um under the bin lists'
-  # pin edge, on short nets that the router had sent round the crowd (a
-  # clkinv_1 on a 98 um net at 1.0 ns). A strip 50 um deep under each north
-  # SRAM is held to 50% while the placer runs.
-  set pin_strips {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if { [[$inst getMaster] isBlock] && [$box yMin] >= [$engine1 yMax] } {
-      set strip [odb::dbBlockage_create $block [expr { [$box xMin] - 20000 }] [expr { [$box yMin] - 55000 }] \
-        [expr { [$box xMax] + 20000 }] [expr { [$box yMin] - 5000 }]]
-      $strip setMaxDensity 50
-      lappend pin_strips $strip
-    }
-  }
-
   # ENGINE PORT SLICES
   # Each engine's out_ slice and reset register serve that engine alone, but
   # the timing-driven placer pulled engine 0's slice 1.5 mm east towards the
@@ -181,9 +164,6 @@ if { $design eq "mvc_top" } {
   puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
   global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
   odb::dbBlockage_destroy $crowded
-  foreach strip $pin_strips {
-    odb::dbBlockage_destroy $strip
-  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
