@@ -18,9 +18,11 @@ SCRIPTS := $(PROJECT_DIR)/flow/scripts
 # Every stage reruns only when the content of its inputs changes. The key of
 # a stage is a hash over its input files and settings, and the file is
 # rewritten only when that hash changes, so its date moves with the content.
+# File names stay out of the hash, so that a build moved to another checkout
+# keeps its keys.
 define content_key
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@{ sha256sum $(2) | cut -d ' ' -f 1; echo '$(3)'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
