@@ -411,8 +411,10 @@ top's tree is balanced to the insertion delay that the engines' timing views
 give.
 
 At the top, the tree builder's tree serves the top's own registers and
-clock gates. Where its nets run round the tile buffers to leaves on both
-sides, a clock buffer is placed half way to each distant group of loads, so
+clock gates. A register that the builder hangs on a net that also drives
+its clock buffers moves to the nearest of those buffers, because such nets
+are long and their edges slow. Where the tree's nets run round the tile
+buffers to leaves on both sides, a clock buffer is placed half way to each distant group of loads, so
 that no clock pin sees more than the 0.5 ns slew limit at ss. The SRAM clock
 pins, the engines' ``clk_core`` pins and the lockup latches leave the
 builder's tree and get feeds of their own, two or three clock buffers from a
@@ -555,14 +557,18 @@ Placement
   the primitive store. The north pins stand east of the primitive store.
   The write-out arbiter sits at the east end of the engine row, and the tile
   and ``scan_out`` pins leave on the east edge above it. Each engine's
-  ``out_`` slice belongs beside the engine's ``out_`` pins, but it is not
-  fenced, so the placer decides where it stands.
+  ``out_`` slice and reset register are set in the rows over the engine's
+  ``out_`` and ``rst_n`` pins and held there during global placement.
 - Each tile buffer's registers are fenced into the channels above and below
   it, and no other logic enters them, because the top cannot route across
   the engine row. The fences serve global placement only.
 - Soft blockages keep logic out of the channels between the tile buffers
   and between the bin lists and the primitive store, and rows stop 5 um
   short of every macro.
+- In the engine, each output port's buffer is set in the rows at its pin and
+  held there during global placement. The wire from that buffer to the pin
+  is what the engine's timing view states as the pin's capacitance, and
+  the top's 0.5 ns slew limit applies at the pin.
 - The top's cells are placed at a density of 0.5 although its rows could
   hold them at half that, so that the logic gathers near the pins that it
   serves instead of spreading over every channel.
