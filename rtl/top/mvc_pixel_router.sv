@@ -44,29 +44,6 @@ module mvc_pixel_router (
 
   assign push_word = {push_last, push_layer, push_half, push_pos, push_mask, push_data};
 
-  // PUSH SLICE
-  // The parser stands at the north pins, up to 3 mm from the FIFOs, and the
-  // FIFO entries' clock-gate enables decode the beat's engine. One register
-  // stage on the way splits that wire. Each level still counts a beat from
-  // the cycle it enters the slice, so src_room and fifo_level keep their
-  // timing and the room rule is unchanged.
-  logic             slice_valid;
-  logic [1:0]       slice_engine;
-  logic [WIDTH-1:0] slice_word;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_valid <= 1'b0;
-    end else begin
-      slice_valid <= push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    slice_engine <= push_engine;
-    slice_word   <= push_word;
-  end
-
   // ASSERTION ARMING
   logic checks_armed;
 
@@ -86,24 +63,33 @@ module mvc_pixel_router (
     logic [3:0]       store_count;
     logic [4:0]       level;
     logic             push_here;
-    logic             slice_here;
     logic             pop;
     logic             head_free;
     logic             store_empty;
-    logic             head_load;
+    logic             store_full;
+    logic             entry_open;
     logic             store_read;
     logic             store_write;
     logic             head_clk;
 
     // CONTROL
     assign push_here   = push & (push_engine == 2'(e));
-    assign slice_here  = slice_valid & (slice_engine == 2'(e));
     assign pop         = head_valid & pix_ready[e];
     assign head_free   = ~head_valid | pop;
     assign store_empty = (store_count == 4'd0);
+    assign store_full  = (store_count == 4'(STORE_DEPTH));
     assign store_read  = head_free & ~store_empty;
-    assign head_load   = head_free & (slice_here | ~store_empty);
-    assign store_write = slice_here & ~(head_free & store_empty);
+    assign store_write = push_here & ~(head_free & store_empty);
+
+    // The parser's beat registers stand at the north pins, up to 3 mm away,
+    // and a clock gate is clocked well before the registers behind it, so no
+    // clock-gate enable waits for the push decode. The entry at the write
+    // pointer holds no beat unless the store is full, so it may load the
+    // push word in every cycle, and so may a free head register, whose valid
+    // flag decides whether the word counts. A full store's entry at the write
+    // pointer is its oldest beat, which is written only while it moves to
+    // the head.
+    assign entry_open  = ~store_full | head_free;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -114,7 +100,7 @@ module mvc_pixel_router (
         level         <= 5'd0;
       end else begin
         if (head_free) begin
-          head_valid <= slice_here | ~store_empty;
+          head_valid <= push_here | ~store_empty;
         end
 
         if (store_write) begin
@@ -137,13 +123,13 @@ module mvc_pixel_router (
 
       mvc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (store_write & (write_pointer == 4'(i))),
+        .enable      (entry_open & (write_pointer == 4'(i))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        word <= slice_word;
+        word <= push_word;
       end
 
       assign store[i] = word;
@@ -154,13 +140,13 @@ module mvc_pixel_router (
     // HEAD
     mvc_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (head_load),
+      .enable      (head_free),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-      head <= store_empty ? slice_word : store_word;
+      head <= store_empty ? push_word : store_word;
     end
 
     // ENGINE PINS
