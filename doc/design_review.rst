@@ -425,17 +425,19 @@ The statuses come from these runs:
        and the route round the crowded column under the glyph store then
        undoes it (run 19).
      - high
-     - A register stage between the parser and the four FIFOs (84eedc3).
-       The FIFO levels count a beat as it enters the stage, so the room rule
-       and the fetch scheduler's model keep their timing, and the beat
-       reaches the engine one cycle later. The register file's writes keep
-       their path.
+     - The FIFO clock gates' enables no longer wait for the push decode
+       (8c349d2). The entry at the write pointer loads the push word in
+       every cycle unless the store is full, and the head in every cycle
+       that it is free. The beat wires then end only at data pins of gated
+       registers and at the level counters. A register stage on the beat
+       bus (84eedc3) was tried first and dropped: it moved the top's
+       placement, and global routing overflowed (3,053 edges, and 812 with
+       the stage held under the SRAM channel).
      - the top's global-route timing, workload run
-     - made; bench 11 of 11 items, coverage 100%, ``tile_cycles`` 128.69
-       and 128.52 on the spread run (128.64 and 128.62 before). In run 24
-       the path ``beat_data[56]`` to a clock-gate enable of FIFO 1 missed
-       setup by 0.119 ns at sign-off; run 25 is the first layout with the
-       stage
+     - made; bench 11 of 11 items, coverage 100%, ``tile_cycles`` 128.64
+       and 128.62 unchanged. In run 24 the path ``beat_data[56]`` to a
+       clock-gate enable of FIFO 1 missed setup by 0.119 ns at sign-off;
+       run 25 is the first layout with the change
    * - 28
      - The job queues' parked and skid words and the router FIFOs sit
        packed west of the bin lists (x = 1,800 to 2,100 um, y = 780 to

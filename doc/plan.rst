@@ -302,12 +302,11 @@ The design is sized for a DMA that starts each response within 64 cycles of
 its request and then delivers one beat per cycle while ``src_tready`` is
 high. The router lowers ``src_tready`` for all four engines when any of its
 16-beat FIFOs holds more than 13 beats (the room rule), and the source
-cannot make up the lost cycles. A beat passes one register stage between
-the parser, which stands at the north pins, and the FIFOs, up to 3 mm west.
-The FIFO levels count a beat from the cycle it enters that stage, so the
-room rule and ``fifo_level`` see it as early as the parser's output, and a
-beat reaches the engine's ``pix_`` pins one cycle later than without the
-stage. A band of two rows holds at most 32 pixels,
+cannot make up the lost cycles. The parser stands at the north pins, up to
+3 mm from the FIFOs, so no FIFO clock-gate enable depends on the decoded
+push. The entry at the write pointer loads the push word in every cycle
+unless the store is full, and the head register in every cycle that it is
+free, because neither counts a word that was not pushed. A band of two rows holds at most 32 pixels,
 so one response fills a FIFO by at most half while its engine drains it.
 
 The fetch scheduler (``mvc_binner_fetch``) keeps a model of the DMA's queue.
