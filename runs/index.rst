@@ -310,3 +310,14 @@ figure, are estimates.
      - top 2 after the route, 0 after the ECO stage's route; 1 antenna net
      - top 51.9% routed (flow's count)
      - out_ slices held over their engines; clock feeds and split tree nets (clock-tree check passes); sign-off misses antenna, electrical, slack, clocks, LVS (estimate)
+   * - `25 <25_parser_beat_path.rst>`_
+     - 84eedc3, 8c349d2, 1b742f1, 8f999b8
+     - top trials; engine trial
+     - top global route (scratch); engine to GDS with output buffers at its pins (branch ``port-buffers``)
+     - top -0.03 at global route (flow); engine +0.122 (flow)
+     - not reported
+     - top +0.10 at global route; engine +0.002 (flow)
+     - top 3,053 and 812 with the push stage, 0 with the gate enables
+     - engine 0 after its ECO stage's route
+     - engine 70.5% routed (flow's count)
+     - beat path fixed in RTL (FIFO gate enables, 8c349d2); push stage and placement strips dropped; engine output pins 0.0157 pF at most; no top routed, sign-off state stays run 24 (estimate)

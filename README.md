@@ -34,7 +34,10 @@ structure, routing and 19 other checks at sign-off, and misses on 1 antenna
 net, 284 pins over the 0.5 ns slew limit at ss, 1 SRAM output over
 capacitance, setup by 0.119 ns on the parser's beat path (review row 27),
 hold by 0.025 ns at ff, 3 register clock pins over the clock slew limit at
-tt, and the rate goal.
+tt, and the rate goal. The routed and signed-off figures come from run 24 at
+aadd684. The router's clock-gate enables (8c349d2) and the top's tree and
+global-route changes since then were taken to global route only (run 25),
+so main's top has not yet been routed.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -103,9 +106,20 @@ Open, each listed in `signoff/pending` where a check sees it:
   26.0 in shift mode) and 10 tile-buffer read-data pins (up to 3.86 ns
   against 3.5).
 - The source parser's beat paths run 3 mm through about 25 buffers with no
-  register on the way (review row 27), and the units that the port budgets
-  rely on are still not fenced (row 26); only the `out_` slices and the
-  engines' reset registers are held beside their engines.
+  register on the way (review row 27). Since 8c349d2 no FIFO clock-gate
+  enable waits for them, which at placement leaves those enables +3.50 ns
+  of slack (run 25, a scratch global route without overflow), but no top
+  with this RTL has been routed or signed off yet. The units that the port
+  budgets rely on are still not fenced (row 26); only the `out_` slices and
+  the engines' reset registers are held beside their engines.
+- The top's flow since run 24 moves registers off upper tree nets, repairs
+  slew at global route with a 30% margin and hold with 0.1 ns (run 25, at
+  global route only).
+- Holding the engine's output buffers at their pins takes the largest
+  output pin capacitance in its view from 0.134 to 0.0157 pF, which the
+  top's slew limit at the `out_data` pins needs. It is on the branch
+  `port-buffers` (run 25) and not on main, because the ECO build, both
+  engine sign-offs and the top must be built again on it.
 - The RTL is not frozen, so the die area is not yet a locked goal.
 - The top's ECO variant (the top's database with the ECO engine's GDS and
   views) has a configuration and a GDS target but has not been run.
