@@ -113,7 +113,15 @@ iterations before the route finished clean::
     REPORT mvc_engine 6_final: setup WNS 0.122 ns, TNS 0.00 ns, hold WNS 0.002 ns, utilization 70.5%
 
 In its slow view the largest output pin capacitance is now 0.0157 pF
-(``out_data[8]``), against 0.134 pF. The change was not kept on main: the
+(``out_data[8]``), against 0.134 pF. A whole sign-off run of this engine
+(-j 8) passed 27 checks and failed only the record, whose wire length it
+found 4% over the recorded one, as a new layout would::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 6.6253e+05, recorded as 6.3657e+05 (within 1.27e+04)
+    figures: ... setup_slack_ns=0.081039 hold_slack_ns=0.0161 ...
+
+The change was not kept on main: the
 ECO build and both of its sign-offs, and the top, would all have to be built
 again on it, which this run had no time for. Main builds run 24's engine.
 
