@@ -306,8 +306,9 @@ cannot make up the lost cycles. The parser stands at the north pins, up to
 3 mm from the FIFOs, so no FIFO clock-gate enable depends on the decoded
 push. The entry at the write pointer loads the push word in every cycle
 unless the store is full, and the head register in every cycle that it is
-free, because neither counts a word that was not pushed. A band of two rows holds at most 32 pixels,
-so one response fills a FIFO by at most half while its engine drains it.
+free, because neither counts a word that was not pushed. A band of two
+rows holds at most 32 pixels, so one response fills a FIFO by at most half
+while its engine drains it.
 
 The fetch scheduler (``mvc_binner_fetch``) keeps a model of the DMA's queue.
 It counts the beats requested and not yet delivered and applies the room
@@ -415,8 +416,8 @@ its clock buffers moves to the nearest of those buffers, because such nets
 are long and their edges slow. Where the tree's nets run round the tile
 buffers to leaves on both sides, a clock buffer is placed half way to each
 distant group of loads, so that no clock pin sees more than the 0.5 ns slew
-limit at ss. The SRAM clock
-pins, the engines' ``clk_core`` pins and the lockup latches leave the
+limit at ss. The SRAM clock pins, the engines' ``clk_core`` pins and the
+lockup latches leave the
 builder's tree and get feeds of their own, two or three clock buffers from a
 tree buffer whose arrival suits them. An SRAM or latch pin is aimed at the
 registers' mean arrival, and an engine pin at that arrival less the engine's
