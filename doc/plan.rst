@@ -417,9 +417,8 @@ are long and their edges slow. Where the tree's nets run round the tile
 buffers to leaves on both sides, a clock buffer is placed half way to each
 distant group of loads, so that no clock pin sees more than the 0.5 ns slew
 limit at ss. The SRAM clock pins, the engines' ``clk_core`` pins and the
-lockup latches leave the
-builder's tree and get feeds of their own, two or three clock buffers from a
-tree buffer whose arrival suits them. An SRAM or latch pin is aimed at the
+lockup latches leave the builder's tree and get feeds of their own, two or
+three clock buffers from a tree buffer whose arrival suits them. An SRAM or latch pin is aimed at the
 registers' mean arrival, and an engine pin at that arrival less the engine's
 insertion delay from its slow timing view.
 
