@@ -168,8 +168,84 @@ if { $design eq "mvc_top" } {
     $inst setPlacementStatus PLACED
   }
 } else {
+  # OUTPUT BUFFERS
+  # The placer left output buffers up to 130 um from their pins, and the
+  # route from buffer to pin ran round the crowded north edge (0.134 pF on
+  # out_data[46]). The timing view states that wire as the pin's own
+  # capacitance, which gave the top a 0.6 ns edge at every engine pin of
+  # that kind, against its 0.5 ns limit. Each output buffer now goes into the
+  # rows at its pin, packed along the edge, and stays there while the placer
+  # runs.
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
+  set row_height [[lindex $rows 0 1] getBBox]
+  set row_height [$row_height dy]
+  set held {}
+  set edge_buffers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set distances [list [list [expr { $pin_y - [$core yMin] }] south] [list [expr { [$core yMax] - $pin_y }] north] \
+      [list [expr { $pin_x - [$core xMin] }] west] [list [expr { [$core xMax] - $pin_x }] east]]
+    set edge [lindex [lsort -integer -index 0 $distances] 0 1]
+    dict lappend edge_buffers $edge [list [expr { $edge in {north south} ? $pin_x : $pin_y }] [$driver getInst]]
+  }
+
+  # North and south buffers fill the rows nearest the edge from the pin's x
+  # onwards, a row further in where the row is taken. West and east buffers
+  # go into the row at the pin's height, side by side from the edge.
+  set taken [dict create]
+  dict for {edge buffers} $edge_buffers {
+    foreach item [lsort -integer -index 0 $buffers] {
+      lassign $item along inst
+      set width [expr { [[$inst getMaster] getWidth] + 2 * $site_width }]
+      if { $edge in {north south} } {
+        set order [expr { $edge eq "south" ? $rows : [lreverse $rows] }]
+        foreach entry $order {
+          set row [lindex $entry 1]
+          set row_box [$row getBBox]
+          set key [$row getName]
+          set start [expr { [dict exists $taken $key] ? max([dict get $taken $key], $along - $width / 2) : $along - $width / 2 }]
+          set start [expr { [$row_box xMin] + (($start - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width }]
+          if { $start + $width <= [$row_box xMax] && $start - $along < 20000 } {
+            break
+          }
+        }
+        set x [expr { $start + $site_width }]
+        dict set taken $key [expr { $start + $width }]
+      } else {
+        set entry [lindex $rows [expr { min([llength $rows] - 1, max(0, ($along - [$core yMin]) / $row_height)) }]]
+        set row [lindex $entry 1]
+        set row_box [$row getBBox]
+        set key "$edge [$row getName]"
+        set used [expr { [dict exists $taken $key] ? [dict get $taken $key] : 0 }]
+        dict set taken $key [expr { $used + $width }]
+        set x [expr { $edge eq "west" ? [$row_box xMin] + $used + $site_width
+                      : [$row_box xMax] - $used - $width + $site_width }]
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "PLACE [llength $held] output buffers held at their pins"
+
   puts [format "PLACE cells %.0f um2 in rows of %.0f um2, target density %s" $cell_area $free_area $density]
   global_placement -density $density -timing_driven -routability_driven
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Fences serve global placement only. The detailed placer crashes in its
