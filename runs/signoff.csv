@@ -1,18 +1,18 @@
 name,figure,value
 mvc_engine,bench_tile_cycles,128.64
-mvc_engine,bench_tile_cycles_spread,128.8
-mvc_engine,cell_area_um2,163743
+mvc_engine,bench_tile_cycles_spread,128.62
+mvc_engine,cell_area_um2,162130
 mvc_engine,core_area_um2,230121
 mvc_engine,die_area_um2,242783
 mvc_engine,excepted_endpoints,0
 mvc_engine,exceptions,2
-mvc_engine,hold_slack_ns,0.066177
+mvc_engine,hold_slack_ns,0.0161
 mvc_engine,period_ns,12.5
-mvc_engine,power_mw,21.7424
-mvc_engine,setup_slack_ns,0.17933
+mvc_engine,power_mw,21.6138
+mvc_engine,setup_slack_ns,0.081039
 mvc_engine,synth_cells,14903
 mvc_engine,timed_endpoints,12844
-mvc_engine,wire_length_um,636571
+mvc_engine,wire_length_um,662531
 mvc_engine-eco,bench_tile_cycles,128.64
 mvc_engine-eco,bench_tile_cycles_spread,128.8
 mvc_engine-eco,cell_area_um2,164112

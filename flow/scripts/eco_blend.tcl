@@ -34,10 +34,12 @@ proc driver_of { net } {
   return NULL
 }
 
+# Antenna diodes are not loads. A diode on a lane net would otherwise keep
+# its gates out of the cone that the lane patch replaces.
 proc loads_of { net } {
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2" } {
       lappend loads $iterm
     }
   }
