@@ -204,11 +204,14 @@ $(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/route.key
 
 # Routed wires can come out far longer than the global route's, so slew and
 # capacitance are repaired again on extracted parasitics, and only the nets
-# whose pins changed are routed again.
+# whose pins changed are routed again. The top repairs by sizing, with a
+# script of its own.
+level_eco = $(if $(filter mvc_top,$(1)),eco_top.tcl,eco.tcl)
+
 $(BUILD_DIR)/%/eco.key: $(BUILD_DIR)/%/6_route.odb FORCE
-	$(call content_key,$@,$(BUILD_DIR)/$*/6_route.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_$*.tcl $(call level_sdc,$*))
+	$(call content_key,$@,$(BUILD_DIR)/$*/6_route.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/$(call level_eco,$*) $(SCRIPTS)/grt_$*.tcl $(call level_sdc,$*))
 $(BUILD_DIR)/%/6_eco.odb: $(BUILD_DIR)/%/eco.key
-	$(call run_openroad,$(BUILD_DIR)/$*,eco.tcl,6_eco,$(call level_sdc,$*))
+	$(call run_openroad,$(BUILD_DIR)/$*,$(call level_eco,$*),6_eco,$(call level_sdc,$*))
 
 $(BUILD_DIR)/%/final.key: $(BUILD_DIR)/%/6_eco.odb FORCE
 	$(call content_key,$@,$(BUILD_DIR)/$*/6_eco.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/final.tcl $(call level_sdc,$*))

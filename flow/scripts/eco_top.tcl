@@ -1,0 +1,364 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_design $level_dir/6_route.odb
+set block [ord::get_db_block]
+set reports $level_dir/reports
+file mkdir $reports
+
+# Each corner gets the kit's rules for it, max RC at the slow corner and min
+# RC at the fast one, as in the final stage.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rules [dict create slow max typical nom fast min]
+define_process_corner -ext_model_index 0 X
+
+# Extraction rewrites every wire as ordered paths, which the router misreads
+# where a path bends (DRT-1010, a diagonal wire) once it reworks that region.
+# The router's own wires are set aside and attached again after extraction.
+proc read_routed_parasitics { stage } {
+  global level_dir rules_dir corner_rules
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      set copy [odb::dbWire_create [ord::get_db_block]]
+      $copy append $wire
+      lappend kept $net $copy
+    }
+  }
+
+  foreach corner [sta::scenes] {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
+    write_spef $level_dir/${stage}_$corner.spef
+    read_spef -corner $corner $level_dir/${stage}_$corner.spef
+  }
+
+  foreach {net copy} $kept {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+  }
+}
+
+proc report_electrical { stage } {
+  puts [format "ECO %s: %d pins over the slew limit, %d over the capacitance limit, setup WNS %.3f ns, hold WNS %.3f ns" \
+    $stage [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_check_types -max_slew -max_capacitance -digits 4
+}
+
+# The cell, place and nets of every instance, to find what the repair
+# touched. The nets are listed pin by pin, with "-" for none.
+proc instance_records {} {
+  set records [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend nets [$net getName]
+      } else {
+        lappend nets -
+      }
+    }
+    dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $records
+}
+
+# Nets over the slew or capacitance limit, by name, each with the worst
+# ratio of its pins' figure to their limit, from the checker's own report
+proc electrical_nets {} {
+  set nets [dict create]
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -digits 4 -no_line_splits
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if { ![string match "*(VIOLATED)*" $line] } {
+        continue
+      }
+      lassign $line name limit figure
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        set pin [get_ports -quiet $name]
+      }
+      if { $pin eq "" || ![string is double -strict $limit] || ![string is double -strict $figure] } {
+        error "unread line of the $check report: $line"
+      }
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      set ratio [expr { $figure / $limit }]
+      if { ![dict exists $nets $name] || [lindex [dict get $nets $name] 0] < $ratio } {
+        dict set nets $name [list $ratio $net]
+      }
+    }
+  }
+  return $nets
+}
+
+# The next larger cell of a kit cell's family, or none
+proc larger_cell { master steps } {
+  if { ![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> family size] } {
+    return ""
+  }
+  set larger ""
+  foreach candidate {2 3 4 6 8 12 16} {
+    if { $candidate > $size && $steps > 0 && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL" } {
+      set larger ${family}_$candidate
+      incr steps -1
+    }
+  }
+  return $larger
+}
+
+# Cells by row, as x intervals, to find the free sites beside a cell. The
+# engines and SRAMs go into every row that they cross.
+proc row_cells {} {
+  set rows [dict create]
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    } else {
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  dict for {y cells} $rows {
+    foreach macro $macros {
+      lassign $macro x_min y_min x_max y_max name
+      if { $y >= $y_min - 2720 && $y < $y_max } {
+        dict lappend rows $y [list $x_min $x_max $name]
+      }
+    }
+  }
+  return $rows
+}
+
+# The x at which a cell widened to $width overlaps no other cell of its row
+# and stays in the core, keeping its left or its right edge, or "" if neither
+proc widened_x { rows inst width } {
+  set box [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  foreach x [list [$box xMin] [expr { [$box xMax] - $width }]] {
+    set right [expr { $x + $width }]
+    if { $x < [$core xMin] || $right > [$core xMax] } {
+      continue
+    }
+    set free 1
+    foreach cell [dict get $rows [$box yMin]] {
+      lassign $cell left other_right name
+      if { $name ne [$inst getName] && $left < $right && $other_right > $x } {
+        set free 0
+        break
+      }
+    }
+    if { $free } {
+      return $x
+    }
+  }
+  return ""
+}
+
+# ROUTED PARASITICS
+read_routed_parasitics 6_route
+report_electrical before
+
+# INCREMENTAL ROUTE
+# The incremental global route takes the top's own layer adjustments.
+set_routing_layers -signal met1-met4 -clock met3-met4
+source $::env(PROJECT_DIR)/flow/scripts/grt_mvc_top.tcl
+global_route -start_incremental
+set before [instance_records]
+
+# REPAIR BY SIZING
+# The top's stage does not run repair_design. Run 22's sized its new nets as
+# if they had no wire (a clkbuf_1 for 0.09 pF, setup -1.069 ns), and run 24's,
+# on the global route's parasitics, put its cells into the fetch unit's
+# crowded corner under the bin lists, where the route then stalled at about
+# 600 violations. Instead every net over a limit keeps its wire, and its
+# driver takes a larger cell of its own family, two sizes up where the
+# figure is over 1.3 times the limit, but only where the larger cell fits in
+# the free sites beside it, so that no other cell moves. With new buffers
+# beside the SRAM pins and cells moved aside, a trial on run 24's routed top
+# left 2,314 violations in that corner after seven iterations (run 26).
+# Engine and SRAM pins, cells at their largest size and cells without room
+# are left and listed.
+# CROWDED STRIP
+# The rows under the bin lists' pin edge are the top's most crowded. Every
+# trial that touched them stalled there in the route: run 24's repair at
+# about 600 violations, and on run 26's routed top 2,314 violations after
+# seven iterations with new buffers, and 49 after twelve with cells resized
+# in place and hold buffers, all within x = 2,400 to 2,440 um. Their cells
+# and nets are held as they are.
+set bin_lists [[$block findInst u_bin_lists/u_macro] getBBox]
+set strip_bottom [expr { [$bin_lists yMin] - [ord::microns_to_dbu 100] }]
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if { [[$inst getMaster] isBlock] || $x < [$bin_lists xMin] || $x > [$bin_lists xMax]
+       || $y < $strip_bottom || $y > [$bin_lists yMin] } {
+    continue
+  }
+  $inst setDoNotTouch 1
+  lappend held_insts $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+puts [format "ECO %d cells and %d nets under the bin lists held" [llength $held_insts] [llength $held_nets]]
+
+set rows [row_cells]
+set resized 0
+set left {}
+dict for {net_name item} [electrical_nets] {
+  lassign $item ratio net
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if { [llength $driver] != 1 } {
+    lappend left $net_name
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  if { [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch] } {
+    lappend left $net_name
+    continue
+  }
+  set placed 0
+  for { set steps [expr { $ratio > 1.3 ? 2 : 1 }] } { $steps > 0 && !$placed } { incr steps -1 } {
+    set larger [larger_cell [[$inst getMaster] getName] $steps]
+    if { $larger eq "" } {
+      continue
+    }
+    set width [[[ord::get_db] findMaster $larger] getWidth]
+    set x [widened_x $rows $inst $width]
+    if { $x ne "" && [replace_cell [get_full_name [get_cells -of_objects $driver]] $larger] } {
+      set y [lindex [$inst getLocation] 1]
+      $inst setLocation $x $y
+      dict lappend rows $y [list $x [expr { $x + $width }] [$inst getName]]
+      set placed 1
+    }
+  }
+  if { $placed } {
+    incr resized
+  } else {
+    lappend left $net_name
+  }
+}
+puts [format "ECO %d drivers resized in place, %d nets left (%s)" \
+  $resized [llength $left] [join $left " "]]
+
+# HOLD REPAIR
+# Since the engine's output buffers stand at its pins, engine 3's
+# pass-through outputs reach the top's east pins sooner, and on the routed
+# top of run 26 98 bus_out_data ports missed hold by up to 0.093 ns at ff,
+# although global route had read +0.09 ns. On extracted parasitics the
+# margin is the engine's ECO margin.
+if { [sta::worst_slack -min] < 0.05 } {
+  repair_timing -hold -hold_margin 0.05 -verbose
+}
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# The router keeps the wires of every net it is not told about, so each net
+# with a new, resized, moved or removed pin loses its wire here.
+set after [instance_records]
+set changed_insts 0
+set changed [dict create]
+# An engine or SRAM that only had one pin moved to a new buffer's net keeps
+# the wires of its other nets.
+dict for {name record} $after {
+  if { ![dict exists $before $name] } {
+    incr changed_insts
+    foreach net [lindex $record 3] {
+      dict set changed $net 1
+    }
+    continue
+  }
+  set old [dict get $before $name]
+  if { $old eq $record } {
+    continue
+  }
+  incr changed_insts
+  if { [lrange $old 0 2] eq [lrange $record 0 2] } {
+    foreach old_net [lindex $old 3] new_net [lindex $record 3] {
+      if { $old_net ne $new_net } {
+        dict set changed $old_net 1
+        dict set changed $new_net 1
+      }
+    }
+  } else {
+    foreach net [concat [lindex $old 3] [lindex $record 3]] {
+      dict set changed $net 1
+    }
+  }
+}
+dict for {name record} $before {
+  if { ![dict exists $after $name] } {
+    incr changed_insts
+    foreach net [lindex $record 3] {
+      dict set changed $net 1
+    }
+  }
+}
+dict unset changed -
+set unwired 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+puts [format "ECO %d instances changed, %d nets to reroute, %d wires removed" \
+  $changed_insts [dict size $changed] $unwired]
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# DETAILED ROUTE AND ANTENNAS
+# The route stage can end with a few violations or antenna nets at its
+# iteration limit, so the top is always routed again here. Each round takes
+# the top's iteration limit from load.tcl, so that a round that stalls
+# still ends.
+set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args {*}$round_route_args
+for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
+  repair_antennas sky130_fd_sc_hd__diode_2
+  detailed_route {*}$route_args {*}$round_route_args
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+if { ![design_is_routed] } {
+  error "unrouted nets remain"
+}
+
+read_routed_parasitics 6_eco
+report_electrical after
+write_db $level_dir/6_eco.odb
