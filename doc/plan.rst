@@ -565,6 +565,10 @@ Placement
 - Soft blockages keep logic out of the channels between the tile buffers
   and between the bin lists and the primitive store, and rows stop 5 um
   short of every macro.
+- In the engine, each output port's buffer is set in the rows at its pin and
+  held there during global placement. The wire from that buffer to the pin
+  is what the engine's timing view states as the pin's capacitance, and
+  the top's 0.5 ns slew limit applies at the pin.
 - The top's cells are placed at a density of 0.5 although its rows could
   hold them at half that, so that the logic gathers near the pins that it
   serves instead of spreading over every channel.
