@@ -437,7 +437,8 @@ The statuses come from these runs:
      - made; bench 11 of 11 items, coverage 100%, ``tile_cycles`` 128.64
        and 128.62 unchanged. In run 24 the path ``beat_data[56]`` to a
        clock-gate enable of FIFO 1 missed setup by 0.119 ns at sign-off;
-       run 25 is the first layout with the change
+       the routed top of run 26, the first with the change, meets setup at
+       sign-off
    * - 28
      - The job queues' parked and skid words and the router FIFOs sit
        packed west of the bin lists (x = 1,800 to 2,100 um, y = 780 to

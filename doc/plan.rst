@@ -576,6 +576,13 @@ Placement
 Partitions route on met1 to met4. Top signals use met1 to met4, and met5
 carries only power.
 
+After detailed routing each level repairs slew, capacitance and hold on
+extracted parasitics and routes only the nets whose pins changed. The engine
+runs the resizer's own repair. The top resizes a driver only where the
+larger cell fits in the free sites beside it, adds hold buffers, and leaves
+the cells and nets in the 100 um of rows under the bin lists' pin edge as
+they are, because every reroute in those rows has stalled (run 26).
+
 Pass-through bus
 ----------------
 

@@ -321,3 +321,14 @@ figure, are estimates.
      - engine 0 after its ECO stage's route
      - engine 70.5% routed (flow's count)
      - beat path fixed in RTL (FIFO gate enables, 8c349d2); push stage and placement strips dropped; engine output pins 0.0157 pF at most; no top routed, sign-off state stays run 24 (estimate)
+   * - `26 <26_top_eco_sizing.rst>`_
+     - 30e162b, c01b76e, 85be166
+     - engine; top; engine ECO
+     - engine sign-off with its output buffers; top rebuilt by ``make`` to GDS and whole sign-off run; ECO build stopped in its route
+     - engine +0.081; top 0 at ss (a lockup latch that borrows; sign-off)
+     - 0 at both levels (sign-off)
+     - engine +0.016; top +0.073 (sign-off)
+     - none at global route
+     - top clean after the route and after its ECO stage's route, no antenna net; ECO engine 5,420 after 15 iterations (stopped)
+     - top 52.2% routed (flow's count)
+     - engine SIGNOFF PASS (28); top fails only on pending rows to remove, open electrical (82 pins over 0.5 ns at ss), goals, record; top ECO stage sizes in place and repairs hold (estimate)

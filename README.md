@@ -12,7 +12,7 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of run 24, built by `make` at aadd684: tile
+The picture is the placed top of run 26, built by `make` at 85be166: tile
 buffers along the south edge, the four engines above them, the band of top
 logic above the engines, and along the north edge the glyph store (over
 engines 0 and 1), the bin lists and the primitive store, with the binner in
@@ -20,47 +20,45 @@ the open area between them.
 
 ![Routed top level](runs/mvc_top_route.png)
 
-The routed top of run 24 (aadd684), with met3 and met4 over the cells. Its
+The routed top of run 26 (85be166), with met3 and met4 over the cells. Its
 detailed route is clean.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
-so it is an estimate. **The design is not signed off**: the engine and the
-ECO engine sign off (SIGNOFF PASS, runs 24 and 23). The top of run 24
-(aadd684) routes clean and passes DRC, LVS, equivalence, the rtl check,
-structure, routing and 19 other checks at sign-off, and misses on 1 antenna
-net, 284 pins over the 0.5 ns slew limit at ss, 1 SRAM output over
-capacitance, setup by 0.119 ns on the parser's beat path (review row 27),
-hold by 0.025 ns at ff, 3 register clock pins over the clock slew limit at
-tt, and the rate goal. The routed and signed-off figures come from run 24 at
-aadd684. The router's clock-gate enables (8c349d2) and the top's tree and
-global-route changes since then were taken to global route only (run 25),
-so main's top has not yet been routed.
+so it is an estimate. **The design is not signed off.** The engine signs off
+(SIGNOFF PASS, run 26 at 30e162b, with its output buffers held at its
+pins). The top of run 26, built by `make` from the files of 85be166, routes
+clean and meets setup, hold, antenna, clocks, DRC, LVS and the levels check
+at sign-off. It still misses on 82 pins over the 0.5 ns slew limit at ss
+(on 10 nets), 4 at tt and the rate goal, and its record waits for a run
+that passes. The ECO build has not been rebuilt on the new frozen engine:
+its route stalled (run 26), so the ECO engine's sign-off of run 23 and the
+top's ECO variant are open.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
-| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.179 ns at ss_100C_1v60, hold +0.066 ns at ff_n40C_1v95 | 22, e3514cc; the same database rebuilt by `make` in run 24 |
-| Engine slew and capacitance | Liberty's limits | none over either | 22, e3514cc |
-| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines +0.064 to +0.151 ns at ss and +0.026 to +0.062 ns at ff, SRAM clock pins within 0.380 and 0.135 ns (clock-tree check passes, extracted); 3 register clock pins over 150 ps of slew at tt (sign-off clocks, open) | 24, aadd684 |
-| Top global route | no overflow | no overflow at 0.15, 0.1, 0 and 0 on met1 to met4 | 24, aadd684 |
-| Top at global route | setup within 0.1 ns, to start detailed routing | setup +0.01 ns, hold +0.05 ns, 68 pins over the slew limit (estimate) | 24, aadd684 |
-| Top detailed route | no violation | 2 left after 24 iterations and two antenna rounds, none after the ECO stage's route; 1 antenna net left (open) | 24, aadd684 |
-| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup -0.119 ns at ss (8 endpoints on the parser's beat path, review row 27), hold -0.025 ns at ff (2 endpoints), open; flat: setup -0.118 ns, hold -0.025 ns (estimates) | 24, aadd684 |
-| Top power | none stated | 137.51 mW on the workload (sign-off, estimate) | 24, aadd684 |
-| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 24 |
+| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.081 ns at ss_100C_1v60, hold +0.016 ns at ff_n40C_1v95 | 26, 30e162b |
+| Engine slew and capacitance | Liberty's limits | none over either; largest output pin capacitance in its view 0.0157 pF (0.134 before the output buffers were held at the pins) | 26, 30e162b; 25 |
+| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engine 0 at -0.309 ns at ss (open), engines 1 to 3 within 0.214 ns; at ff all within 0.099 ns; SRAM clock pins within 0.110 ns at ff; no register clock pin over the clock slew limit at sign-off | 26, 85be166 |
+| Top global route | no overflow | no overflow (met1 30.0%, met2 25.7%, met3 21.6%, met4 5.3% used) | 26, 85be166 |
+| Top at global route | setup within 0.1 ns, to start detailed routing | setup +0.01 ns, hold +0.09 ns, 21 pins over the slew limit (estimate) | 26, 85be166 |
+| Top detailed route | no violation | clean after 19 iterations, 3 antenna nets after two rounds; clean with no antenna net after the ECO stage's route | 26, 85be166 |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0 on a lockup latch that borrows), hold +0.073 ns; flat: met at both corners (estimates) | 26, 85be166 |
+| Top power | none stated | 228.25 mW on the workload, each engine counted at the 21.61 mW of its own run (sign-off, estimate) | 26, 85be166 |
+| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 26 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
-| Top size, own logic | about 15,000 cells (at most 45,000) | 32,104 cells at sign-off synthesis | 24, aadd684 |
+| Top size, own logic | about 15,000 cells (at most 45,000) | 32,093 cells at sign-off synthesis | 26, 85be166 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 50.6% placed, 51.9% routed with taps (flow's count) | 15, f2a9f0d; 24, aadd684 |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.2% routed with taps (flow's count) | 15, f2a9f0d; 26, 85be166 |
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
-| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 24, aadd684 |
+| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 26, 85be166 |
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
-| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 24, aadd684 |
-| DRC and LVS | clean | clean at both levels; the top's LVS was run again after the engine's sign-off had judged its restreamed GDS | 24, aadd684 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; ECO engine (variant eco): SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF FAIL, 25 passed (LVS and levels in a second run after the engine's), failed: clocks; open: antenna, slack, electrical, goals, record; top's ECO variant not run | 24, aadd684; 23, 34bbef2 |
+| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 26 |
+| DRC and LVS | clean | clean at both levels | 26, 30e162b and 85be166 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; mvc_top: 25 passed, failed only on three pending rows that were then removed (antenna, slack, clocks), open: electrical, goals, record; ECO engine: run 23's pass was on the previous frozen engine, not rebuilt; top's ECO variant not run | 26, 30e162b and 85be166; 23 |
 
 ## What is closed and what is open
 
@@ -68,18 +66,18 @@ Closed: the specification (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the review record with a second review of the revised
 floorplan (`doc/design_review.rst`), the engine port budgets, the reference
 model with its blend check, the RTL of both levels at full size, the
-self-checking bench (eight runs, all passing, 100% line and branch coverage
-at both levels, mutants within the bars), constraints for the func and shift
+self-checking bench (all items passing, 100% line and branch coverage at
+both levels, mutants within the bars), constraints for the func and shift
 modes at both levels, synthesis, floorplan, power grid, placement and scan at
 both levels, the engine's clock tree, routing, post-route repair, GDS and
-views, the engine's sign-off (SIGNOFF PASS, runs 18, 19, 22 and 24), the
-ECO engine's layout and sign-off (SIGNOFF PASS as the variant `eco`, run
-23), the `out_` register slices of review row 22 (run 24: the `out_`
-budgets now hold in flat timing), the top's clock tree (the project's
-clock-tree check passes on run 24), detailed route, GDS, DRC and
-equivalence, the project's own checks (floorplan, scan shift, four-state,
-pin order, bus latency, flat timing and clock tree), `make checks`, `make
-signoff`, `make handoff`, and CI with coverage.
+views, the engine's sign-off (SIGNOFF PASS, run 26 with its output buffers
+held at the pins), the `out_` register slices of review row 22, the parser's
+beat path of review row 27 (setup met at sign-off in run 26), the top's
+detailed route, its ECO stage, GDS, DRC, LVS, equivalence, antenna, setup
+and hold, and the register clock pins' slew, the project's own checks
+(floorplan, scan shift, four-state, pin order, bus latency, flat timing and
+clock tree), `make checks`, `make signoff`, `make handoff`, and CI with
+coverage.
 
 Open, each listed in `signoff/pending` where a check sees it:
 
@@ -87,42 +85,33 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The top of run 24 misses at sign-off on 1 antenna net, 284 pins over the
-  0.5 ns slew limit at ss (the worst in the fetch unit's crowded corner under
-  the bin lists, and 32 at the engines' `out_data` pins, whose edge the
-  engine's own output wire sets) and 1 SRAM output over capacitance, setup
-  by 0.119 ns at ss on the parser's beat path into router FIFO 1 (review row
-  27), hold by 0.025 ns at ff on two scan inputs, and 3 register clock pins
-  over 150 ps of slew at tt. The top's ECO stage only routes again: its
-  repair, on extracted parasitics in run 22 and on the global route's in run
-  24, made the route worse both times (runs 22 and 24).
-- `make` runs the engine's final stage again whenever a later target asks
-  for it. The database comes out the same, but the GDS and SPEF carry a new
-  date, and the top's LVS and levels checks then refuse the engine's GDS
-  until the engine's sign-off has judged it. In run 24 the engine was signed
-  off again and the top's LVS passed in a second run.
-- The flat-timing check fails on the same setup and hold paths and on two
-  budget items: engine 0's `scan_in` (28.9 ns outside the engine against
-  26.0 in shift mode) and 10 tile-buffer read-data pins (up to 3.86 ns
-  against 3.5).
-- The source parser's beat paths run 3 mm through about 25 buffers with no
-  register on the way (review row 27). Since 8c349d2 no FIFO clock-gate
-  enable waits for them, which at placement leaves those enables +3.50 ns
-  of slack (run 25, a scratch global route without overflow), but no top
-  with this RTL has been routed or signed off yet. The units that the port
-  budgets rely on are still not fenced (row 26); only the `out_` slices and
-  the engines' reset registers are held beside their engines.
-- The top's flow since run 24 moves registers off upper tree nets, repairs
-  slew at global route with a 30% margin and hold with 0.1 ns (run 25, at
-  global route only).
-- Holding the engine's output buffers at their pins takes the largest
-  output pin capacitance in its view from 0.134 to 0.0157 pF, which the
-  top's slew limit at the `out_data` pins needs. It is on the branch
-  `port-buffers` (run 25) and not on main, because the ECO build, both
-  engine sign-offs and the top must be built again on it.
+- The top of run 26 has 82 pins over the 0.5 ns slew limit at ss, on 10
+  nets, and 4 at tt. The worst are three of the ECO stage's hold buffers
+  (`dlygate4sd3_1`) about 70 um from the `out_` slice registers of engine 1
+  (0.916 ns). Others are the primitive store's and bin lists' address and
+  data nets in the rows under the bin lists, which the ECO stage leaves as
+  they are because every reroute there stalled, and two clock leaf nets
+  driven by `clkbuf_16`.
+- The clock-tree check fails at ss on engine 0, whose mean clock arrival is
+  0.309 ns before the top's registers against the project's 0.3 ns. The
+  tree's feeds were balanced at placement against the engine's new view.
+- Flat timing meets setup and hold and misses four budgets: `bus_in_` at
+  engine 0 (7.672 ns outside the engine against 7.5), `bus_out_` on the 98
+  ports that took hold buffers (8.102 against 7.5), engine 0's `scan_in`,
+  and 45 tile-buffer read-data pins (up to 4.409 against 3.5).
+- The ECO build stalled on the new frozen engine. Its route fell from 17,219
+  to 5,420 violations in 15 iterations and was stopped (run 26), so the ECO
+  engine's sign-off (run 23, on the previous frozen engine) and the top's
+  ECO variant are open. `make signoff` has not been run since.
+- `make` runs the engine's final stage again when the top's final stage or
+  GDS is built in the same call. The database comes out the same, but the
+  GDS carries a new hash, and the top's LVS and levels checks then refuse
+  the engine's GDS until the engine's sign-off has judged it. In run 26 the
+  engine was signed off again after the top's build.
+- The units that the port budgets rely on are still not fenced (review row
+  26); only the `out_` slices and the engines' reset registers are held
+  beside their engines.
 - The RTL is not frozen, so the die area is not yet a locked goal.
-- The top's ECO variant (the top's database with the ECO engine's GDS and
-  views) has a configuration and a GDS target but has not been run.
 - The top's sign-off figures are not yet recorded in `runs/signoff.csv`,
   which waits for a top run that passes the other checks.
 
