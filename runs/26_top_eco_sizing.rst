@@ -137,8 +137,10 @@ at ff). Flat timing meets setup and hold at both corners and misses four
 budgets: ``bus_in_`` (144 pins, engine 0 at 7.672 ns outside the engine
 against 7.5), ``bus_out_`` (the 98 ports that took hold buffers, 8.102 ns
 against 7.5), engine 0's ``scan_in`` as before, and the tile-buffer read
-data (45 pins, up to 4.409 ns against 3.5). A second top sign-off run
-followed with the three pending rows removed.
+data (45 pins, up to 4.409 ns against 3.5). A second whole top sign-off run, with the three pending rows removed,
+gave::
+
+    SIGNOFF OPEN mvc_top (not signed off): 28 passed; open: electrical, goals, record; not applicable: frozen, rebuilt, faults
 
 ECO build
 ---------

@@ -331,4 +331,4 @@ figure, are estimates.
      - none at global route
      - top clean after the route and after its ECO stage's route, no antenna net; ECO engine 5,420 after 15 iterations (stopped)
      - top 52.2% routed (flow's count)
-     - engine SIGNOFF PASS (28); top fails only on pending rows to remove, open electrical (82 pins over 0.5 ns at ss), goals, record; top ECO stage sizes in place and repairs hold (estimate)
+     - engine SIGNOFF PASS (28); top SIGNOFF OPEN (28 passed), open electrical (82 pins over 0.5 ns at ss), goals, record; top ECO stage sizes in place and repairs hold (estimate)
