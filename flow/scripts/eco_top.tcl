@@ -171,26 +171,13 @@ source $::env(PROJECT_DIR)/flow/scripts/grt_mvc_top.tcl
 global_route -start_incremental
 set before [instance_records]
 
-# REPAIR BY SIZING
-# The top's stage does not run repair_design. Run 22's sized its new nets as
-# if they had no wire (a clkbuf_1 for 0.09 pF, setup -1.069 ns), and run 24's,
-# on the global route's parasitics, put its cells into the fetch unit's
-# crowded corner under the bin lists, where the route then stalled at about
-# 600 violations. Instead every net over a limit keeps its wire, and its
-# driver takes a larger cell of its own family, two sizes up where the
-# figure is over 1.3 times the limit, but only where the larger cell fits in
-# the free sites beside it, so that no other cell moves. With new buffers
-# beside the SRAM pins and cells moved aside, a trial on run 24's routed top
-# left 2,314 violations in that corner after seven iterations (run 26).
-# Engine and SRAM pins, cells at their largest size and cells without room
-# are left and listed.
 # CROWDED STRIP
 # The rows under the bin lists' pin edge are the top's most crowded. Every
-# trial that touched them stalled there in the route: run 24's repair at
-# about 600 violations, and on run 26's routed top 2,314 violations after
-# seven iterations with new buffers, and 49 after twelve with cells resized
-# in place and hold buffers, all within x = 2,400 to 2,440 um. Their cells
-# and nets are held as they are.
+# repair that touched them stalled there in the route: run 24's at about 600
+# violations, a trial with new buffers on run 24's routed top at 2,314 after
+# seven iterations, and one with cells resized in place and hold buffers on
+# run 26's routed top at 49 after twelve, all at x = 2,400 to 2,550 um
+# (run 26). Their cells and nets are held as they are.
 set bin_lists [[$block findInst u_bin_lists/u_macro] getBBox]
 set strip_bottom [expr { [$bin_lists yMin] - [ord::microns_to_dbu 100] }]
 set held_insts {}
@@ -213,6 +200,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "ECO %d cells and %d nets under the bin lists held" [llength $held_insts] [llength $held_nets]]
 
+# REPAIR BY SIZING
+# The top's stage does not run repair_design. Run 22's sized its new nets as
+# if they had no wire (a clkbuf_1 for 0.09 pF, setup -1.069 ns), and run 24's,
+# on the global route's parasitics, put its cells into the fetch unit's
+# crowded corner under the bin lists, where the route then stalled at about
+# 600 violations. Instead every net over a limit keeps its wire, and its
+# driver takes a larger cell of its own family, two sizes up where the
+# figure is over 1.3 times the limit, but only where the larger cell fits in
+# the free sites beside it, so that no other cell moves. With new buffers
+# beside the SRAM pins and cells moved aside, that corner stalled (run 26).
+# Engine and SRAM pins, cells at their largest size and cells without room
+# are left and listed.
 set rows [row_cells]
 set resized 0
 set left {}
