@@ -124,10 +124,11 @@ proc row_cells {} {
       dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     }
   }
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
   dict for {y cells} $rows {
     foreach macro $macros {
       lassign $macro x_min y_min x_max y_max name
-      if { $y >= $y_min - 2720 && $y < $y_max } {
+      if { $y >= $y_min - $row_height && $y < $y_max } {
         dict lappend rows $y [list $x_min $x_max $name]
       }
     }
