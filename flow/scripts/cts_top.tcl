@@ -116,10 +116,13 @@ puts "CTS $rehung registers moved from upper tree nets to their nearest clock bu
 # LONG TREE NETS
 # Some of the builder's nets run round the tile buffers to leaves on both
 # sides, up to 0.6 pF and 0.9 ns of slew at ss against the 0.5 ns limit.
-# On a net whose slew is over 0.4 ns, the loads over 120 um from the driver
+# On a net whose slew is over 0.25 ns, the loads over 120 um from the driver
 # are grouped within 120 um of the farthest one and get a clock buffer of
 # their own half way between the driver and the group's centre. Four passes
-# take the new nets in turn.
+# take the new nets in turn. The threshold was 0.4 ns until run 26, whose
+# tree nets read up to 1.6 times this placement estimate at global route
+# (clock_split_81, under 0.35 ns here, 0.559 ns there) and 0.51 to 0.62 ns
+# at sign-off on six nets.
 set db [ord::get_db]
 set split 0
 for { set pass 0 } { $pass < 4 } { incr pass } {
@@ -127,7 +130,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   foreach inst [$block getInsts] {
     set output [$inst findITerm X]
     if { [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"
-         && [get_property [get_pins [$inst getName]/X] slew_max] > 0.4 } {
+         && [get_property [get_pins [$inst getName]/X] slew_max] > 0.25 } {
       lappend drivers $output
     }
   }
@@ -307,11 +310,25 @@ estimate_parasitics -placement
 
 # MACROS
 # An SRAM or latch pin should see the registers' mean arrival, an engine
-# pin that arrival less the insertion delay of the engine's slow view.
+# pin that arrival less the mean insertion delay of the engine's registers.
+# The slow view states the shortest and longest insertion delay on clk_core
+# (min_ and max_clock_tree_path), and the mean is taken half way between
+# their rising values. Run 26 aimed at the longest (1.815 ns), while flat
+# timing gave the engines' registers 1.694 ns on average, so all four
+# engines came early, by 0.137 ns on average and engine 0 by 0.309 ns.
 set mean [mean [lmap item [register_arrivals] { lindex $item 1 }]]
-set view [read [open $engine_view_dir/mvc_engine_slow.lib]]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> engine_insertion
-puts [format "CTS mean register arrival %.3f ns, engine insertion delay %.3f ns" $mean $engine_insertion]
+set view_file [open $engine_view_dir/mvc_engine_slow.lib]
+set view [read $view_file]
+close $view_file
+set tree_path_pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+foreach bound {min max} {
+  if { ![regexp $bound$tree_path_pattern $view -> tree_path($bound)] } {
+    error "the engine's slow view states no ${bound}_clock_tree_path on clk_core"
+  }
+}
+set engine_insertion [expr { ($tree_path(min) + $tree_path(max)) / 2.0 }]
+puts [format "CTS mean register arrival %.3f ns, engine insertion delay %.3f ns (%.3f to %.3f ns)" \
+  $mean $engine_insertion $tree_path(min) $tree_path(max)]
 
 # FEEDS
 # In run 22 no tree buffer near engines 1 and 3 was early enough, and their

@@ -262,6 +262,70 @@ if { [sta::worst_slack -min] < 0.05 } {
   repair_timing -hold -hold_margin 0.05 -verbose
 }
 
+# HOLD CELLS AT THEIR LOADS
+# repair_timing puts its hold cells beside the pin that it splits off. In
+# run 26 three of them (dlygate4sd3_1, the weakest driver of the hold cells)
+# stood about 70 um from the out_ slice registers of engine 1 that they
+# drive, and their own wires gave 0.77 to 0.92 ns of slew at ss. Each new
+# cell moves to the centre of the old pins and ports that it drives, through
+# any other new cells behind it, so that the long wire stays with the old
+# driver ahead of it. Legalization then finds it the nearest free sites.
+proc sink_centre { inst } {
+  global before
+  set xs {}
+  set ys {}
+  set queue [list $inst]
+  set seen [dict create [$inst getName] 1]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue cell]
+    foreach output [$cell getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+        continue
+      }
+      set net [$output getNet]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { ![$iterm isInputSignal] || [dict exists $seen [$load getName]] } {
+          continue
+        }
+        if { ![dict exists $before [$load getName]] } {
+          dict set seen [$load getName] 1
+          lappend queue $load
+        } else {
+          lassign [$iterm getAvgXY] -> x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          set box [$bpin getBBox]
+          lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+    }
+  }
+  if { [llength $xs] == 0 } {
+    return ""
+  }
+  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+}
+set moved_hold 0
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set centre [sink_centre $inst]
+  if { $centre eq "" } {
+    continue
+  }
+  lassign $centre x y
+  $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+  incr moved_hold
+}
+puts "ECO $moved_hold new cells moved to the centre of the pins that they drive"
+
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
