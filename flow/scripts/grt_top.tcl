@@ -26,7 +26,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # REPAIR
 global_route -start_incremental
 estimate_parasitics $repair_parasitics
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
@@ -39,17 +39,18 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # here, 88 nets ended over the limit at sign-off, most between 0.5 and
 # 0.7 ns, and in run 26, with 30%, 10 nets still did (82 pins): their slew
 # at sign-off was 1.5 to 2.2 times this estimate, on wires of 170 to 520 um
-# that had taken up to 39 of the router's antenna diodes. The margin is now
-# 50%. A wire limit of 300 um here as well kept repair_design in its first
-# iteration for over 8 minutes (run 27), so the long nets are left to the
-# margin.
+# that had taken up to 39 of the router's antenna diodes. With a margin of
+# 50% here, repair_design did not leave its first iteration in 25 minutes,
+# since every buffer it inserts is routed again (run 27), so the margin of
+# 50% goes to the repair on placement parasitics above and this one keeps
+# 30%.
 # Hold is repaired with 0.1 ns of margin. With 0.05 ns the flow's own final
 # report read +0.011 ns and sign-off's extraction -0.025 ns at ff.
 global_route -start_incremental
 estimate_parasitics -global_routing
 puts [format "GRT before the second repair: %d pins over the slew limit, %d over the capacitance limit" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-repair_design -slew_margin 50 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
