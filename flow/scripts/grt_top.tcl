@@ -18,18 +18,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# REPAIR ON PLACEMENT PARASITICS
-# This repair runs ahead of the global route. Inside an incremental route
-# every buffer that repair_design inserts is routed again, and with a slew
-# margin of 50% it did not leave its first iteration in 20 minutes (run 27).
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-estimate_parasitics $repair_parasitics
-repair_design -slew_margin 50 -cap_margin 20
-detailed_placement
-
 # GLOBAL ROUTE
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR
+global_route -start_incremental
+estimate_parasitics $repair_parasitics
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 # Timing is repaired on the global route's parasitics. Repaired on placement
 # parasitics, the band's long nets read 2.1 ns worse once routed globally.
@@ -38,12 +37,10 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # the routed top of run 22 still had 761 pins over the slew limit.
 # The detailed route lengthens nets further. In run 24, with a margin of 10%
 # here, 88 nets ended over the limit at sign-off, most between 0.5 and
-# 0.7 ns, and in run 26, with 30%, 10 nets still did (82 pins): their slew
-# at sign-off was 1.5 to 2.2 times this estimate, on wires of 170 to 520 um
-# that had taken up to 39 of the router's antenna diodes. With 50% here,
-# repair_design did not leave its first iteration in 25 minutes (run 27),
-# so the margin of 50% goes to the repair on placement parasitics above and
-# this one keeps 30%.
+# 0.7 ns, so the margin is now 30%. In run 26 10 nets still ended over it,
+# at 1.5 to 2.2 times this estimate. A margin of 50%, here or on placement
+# parasitics before the global route, kept repair_design in its first
+# iteration for over 20 minutes (run 27).
 # Hold is repaired with 0.1 ns of margin. With 0.05 ns the flow's own final
 # report read +0.011 ns and sign-off's extraction -0.025 ns at ff.
 global_route -start_incremental
