@@ -463,14 +463,33 @@ dict for {name record} $before {
   }
 }
 set unwired 0
+set gone 0
+set unrouted 0
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+  if { $net eq "NULL" } {
+    incr gone
+  } elseif { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr unwired
+  } else {
+    incr unrouted
   }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_blend.rpt
+
+# The incremental route ends with congestion allowed, so that it reroutes
+# only the changed nets. Without it the router ripped up every net through
+# the gcells that the new gates crowd, and destroyed the wires of 1,014
+# nets that the patch never touched, among them the enable trees and the
+# diode-laden pix_ nets in the full rows under the north pins.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_blend.rpt
+
+set lost 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $changed_nets [$net getName]] } {
+    incr lost
+  }
+}
 
 # LOCAL NETS
 # The incremental route gives no guide to a new net whose pins lie in one
@@ -526,7 +545,9 @@ dict for {name record} $before {
 puts [format "ECO cells %d before, %d after (%d removed, %d added, %d moved), cell area %.0f um2 before, %.0f um2 after" \
   $cells_before [llength [$block getInsts]] [expr { $removed_total + $swept }] [llength $new_cells] $moved \
   $area_before [cell_area]]
-puts [format "ECO %d nets to reroute, %d wires removed" [dict size $changed_nets] $unwired]
+puts [format "ECO %d nets changed: %d went with their cells, %d are new, %d lost their wires" \
+  [dict size $changed_nets] $gone $unrouted $unwired]
+puts "ECO $lost unchanged nets without a wire after the global route"
 
 estimate_parasitics -global_routing
 report_worst_slack -max
