@@ -404,7 +404,19 @@ foreach name [dict keys $changed] {
 }
 puts [format "ECO %d instances changed, %d nets to reroute, %d wires removed" \
   $changed_insts [dict size $changed] $unwired]
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# The incremental route ends with congestion allowed, so that it reroutes
+# only the changed nets. On the engine's ECO build the router otherwise
+# ripped up every net through the gcells that the new cells crowded, and
+# destroyed the wires of 1,014 nets that the patch never touched.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+set lost 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $changed [$net getName]] } {
+    incr lost
+  }
+}
+puts "ECO $lost unchanged nets without a wire after the global route"
 
 # DETAILED ROUTE AND ANTENNAS
 # The route stage can end with a few violations or antenna nets at its
