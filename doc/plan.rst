@@ -420,7 +420,8 @@ limit at ss. The SRAM clock pins, the engines' ``clk_core`` pins and the
 lockup latches leave the builder's tree and get feeds of their own, two or
 three clock buffers from a tree buffer whose arrival suits them. An SRAM or latch pin is aimed at the
 registers' mean arrival, and an engine pin at that arrival less the engine's
-insertion delay from its slow timing view.
+mean insertion delay, taken half way between the shortest and the longest
+that its slow timing view states.
 
 The block has one clock domain and one reset. ``rst_n`` passes the two-stage
 synchronizer in ``mvc_reset_sync``, so the internal reset asserts and
