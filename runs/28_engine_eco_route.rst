@@ -1,4 +1,4 @@
-27 Route of the blend ECO on the engine with held output buffers
+28 Route of the blend ECO on the engine with held output buffers
 =================================================================
 
 The blend ECO was taken again through ``eco_blend.tcl`` on the frozen engine

@@ -252,6 +252,15 @@ dict for {net_name item} [electrical_nets] {
 puts [format "ECO %d drivers resized in place, %d nets left (%s)" \
   $resized [llength $left] [join $left " "]]
 
+# SETUP REPAIR
+# Run 27's tree clocked the parser's beat registers 0.3 ns after the glyph
+# arbiter that they feed, and the routed top missed setup there by 0.171 ns
+# at ss. The repair only resizes and swaps pins, so that no buffer goes into
+# a routed wire.
+if { [sta::worst_slack -max] < 0 } {
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+}
+
 # HOLD REPAIR
 # Since the engine's output buffers stand at its pins, engine 3's
 # pass-through outputs reach the top's east pins sooner, and on the routed
