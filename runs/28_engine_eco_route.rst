@@ -87,6 +87,9 @@ minutes, and was stopped there for time:
     3768 2878 2663 2177 2003 1718 1262 1193 1143 900 521 386 308 301 301 205
     205 437 258 126 77 50 49 49 49 49 35 27 27 12 12 12 11 11
 
+A second route with the same script and thread count, started to finish
+the stage, gave the same counts up to iteration 28 (27 violations) and was
+stopped there after 71 minutes, to free the cores for the top's ECO stage.
 No ``6_route.odb`` was written. The antenna rounds, the ECO stage
 (``eco.tcl``), the final stage, the GDS, the views and the ECO sign-off were
 not run on this frozen engine. The stage's slack at global route was setup

@@ -332,3 +332,25 @@ figure, are estimates.
      - top clean after the route and after its ECO stage's route, no antenna net; ECO engine 5,420 after 15 iterations (stopped)
      - top 52.2% routed (flow's count)
      - engine SIGNOFF PASS (28); top SIGNOFF OPEN (28 passed), open electrical (82 pins over 0.5 ns at ss), goals, record; top ECO stage sizes in place and repairs hold (estimate)
+   * - `27 <27_top_tree_targets.rst>`_
+     - 0534af1, 0d3ddd9, ab16c83, b8ea09c
+     - top
+     - rebuilt from its placement to GDS (stages outside ``make``, with its keys); whole sign-off run
+     - -0.017 at ss (sign-off)
+     - -0.02 (sign-off)
+     - +0.039 (sign-off)
+     - none at global route
+     - 3 after the route's antenna rounds, 0 after the ECO stage's route; no antenna net
+     - 52.4% routed (flow's count)
+     - engines balanced to their view's mean insertion (clock-tree check passes); slew pins at ss 82 to 28; SIGNOFF FAIL (26 passed; failed: clocks; open: slack, electrical, goals, record) (estimate)
+   * - `28 <28_engine_eco_route.rst>`_
+     - ec6d2d5
+     - engine ECO
+     - ECO build's route, stopped at iteration 33 for time
+     - +0.38 at global route (flow)
+     - not reported
+     - +0.03 at global route (flow)
+     - 372 edges among the changed nets, with congestion allowed
+     - 11 at iteration 33 (was 5,420 at 14)
+     - not reported
+     - incremental route no longer rips up untouched nets; route not finished, no sign-off
