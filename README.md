@@ -30,9 +30,9 @@ at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off.** The engine signs off
 (SIGNOFF PASS, run 26 at 30e162b, with its output buffers held at its
 pins, and again in run 27 on the same files). The top of run 27 was built
-from the files of b8ea09c, its stages from the clock tree on run one at a
-time outside `make` at 8 threads and given the stage keys that `make`
-computes. It routes clean, and its sign-off (SIGNOFF FAIL, 26 passed) meets hold,
+from the files of b8ea09c. Its clock tree and global route ran under
+`make`, and its later stages one at a time outside `make` at 8 threads,
+with the stage keys that `make` computes. It routes clean, and its sign-off (SIGNOFF FAIL, 26 passed) meets hold,
 antenna, DRC, LVS, levels and the tt slew limit. It misses setup at one endpoint by
 0.017 ns, the port skew of one register by 0.014 ns, 28 pins over the
 0.5 ns slew limit at ss (on 14 nets, from 82 in run 26) and the rate goal,
@@ -97,7 +97,7 @@ Open, each listed in `signoff/pending` where a check sees it:
   global route would reach them, but `repair_design` did not finish its
   first iteration in 20 minutes with it.
 - The top's setup misses by 0.017 ns at one fetch-unit endpoint, and one
-  parser beat register is clocked 0.514 ns after the port registers' mean
+  parser beat register is clocked 0.514 ns after the registers' mean
   against 0.5. The tree of run 27 splits its long nets from 0.25 ns of
   estimated slew (457 split buffers, 113 in run 26), which spreads the
   top's own register clocks over 3.29 ns at ss.
