@@ -123,6 +123,10 @@ puts "CTS $rehung registers moved from upper tree nets to their nearest clock bu
 # tree nets read up to 1.6 times this placement estimate at global route
 # (clock_split_81, under 0.35 ns here, 0.559 ns there) and 0.51 to 0.62 ns
 # at sign-off on six nets.
+# A new net takes its buffer's name with the suffix _net. Until run 27 both
+# had one name, and the ECO stage's parasitics, read back from its SPEF,
+# missed these nets: it counted 13 pins over the slew limit where the final
+# stage, after renaming them, counted 28 on the same wires.
 set db [ord::get_db]
 set split 0
 for { set pass 0 } { $pass < 4 } { incr pass } {
@@ -171,7 +175,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
       set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] clock_split_$split]
       place_at $buffer [expr { ($sum_x / [llength $group] + $driver_x / 1e3) / 2 }] \
         [expr { ($sum_y / [llength $group] + $driver_y / 1e3) / 2 }]
-      set branch [odb::dbNet_create $block clock_split_$split]
+      set branch [odb::dbNet_create $block clock_split_${split}_net]
       $branch setSigType CLOCK
       [$buffer findITerm X] connect $branch
       foreach load $group {
@@ -291,22 +295,165 @@ dict for {gate arrivals} $gated {
   hang $clock [expr { $free_mean - $delay }] $taps
 }
 
-# Branches of the macro tree that now drive nothing go.
-set removed 1
-while { $removed } {
-  set removed 0
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm X]
-    if { [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"
-         && [llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0 } {
-      set net [$output getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
+# Branches of the tree that now drive nothing go.
+proc remove_idle_branches { } {
+  set removed 1
+  while { $removed } {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set output [$inst findITerm X]
+      if { [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"
+           && [llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0 } {
+        set net [$output getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+remove_idle_branches
+
+# LATE AND PORT REGISTERS
+# The splits above lengthen some branches more than others. In run 27 the
+# tile buffers' read registers along the die's south edge came up to 2.5 ns
+# after the registers' mean (16 split buffers on their way, 8 on most), and
+# sign-off clocked one of the parser's port registers 0.514 ns after the
+# mean, where port registers must stay within 0.5 ns of it. A register that
+# no clock gate lies behind moves to a tap that drives registers, within
+# 250 um (400 um for a port register) and within 0.15 ns of the mean: any
+# such register over 0.4 ns late, and a register on a port path over 0.25 ns
+# early or late. It moves only where its own slack pays for the shift and
+# keeps 0.2 ns: its data inputs' setup slack for an earlier clock, the slack
+# of the paths that it launches for a later one. A tap takes at most six
+# moved registers. The tile buffers' read registers stay late, since their
+# SRAM read paths need the time.
+proc register_slack { inst side } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { [$iterm getNet] eq "NULL" || $name eq "CLK" || [$iterm isSpecial]
+         || ($side eq "out") != [$iterm isOutputSignal] || !([$iterm isInputSignal] || [$iterm isOutputSignal]) } {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/$name] slack_max]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Port budgets count from the registers' mean arrival, so the SDC is read
+# again with the tree built, as the repair stage reads it. Read before the
+# tree, it timed the port paths from an ideal clock, 7.3 ns before the
+# registers' own.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Port registers are found as sign-off finds them, from the timing paths
+# that start or end at a port. The reset and the scan enable reach every
+# register and are held constant in both modes, so they name none.
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { $name in {clk_core rst_n scan_en} || [$bterm getSigType] ne "SIGNAL" } {
+    continue
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    foreach path [find_timing_paths -from [get_ports $name] -group_path_count 1000 -endpoint_path_count 1] {
+      if { ![catch { get_cells -of_objects [get_property $path endpoint] } cell] && $cell ne "" } {
+        dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+      }
+    }
+  } elseif { [$bterm getIoType] eq "OUTPUT" } {
+    foreach path [find_timing_paths -to [get_ports $name] -group_path_count 1000 -endpoint_path_count 1000] {
+      if { ![catch { get_cells -of_objects [get_property $path startpoint] } cell] && $cell ne "" } {
+        dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+      }
     }
   }
 }
-estimate_parasitics -placement
+puts "CTS [dict size $port_registers] cells on port paths"
+set mean [mean [lmap item [register_arrivals] { lindex $item 1 }]]
+set leaf_taps {}
+foreach tap [find_taps] {
+  foreach iterm [[[lindex $tap 0] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]] } {
+      lappend leaf_taps $tap
+      break
+    }
+  }
+}
+set tap_loads [dict create]
+set moved_late 0
+set moved_port 0
+set kept_late 0
+set kept_port {}
+foreach inst [$block getInsts] {
+  if { ![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if { [$clock getNet] eq "NULL" || [gate_of $clock] ne "" } {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set port [dict exists $port_registers [$inst getName]]
+  if { !($arrival - $mean > 0.4 || ($port && abs($arrival - $mean) > 0.25)) } {
+    continue
+  }
+  lassign [$clock getAvgXY] -> x y
+  set best ""
+  set best_cost 1e9
+  foreach tap $leaf_taps {
+    lassign $tap output tap_x tap_y tap_arrival
+    set distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / 1e3 }]
+    set shift [expr { $tap_arrival - $arrival }]
+    if { $distance > ($port ? 400 : 250) || abs($tap_arrival - $mean) > 0.15
+         || ([dict exists $tap_loads $output] && [dict get $tap_loads $output] >= 6) } {
+      continue
+    }
+    set cost [expr { abs($tap_arrival - $mean) + 0.001 * $distance }]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  set reason "no tap"
+  if { $best ne "" } {
+    set shift [expr { [lindex $best 3] - $arrival }]
+    set slack [expr { $shift < 0 ? [register_slack $inst in] + $shift : [register_slack $inst out] - $shift }]
+    if { $slack < 0.2 } {
+      set best ""
+      set reason [format "slack %.3f ns after the shift" $slack]
+    }
+  }
+  if { $best eq "" } {
+    if { $port } {
+      lappend kept_port [format "%s %+.3f ns (%s)" [$inst getName] [expr { $arrival - $mean }] $reason]
+    } else {
+      incr kept_late
+    }
+    continue
+  }
+  set output [lindex $best 0]
+  dict incr tap_loads $output
+  $clock disconnect
+  $clock connect [$output getNet]
+  if { $port } {
+    incr moved_port
+  } else {
+    incr moved_late
+  }
+}
+remove_idle_branches
+puts [format "CTS %d late registers and %d port registers moved to taps near the mean of %.3f ns; %d late registers left" \
+  $moved_late $moved_port $mean $kept_late]
+foreach item $kept_port {
+  puts "CTS port register left: $item"
+}
 
 # MACROS
 # An SRAM or latch pin should see the registers' mean arrival, an engine
@@ -407,7 +554,7 @@ proc build_feed { index tap x y pins } {
     set buffer [odb::dbInst_create $block [$db findMaster $master] clock_feed${index}_$step]
     place_at $buffer $buffer_x $buffer_y
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_feed${index}_$step]
+    set net [odb::dbNet_create $block clock_feed${index}_${step}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lappend buffers $buffer
