@@ -534,6 +534,41 @@ outlines), snapped so that the north SRAMs' top edge lies on the 6.9 um
 pitch, and the width is 2.5 times the height on the site grid. This area
 becomes the ``die_area_um2`` goal when the RTL is frozen.
 
+RTL freeze and die area
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 8c349d2, the last change under ``rtl/`` (the
+pixel router's FIFO clock-gate enables). After it, an RTL change needs a
+reason from a report, a review or a failing test. The late blend change
+stays outside the frozen sources, as patches in ``eco/`` (see "ECO provisions"
+below).
+
+The floorplan stage applies the rules above to the frozen synthesis
+(``build/*/1_synth_stat.txt``, printed by ``flow/scripts/sizes.tcl`` in the
+floorplan logs of run 27):
+
+=================================  ======================
+Figure                             Frozen design
+=================================  ======================
+engine cell area                   118,854 um2
+engine core at 52%                 228,565 um2
+top's own cell area                311,053 um2
+SRAM area                          1,829,239 um2
+top's own core at 46%              4,652,809 um2
+four engine outlines               971,131 um2
+die at 5:2, 10 um margin           3,787.64 x 1,515.00 um
+die area                           5,738,274.6 um2
+=================================  ======================
+
+The die height H solves (H - 20)(2.5 H - 20) = 4,652,809 + 971,131 um2,
+the core inside a 10 um margin, and is then raised so that the core's top
+edge lies on the SRAMs' 6.9 um pitch; the width is 2.5 H on the site grid.
+The engine's width and the die are solved together in six passes, since the
+engine footprints enter the core. The outline equals run 15's, since the
+frozen design's cell areas moved no snapped edge.
+The top's sign-off configuration holds ``die_area_um2`` to 5,738,274 to
+5,738,275 um2 as a goal.
+
 The top's own logic came out at twice its estimate, mostly in the binning
 unit (157,000 um2) and the router FIFOs (118,000 um2), while the engine came
 out smaller. The die therefore hardly moved. The plan's first guess of
