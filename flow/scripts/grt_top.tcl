@@ -48,6 +48,34 @@ estimate_parasitics -global_routing
 puts [format "GRT before the second repair: %d pins over the slew limit, %d over the capacitance limit" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 repair_design -slew_margin 30 -cap_margin 20
+
+# CLOCK DRIVERS
+# repair_design leaves the clock nets alone. Where the builder's tree joins
+# a buffer on one side of the engine row to loads on the other, the route
+# runs round an engine: in run 27 the net of clock_split_144 took 0.28 pF of
+# wire for 350 um between its pins, and sign-off read 0.747 to 0.769 ns of
+# slew at ss on it behind a clkbuf_8. A clock buffer whose net reads over
+# 0.35 ns here becomes a clkbuf_16, as the global route's lengths show the
+# detour and the detailed route added up to half again in run 26.
+set clock_drivers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm X]
+  if { ![regexp {^sky130_fd_sc_hd__clkbuf_[1248]$} $master] || [$output getNet] eq "NULL" } {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]]] {
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  if { $worst > 0.35 && [replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_16] } {
+    incr clock_drivers
+  }
+}
+puts "GRT $clock_drivers clock buffers over 0.35 ns of slew became clkbuf_16"
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
