@@ -172,35 +172,6 @@ source $::env(PROJECT_DIR)/flow/scripts/grt_mvc_top.tcl
 global_route -start_incremental
 set before [instance_records]
 
-# CROWDED STRIP
-# The rows under the bin lists' pin edge are the top's most crowded. Every
-# repair that touched them stalled there in the route: run 24's at about 600
-# violations, a trial with new buffers on run 24's routed top at 2,314 after
-# seven iterations, and one with cells resized in place and hold buffers on
-# run 26's routed top at 49 after twelve, all at x = 2,400 to 2,550 um
-# (run 26). Their cells and nets are held as they are.
-set bin_lists [[$block findInst u_bin_lists/u_macro] getBBox]
-set strip_bottom [expr { [$bin_lists yMin] - [ord::microns_to_dbu 100] }]
-set held_insts {}
-set held_nets {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  if { [[$inst getMaster] isBlock] || $x < [$bin_lists xMin] || $x > [$bin_lists xMax]
-       || $y < $strip_bottom || $y > [$bin_lists yMin] } {
-    continue
-  }
-  $inst setDoNotTouch 1
-  lappend held_insts $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] } {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-}
-puts [format "ECO %d cells and %d nets under the bin lists held" [llength $held_insts] [llength $held_nets]]
-
 # REPAIR BY SIZING
 # The top's stage does not run repair_design. Run 22's sized its new nets as
 # if they had no wire (a clkbuf_1 for 0.09 pF, setup -1.069 ns), and run 24's,
@@ -251,6 +222,39 @@ dict for {net_name item} [electrical_nets] {
 }
 puts [format "ECO %d drivers resized in place, %d nets left (%s)" \
   $resized [llength $left] [join $left " "]]
+
+# CROWDED STRIP
+# The rows under the bin lists' pin edge are the top's most crowded. Every
+# repair that touched them stalled there in the route: run 24's at about 600
+# violations, a trial with new buffers on run 24's routed top at 2,314 after
+# seven iterations, and one with cells resized in place and hold buffers on
+# run 26's routed top at 49 after twelve, all at x = 2,400 to 2,550 um
+# (run 26). Those routes ended without congestion allowed, which ripped up
+# unchanged nets. From run 29 the sizing above reaches the strip too, as
+# it moves no other cell and its seven nets there were over the slew limit
+# at sign-off in run 27; its cells and nets are held from here on, through
+# the setup and hold repairs.
+set bin_lists [[$block findInst u_bin_lists/u_macro] getBBox]
+set strip_bottom [expr { [$bin_lists yMin] - [ord::microns_to_dbu 100] }]
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if { [[$inst getMaster] isBlock] || $x < [$bin_lists xMin] || $x > [$bin_lists xMax]
+       || $y < $strip_bottom || $y > [$bin_lists yMin] } {
+    continue
+  }
+  $inst setDoNotTouch 1
+  lappend held_insts $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+puts [format "ECO %d cells and %d nets under the bin lists held" [llength $held_insts] [llength $held_nets]]
 
 # SETUP REPAIR
 # Run 27's tree clocked the parser's beat registers 0.3 ns after the glyph
