@@ -442,6 +442,71 @@ for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr roun
   repair_antennas sky130_fd_sc_hd__diode_2
   detailed_route {*}$route_args {*}$round_route_args
 }
+
+# ANTENNA BUFFERS
+# In run 29 the two rounds (20 and 15 diodes) left one net, a tile_tdata
+# register's D input with a met1 side-area ratio of 1,239 against 400, and a
+# third round's diode left the ratio as it was, since the router joined the
+# diode above met1. A gate still in violation gets a buf_8 beside it, whose
+# input gate (0.74 um2 against 0.16 for the register's D) takes the long
+# wire instead, and the two nets are routed again.
+check_antennas -report_file $reports/eco_antennas_rounds.rpt
+set report_file [open $reports/eco_antennas_rounds.rpt]
+set gate_pins {}
+set pin ""
+foreach line [split [read $report_file] \n] {
+  if { [regexp {^\s*Pin:\s+(\S+)} $line -> name] } {
+    set pin $name
+  } elseif { [regexp {^Net:} $line] } {
+    set pin ""
+  } elseif { [string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $gate_pins } {
+    lappend gate_pins $pin
+  }
+}
+close $report_file
+if { [llength $gate_pins] > 0 } {
+  global_route -start_incremental
+  set buffers [dict create]
+  set index 0
+  foreach name $gate_pins {
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" } {
+      error "antenna report names $name, which the database does not hold"
+    }
+    lassign [$iterm getAvgXY] -> x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $name] \
+      -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] \
+      -buffer_name antenna_buffer_$index -net_name antenna_buffer_${index}_net
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    dict set buffers [$buffer getName] $buffer
+    incr index
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $buffers [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set changed {}
+  dict for {name inst} $buffers {
+    foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
+      set net [$iterm getNet]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed [$net getName]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_antenna.rpt
+  puts [format "ECO %d antenna buffers at %s, nets %s routed again" $index [join $gate_pins " "] [join $changed " "]]
+  detailed_route {*}$route_args {*}$round_route_args
+}
 check_antennas -report_file $reports/eco_antennas.rpt
 
 if { ![design_is_routed] } {
