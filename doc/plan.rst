@@ -416,7 +416,12 @@ its clock buffers moves to the nearest of those buffers, because such nets
 are long and their edges slow. Where the tree's nets run round the tile
 buffers to leaves on both sides, a clock buffer is placed half way to each
 distant group of loads, so that no clock pin sees more than the 0.5 ns slew
-limit at ss. The SRAM clock pins, the engines' ``clk_core`` pins and the
+limit at ss; a clock buffer whose net still reads over 0.35 ns at global
+route is resized to the largest clock buffer. Registers on port paths move
+to a tree buffer near the registers' mean arrival when they are over
+0.25 ns from it, and other registers when they are over 0.4 ns late, each
+only where its own slack pays for the shift, so that port registers keep
+within the 0.5 ns that sign-off allows. The SRAM clock pins, the engines' ``clk_core`` pins and the
 lockup latches leave the builder's tree and get feeds of their own, two or
 three clock buffers from a tree buffer whose arrival suits them. An SRAM or latch pin is aimed at the
 registers' mean arrival, and an engine pin at that arrival less the engine's

@@ -94,3 +94,15 @@ No ``6_route.odb`` was written. The antenna rounds, the ECO stage
 (``eco.tcl``), the final stage, the GDS, the views and the ECO sign-off were
 not run on this frozen engine. The stage's slack at global route was setup
 +0.38 ns and hold +0.03 ns (flow's estimate).
+
+A third route, under ``make eco-layout`` at 8 threads on the files of
+87b83bb, repeated the same counts and went on to 1 violation at iteration
+52::
+
+    ... 11 11 11 10 10 10 10 10 10 10 10 4 4 4 2 2 2 2 1 1 1
+
+Its 53rd iteration ran for over 60 minutes without ending and was stopped,
+again without a ``6_route.odb``. The last violation is a met1 spacing
+between the engine's clock trunk ``clknet_0_clk_core`` and the new net
+``u_rmw/g_lane[0].u_blend/eco__0426_`` at (292.6, 121.3) um, where a new
+gate of lane 0 stands against the trunk's wire.

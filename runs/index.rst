@@ -346,11 +346,22 @@ figure, are estimates.
    * - `28 <28_engine_eco_route.rst>`_
      - ec6d2d5
      - engine ECO
-     - ECO build's route, stopped at iteration 33 for time
+     - ECO build's route, stopped at iteration 33 for time; a third route (87b83bb) reached 1 violation at iteration 52 and stalled in 53
      - +0.38 at global route (flow)
      - not reported
      - +0.03 at global route (flow)
      - 372 edges among the changed nets, with congestion allowed
-     - 11 at iteration 33 (was 5,420 at 14)
+     - 11 at iteration 33 (was 5,420 at 14); 1 at iteration 52
      - not reported
      - incremental route no longer rips up untouched nets; route not finished, no sign-off
+   * - `29 <29_top_port_registers.rst>`_
+     - fb52f6f, 9a7b621, b6b4ea3, 7333148
+     - top
+     - rebuilt from its placement to GDS (stages outside ``make``, with its keys); whole sign-off run
+     - 0.000 at ss on a borrowing latch, +0.057 on registers (sign-off)
+     - 0.00 (flow's final report)
+     - +0.007 (sign-off)
+     - none at global route
+     - 6 after the route's antenna rounds, 0 after the ECO stage's route; no antenna net
+     - 52.3% routed (flow's count)
+     - port and late registers at the mean, tree nets annotated in the ECO stage; setup and port skew met, slew pins at ss 28 to 16; SIGNOFF FAIL (26 passed; failed: slack, clocks on stale pending rows, both passing once removed; open: electrical, goals, record) (estimate)

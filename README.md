@@ -12,7 +12,7 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of runs 26 and 27, built by `make` at 85be166: tile
+The picture is the placed top of runs 26, 27 and 29, built by `make` at 85be166: tile
 buffers along the south edge, the four engines above them, the band of top
 logic above the engines, and along the north edge the glyph store (over
 engines 0 and 1), the bin lists and the primitive store, with the binner in
@@ -20,7 +20,7 @@ the open area between them.
 
 ![Routed top level](runs/mvc_top_route.png)
 
-The routed top of run 27 (b8ea09c), with met3 and met4 over the cells. Its
+The routed top of run 29 (7333148), with met3 and met4 over the cells. Its
 detailed route is clean.
 
 ## Targets and results
@@ -29,39 +29,40 @@ Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off.** The engine signs off
 (SIGNOFF PASS, run 26 at 30e162b, with its output buffers held at its
-pins, and again in run 27 on the same files). The top of run 27 was built
-from the files of b8ea09c. Its clock tree and global route ran under
-`make`, and its later stages one at a time outside `make` at 8 threads,
-with the stage keys that `make` computes. It routes clean, and its sign-off (SIGNOFF FAIL, 26 passed) meets hold,
-antenna, DRC, LVS, levels and the tt slew limit. It misses setup at one endpoint by
-0.017 ns, the port skew of one register by 0.014 ns, 28 pins over the
-0.5 ns slew limit at ss (on 14 nets, from 82 in run 26) and the rate goal,
-and its record waits for a run that passes. The ECO build's route stall is
-understood and mended (run 28), but its route has not yet finished, so the
-ECO engine's sign-off of run 23 and the top's ECO variant are open.
+pins, and again in run 27 on the same files). The top of run 29 was built
+from the files of 7333148. Its stages from the clock tree on ran one at a
+time outside `make` at 8 threads, with the stage keys that `make` computes.
+It routes clean, and its sign-off (SIGNOFF FAIL, 26 passed) meets setup,
+hold, port skew, antenna, DRC, LVS, levels, the die-area goal and the tt
+slew limit. Its slack and clocks checks failed only on pending rows that
+the run found met; with the rows removed both pass in a partial run. It
+misses 16 pins over the 0.5 ns slew limit at ss (28 in run 27) and the rate
+goal, and its record waits for a run that passes. The ECO build's route has
+not finished (run 28), so the ECO engine's sign-off of run 23 and the top's
+ECO variant are open.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
 | Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.081 ns at ss_100C_1v60, hold +0.016 ns at ff_n40C_1v95 | 26, 30e162b |
 | Engine slew and capacitance | Liberty's limits | none over either; largest output pin capacitance in its view 0.0157 pF (0.134 before the output buffers were held at the pins) | 26, 30e162b; 25 |
-| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines within 0.144 ns at ss and 0.062 ns at ff; SRAM clock pins within 0.087 ns at ff; the top's own registers spread over 3.29 ns at ss (2.02 in run 26) | 27, b8ea09c |
-| Top global route | no overflow | no overflow (met1 30.0%, met2 25.7%, met3 21.7%, met4 5.7% used) | 27, b8ea09c |
-| Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.048 ns (one endpoint), hold +0.091 ns, 62 pins over the slew limit (estimate) | 27, b8ea09c |
-| Top detailed route | no violation | 3 violations and 3 antenna nets after the route's two antenna rounds; clean with no antenna net after the ECO stage's route | 27, b8ea09c |
-| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup -0.017 ns at one endpoint of the fetch unit (open), hold +0.039 ns; flat: the same setup miss, hold met (estimates) | 27, b8ea09c |
-| Top power | none stated | 229.37 mW on the workload, each engine counted at the 21.61 mW of its own run (sign-off, estimate) | 27, b8ea09c |
-| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 27 |
+| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines within -0.200 to +0.184 ns at ss and 0.065 ns at ff; SRAM clock pins within 0.210 ns at ss and 0.077 ns at ff; port registers within 0.462 ns of the mean at ss (sign-off, limit 0.5); the top's own registers spread over 3.14 ns at ss | 29, 7333148 |
+| Top global route | no overflow | no overflow (met1 30.1%, met2 25.8%, met3 21.7%, met4 5.7% used) | 29, 7333148 |
+| Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.03 ns, hold +0.07 ns, 8 pins over the slew limit (estimate) | 29, 7333148 |
+| Top detailed route | no violation | 6 violations after the route's two antenna rounds; clean with no antenna net after the ECO stage's route | 29, 7333148 |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.057 ns on the worst register path), hold +0.007 ns; flat: setup and hold met (estimates) | 29, 7333148 |
+| Top power | none stated | 229.70 mW on the workload, each engine counted at the 21.61 mW of its own run (sign-off, estimate) | 29, 7333148 |
+| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 29 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 32,093 cells at sign-off synthesis | 26, 85be166 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.4% routed with taps (flow's count) | 15, f2a9f0d; 27, b8ea09c |
-| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um | 15, f2a9f0d |
-| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 27, b8ea09c |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.3% routed with taps (flow's count) | 15, f2a9f0d; 29, 7333148 |
+| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um; die area 5,738,274.6 um2, a sign-off goal since the RTL freeze, met | 15, f2a9f0d; 29, 7333148 |
+| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 29, 7333148 |
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
 | Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 26 |
-| DRC and LVS | clean | clean at both levels | 26, 30e162b; 27, b8ea09c |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF FAIL, 26 passed, failed: clocks, open: slack, electrical, goals, record (the clocks row went into pending after the run); ECO engine: run 23's pass was on the previous frozen engine, its route on the new one unfinished (run 28); top's ECO variant not run | 26, 30e162b; 27, b8ea09c; 23, 28 |
+| DRC and LVS | clean | clean at both levels | 26, 30e162b; 29, 7333148 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF FAIL, 26 passed, failed: slack, clocks (on stale pending rows, both PASS once the rows were removed), open: electrical, goals, record; ECO engine: run 23's pass was on the previous frozen engine, its route on the new one unfinished (run 28); top's ECO variant not run | 26, 30e162b; 29, 7333148; 23, 28 |
 
 ## What is closed and what is open
 
@@ -75,12 +76,15 @@ modes at both levels, synthesis, floorplan, power grid, placement and scan at
 both levels, the engine's clock tree, routing, post-route repair, GDS and
 views, the engine's sign-off (SIGNOFF PASS, run 26 with its output buffers
 held at the pins), the `out_` register slices of review row 22, the parser's
-beat path of review row 27 (met at sign-off in runs 26 and 27), the top's
-clock-tree balance to the engines (run 27), its detailed route, its ECO
+beat path of review row 27 (met at sign-off in runs 26, 27 and 29), the top's
+clock-tree balance to the engines (run 27), its setup and port skew
+(run 29), its detailed route, its ECO
 stage, GDS, LVS, equivalence, antenna and hold, the project's own checks
 (floorplan, scan shift, four-state, pin order, bus latency, flat timing and
 clock tree), `make checks`, `make signoff`, `make handoff`, and CI with
-coverage.
+coverage. The RTL is frozen at 8c349d2, and the top's die area of
+5,738,274.6 um2 (3,787.64 x 1,515.00 um, derived in `doc/plan.rst`, "RTL
+freeze and die area") is a goal of the top's sign-off.
 
 Open, each listed in `signoff/pending` where a check sees it:
 
@@ -88,40 +92,35 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The top of run 27 has 28 pins over the 0.5 ns slew limit at ss, on 14
-  nets, and none at tt. Five are split buffers of the tree's fourth and
-  last pass, whose own long nets are not judged again (up to 0.769 ns).
-  Seven are the primitive store's and bin lists' address and data nets in
-  the rows under the bin lists, which the ECO stage leaves as they are
-  because every reroute there stalled. A margin of 50% in the repair at
-  global route would reach them, but `repair_design` did not finish its
-  first iteration in 20 minutes with it.
-- The top's setup misses by 0.017 ns at one fetch-unit endpoint, and one
-  parser beat register is clocked 0.514 ns after the registers' mean
-  against 0.5. The tree of run 27 splits its long nets from 0.25 ns of
-  estimated slew (457 split buffers, 113 in run 26), which spreads the
-  top's own register clocks over 3.29 ns at ss.
-- Flat timing misses the same setup endpoint and five budgets: `bus_in_` at
-  engine 0 (7.634 ns outside the engine against 7.5), `bus_out_` on the 98
-  ports that took hold buffers (8.213 against 7.5), engine 0's `scan_in`,
-  79 tile-buffer read-data pins (up to 5.320 against 3.5) and engine 0's
-  `out_ready` (5.044 against 5.0).
+- The top of run 29 has 16 pins over the 0.5 ns slew limit at ss and none
+  at tt, none of them on a clock net: the primitive store's and bin lists'
+  address nets and the wire buffers on them (7 pins, up to 0.582 ns),
+  pixel-router gates (6 pins, up to 0.539 ns), a wire buffer's net and a
+  binner gate. The ECO stage sizes drivers in place only, and five nets had
+  no room or no larger cell.
+- The tree of run 29 still spreads the top's own register clocks over
+  3.14 ns at ss. The tile buffers' and north SRAMs' read registers are
+  clocked late because their SRAM read paths need the time.
+- Flat timing meets setup and hold and misses four budgets: `bus_in_` at
+  engine 0 (7.621 ns outside the engine against 7.5), engine 0's `scan_in`,
+  73 tile-buffer read-data pins (up to 5.412 ns against 3.5, behind the late
+  read registers) and engine 0's `out_ready` (5.118 against 5.0).
 - The ECO build's route on the new frozen engine had stalled because the
   incremental global route ripped up 1,014 untouched nets. With congestion
-  allowed there it fell to 11 violations by iteration 33 (run 28), but has
-  not finished, so the ECO engine's sign-off (run 23, on the previous
-  frozen engine) and the top's ECO variant are open. `make signoff` has not
-  been run since.
+  allowed there it fell to 1 violation by iteration 52 (run 28), a met1
+  spacing between the engine's clock trunk and a new gate's net in lane 0,
+  but its iteration 53 ran over an hour and was stopped, so the ECO
+  engine's sign-off (run 23, on the previous frozen engine) and the top's
+  ECO variant are open. `make signoff` has not been run since.
 - `make` runs the engine's final stage again when the top's final stage or
   GDS is built in the same call. The database comes out the same, but the
   GDS carries a new hash, and the top's LVS and levels checks then refuse
   the engine's GDS until the engine's sign-off has judged it. In runs 26
-  and 27 the engine was signed off again after the top's build, and run 27
-  ran the top's later stages outside `make` for this reason.
+  and 27 the engine was signed off again after the top's build, and runs 27
+  and 29 ran the top's later stages outside `make` for this reason.
 - The units that the port budgets rely on are still not fenced (review row
   26); only the `out_` slices and the engines' reset registers are held
   beside their engines.
-- The RTL is not frozen, so the die area is not yet a locked goal.
 - The top's sign-off figures are not yet recorded in `runs/signoff.csv`,
   which waits for a top run that passes the other checks.
 
