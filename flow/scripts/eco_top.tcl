@@ -446,8 +446,8 @@ for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr roun
 # ANTENNA BUFFERS
 # In run 29 the two rounds (20 and 15 diodes) left one net, a tile_tdata
 # register's D input with a met1 side-area ratio of 1,239 against 400, and a
-# third round's diode left the ratio as it was, since the router joined the
-# diode above met1. A gate still in violation gets a buf_8 beside it, whose
+# third round's diode left that ratio exactly as it was, so the diode did not
+# join the gate's met1 wire. A gate still in violation gets a buf_8 beside it, whose
 # input gate (0.74 um2 against 0.16 for the register's D) takes the long
 # wire instead, and the two nets are routed again.
 check_antennas -report_file $reports/eco_antennas_rounds.rpt
