@@ -6,8 +6,10 @@ This run rebuilt the top from its placement of run 26 (the same
 for. The engine is that of run 26 and the RTL that of 8c349d2. Every stage
 from the clock tree on ran outside ``make`` at 8 threads, by the stages'
 own scripts and environment, and each stage's key was then written with the
-command that ``make`` prints. Every top figure rests on the SRAMs'
-typical-only views and is an estimate.
+command that ``make`` prints. The stages ran on the files of 7333148; two
+later commits (5bdc07c, d614da8) change only comments in ``eco_top.tcl`` and
+``cts_top.tcl``, and the two stages' keys were written again for them.
+Every top figure rests on the SRAMs' typical-only views and is an estimate.
 
 Causes found in run 27
 ----------------------
