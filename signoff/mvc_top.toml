@@ -94,7 +94,8 @@ max = 128
 
 # OUTLINE
 # The die is locked at the RTL freeze (commit 8c349d2). The floorplan rules
-# of the design plan, section "Floorplan", give 3,787.64 x 1,515.00 um from
+# of the design specification (section "Floorplan", "RTL freeze and die
+# area") give 3,787.64 x 1,515.00 um from
 # the frozen design's synthesis cell areas: the top's own cells and SRAMs at
 # 46% and the four engine outlines make the core, at 5:2 with a 10 um
 # margin. The goal holds the die to that area within 1 um2 on either side.
