@@ -96,11 +96,12 @@ Open, each listed in `signoff/pending` where a check sees it:
   at tt, none of them on a clock net: the primitive store's and bin lists'
   address nets and the wire buffers on them (7 pins, up to 0.582 ns),
   pixel-router gates (6 pins, up to 0.539 ns), a wire buffer's net and a
-  binner gate. The ECO stage sizes drivers in place only, and five nets had
-  no room or no larger cell.
+  binner gate. The ECO stage sizes drivers in place only, and left five
+  nets over the limit for want of a single driver, a larger cell or room
+  beside it.
 - The tree of run 29 still spreads the top's own register clocks over
-  3.14 ns at ss. The tile buffers' and north SRAMs' read registers are
-  clocked late because their SRAM read paths need the time.
+  3.14 ns at ss. The tile buffers' and north SRAMs' read registers stay
+  late, since their SRAM read paths' slack cannot pay for an earlier clock.
 - Flat timing meets setup and hold and misses four budgets: `bus_in_` at
   engine 0 (7.621 ns outside the engine against 7.5), engine 0's `scan_in`,
   73 tile-buffer read-data pins (up to 5.412 ns against 3.5, behind the late
