@@ -66,7 +66,8 @@ proc instance_records {} {
 }
 
 # Nets over the slew or capacitance limit, by name, each with the worst
-# ratio of its pins' figure to their limit, from the checker's own report
+# ratio of its pins' figure to their limit, that limit and its check, from
+# the checker's own report
 proc electrical_nets {} {
   set nets [dict create]
   foreach check {-max_slew -max_capacitance} {
@@ -89,26 +90,36 @@ proc electrical_nets {} {
       set name [get_full_name $net]
       set ratio [expr { $figure / $limit }]
       if { ![dict exists $nets $name] || [lindex [dict get $nets $name] 0] < $ratio } {
-        dict set nets $name [list $ratio $net]
+        dict set nets $name [list $ratio $net $limit $check]
       }
     }
   }
   return $nets
 }
 
-# The next larger cell of a kit cell's family, or none
-proc larger_cell { master steps } {
+# The larger cells of a kit cell's family, smallest first
+proc larger_cells { master } {
   if { ![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> family size] } {
-    return ""
+    return {}
   }
-  set larger ""
-  foreach candidate {2 3 4 6 8 12 16} {
-    if { $candidate > $size && $steps > 0 && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL" } {
-      set larger ${family}_$candidate
-      incr steps -1
+  set larger {}
+  foreach candidate {1 2 3 4 6 8 12 16} {
+    if { $candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL" } {
+      lappend larger ${family}_$candidate
     }
   }
   return $larger
+}
+
+# The worst slew over the pins of the given nets, as the timer reads it
+proc worst_slew { nets } {
+  set worst 0.0
+  foreach net $nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  return $worst
 }
 
 # Cells by row, as x intervals, to find the free sites beside a cell. The
@@ -137,28 +148,31 @@ proc row_cells {} {
 }
 
 # The x at which a cell widened to $width overlaps no other cell of its row
-# and stays in the core, keeping its left or its right edge, or "" if neither
+# and stays in the core, or "" if there is none. The cell keeps its left
+# edge where it can, or else shifts left within the free span around it, so
+# that no other cell moves.
 proc widened_x { rows inst width } {
   set box [$inst getBBox]
   set core [[ord::get_db_block] getCoreArea]
-  foreach x [list [$box xMin] [expr { [$box xMax] - $width }]] {
-    set right [expr { $x + $width }]
-    if { $x < [$core xMin] || $right > [$core xMax] } {
+  set low [$core xMin]
+  set high [$core xMax]
+  foreach cell [dict get $rows [$box yMin]] {
+    lassign $cell left right name
+    if { $name eq [$inst getName] } {
       continue
     }
-    set free 1
-    foreach cell [dict get $rows [$box yMin]] {
-      lassign $cell left other_right name
-      if { $name ne [$inst getName] && $left < $right && $other_right > $x } {
-        set free 0
-        break
-      }
-    }
-    if { $free } {
-      return $x
+    if { $right <= [$box xMin] } {
+      set low [expr { max($low, $right) }]
+    } elseif { $left >= [$box xMax] } {
+      set high [expr { min($high, $left) }]
+    } else {
+      return ""
     }
   }
-  return ""
+  if { $high - $low < $width } {
+    return ""
+  }
+  return [expr { min([$box xMin], $high - $width) }]
 }
 
 # ROUTED PARASITICS
@@ -178,50 +192,128 @@ set before [instance_records]
 # on the global route's parasitics, put its cells into the fetch unit's
 # crowded corner under the bin lists, where the route then stalled at about
 # 600 violations. Instead every net over a limit keeps its wire, and its
-# driver takes a larger cell of its own family, two sizes up where the
-# figure is over 1.3 times the limit, but only where the larger cell fits in
-# the free sites beside it, so that no other cell moves. With new buffers
-# beside the SRAM pins and cells moved aside, that corner stalled (run 26).
-# Engine and SRAM pins, cells at their largest size and cells without room
-# are left and listed.
+# driver takes a larger cell of its own family. Each size is tried in turn
+# on the routed parasitics, and the first whose net and input nets read at
+# most 0.9 of the limit is kept, or else the one that reads least. Run 29's
+# sizing stepped one or two sizes by the ratio alone and left 16 pins over
+# at sign-off: its size list lacked the size 1, so that an o21ai_0 could not
+# become an o21ai_1 of the same width, and a wire buffer that had grown
+# from buf_6 to buf_8 still gave 0.58 ns at an SRAM address pin, where a
+# buf_16 on the same wires reads 0.38 ns. The pass is run again while a
+# net is over, up to three times, since a larger wire buffer also sharpens
+# the next one's input.
+#
+# The new cell keeps its place where it fits in the free sites beside it.
+# Elsewhere legalization finds it the nearest free sites, and only it moves,
+# except in the strip under the bin lists (below), whose cells stay where
+# they are: a cell there that does not fit keeps its size. With new
+# buffers beside the SRAM pins and cells moved aside, that corner stalled
+# (run 26). Engine and SRAM pins and nets that no larger cell helps are
+# left and listed.
+set bin_lists [[$block findInst u_bin_lists/u_macro] getBBox]
+set strip_bottom [expr { [$bin_lists yMin] - [ord::microns_to_dbu 100] }]
+proc in_strip { inst } {
+  global bin_lists strip_bottom
+  lassign [$inst getLocation] x y
+  return [expr { $x >= [$bin_lists xMin] && $x <= [$bin_lists xMax]
+                 && $y >= $strip_bottom && $y <= [$bin_lists yMin] }]
+}
 set rows [row_cells]
-set resized 0
-set left {}
-dict for {net_name item} [electrical_nets] {
-  lassign $item ratio net
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if { [llength $driver] != 1 } {
-    lappend left $net_name
-    continue
+set resized [dict create]
+set moving 0
+set left [dict create]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set over [electrical_nets]
+  if { [dict size $over] == 0 } {
+    break
   }
-  set inst [[sta::sta_to_db_pin $driver] getInst]
-  if { [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch] } {
-    lappend left $net_name
-    continue
-  }
-  set placed 0
-  for { set steps [expr { $ratio > 1.3 ? 2 : 1 }] } { $steps > 0 && !$placed } { incr steps -1 } {
-    set larger [larger_cell [[$inst getMaster] getName] $steps]
-    if { $larger eq "" } {
+  set changed_in_pass 0
+  dict for {net_name item} $over {
+    lassign $item ratio net limit check
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      dict set left $net_name 1
       continue
     }
-    set width [[[ord::get_db] findMaster $larger] getWidth]
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set cell [get_cells -of_objects $driver]
+    if { [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch] || [[$inst getMaster] isBlock] } {
+      dict set left $net_name 1
+      continue
+    }
+    set nets [list $net]
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+      set input_net [get_nets -quiet -of_objects $input]
+      if { $input_net ne "" } {
+        lappend nets $input_net
+      }
+    }
+    # A net over the capacitance limit is judged by the count of such pins.
+    set original [[$inst getMaster] getName]
+    set best $original
+    if { $check eq "-max_slew" } {
+      set best_figure [worst_slew $nets]
+      set target [expr { 0.9 * $limit }]
+    } else {
+      set best_figure [sta::max_capacitance_violation_count]
+      set target [expr { $best_figure - 1 }]
+    }
+    foreach candidate [larger_cells $original] {
+      replace_cell $cell $candidate
+      if { $check eq "-max_slew" } {
+        set figure [worst_slew $nets]
+      } else {
+        set figure [sta::max_capacitance_violation_count]
+      }
+      if { $figure < $best_figure } {
+        set best $candidate
+        set best_figure $figure
+      }
+      if { $figure <= $target } {
+        break
+      }
+    }
+    replace_cell $cell $original
+    set width [[[ord::get_db] findMaster $best] getWidth]
     set x [widened_x $rows $inst $width]
-    if { $x ne "" && [replace_cell [get_full_name [get_cells -of_objects $driver]] $larger] } {
-      set y [lindex [$inst getLocation] 1]
+    if { $best ne $original && $x eq "" && [in_strip $inst] } {
+      # In the strip, the largest of the helpful sizes that fits in place
+      set best $original
+      foreach candidate [larger_cells $original] {
+        set candidate_width [[[ord::get_db] findMaster $candidate] getWidth]
+        if { $candidate_width > $width } {
+          break
+        }
+        set candidate_x [widened_x $rows $inst $candidate_width]
+        if { $candidate_x ne "" } {
+          set best $candidate
+          set x $candidate_x
+        }
+      }
+    }
+    replace_cell $cell $best
+    if { $best eq $original } {
+      dict set left $net_name 1
+      continue
+    }
+    dict unset left $net_name
+    dict set resized [$inst getName] $best
+    incr changed_in_pass
+    set y [lindex [$inst getLocation] 1]
+    if { $x ne "" } {
       $inst setLocation $x $y
-      dict lappend rows $y [list $x [expr { $x + $width }] [$inst getName]]
-      set placed 1
+      dict lappend rows $y [list $x [expr { $x + [[$inst getMaster] getWidth] }] [$inst getName]]
+    } else {
+      incr moving
     }
   }
-  if { $placed } {
-    incr resized
-  } else {
-    lappend left $net_name
+  puts [format "ECO sizing pass %d: %d nets over, %d drivers resized" [expr { $pass + 1 }] [dict size $over] $changed_in_pass]
+  if { $changed_in_pass == 0 } {
+    break
   }
 }
-puts [format "ECO %d drivers resized in place, %d nets left (%s)" \
-  $resized [llength $left] [join $left " "]]
+puts [format "ECO %d drivers resized, %d of them left to legalization, %d nets left (%s)" \
+  [dict size $resized] $moving [dict size $left] [join [dict keys $left] " "]]
 
 # CROWDED STRIP
 # The rows under the bin lists' pin edge are the top's most crowded. Every
@@ -234,14 +326,10 @@ puts [format "ECO %d drivers resized in place, %d nets left (%s)" \
 # it moves no other cell and its seven nets there were over the slew limit
 # at sign-off in run 27; its cells and nets are held from here on, through
 # the setup and hold repairs.
-set bin_lists [[$block findInst u_bin_lists/u_macro] getBBox]
-set strip_bottom [expr { [$bin_lists yMin] - [ord::microns_to_dbu 100] }]
 set held_insts {}
 set held_nets {}
 foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  if { [[$inst getMaster] isBlock] || $x < [$bin_lists xMin] || $x > [$bin_lists xMax]
-       || $y < $strip_bottom || $y > [$bin_lists yMin] } {
+  if { [[$inst getMaster] isBlock] || ![in_strip $inst] } {
     continue
   }
   $inst setDoNotTouch 1
