@@ -635,8 +635,11 @@ for { set round 0 } { $round < $blend_rounds && [llength $markers] > 0 } { incr 
   detailed_route {*}$route_args -droute_end_iter 16
   set markers [route_markers $reports/route_drc.rpt]
 }
+# The rounds' global route allows congestion as the incremental route above
+# does: in run 30 the top's first round (26 diodes) left its guides
+# congested, and the detailed router then stopped (DRT-0352).
 for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
-  repair_antennas sky130_fd_sc_hd__diode_2
+  repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
   detailed_route {*}$route_args -droute_end_iter 16
 }
 check_antennas -report_file $reports/route_antennas.rpt

@@ -526,8 +526,11 @@ puts "ECO $lost unchanged nets without a wire after the global route"
 # still ends.
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args {*}$round_route_args
+# The rounds' global route allows congestion as the incremental route above
+# does: in run 30 the top's first round (26 diodes) left its guides
+# congested, and the detailed router then stopped (DRT-0352).
 for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
-  repair_antennas sky130_fd_sc_hd__diode_2
+  repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
   detailed_route {*}$route_args {*}$round_route_args
 }
 
