@@ -218,102 +218,171 @@ proc in_strip { inst } {
   return [expr { $x >= [$bin_lists xMin] && $x <= [$bin_lists xMax]
                  && $y >= $strip_bottom && $y <= [$bin_lists yMin] }]
 }
-set rows [row_cells]
-set resized [dict create]
-set moving 0
-set left [dict create]
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set over [electrical_nets]
-  if { [dict size $over] == 0 } {
-    break
+# Whether a point lies on an engine or an SRAM
+proc on_block { x y } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+        return 1
+      }
+    }
   }
-  set changed_in_pass 0
-  dict for {net_name item} $over {
-    lassign $item ratio net limit check
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if { [llength $driver] != 1 } {
-      dict set left $net_name 1
-      continue
+  return 0
+}
+
+proc size_electrical { label } {
+  set rows [row_cells]
+  set resized [dict create]
+  set moving 0
+  set left [dict create]
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set over [electrical_nets]
+    if { [dict size $over] == 0 } {
+      break
     }
-    set inst [[sta::sta_to_db_pin $driver] getInst]
-    set cell [get_cells -of_objects $driver]
-    if { [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch] || [[$inst getMaster] isBlock] } {
-      dict set left $net_name 1
-      continue
-    }
-    set nets [list $net]
-    foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
-      set input_net [get_nets -quiet -of_objects $input]
-      if { $input_net ne "" } {
-        lappend nets $input_net
+    set changed_in_pass 0
+    dict for {net_name item} $over {
+      lassign $item ratio net limit check
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if { [llength $driver] != 1 } {
+        dict set left $net_name 1
+        continue
       }
-    }
-    # A net over the capacitance limit is judged by the count of such pins.
-    set original [[$inst getMaster] getName]
-    set best $original
-    if { $check eq "-max_slew" } {
-      set best_figure [worst_slew $nets]
-      set target [expr { 0.9 * $limit }]
-    } else {
-      set best_figure [sta::max_capacitance_violation_count]
-      set target [expr { $best_figure - 1 }]
-    }
-    foreach candidate [larger_cells $original] {
-      replace_cell $cell $candidate
-      if { $check eq "-max_slew" } {
-        set figure [worst_slew $nets]
-      } else {
-        set figure [sta::max_capacitance_violation_count]
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set cell [get_cells -of_objects $driver]
+      if { [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch] || [[$inst getMaster] isBlock] } {
+        dict set left $net_name 1
+        continue
       }
-      if { $figure < $best_figure } {
-        set best $candidate
-        set best_figure $figure
+      set nets [list $net]
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+        set input_net [get_nets -quiet -of_objects $input]
+        if { $input_net ne "" } {
+          lappend nets $input_net
+        }
       }
-      if { $figure <= $target } {
-        break
-      }
-    }
-    replace_cell $cell $original
-    set width [[[ord::get_db] findMaster $best] getWidth]
-    set x [widened_x $rows $inst $width]
-    if { $best ne $original && $x eq "" && [in_strip $inst] } {
-      # In the strip, the largest of the helpful sizes that fits in place
+      # A net over the capacitance limit is judged by the count of such pins.
+      set original [[$inst getMaster] getName]
       set best $original
+      if { $check eq "-max_slew" } {
+        set best_figure [worst_slew $nets]
+        set target [expr { 0.9 * $limit }]
+      } else {
+        set best_figure [sta::max_capacitance_violation_count]
+        set target [expr { $best_figure - 1 }]
+      }
       foreach candidate [larger_cells $original] {
-        set candidate_width [[[ord::get_db] findMaster $candidate] getWidth]
-        if { $candidate_width > $width } {
+        replace_cell $cell $candidate
+        if { $check eq "-max_slew" } {
+          set figure [worst_slew $nets]
+        } else {
+          set figure [sta::max_capacitance_violation_count]
+        }
+        if { $figure < $best_figure } {
+          set best $candidate
+          set best_figure $figure
+        }
+        if { $figure <= $target } {
           break
         }
-        set candidate_x [widened_x $rows $inst $candidate_width]
-        if { $candidate_x ne "" } {
-          set best $candidate
-          set x $candidate_x
+      }
+      replace_cell $cell $original
+      set width [[[ord::get_db] findMaster $best] getWidth]
+      set x [widened_x $rows $inst $width]
+      if { $best ne $original && $x eq "" && [in_strip $inst] } {
+        # In the strip, the largest of the helpful sizes that fits in place
+        set best $original
+        foreach candidate [larger_cells $original] {
+          set candidate_width [[[ord::get_db] findMaster $candidate] getWidth]
+          if { $candidate_width > $width } {
+            break
+          }
+          set candidate_x [widened_x $rows $inst $candidate_width]
+          if { $candidate_x ne "" } {
+            set best $candidate
+            set x $candidate_x
+          }
         }
       }
+      replace_cell $cell $best
+      if { $best eq $original && $check eq "-max_slew" } {
+        # REPEATER
+        # A net that no larger driver helps and whose loads lie over 100 um
+        # away splits its wire: a buf_8 takes every load at a corner of the
+        # L from the driver to the loads' centre, one that lies on no engine
+        # or SRAM, so that each half carries about half the wire. In run 30
+        # a wire buffer's net still read 0.509 ns at the end of a 500 um hop
+        # round the bin lists after the sizing. Legalization finds the
+        # buffer its free sites. The strip under the bin lists gets none.
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        set xs {}
+        set ys {}
+        foreach load $loads {
+          lassign [[sta::sta_to_db_pin $load] getAvgXY] -> x y
+          lappend xs $x
+          lappend ys $y
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> driver_x driver_y
+        set load_x 0
+        set load_y 0
+        if { [llength $xs] > 0 } {
+          set load_x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+          set load_y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+        }
+        if { [llength $xs] > 0 && ![in_strip $inst]
+             && abs($load_x - $driver_x) + abs($load_y - $driver_y) > [ord::microns_to_dbu 100] } {
+          set corner ""
+          foreach point [list [list $driver_x $load_y] [list $load_x $driver_y]] {
+            if { ![on_block {*}$point] } {
+              set corner $point
+              break
+            }
+          }
+          if { $corner eq "" } {
+            set corner [list [expr { ($driver_x + $load_x) / 2 }] [expr { ($driver_y + $load_y) / 2 }]]
+          }
+          set index 0
+          while { [[ord::get_db_block] findInst eco_repeater_$index] ne "NULL" } {
+            incr index
+          }
+          insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+            -location [list [expr { [lindex $corner 0] / 1e3 }] [expr { [lindex $corner 1] / 1e3 }]] \
+            -buffer_name eco_repeater_$index -net_name eco_repeater_${index}_net
+          puts [format "ECO repeater eco_repeater_%d on %s at (%.1f, %.1f) um" $index $net_name \
+            [expr { [lindex $corner 0] / 1e3 }] [expr { [lindex $corner 1] / 1e3 }]]
+          dict unset left $net_name
+          dict set resized eco_repeater_$index sky130_fd_sc_hd__buf_8
+          incr changed_in_pass
+          incr moving
+          continue
+        }
+      }
+      if { $best eq $original } {
+        dict set left $net_name 1
+        continue
+      }
+      dict unset left $net_name
+      dict set resized [$inst getName] $best
+      incr changed_in_pass
+      set y [lindex [$inst getLocation] 1]
+      if { $x ne "" } {
+        $inst setLocation $x $y
+        dict lappend rows $y [list $x [expr { $x + [[$inst getMaster] getWidth] }] [$inst getName]]
+      } else {
+        incr moving
+      }
     }
-    replace_cell $cell $best
-    if { $best eq $original } {
-      dict set left $net_name 1
-      continue
-    }
-    dict unset left $net_name
-    dict set resized [$inst getName] $best
-    incr changed_in_pass
-    set y [lindex [$inst getLocation] 1]
-    if { $x ne "" } {
-      $inst setLocation $x $y
-      dict lappend rows $y [list $x [expr { $x + [[$inst getMaster] getWidth] }] [$inst getName]]
-    } else {
-      incr moving
+    puts [format "ECO sizing pass %d: %d nets over, %d drivers resized" [expr { $pass + 1 }] [dict size $over] $changed_in_pass]
+    if { $changed_in_pass == 0 } {
+      break
     }
   }
-  puts [format "ECO sizing pass %d: %d nets over, %d drivers resized" [expr { $pass + 1 }] [dict size $over] $changed_in_pass]
-  if { $changed_in_pass == 0 } {
-    break
-  }
+  puts [format "ECO %s: %d drivers resized or repeaters added, %d of them left to legalization, %d nets left (%s)" \
+    $label [dict size $resized] $moving [dict size $left] [join [dict keys $left] " "]]
+  return [dict size $resized]
 }
-puts [format "ECO %d drivers resized, %d of them left to legalization, %d nets left (%s)" \
-  [dict size $resized] $moving [dict size $left] [join [dict keys $left] " "]]
+size_electrical sizing
 
 # CROWDED STRIP
 # The rows under the bin lists' pin edge are the top's most crowded. Every
@@ -436,104 +505,112 @@ foreach net $held_nets {
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_changed { before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # CHANGED NETS
 # The router keeps the wires of every net it is not told about, so each net
-# with a new, resized, moved or removed pin loses its wire here.
-set after [instance_records]
-set changed_insts 0
-set changed [dict create]
-# An engine or SRAM that only had one pin moved to a new buffer's net keeps
-# the wires of its other nets.
-dict for {name record} $after {
-  if { ![dict exists $before $name] } {
-    incr changed_insts
-    foreach net [lindex $record 3] {
-      dict set changed $net 1
+# with a new, resized, moved or removed pin loses its wire here. The names
+# of those nets are returned.
+proc unwire_changed_nets { before } {
+  set block [ord::get_db_block]
+  set after [instance_records]
+  set changed_insts 0
+  set changed [dict create]
+  # An engine or SRAM that only had one pin moved to a new buffer's net
+  # keeps the wires of its other nets.
+  dict for {name record} $after {
+    if { ![dict exists $before $name] } {
+      incr changed_insts
+      foreach net [lindex $record 3] {
+        dict set changed $net 1
+      }
+      continue
     }
-    continue
-  }
-  set old [dict get $before $name]
-  if { $old eq $record } {
-    continue
-  }
-  incr changed_insts
-  if { [lrange $old 0 2] eq [lrange $record 0 2] } {
-    foreach old_net [lindex $old 3] new_net [lindex $record 3] {
-      if { $old_net ne $new_net } {
-        dict set changed $old_net 1
-        dict set changed $new_net 1
+    set old [dict get $before $name]
+    if { $old eq $record } {
+      continue
+    }
+    incr changed_insts
+    if { [lrange $old 0 2] eq [lrange $record 0 2] } {
+      foreach old_net [lindex $old 3] new_net [lindex $record 3] {
+        if { $old_net ne $new_net } {
+          dict set changed $old_net 1
+          dict set changed $new_net 1
+        }
+      }
+    } else {
+      foreach net [concat [lindex $old 3] [lindex $record 3]] {
+        dict set changed $net 1
       }
     }
-  } else {
-    foreach net [concat [lindex $old 3] [lindex $record 3]] {
-      dict set changed $net 1
+  }
+  dict for {name record} $before {
+    if { ![dict exists $after $name] } {
+      incr changed_insts
+      foreach net [lindex $record 3] {
+        dict set changed $net 1
+      }
     }
   }
-}
-dict for {name record} $before {
-  if { ![dict exists $after $name] } {
-    incr changed_insts
-    foreach net [lindex $record 3] {
-      dict set changed $net 1
+  dict unset changed -
+  set unwired 0
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
     }
   }
+  puts [format "ECO %d instances changed, %d nets to reroute, %d wires removed" \
+    $changed_insts [dict size $changed] $unwired]
+  return [dict keys $changed]
 }
-dict unset changed -
-set unwired 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
-}
-puts [format "ECO %d instances changed, %d nets to reroute, %d wires removed" \
-  $changed_insts [dict size $changed] $unwired]
 
 # The incremental route ends with congestion allowed, so that it reroutes
 # only the changed nets. On the engine's ECO build the router otherwise
 # ripped up every net through the gcells that the new cells crowded, and
 # destroyed the wires of 1,014 nets that the patch never touched.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
-set lost 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $changed [$net getName]] } {
-    incr lost
+proc end_incremental_route { changed report } {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set names [dict create]
+  foreach name $changed {
+    dict set names $name 1
   }
+  set lost 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $names [$net getName]] } {
+      incr lost
+    }
+  }
+  puts "ECO $lost unchanged nets without a wire after the global route"
 }
-puts "ECO $lost unchanged nets without a wire after the global route"
 
 # DETAILED ROUTE AND ANTENNAS
 # The route stage can end with a few violations or antenna nets at its
 # iteration limit, so the top is always routed again here. Each round takes
 # the top's iteration limit from load.tcl, so that a round that stalls
 # still ends.
-set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args {*}$round_route_args
+#
 # The rounds' global route allows congestion as the incremental route above
 # does: in run 30 the top's first round (26 diodes) left its guides
 # congested, and the detailed router then stopped (DRT-0352).
-for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
-  repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
-  detailed_route {*}$route_args {*}$round_route_args
-}
-
+#
 # ANTENNA BUFFERS
 # In run 29 the two rounds (20 and 15 diodes) left one net, a tile_tdata
 # register's D input with a met1 side-area ratio of 1,239 against 400, and a
@@ -541,69 +618,89 @@ for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr roun
 # join the gate's met1 wire. A gate still in violation gets a buf_8 beside it, whose
 # input gate (0.74 um2 against 0.16 for the register's D) takes the long
 # wire instead, and the two nets are routed again.
-check_antennas -report_file $reports/eco_antennas_rounds.rpt
-set report_file [open $reports/eco_antennas_rounds.rpt]
-set gate_pins {}
-set pin ""
-foreach line [split [read $report_file] \n] {
-  if { [regexp {^\s*Pin:\s+(\S+)} $line -> name] } {
-    set pin $name
-  } elseif { [regexp {^Net:} $line] } {
-    set pin ""
-  } elseif { [string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $gate_pins } {
-    lappend gate_pins $pin
-  }
-}
-close $report_file
-if { [llength $gate_pins] > 0 } {
-  global_route -start_incremental
-  set buffers [dict create]
-  set index 0
-  foreach name $gate_pins {
-    set iterm [$block findITerm $name]
-    if { $iterm eq "NULL" } {
-      error "antenna report names $name, which the database does not hold"
-    }
-    lassign [$iterm getAvgXY] -> x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $name] \
-      -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] \
-      -buffer_name antenna_buffer_$index -net_name antenna_buffer_${index}_net
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    dict set buffers [$buffer getName] $buffer
-    incr index
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $buffers [$inst getName]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set changed {}
-  dict for {name inst} $buffers {
-    foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
-      set net [$iterm getNet]
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend changed [$net getName]
-    }
-  }
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_antenna.rpt
-  puts [format "ECO %d antenna buffers at %s, nets %s routed again" $index [join $gate_pins " "] [join $changed " "]]
+proc route_with_antennas { tag } {
+  global reports round_route_args antenna_rounds
+  set block [ord::get_db_block]
+  set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args {*}$round_route_args
-}
-check_antennas -report_file $reports/eco_antennas.rpt
+  for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
+    repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
+    detailed_route {*}$route_args {*}$round_route_args
+  }
 
-if { ![design_is_routed] } {
-  error "unrouted nets remain"
+  check_antennas -report_file $reports/eco_antennas_rounds.rpt
+  set report_file [open $reports/eco_antennas_rounds.rpt]
+  set gate_pins {}
+  set pin ""
+  foreach line [split [read $report_file] \n] {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> name] } {
+      set pin $name
+    } elseif { [regexp {^Net:} $line] } {
+      set pin ""
+    } elseif { [string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $gate_pins } {
+      lappend gate_pins $pin
+    }
+  }
+  close $report_file
+  if { [llength $gate_pins] > 0 } {
+    global_route -start_incremental
+    set before [instance_records]
+    set index 0
+    foreach name $gate_pins {
+      set iterm [$block findITerm $name]
+      if { $iterm eq "NULL" } {
+        error "antenna report names $name, which the database does not hold"
+      }
+      # A name of its own for each round's buffers
+      while { [$block findInst ${tag}antenna_buffer_$index] ne "NULL" } {
+        incr index
+      }
+      lassign [$iterm getAvgXY] -> x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $name] \
+        -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] \
+        -buffer_name ${tag}antenna_buffer_$index -net_name ${tag}antenna_buffer_${index}_net
+      incr index
+    }
+    legalize_changed $before
+    set changed [unwire_changed_nets $before]
+    end_incremental_route $changed $reports/congestion_eco_antenna.rpt
+    puts [format "ECO %d antenna buffers at %s, nets %s routed again" [llength $gate_pins] [join $gate_pins " "] [join $changed " "]]
+    detailed_route {*}$route_args {*}$round_route_args
+  }
+  check_antennas -report_file $reports/eco_antennas.rpt
+
+  if { ![design_is_routed] } {
+    error "unrouted nets remain"
+  }
 }
 
+legalize_changed $before
+end_incremental_route [unwire_changed_nets $before] $reports/congestion_eco.rpt
+route_with_antennas ""
 read_routed_parasitics 6_eco
 report_electrical after
+
+# SIZING ON THE ROUTED TOP
+# The nets that the first route gives new wires read their own slew only
+# once routed. In run 30 it left 7 pins over: wire buffers whose loads had
+# been resized got longer routes (0.23 pF in place of about 0.16 on a
+# 500 um hop), and an o21ai_1 drove an o21ai_2 that had replaced an
+# o21ai_1. So while pins are over, up to two more rounds size on the
+# routed parasitics, legalize, route and read the parasitics again.
+for { set round 1 } { $round <= 2 } { incr round } {
+  if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  set before [instance_records]
+  set count [size_electrical "sizing round $round"]
+  legalize_changed $before
+  end_incremental_route [unwire_changed_nets $before] $reports/congestion_eco_round$round.rpt
+  if { $count == 0 } {
+    break
+  }
+  route_with_antennas "round${round}_"
+  read_routed_parasitics 6_eco
+  report_electrical "after round $round"
+}
 write_db $level_dir/6_eco.odb
