@@ -554,101 +554,14 @@ report_worst_slack -max
 report_worst_slack -min
 write_db $level_dir/5_grt.odb
 
-# DETAILED ROUTE AND ANTENNAS
+# FIRST DETAILED ROUTE
 # The router runs in this session, because a new one does not take the
-# incremental route's guides back from the database.
-#
-# In run 28 the first route came down to 12 violations by iteration 30, about
-# 50 minutes in, but then took 22 more iterations to reach 1, and its 53rd
-# ran for over an hour. So the first route stops after iteration 30, and
-# each later round starts afresh on the nets that the last report still
-# names: their wires go, and a new route of 16 iterations at most takes
-# them up from their guides. A clock net keeps its wire where a signal net
-# shares the violation, because the tree's trunks are routed once with
-# their own rules; it loses it only where it meets a cell or another clock
-# net. A report line that is not read stops the stage.
-proc route_markers { report } {
-  set file [open $report]
-  set markers {}
-  foreach line [split [read $file] \n] {
-    if { [regexp {^violation type:} $line] } {
-      lappend markers {}
-    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] && [llength $markers] > 0 } {
-      # The names keep the report's escapes, as the database does.
-      set nets {}
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if { [regexp {^net:(.+)$} $source -> name] } {
-          lappend nets $name
-        } elseif { ![regexp {^(inst|iterm|bterm|obs|blockage):} $source] && $source ne "PIN/OBS" } {
-          close $file
-          error "unread source $source in $report"
-        }
-      }
-      lset markers end $nets
-    } elseif { ![regexp {^\s*(bbox = .*|)$} $line] } {
-      close $file
-      error "unread line of $report: $line"
-    }
-  }
-  close $file
-  return $markers
-}
-proc rip_marked_nets { markers } {
-  set block [ord::get_db_block]
-  set ripped [dict create]
-  foreach nets $markers {
-    set signals {}
-    set clocks {}
-    foreach name $nets {
-      set net [$block findNet $name]
-      if { $net eq "NULL" } {
-        error "the route report names $name, which the database does not hold"
-      }
-      if { [$net isSpecial] } {
-        continue
-      } elseif { [$net getSigType] eq "CLOCK" } {
-        lappend clocks $net
-      } else {
-        lappend signals $net
-      }
-    }
-    foreach net [expr { [llength $signals] > 0 ? $signals : $clocks }] {
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        dict set ripped [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $ripped]
-}
+# incremental route's guides back from the database. In run 28 the route
+# came down to 12 violations by iteration 30, about 50 minutes in, but then
+# took 22 more iterations to reach 1, and its 53rd ran for over an hour. So
+# this route stops after iteration 30, and its database and report go to
+# eco_route.tcl, a stage of its own, which mends what is left.
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
-set blend_rounds 4
 detailed_route {*}$route_args -droute_end_iter 30
-set markers [route_markers $reports/route_drc.rpt]
-for { set round 0 } { $round < $blend_rounds && [llength $markers] > 0 } { incr round } {
-  set ripped [rip_marked_nets $markers]
-  puts [format "ECO route round %d: %d violations, wires of %d nets removed (%s)" \
-    [expr { $round + 1 }] [llength $markers] [llength $ripped] [join $ripped " "]]
-  if { [llength $ripped] == 0 } {
-    break
-  }
-  detailed_route {*}$route_args -droute_end_iter 16
-  set markers [route_markers $reports/route_drc.rpt]
-}
-# The rounds' global route allows congestion as the incremental route above
-# does: in run 30 the top's first round (26 diodes) left its guides
-# congested, and the detailed router then stopped (DRT-0352).
-for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
-  repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
-  detailed_route {*}$route_args -droute_end_iter 16
-}
-check_antennas -report_file $reports/route_antennas.rpt
-set markers [route_markers $reports/route_drc.rpt]
-if { [llength $markers] > 0 } {
-  error "[llength $markers] route violations remain"
-}
-
-if { ![design_is_routed] } {
-  error "unrouted nets remain"
-}
-write_db $level_dir/6_route.odb
+file copy -force $reports/route_drc.rpt $level_dir/6_route_first.drc
+write_db $level_dir/6_route_first.odb

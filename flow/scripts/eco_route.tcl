@@ -1,0 +1,175 @@
+# ECO route repair: the engine's ECO build after its first detailed route.
+# eco_blend.tcl stops that route after iteration 30 and leaves its database
+# and its last violation report. Here the violations that are left are
+# mended in rounds, the antennas repaired, and the stage fails on any
+# violation that remains.
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_design $level_dir/6_route_first.odb
+set block [ord::get_db_block]
+set reports $level_dir/reports
+file mkdir $reports
+
+# The violations of a router report, each as its nets and its box in
+# database units. The names keep the report's escapes, as the database
+# does. A line that is not read stops the stage.
+proc route_markers { report } {
+  set file [open $report]
+  set markers {}
+  foreach line [split [read $file] \n] {
+    if { [regexp {^violation type:} $line] } {
+      lappend markers [list {} {}]
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] && [llength $markers] > 0 } {
+      set nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [regexp {^net:(.+)$} $source -> name] } {
+          lappend nets $name
+        } elseif { ![regexp {^(inst|iterm|bterm|obs|blockage):} $source] && $source ne "PIN/OBS" } {
+          close $file
+          error "unread source $source in $report"
+        }
+      }
+      lset markers end 0 $nets
+    } elseif { [regexp {^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer \S+$} $line -> x1 y1 x2 y2]
+               && [llength $markers] > 0 } {
+      lset markers end 1 [lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }]
+    } elseif { [string trim $line] ne "" } {
+      close $file
+      error "unread line of $report: $line"
+    }
+  }
+  close $file
+  foreach marker $markers {
+    if { [llength [lindex $marker 1]] != 4 } {
+      error "a violation in $report has no box"
+    }
+  }
+  return $markers
+}
+
+# ROUNDS
+# In run 28 one unlimited route took 22 iterations from 12 violations to 1
+# and then an hour on its 53rd without ending, and in run 31 two rounds that
+# only ripped up and routed again the nets that the report named came back
+# with 15 and more violations at the same places: shorts and spacings on
+# met1 between pins of new gates that stand side by side in lane 0's
+# cluster, and two against the engine's clock trunk. The pins there cannot
+# all be reached, so each round gives room: every standard cell within
+# 1 um of a violation gets one site of padding on each side, and the
+# detailed placer moves those cells alone, every other cell locked. Their
+# nets and the named nets lose their wires, and an incremental global route
+# and a detailed route of 16 iterations at most take them up again. A
+# clock net keeps its wire where a signal net shares the violation, since
+# the tree's trunks are routed with their own rules.
+set_routing_layers -signal met1-met4 -clock met3-met4
+source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
+set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
+set markers [route_markers $level_dir/6_route_first.drc]
+set rounds 4
+set margin [ord::microns_to_dbu 1]
+for { set round 1 } { $round <= $rounds && [llength $markers] > 0 } { incr round } {
+  global_route -start_incremental
+
+  # Cells beside the violations
+  set spread [dict create]
+  foreach marker $markers {
+    lassign [lindex $marker 1] x1 y1 x2 y2
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { ![$master isCore] || [$master getType] eq "CORE_WELLTAP" || [$inst getPlacementStatus] ne "PLACED" } {
+        continue
+      }
+      set box [$inst getBBox]
+      if { [$box xMin] <= $x2 + $margin && [$box xMax] >= $x1 - $margin
+           && [$box yMin] <= $y2 + $margin && [$box yMax] >= $y1 - $margin } {
+        dict set spread [$inst getName] $inst
+      }
+    }
+  }
+  set places [dict create]
+  dict for {name inst} $spread {
+    dict set places $name [$inst getLocation]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $spread [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  if { [dict size $spread] > 0 } {
+    set_placement_padding -instances [get_cells [dict keys $spread]] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets to route again
+  set unwire [dict create]
+  set moved 0
+  dict for {name inst} $spread {
+    if { [$inst getLocation] ne [dict get $places $name] } {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set unwire [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach marker $markers {
+    set signals {}
+    set clocks {}
+    foreach name [lindex $marker 0] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "the route report names $name, which the database does not hold"
+      }
+      if { [$net isSpecial] } {
+        continue
+      } elseif { [$net getSigType] eq "CLOCK" } {
+        lappend clocks $net
+      } else {
+        lappend signals $net
+      }
+    }
+    foreach net [expr { [llength $signals] > 0 ? $signals : $clocks }] {
+      dict set unwire [$net getName] $net
+    }
+  }
+  set unwired 0
+  dict for {name net} $unwire {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_route_$round.rpt
+  puts [format "ECO route round %d: %d violations, %d cells beside them padded, %d moved, wires of %d nets removed" \
+    $round [llength $markers] [dict size $spread] $moved $unwired]
+  detailed_route {*}$route_args -droute_end_iter 16
+  set markers [route_markers $reports/route_drc.rpt]
+}
+
+# ANTENNAS
+# The rounds' global route allows congestion as the incremental route above
+# does: in run 30 the top's first round left its guides congested, and the
+# detailed router then stopped (DRT-0352).
+for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
+  repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
+  detailed_route {*}$route_args -droute_end_iter 16
+}
+check_antennas -report_file $reports/route_antennas.rpt
+set markers [route_markers $reports/route_drc.rpt]
+puts "ECO route: [llength $markers] violations left"
+if { [llength $markers] > 0 } {
+  error "[llength $markers] route violations remain"
+}
+if { ![design_is_routed] } {
+  error "unrouted nets remain"
+}
+write_db $level_dir/6_route.odb
