@@ -49,18 +49,25 @@ proc route_markers { report } {
 
 # ROUNDS
 # In run 28 one unlimited route took 22 iterations from 12 violations to 1
-# and then an hour on its 53rd without ending, and in run 31 two rounds that
+# and then an hour on its 53rd without ending. In run 31 two rounds that
 # only ripped up and routed again the nets that the report named came back
 # with 15 and more violations at the same places: shorts and spacings on
 # met1 between pins of new gates that stand side by side in lane 0's
-# cluster, and two against the engine's clock trunk. The pins there cannot
-# all be reached, so each round gives room: every standard cell within
-# 1 um of a violation gets one site of padding on each side, and the
-# detailed placer moves those cells alone, every other cell locked. Their
-# nets and the named nets lose their wires, and an incremental global route
-# and a detailed route of 16 iterations at most take them up again. A
-# clock net keeps its wire where a signal net shares the violation, since
-# the tree's trunks are routed with their own rules.
+# cluster, and two against the engine's clock trunk. Each round therefore
+# also gives every standard cell within 1 um of a violation one site of
+# padding on each side and lets the detailed placer move those cells alone,
+# every other cell locked. Their nets and the named nets lose their wires,
+# and an incremental global route and a detailed route of 16 iterations at
+# most take them up again. A clock net keeps its wire where a signal net
+# shares the violation, since the tree's trunks are routed with their own
+# rules.
+#
+# This does not yet converge. The placer leaves a legal cell where it
+# stands under new padding, so in run 31 none of the 13 cells moved and the
+# first round came to 23 violations after six iterations. A trial that
+# first pushed each cell half its width onto its neighbour moved 5 of them
+# and then held at 207 violations; that step is not kept. The stage fails
+# when violations remain.
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
