@@ -27,3 +27,19 @@ mvc_engine-eco,setup_slack_ns,0.166344
 mvc_engine-eco,synth_cells,15113
 mvc_engine-eco,timed_endpoints,12844
 mvc_engine-eco,wire_length_um,648146
+mvc_top,bench_tile_cycles,128.64
+mvc_top,bench_tile_cycles_spread,128.62
+mvc_top,cell_area_um2,607416
+mvc_top,core_area_um2,5.62578e+06
+mvc_top,die_area_um2,5.73827e+06
+mvc_top,excepted_endpoints,12
+mvc_top,exceptions,6
+mvc_top,hold_slack_ns,0.005932
+mvc_top,max_delays_ns,5
+mvc_top,multicycles,5
+mvc_top,period_ns,12.5
+mvc_top,power_mw,229.7
+mvc_top,setup_slack_ns,0
+mvc_top,synth_cells,32093
+mvc_top,timed_endpoints,43390
+mvc_top,wire_length_um,3.88951e+06
