@@ -365,3 +365,25 @@ figure, are estimates.
      - 6 after the route's antenna rounds, 0 after the ECO stage's route; no antenna net
      - 52.3% routed (flow's count)
      - port and late registers at the mean, tree nets annotated in the ECO stage; setup and port skew met, slew pins at ss 28 to 16; SIGNOFF FAIL (26 passed; failed: slack, clocks on stale pending rows, both passing once removed; open: electrical, goals, record) (estimate)
+   * - `30 <30_top_eco_slew.rst>`_
+     - 3fb428f, f59af89, 1b10e59
+     - top
+     - ECO stage again from run 29's route (stages outside ``make``, with its keys), final, GDS; two whole sign-off runs
+     - 0.000 at ss on a borrowing latch, +0.060 on registers (flow's final report)
+     - 0.00 (flow's final report)
+     - +0.006 (sign-off)
+     - none (run 29's global route)
+     - 0 after each of the ECO stage's routes; no antenna net
+     - 52.3% routed (flow's count)
+     - drivers sized on the routed parasitics, two rounds after the route and one repeater; slew pins at ss 16 to 0; SIGNOFF OPEN (30 passed; open: goals, the rate goal only) (estimate)
+   * - `31 <31_engine_eco_route_rounds.rst>`_
+     - f59af89, 65311d8
+     - engine ECO
+     - ECO build's first route capped at iteration 30, then rounds on the leftover violations; stopped by hand
+     - not reported
+     - not reported
+     - not reported
+     - not read (congestion allowed, as in run 28)
+     - 12 at iteration 30; rounds stopped at 15 (a second at 32), 23 and 207
+     - not reported
+     - rip-up and padding rounds do not converge in lane 0's cluster; no sign-off

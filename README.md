@@ -20,7 +20,7 @@ the open area between them.
 
 ![Routed top level](runs/mvc_top_route.png)
 
-The routed top of run 29 (7333148), with met3 and met4 over the cells. Its
+The routed top of run 30 (1b10e59), with met3 and met4 over the cells. Its
 detailed route is clean.
 
 ## Targets and results
@@ -29,40 +29,39 @@ Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off.** The engine signs off
 (SIGNOFF PASS, run 26 at 30e162b, with its output buffers held at its
-pins, and again in run 27 on the same files). The top of run 29 was built
-from the files of 7333148. Its stages from the clock tree on ran one at a
-time outside `make` at 8 threads, with the stage keys that `make` computes.
-It routes clean, and its sign-off (SIGNOFF FAIL, 26 passed) meets setup,
-hold, port skew, antenna, DRC, LVS, levels, the die-area goal and the tt
-slew limit. Its slack and clocks checks failed only on pending rows that
-the run found met; with the rows removed both pass in a partial run. It
-misses 16 pins over the 0.5 ns slew limit at ss (28 in run 27) and the rate
-goal, and its record waits for a run that passes. The ECO build's route has
-not finished (run 28), so the ECO engine's sign-off of run 23 and the top's
-ECO variant are open.
+pins, and again in run 27 on the same files). The top of run 30 is run 29's
+route (files of 7333148) taken through the ECO stage of 1b10e59, the final
+stage and the GDS, each run outside `make` with the stage keys that `make`
+computes. Its sign-off is SIGNOFF OPEN, 30 passed: every check passes, the
+slew limit at ss now too (16 pins over in run 29, none in run 30), and the
+only open item is the rate goal, which stands in `signoff/pending`. Its
+figures are recorded in `runs/signoff.csv`. The ECO build's route still
+does not finish (runs 28 and 31), so the ECO engine's sign-off of run 23
+and the top's ECO variant are open.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
 | Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.081 ns at ss_100C_1v60, hold +0.016 ns at ff_n40C_1v95 | 26, 30e162b |
 | Engine slew and capacitance | Liberty's limits | none over either; largest output pin capacitance in its view 0.0157 pF (0.134 before the output buffers were held at the pins) | 26, 30e162b; 25 |
-| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines within -0.200 to +0.184 ns at ss and 0.065 ns at ff; SRAM clock pins within 0.210 ns at ss and 0.077 ns at ff; port registers within 0.462 ns of the mean at ss (sign-off, limit 0.5); the top's own registers spread over 3.14 ns at ss | 29, 7333148 |
+| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines within -0.205 to +0.186 ns at ss and 0.066 ns at ff; SRAM clock pins within 0.207 ns at ss and 0.078 ns at ff; port registers within 0.467 ns of the mean at ss (sign-off, limit 0.5); the top's own registers spread over 3.14 ns at ss | 30, 1b10e59 |
 | Top global route | no overflow | no overflow (met1 30.1%, met2 25.8%, met3 21.7%, met4 5.7% used) | 29, 7333148 |
 | Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.03 ns, hold +0.07 ns, 8 pins over the slew limit (estimate) | 29, 7333148 |
-| Top detailed route | no violation | 6 violations after the route's two antenna rounds; clean with no antenna net after the ECO stage's route | 29, 7333148 |
-| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.057 ns on the worst register path), hold +0.007 ns; flat: setup and hold met (estimates) | 29, 7333148 |
-| Top power | none stated | 229.70 mW on the workload, each engine counted at the 21.61 mW of its own run (sign-off, estimate) | 29, 7333148 |
-| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 29 |
+| Top detailed route | no violation | 6 violations after the route's two antenna rounds (run 29); clean with no antenna net after each of the ECO stage's routes | 29, 7333148; 30, 1b10e59 |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.060 ns on the worst register path in the flow's final report), hold +0.006 ns; flat: setup and hold met (estimates) | 30, 1b10e59 |
+| Top slew and capacitance | 0.5 ns slew (the SDC), Liberty's capacitance | none over at any corner; worst slew 0.488 ns at ss (sign-off) | 30, 1b10e59 |
+| Top power | none stated | 229.70 mW on the workload, each engine counted at the 21.61 mW of its own run (sign-off, estimate) | 30, 1b10e59 |
+| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 30 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 32,093 cells at sign-off synthesis | 26, 85be166 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.3% routed with taps (flow's count) | 15, f2a9f0d; 29, 7333148 |
-| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um; die area 5,738,274.6 um2, a sign-off goal since the RTL freeze, met | 15, f2a9f0d; 29, 7333148 |
-| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 29, 7333148 |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.3% routed with taps (flow's count) | 15, f2a9f0d; 30, 1b10e59 |
+| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um; die area 5,738,274.6 um2, a sign-off goal since the RTL freeze, met | 15, f2a9f0d; 30, 1b10e59 |
+| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 30, 1b10e59 |
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
 | Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 26 |
-| DRC and LVS | clean | clean at both levels | 26, 30e162b; 29, 7333148 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF FAIL, 26 passed, failed: slack, clocks (on stale pending rows, both PASS once the rows were removed), open: electrical, goals, record; ECO engine: run 23's pass was on the previous frozen engine, its route on the new one unfinished (run 28); top's ECO variant not run | 26, 30e162b; 29, 7333148; 23, 28 |
+| DRC and LVS | clean | clean at both levels | 26, 30e162b; 30, 1b10e59 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF OPEN, 30 passed, open: goals (the rate goal, pending); ECO engine: run 23's pass was on the previous frozen engine, its route on the new one unfinished (runs 28 and 31); top's ECO variant not run | 26, 30e162b; 30, 1b10e59; 23, 28, 31 |
 
 ## What is closed and what is open
 
@@ -76,10 +75,11 @@ modes at both levels, synthesis, floorplan, power grid, placement and scan at
 both levels, the engine's clock tree, routing, post-route repair, GDS and
 views, the engine's sign-off (SIGNOFF PASS, run 26 with its output buffers
 held at the pins), the `out_` register slices of review row 22, the parser's
-beat path of review row 27 (met at sign-off in runs 26, 27 and 29), the top's
+beat path of review row 27 (met at sign-off in runs 26, 27, 29 and 30), the top's
 clock-tree balance to the engines (run 27), its setup and port skew
-(run 29), its detailed route, its ECO
-stage, GDS, LVS, equivalence, antenna and hold, the project's own checks
+(run 29), its slew limit at ss (run 30), its detailed route, its ECO
+stage, GDS, LVS, equivalence, antenna and hold, its sign-off figures in
+`runs/signoff.csv` (run 30), the project's own checks
 (floorplan, scan shift, four-state, pin order, bus latency, flat timing and
 clock tree), `make checks`, `make signoff`, `make handoff`, and CI with
 coverage. The RTL is frozen at 8c349d2, and the top's die area of
@@ -92,38 +92,35 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The top of run 29 has 16 pins over the 0.5 ns slew limit at ss and none
-  at tt, none of them on a clock net: the primitive store's and bin lists'
-  address nets and the wire buffers on them (7 pins, up to 0.582 ns),
-  pixel-router gates (6 pins, up to 0.539 ns), a wire buffer's net and a
-  binner gate. The ECO stage sizes drivers in place only, and left five
-  nets over the limit for want of a single driver, a larger cell or room
-  beside it.
-- The tree of run 29 still spreads the top's own register clocks over
+- The tree of run 29 (kept in run 30) still spreads the top's own register clocks over
   3.14 ns at ss. The tile buffers' and north SRAMs' read registers stay
   late, since their SRAM read paths' slack cannot pay for an earlier clock.
-- Flat timing meets setup and hold and misses four budgets: `bus_in_` at
-  engine 0 (7.621 ns outside the engine against 7.5), engine 0's `scan_in`,
-  73 tile-buffer read-data pins (up to 5.412 ns against 3.5, behind the late
-  read registers) and engine 0's `out_ready` (5.118 against 5.0).
-- The ECO build's route on the new frozen engine had stalled because the
-  incremental global route ripped up 1,014 untouched nets. With congestion
-  allowed there it fell to 1 violation by iteration 52 (run 28), a met1
-  spacing between the engine's clock trunk and a new gate's net in lane 0,
-  but its iteration 53 ran over an hour and was stopped, so the ECO
-  engine's sign-off (run 23, on the previous frozen engine) and the top's
-  ECO variant are open. `make signoff` has not been run since.
+- Flat timing (run 30) meets setup and hold and misses four budgets in
+  both modes: `bus_in_` at engine 0 (7.624 ns outside the engine against
+  7.5), engine 0's `scan_in` (15.268 against 8.125 in func mode, 29.018
+  against 26.0 in shift mode), 74 tile-buffer read-data pins (up to 5.420 ns
+  against 3.5, behind the late read registers) and engine 0's `out_ready`
+  (5.123 against 5.0).
+- The top's hold at ff is met by 0.006 ns only, on the source parser's input
+  registers (`src_tdata[20]` to `beat_data[20]`).
+- The ECO build's route on the new frozen engine does not finish. Its
+  first route now stops after iteration 30 with 12 violations, all in lane
+  0's cluster of new gates, and a stage of its own (`eco_route.tcl`) works
+  on them in rounds; neither ripping up the named nets nor padding the
+  cells beside them has converged (run 31: 15, 23 and 207 violations when
+  stopped), and the stage fails when violations remain. The ECO engine's
+  sign-off (run 23, on the previous frozen engine) and the top's ECO
+  variant are therefore open. `make signoff` has not been run since.
 - `make` runs the engine's final stage again when the top's final stage or
   GDS is built in the same call. The database comes out the same, but the
   GDS carries a new hash, and the top's LVS and levels checks then refuse
   the engine's GDS until the engine's sign-off has judged it. In runs 26
   and 27 the engine was signed off again after the top's build, and runs 27
-  and 29 ran the top's later stages outside `make` for this reason.
+  and 29 ran the top's later stages outside `make` for this reason, as run 30
+  did its ECO and final stages.
 - The units that the port budgets rely on are still not fenced (review row
   26); only the `out_` slices and the engines' reset registers are held
   beside their engines.
-- The top's sign-off figures are not yet recorded in `runs/signoff.csv`,
-  which waits for a top run that passes the other checks.
 
 ## Building and testing
 
@@ -162,7 +159,7 @@ SIGNOFF PASS and every check passes.
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 | `python3 model/check_blend.py` | checks both blend formulas over every input, and with `--rtl` sweeps the lane's RTL against the model |
 | `make eco-bench` | the ECO patches applied to a copy in `build/eco/src`, then the blend check and the bench run there |
-| `make eco-layout` | the ECO engine from the frozen `6_final.odb` to GDS, SPEF and views in `build/eco/mvc_engine/` |
+| `make eco-layout` | the ECO engine from the frozen `6_final.odb` to GDS, SPEF and views in `build/eco/mvc_engine/`; its route stops after iteration 30 (`6_route_first.odb`) and `eco_route.tcl` mends the rest |
 | `make eco-signoff` | `signoff` on the engine's variant `eco`, run in the patched copy |
 | `make eco-top-gds` | the frozen top streamed again with the ECO engine's GDS, `build/eco/mvc_top/6_final.gds` |
 
