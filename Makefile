@@ -410,9 +410,10 @@ eco-bench: eco-sources
 # flow/scripts/eco_lane.py takes from it each lane's sum and normalize gates.
 # eco_blend.tcl copies them into the frozen routed database, places them and
 # routes the changed nets for 30 iterations, and eco_route.tcl mends what
-# that route leaves and repairs antennas. From there the ECO build runs the level's own
-# post-route repair, fill, GDS and view stages in its own folder. ECO_START
-# may name a frozen database that another build folder holds.
+# that route leaves and repairs antennas. From there the ECO build runs the
+# level's own post-route repair, fill, GDS and view stages in its own
+# folder. ECO_START may name a frozen database that another build folder
+# holds.
 ECO_ENGINE := $(ECO_DIR)/mvc_engine
 ECO_START ?= $(ENGINE)/6_final.odb
 ECO_FINAL := $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc \
