@@ -395,8 +395,23 @@ source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
 global_route -start_incremental
 
 # PLACEMENT
-# The new gates start at the centre of the cells they connect to, and the
-# detailed placer then moves only them: every other cell is locked.
+# The new gates start at the centre of the cells they connect to. A global
+# placement of the new gates alone, every other cell locked, then spreads
+# them into the room round that centre, and the detailed placer legalizes
+# them and the new registers.
+#
+# Without the global placement the detailed placer packed each lane's 206
+# gates into the free sites nearest their centre. Measured in windows of
+# 10 by 10.88 um round each cell, the new gates then stood at a mean cell
+# density of 0.755 to 0.790 with 43 to 45 signal pins, against 0.631 to
+# 0.682 and 33.5 to 37.6 pins round the gates they replace in the frozen
+# engine, and the first route of runs 28 and 31 left 12 violations between
+# pins of neighbouring new gates in lane 0 after 30 iterations. At a target
+# density of 0.70, below the engine's own 0.75, the new gates stood at 0.609
+# to 0.625 with 29.8 to 33.2 pins, and the estimated setup slack after the
+# global route stayed at +0.38 ns (0.60 spread them further for no gain in
+# pins; padding each new gate by one site in the detailed placer alone moved
+# gates up to 32.1 um and the slack fell to -1.43 ns).
 for { set pass 0 } { $pass < 4 } { incr pass } {
   foreach cell $new_cells {
     if { [[$cell getMaster] isSequential] } {
@@ -424,15 +439,26 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
     }
   }
 }
-set new_names [dict create]
+set new_gates [dict create]
 foreach cell $new_cells {
-  dict set new_names [$cell getName] 1
+  if { ![[$cell getMaster] isSequential] } {
+    dict set new_gates [$cell getName] 1
+  }
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_gates [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -density 0.70 -pad_left 1 -pad_right 1
+# The new registers take the places of removed ones. In the trial some of
+# them overlapped their neighbours there until the detailed placer moved
+# them, so they are free again for it.
+foreach cell $new_cells {
+  if { [[$cell getMaster] isSequential] } {
+    $cell setPlacementStatus PLACED
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -62,12 +62,14 @@ proc route_markers { report } {
 # shares the violation, since the tree's trunks are routed with their own
 # rules.
 #
-# This does not yet converge. The placer leaves a legal cell where it
-# stands under new padding, so in run 31 none of the 13 cells moved and the
-# first round came to 23 violations after six iterations. A trial that
-# first pushed each cell half its width onto its neighbour moved 5 of them
-# and then held at 207 violations; that step is not kept. The stage fails
-# when violations remain.
+# In run 31 none of the 13 cells moved and the first round came to 23
+# violations after six iterations, but the padding had never reached the
+# placer: get_cells, given the list of escaped names, found none of them
+# (13 STA-0349 warnings). A trial that first pushed each cell half its width
+# onto its neighbour moved 5 of them and then held at 207 violations; that
+# step is not kept. Since then eco_blend.tcl spreads the new gates by a
+# global placement before the first route. The stage fails when violations
+# remain.
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
@@ -106,7 +108,13 @@ for { set round 1 } { $round <= $rounds && [llength $markers] > 0 } { incr round
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   if { [dict size $spread] > 0 } {
-    set_placement_padding -instances [get_cells [dict keys $spread]] -left 1 -right 1
+    # get_cells takes the escaped names one at a time: given the list, it
+    # found none of them (run 31).
+    set cells {}
+    foreach name [dict keys $spread] {
+      lappend cells [get_cells $name]
+    }
+    set_placement_padding -instances $cells -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
