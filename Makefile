@@ -215,10 +215,15 @@ $(BUILD_DIR)/%/6_eco.odb: $(BUILD_DIR)/%/eco.key
 
 $(BUILD_DIR)/%/final.key: $(BUILD_DIR)/%/6_eco.odb FORCE
 	$(call content_key,$@,$(BUILD_DIR)/$*/6_eco.odb $(call level_views,$*) $(LOAD) $(SCRIPTS)/final.tcl $(call level_sdc,$*))
-$(BUILD_DIR)/%/6_final.odb $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.sdc \
-  $(BUILD_DIR)/%/6_final_slow.spef $(BUILD_DIR)/%/6_final_typical.spef $(BUILD_DIR)/%/6_final_fast.spef &: \
-  $(BUILD_DIR)/%/final.key
-	$(call run_openroad,$(BUILD_DIR)/$*,final.tcl,6_final,$(call level_sdc,$*))
+
+# Each level's final files form an explicit group. As a grouped pattern
+# rule, GNU make 4.4 ran final.tcl again for the second file of the group
+# that a target asked for, once final.key had been checked in the same call.
+FINAL_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_slow.spef 6_final_typical.spef 6_final_fast.spef
+$(addprefix $(ENGINE)/,$(FINAL_FILES)) &: $(ENGINE)/final.key
+	$(call run_openroad,$(ENGINE),final.tcl,6_final,$(ENGINE_SDC))
+$(addprefix $(TOP)/,$(FINAL_FILES)) &: $(TOP)/final.key
+	$(call run_openroad,$(TOP),final.tcl,6_final,$(TOP_SDC))
 
 # GDS
 # KLayout reads the LEF paths in its technology file relative to the DEF's
@@ -416,8 +421,7 @@ eco-bench: eco-sources
 # holds.
 ECO_ENGINE := $(ECO_DIR)/mvc_engine
 ECO_START ?= $(ENGINE)/6_final.odb
-ECO_FINAL := $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc \
-  6_final_slow.spef 6_final_typical.spef 6_final_fast.spef,$(ECO_ENGINE)/$(file))
+ECO_FINAL := $(addprefix $(ECO_ENGINE)/,$(FINAL_FILES))
 ECO_VIEWS := $(ECO_ENGINE)/views/mvc_engine.lef $(ECO_ENGINE)/views/mvc_engine_slow.lib \
   $(ECO_ENGINE)/views/mvc_engine_typical.lib $(ECO_ENGINE)/views/mvc_engine_fast.lib
 
