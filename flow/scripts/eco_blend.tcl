@@ -470,24 +470,77 @@ check_placement -verbose
 write_db $level_dir/5_patch.odb
 
 # CHANGED NETS
-# Every net with a new, removed or moved pin loses its wire, and the
-# incremental global route gives it a new guide.
+# Every net with a new, removed, moved or resized pin loses its wire, and
+# the incremental global route gives it a new guide.
+proc changed_nets { before after } {
+  set changed [dict create]
+  dict for {name record} $after {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $record } {
+      foreach net [lindex $record 3] {
+        dict set changed $net 1
+      }
+    }
+  }
+  dict for {name record} $before {
+    if { ![dict exists $after $name] || [dict get $after $name] ne $record } {
+      foreach net [lindex $record 3] {
+        dict set changed $net 1
+      }
+    }
+  }
+  return $changed
+}
+
+# The incremental route gives no guide to a new net whose pins lie in one
+# routing tile, and the detailed router then leaves it open (five nets on
+# the first run). Each such net gets the guides that a full global route
+# gives a local net: its tiles on li1 and met1.
+proc tile_span { edges low high } {
+  set first [lindex $edges 0]
+  set last [lindex $edges end]
+  foreach edge $edges {
+    if { $edge <= $low } {
+      set first $edge
+    }
+    if { $edge >= $high } {
+      set last $edge
+      break
+    }
+  }
+  return [list $first $last]
+}
+
+proc guide_local_nets {} {
+  set block [ord::get_db_block]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set guided 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0
+         || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    set x_low [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set y_low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set x_high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y_high [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    lassign [tile_span $grid_x $x_low $x_high] x_low x_high
+    lassign [tile_span $grid_y $y_low $y_high] y_low y_high
+    foreach layer {li1 met1} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+    }
+    incr guided
+  }
+  return $guided
+}
+
 set after [instance_records]
-set changed_nets [dict create]
-dict for {name record} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $record } {
-    foreach net [lindex $record 3] {
-      dict set changed_nets $net 1
-    }
-  }
-}
-dict for {name record} $before {
-  if { ![dict exists $after $name] || [dict get $after $name] ne [dict get $before $name] } {
-    foreach net [lindex $record 3] {
-      dict set changed_nets $net 1
-    }
-  }
-}
+set changed_nets [changed_nets $before $after]
 set unwired 0
 set gone 0
 set unrouted 0
@@ -516,51 +569,7 @@ foreach net [$block getNets] {
     incr lost
   }
 }
-
-# LOCAL NETS
-# The incremental route gives no guide to a new net whose pins lie in one
-# routing tile, and the detailed router then leaves it open (five nets on
-# the first run). Each such net gets the guides that a full global route
-# gives a local net: its tiles on li1 and met1.
-set grid_x [[$block getGCellGrid] getGridX]
-set grid_y [[$block getGCellGrid] getGridY]
-proc tile_span { edges low high } {
-  set first [lindex $edges 0]
-  set last [lindex $edges end]
-  foreach edge $edges {
-    if { $edge <= $low } {
-      set first $edge
-    }
-    if { $edge >= $high } {
-      set last $edge
-      break
-    }
-  }
-  return [list $first $last]
-}
-set guided 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0
-       || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
-    continue
-  }
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
-  }
-  set x_low [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-  set y_low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-  set x_high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-  set y_high [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
-  lassign [tile_span $grid_x $x_low $x_high] x_low x_high
-  lassign [tile_span $grid_y $y_low $y_high] y_low y_high
-  foreach layer {li1 met1} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
-  }
-  incr guided
-}
-puts "ECO $guided local nets given guides"
+puts "ECO [guide_local_nets] local nets given guides"
 
 set moved 0
 dict for {name record} $before {
@@ -575,7 +584,62 @@ puts [format "ECO %d nets changed: %d went with their cells, %d are new, %d lost
   [dict size $changed_nets] $gone $unrouted $unwired]
 puts "ECO $lost unchanged nets without a wire after the global route"
 
+# SIZING
+# The new gates come from synthesis at their smallest sizes, and some drive
+# long wires to the sum registers that stay. In run 32 eco.tcl's repair on
+# the routed parasitics took eco_2933_ only from xnor2_1 to xnor2_2, which
+# then drove 0.081 pF over 140 um (1.567 ns at ss against its limit of
+# 1.493). The global route reads 0.072 pF on that net, so the new gates are
+# repaired here on its parasitics, with a margin of 20%. Every other net is
+# held, so that only the new gates and their output nets can change. The
+# cells that change are placed and routed again.
 estimate_parasitics -global_routing
+puts [format "ECO before sizing: %d pins over the slew limit, %d over the capacitance limit" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set before_sizing [instance_records]
+global_route -start_incremental
+set_dont_touch [get_nets *]
+foreach cell $new_cells {
+  if { [[$cell getMaster] isSequential] } {
+    continue
+  }
+  foreach iterm [$cell getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      unset_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+unset_dont_touch [get_nets *]
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_sizing $name]
+       && [lindex [dict get $before_sizing $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set sized_nets [changed_nets $before_sizing [instance_records]]
+foreach name [dict keys $sized_nets] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_sizing.rpt
+puts "ECO sizing: [dict size $sized_nets] nets changed, [guide_local_nets] local nets given guides"
+
+estimate_parasitics -global_routing
+puts [format "ECO after sizing: %d pins over the slew limit, %d over the capacitance limit" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_worst_slack -max
 report_worst_slack -min
 write_db $level_dir/5_grt.odb
