@@ -70,6 +70,22 @@ proc route_markers { report } {
 # step is not kept. Since then eco_blend.tcl spreads the new gates by a
 # global placement before the first route. The stage fails when violations
 # remain.
+# The detailed placer moves only the named cells, every other cell locked.
+proc legalize_only { cells } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
@@ -99,13 +115,6 @@ for { set round 1 } { $round <= $rounds && [llength $markers] > 0 } { incr round
   dict for {name inst} $spread {
     dict set places $name [$inst getLocation]
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $spread [$inst getName]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   if { [dict size $spread] > 0 } {
     # get_cells takes the escaped names one at a time: given the list, it
@@ -116,11 +125,7 @@ for { set round 1 } { $round <= $rounds && [llength $markers] > 0 } { incr round
     }
     set_placement_padding -instances $cells -left 1 -right 1
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_only $spread
 
   # Nets to route again
   set unwire [dict create]
@@ -171,18 +176,78 @@ for { set round 1 } { $round <= $rounds && [llength $markers] > 0 } { incr round
 }
 
 # ANTENNAS
-# The rounds' global route allows congestion as the incremental route above
-# does: in run 30 the top's first round left its guides congested, and the
-# detailed router then stopped (DRT-0352).
-for { set round 0 } { $round < $antenna_rounds && [check_antennas] } { incr round } {
-  repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
+# In run 32 repair_antennas stopped with signal 11 on this stage's database
+# (a null instance in setDiodeLoc, with or without a global route in the
+# session). The stage therefore puts in its own diodes: one at each gate
+# pin that check_antennas reports, legalized with every other cell locked,
+# and the pin's net routed again. The global route allows congestion as
+# above: in run 30 the top's first antenna round left its guides congested,
+# and the detailed router then stopped (DRT-0352).
+proc antenna_pins { report } {
+  set file [open $report]
+  set pins [dict create]
+  set net ""
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if { [regexp {^Net: (\S+)$} $line -> net] } {
+      set pin ""
+    } elseif { [regexp {^\s+Pin:\s+(\S+) \(\S+\)$} $line -> pin] } {
+    } elseif { [regexp {^\s+Required ratio:\s+[\d.]+ \([^)]+\)\s*\(VIOLATED\)$} $line] } {
+      if { $net eq "" || $pin eq "" } {
+        close $file
+        error "a violation in $report has no net or pin"
+      }
+      dict set pins $pin $net
+    } elseif { ![regexp {^\s*$|^\s+Layer: \S+$|^\s+(Partial|Cumulative) (side )?area ratio:\s+[\d.]+$|^\s+Required ratio:\s+[\d.]+ \([^)]+\)\s*$} $line] } {
+      close $file
+      error "unread line of $report: $line"
+    }
+  }
+  close $file
+  return $pins
+}
+
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+for { set round 0 } { $round < $antenna_rounds } { incr round } {
+  check_antennas -report_file $reports/eco_route_antennas_$round.rpt
+  set pins [antenna_pins $reports/eco_route_antennas_$round.rpt]
+  if { [dict size $pins] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  set added [dict create]
+  set nets [dict create]
+  dict for {pin_name net_name} $pins {
+    set gate [$block findInst [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]]
+    set net [$block findNet $net_name]
+    if { $gate eq "NULL" || $net eq "NULL" } {
+      error "the antenna report names $pin_name on $net_name, which the database does not hold"
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+    incr diodes
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[$gate getLocation]
+    $diode setPlacementStatus PLACED
+    dict set added [$diode getName] $diode
+    dict set nets $net_name $net
+  }
+  legalize_only $added
+  dict for {name net} $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_antennas_$round.rpt
+  puts "ECO antenna round [expr { $round + 1 }]: [dict size $pins] pins, [dict size $added] diodes on [dict size $nets] nets"
   detailed_route {*}$route_args -droute_end_iter 16
 }
 check_antennas -report_file $reports/route_antennas.rpt
+set antennas [dict size [antenna_pins $reports/route_antennas.rpt]]
 set markers [route_markers $reports/route_drc.rpt]
-puts "ECO route: [llength $markers] violations left"
-if { [llength $markers] > 0 } {
-  error "[llength $markers] route violations remain"
+puts "ECO route: [llength $markers] violations and $antennas antenna pins left"
+if { [llength $markers] > 0 || $antennas > 0 } {
+  error "[llength $markers] route violations and $antennas antenna pins remain"
 }
 if { ![design_is_routed] } {
   error "unrouted nets remain"
