@@ -413,12 +413,14 @@ eco-bench: eco-sources
 # ECO BUILD
 # The patched copy is synthesised as the flow synthesises the engine, and
 # flow/scripts/eco_lane.py takes from it each lane's sum and normalize gates.
-# eco_blend.tcl copies them into the frozen routed database, places them and
-# routes the changed nets for 30 iterations, and eco_route.tcl mends what
-# that route leaves and repairs antennas. From there the ECO build runs the
-# level's own post-route repair, fill, GDS and view stages in its own
-# folder. ECO_START may name a frozen database that another build folder
-# holds.
+# eco_blend.tcl copies them into the frozen routed database, places them,
+# repairs their slew and capacitance on the global route and routes the
+# changed nets for 30 iterations, and eco_route.tcl mends what that route
+# leaves, puts in diodes and checks slew and capacitance on the extracted
+# parasitics. It writes 6_eco.odb in place of the level's own post-route
+# repair, which would change frozen cells. From there the ECO build runs the
+# level's fill, GDS and view stages in its own folder. ECO_START may name a
+# frozen database that another build folder holds.
 ECO_ENGINE := $(ECO_DIR)/mvc_engine
 ECO_START ?= $(ENGINE)/6_final.odb
 ECO_FINAL := $(addprefix $(ECO_ENGINE)/,$(FINAL_FILES))
@@ -443,20 +445,15 @@ $(ECO_ENGINE)/lane_patch.tcl: $(ECO_ENGINE)/1_synth.v $(SCRIPTS)/eco_lane.py $(P
 	python3 $(SCRIPTS)/eco_lane.py $< $@
 
 $(ECO_ENGINE)/patch.key: $(ECO_START) $(ECO_ENGINE)/lane_patch.tcl FORCE
-	$(call content_key,$@,$(ECO_START) $(ECO_ENGINE)/lane_patch.tcl $(LOAD) $(SCRIPTS)/eco_blend.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
+	$(call content_key,$@,$(ECO_START) $(ECO_ENGINE)/lane_patch.tcl $(LOAD) $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/eco_blend.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
 $(ECO_ENGINE)/5_patch.odb $(ECO_ENGINE)/5_grt.odb $(ECO_ENGINE)/6_route_first.odb $(ECO_ENGINE)/6_route_first.drc &: $(ECO_ENGINE)/patch.key
 	$(call run_openroad,$(ECO_ENGINE),eco_blend.tcl,6_route_first,$(ENGINE_SDC),ECO_START=$(ECO_START) ECO_PATCH=$(ECO_ENGINE)/lane_patch.tcl)
 
 # The first route's leftover violations are mended in a stage of their own.
 $(ECO_ENGINE)/route.key: $(ECO_ENGINE)/6_route_first.odb FORCE
-	$(call content_key,$@,$(ECO_ENGINE)/6_route_first.odb $(ECO_ENGINE)/6_route_first.drc $(LOAD) $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
-$(ECO_ENGINE)/6_route.odb: $(ECO_ENGINE)/route.key
-	$(call run_openroad,$(ECO_ENGINE),eco_route.tcl,6_route,$(ENGINE_SDC))
-
-$(ECO_ENGINE)/eco.key: $(ECO_ENGINE)/6_route.odb FORCE
-	$(call content_key,$@,$(ECO_ENGINE)/6_route.odb $(LOAD) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
-$(ECO_ENGINE)/6_eco.odb: $(ECO_ENGINE)/eco.key
-	$(call run_openroad,$(ECO_ENGINE),eco.tcl,6_eco,$(ENGINE_SDC))
+	$(call content_key,$@,$(ECO_ENGINE)/6_route_first.odb $(ECO_ENGINE)/6_route_first.drc $(LOAD) $(SCRIPTS)/eco_common.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/grt_mvc_engine.tcl $(ENGINE_SDC))
+$(ECO_ENGINE)/6_eco.odb: $(ECO_ENGINE)/route.key
+	$(call run_openroad,$(ECO_ENGINE),eco_route.tcl,6_eco,$(ENGINE_SDC))
 
 $(ECO_ENGINE)/final.key: $(ECO_ENGINE)/6_eco.odb FORCE
 	$(call content_key,$@,$(ECO_ENGINE)/6_eco.odb $(LOAD) $(SCRIPTS)/final.tcl $(ENGINE_SDC))

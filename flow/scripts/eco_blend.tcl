@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 set ::clock_tree_built 1
 load_design $::env(ECO_START)
 set db [ord::get_db]
@@ -585,14 +586,15 @@ puts [format "ECO %d nets changed: %d went with their cells, %d are new, %d lost
 puts "ECO $lost unchanged nets without a wire after the global route"
 
 # SIZING
-# The new gates come from synthesis at their smallest sizes, and some drive
-# long wires to the sum registers that stay. In run 32 eco.tcl's repair on
-# the routed parasitics took eco_2933_ only from xnor2_1 to xnor2_2, which
-# then drove 0.081 pF over 140 um (1.567 ns at ss against its limit of
-# 1.493). The global route reads 0.072 pF on that net, so the new gates are
-# repaired here on its parasitics, with a margin of 20%. Every other net is
-# held, so that only the new gates and their output nets can change. The
-# cells that change are placed and routed again.
+# The new cells come from synthesis at their smallest sizes, and some drive
+# long wires: gates to the sum registers that stay, and new registers, in
+# the chain slots of removed ones, back to the new gates. In run 32
+# eco.tcl's repair on the routed parasitics took eco_2933_ only from xnor2_1
+# to xnor2_2, which then drove 0.081 pF over 140 um (1.567 ns at ss against
+# its limit of 1.493). The global route reads 0.072 pF on that net, so the
+# new cells are repaired here on its parasitics, with a margin of 20%.
+# Every other net is held, so that only the new cells and their output nets
+# can change. The cells that change are placed and routed again.
 estimate_parasitics -global_routing
 puts [format "ECO before sizing: %d pins over the slew limit, %d over the capacitance limit" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -600,9 +602,6 @@ set before_sizing [instance_records]
 global_route -start_incremental
 set_dont_touch [get_nets *]
 foreach cell $new_cells {
-  if { [[$cell getMaster] isSequential] } {
-    continue
-  }
   foreach iterm [$cell getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
       unset_dont_touch [get_nets [[$iterm getNet] getName]]
@@ -612,20 +611,14 @@ foreach cell $new_cells {
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_touch [get_nets *]
 
-set locked {}
+set sized [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_sizing $name]
-       && [lindex [dict get $before_sizing $name] 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if { ![dict exists $before_sizing $name] || [lindex [dict get $before_sizing $name] 0] ne [[$inst getMaster] getName] } {
+    dict set sized $name $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $sized
 
 set sized_nets [changed_nets $before_sizing [instance_records]]
 foreach name [dict keys $sized_nets] {

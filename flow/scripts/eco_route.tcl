@@ -1,9 +1,5 @@
-# ECO route repair: the engine's ECO build after its first detailed route.
-# eco_blend.tcl stops that route after iteration 30 and leaves its database
-# and its last violation report. Here the violations that are left are
-# mended in rounds, the antennas repaired, and the stage fails on any
-# violation that remains.
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 set ::clock_tree_built 1
 load_design $level_dir/6_route_first.odb
 set block [ord::get_db_block]
@@ -70,22 +66,6 @@ proc route_markers { report } {
 # step is not kept. Since then eco_blend.tcl spreads the new gates by a
 # global placement before the first route. The stage fails when violations
 # remain.
-# The detailed placer moves only the named cells, every other cell locked.
-proc legalize_only { cells } {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells [$inst getName]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(PROJECT_DIR)/flow/scripts/grt_$design.tcl
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1]
@@ -252,4 +232,29 @@ if { [llength $markers] > 0 || $antennas > 0 } {
 if { ![design_is_routed] } {
   error "unrouted nets remain"
 }
-write_db $level_dir/6_route.odb
+write_db $level_dir/6_eco.odb
+
+# ELECTRICAL
+# The ECO build runs no post-route repair of the level. eco.tcl repairs the
+# whole engine: on this stage's database in run 32 it put hold buffers on
+# frozen registers (u_pixel_in's spare bits, at -0.002 ns on its own
+# extraction), which the frozen layout does not allow, and its incremental
+# route, which does not allow congestion, took up the wires of hundreds of
+# nets round lane 0 and still left 376 violations after nine iterations.
+# The new cells are repaired on the global route's parasitics in
+# eco_blend.tcl, and the routed result is checked here.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $reports/eco_route_$corner.spef
+  read_spef -corner $corner $reports/eco_route_$corner.spef
+}
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+puts [format "ECO routed: %d pins over the slew limit, %d over the capacitance limit, setup WNS %.3f ns, hold WNS %.3f ns" \
+  $slew_pins $cap_pins [sta::worst_slack -max] [sta::worst_slack -min]]
+if { $slew_pins > 0 || $cap_pins > 0 } {
+  file delete $level_dir/6_eco.odb
+  error "$slew_pins pins over the slew limit and $cap_pins over the capacitance limit"
+}
