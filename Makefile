@@ -480,16 +480,23 @@ $(ECO_VIEWS) &: $(ECO_ENGINE)/abstract.key
 	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_fast,$(ENGINE_SDC),CORNERS=fast ABSTRACT_STAGE=6_final)
 
 # ECO TOP
-# The top's database stays as it is. Its GDS is streamed again from its own
-# DEF with the ECO engine's GDS and abstract, with the LEF paths counted from
-# the DEF's folder as above.
+# The top's layout stays as it is. Its database is read again from its own
+# DEF with the ECO engine's abstract, so that the variant's frozen check
+# compares it with the frozen top, and its GDS is streamed again with the
+# ECO engine's GDS and abstract, with the LEF paths counted from the DEF's
+# folder as above.
 ECO_TOP := $(ECO_DIR)/mvc_top
 ECO_TOP_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(SRAM_LEFS) $(ECO_ENGINE)/views/mvc_engine.lef
 ECO_TOP_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(ECO_ENGINE)/6_final.gds
 
 .PHONY: eco-top-gds
-eco-top-gds: $(ECO_TOP)/6_final.gds
+eco-top-gds: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.odb
+
+$(ECO_TOP)/6_final.odb: $(TOP)/6_final.def $(ECO_VIEWS) $(SRAM_LEFS) $(SCRIPTS)/eco_top_db.tcl
+	@mkdir -p $(ECO_TOP)/logs
+	LEVEL_DIR=$(ECO_TOP) ECO_TOP_LEFS="$(ECO_TOP_LEFS)" TOP_DEF=$(TOP)/6_final.def \
+	  $(OPENROAD) -exit -no_init $(SCRIPTS)/eco_top_db.tcl 2>&1 | tee $(ECO_TOP)/logs/6_final_db.log
 
 $(ECO_TOP)/6_final.gds: $(TOP)/6_final.def $(ECO_ENGINE)/6_final.gds $(ECO_VIEWS) $(SRAM_LEFS) $(FLOW_HOME)/util/def2stream.py
 	@mkdir -p $(ECO_TOP)/logs

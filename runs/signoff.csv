@@ -14,19 +14,19 @@ mvc_engine,synth_cells,14903
 mvc_engine,timed_endpoints,12844
 mvc_engine,wire_length_um,662531
 mvc_engine-eco,bench_tile_cycles,128.64
-mvc_engine-eco,bench_tile_cycles_spread,128.8
-mvc_engine-eco,cell_area_um2,164112
+mvc_engine-eco,bench_tile_cycles_spread,128.62
+mvc_engine-eco,cell_area_um2,162626
 mvc_engine-eco,core_area_um2,230121
 mvc_engine-eco,die_area_um2,242783
 mvc_engine-eco,excepted_endpoints,0
 mvc_engine-eco,exceptions,2
-mvc_engine-eco,hold_slack_ns,0.060109
+mvc_engine-eco,hold_slack_ns,0.013802
 mvc_engine-eco,period_ns,12.5
-mvc_engine-eco,power_mw,21.8453
-mvc_engine-eco,setup_slack_ns,0.166344
+mvc_engine-eco,power_mw,21.6883
+mvc_engine-eco,setup_slack_ns,0.076668
 mvc_engine-eco,synth_cells,15113
 mvc_engine-eco,timed_endpoints,12844
-mvc_engine-eco,wire_length_um,648146
+mvc_engine-eco,wire_length_um,673015
 mvc_top,bench_tile_cycles,128.64
 mvc_top,bench_tile_cycles_spread,128.62
 mvc_top,cell_area_um2,607416

@@ -12,7 +12,6 @@ build = "build"
 
 [files]
 synth = "$build/mvc_top/1_synth.v"
-odb = "$build/mvc_top/6_final.odb"
 
 # MODES
 [[mode]]

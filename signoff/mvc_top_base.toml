@@ -1,4 +1,5 @@
 [files]
+odb = "$build/mvc_top/6_final.odb"
 gds = "$build/mvc_top/6_final.gds"
 
 [[macro]]
