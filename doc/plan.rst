@@ -766,16 +766,28 @@ in these steps:
    registers are scan flip-flops (``sdfxtp``) that take the place, clock leaf
    and chain slot of the removed registers, so every chain keeps its length.
    Gates left without loads are swept. The new gates start at the centre of
-   the cells that they connect to, and the detailed placer legalizes them with
-   every other cell locked. The nets whose pins changed lose their wires, and
-   the incremental global route and the detailed route with its antenna
-   rounds route them again.
-4. The level's post-route repair (``eco.tcl``) and final stage
-   (``final.tcl``) run on the result as they do on the frozen engine,
-   followed by the GDS and the three timing views, one corner a session.
+   the cells that they connect to. A global placement of the new gates alone,
+   at a target density of 0.70 with every other cell locked, spreads them
+   into the room that the old gates left, and the detailed placer legalizes
+   them. The nets whose pins changed lose their wires and the incremental
+   global route routes them, with congestion allowed, so that it reroutes
+   only those nets.
+4. On the global route's parasitics, ``repair_design`` with a 20% margin
+   sizes the new cells and buffers their output nets, with every other net
+   held. The cells that change are legalized and their nets routed again.
+   The detailed route then runs for up to 30 iterations.
+5. ``flow/scripts/eco_route.tcl`` mends any violations left in rounds,
+   puts a diode at each pin that ``check_antennas`` reports, and checks slew
+   and capacitance on the extracted parasitics. It fails on a route
+   violation, an antenna pin or a pin over a limit. The level's own
+   post-route repair (``eco.tcl``) is not run, because it repairs the whole
+   engine and would change frozen cells.
+6. The final stage (``final.tcl``) runs on the result as it does on the
+   frozen engine, followed by the GDS and the three timing views, one corner
+   a session.
 
 A database is written after each stage: ``5_patch.odb`` (edited and placed),
-``5_grt.odb``, ``6_route.odb``, ``6_eco.odb`` and ``6_final.odb``.
+``5_grt.odb``, ``6_route_first.odb``, ``6_eco.odb`` and ``6_final.odb``.
 ``ECO_START`` can name a frozen database held in another build folder.
 
 The ECO build is signed off as the variant ``eco`` of the engine's
@@ -786,8 +798,8 @@ of the patched model, and runs the lock check from the project's root,
 since the copy has no lock to compare with. Its ``[frozen]`` table holds the
 ports, pins, pin order and outline to the frozen database exactly. It also
 holds placement, the clock tree and the logic, except for the lane cells, the
-write data register that takes the lanes' results, and the two registers that
-follow removed ones in the scan chains. The copy takes ``runs/`` as well, so
+write data register that takes the lanes' results, and the four registers
+that follow removed ones in the scan chains. The copy takes ``runs/`` as well, so
 that the record check compares with the variant's row in
 ``runs/signoff.csv``. The equivalence check compares the ECO layout with the
 synthesised patched RTL. ``make check-eco_scan_shift`` flushes the four chains

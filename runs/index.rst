@@ -387,3 +387,14 @@ figure, are estimates.
      - 12 at iteration 30; rounds stopped at 15 (a second at 32), 23 and 207
      - not reported
      - rip-up and padding rounds do not converge in lane 0's cluster; no sign-off
+   * - `32 <32_engine_eco_signoff.rst>`_
+     - f843126, 1e09b56, b112feb, 921aa4d
+     - engine ECO, top ECO variant
+     - five ECO builds by ``make eco-layout``; whole sign-off runs of both ECO variants
+     - +0.077 at ss (sign-off)
+     - 0.00 (flow's final report)
+     - +0.014 (sign-off)
+     - not read (congestion allowed, as in run 28)
+     - 0 after the first route's 13th iteration, 4 diodes; clean at sign-off
+     - 72.4% routed (sign-off's count)
+     - new gates spread by global placement and repaired on the global route; own diodes; no level repair after the route; mvc_engine-eco SIGNOFF PASS (27 passed, record written); mvc_top-eco SIGNOFF OPEN (29 passed; open: goals, the rate goal only; record written)

@@ -43,3 +43,19 @@ mvc_top,setup_slack_ns,0
 mvc_top,synth_cells,32093
 mvc_top,timed_endpoints,43390
 mvc_top,wire_length_um,3.88951e+06
+mvc_top-eco,bench_tile_cycles,128.64
+mvc_top-eco,bench_tile_cycles_spread,128.62
+mvc_top-eco,cell_area_um2,607416
+mvc_top-eco,core_area_um2,5.62578e+06
+mvc_top-eco,die_area_um2,5.73827e+06
+mvc_top-eco,excepted_endpoints,12
+mvc_top-eco,exceptions,6
+mvc_top-eco,hold_slack_ns,0.005681
+mvc_top-eco,max_delays_ns,5
+mvc_top-eco,multicycles,5
+mvc_top-eco,period_ns,12.5
+mvc_top-eco,power_mw,229.999
+mvc_top-eco,setup_slack_ns,0
+mvc_top-eco,synth_cells,32093
+mvc_top-eco,timed_endpoints,43390
+mvc_top-eco,wire_length_um,3.88951e+06

@@ -35,9 +35,10 @@ stage and the GDS, each run outside `make` with the stage keys that `make`
 computes. Its sign-off is SIGNOFF OPEN, 30 passed: every check passes, the
 slew limit at ss now too (16 pins over in run 29, none in run 30), and the
 only open item is the rate goal, which stands in `signoff/pending`. Its
-figures are recorded in `runs/signoff.csv`. The ECO build's route still
-does not finish (runs 28 and 31), so the ECO engine's sign-off of run 23
-and the top's ECO variant are open.
+figures are recorded in `runs/signoff.csv`. The ECO engine, built by `make
+eco-layout` on the frozen engine, gives SIGNOFF PASS (run 32 at 921aa4d),
+and the top's ECO variant, the same top with the ECO engine, gives SIGNOFF
+OPEN with only the rate goal open.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -61,7 +62,7 @@ and the top's ECO variant are open.
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
 | Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 26 |
 | DRC and LVS | clean | clean at both levels | 26, 30e162b; 30, 1b10e59 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF OPEN, 30 passed, open: goals (the rate goal, pending); ECO engine: run 23's pass was on the previous frozen engine, its route on the new one unfinished (runs 28 and 31); top's ECO variant not run | 26, 30e162b; 30, 1b10e59; 23, 28, 31 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF OPEN, 30 passed, open: goals (the rate goal, pending); ECO engine: SIGNOFF PASS, 27 passed, its figures written to `runs/signoff.csv`; top's ECO variant: SIGNOFF OPEN, 29 passed, open: goals (the rate goal), record written | 26, 30e162b; 30, 1b10e59; 32, 921aa4d and 4f9b99b |
 
 ## What is closed and what is open
 
@@ -81,8 +82,9 @@ clock-tree balance to the engines (run 27), its setup and port skew
 stage, GDS, LVS, equivalence, antenna and hold, its sign-off figures in
 `runs/signoff.csv` (run 30), the project's own checks
 (floorplan, scan shift, four-state, pin order, bus latency, flat timing and
-clock tree), `make checks`, `make signoff`, `make handoff`, and CI with
-coverage. The RTL is frozen at 8c349d2, and the top's die area of
+clock tree), the ECO engine's layout and sign-off with its scan shift
+check (run 32), the targets `make checks`, `make signoff` and `make
+handoff`, and CI with coverage. The RTL is frozen at 8c349d2, and the top's die area of
 5,738,274.6 um2 (3,787.64 x 1,515.00 um, derived in `doc/plan.rst`, "RTL
 freeze and die area") is a goal of the top's sign-off.
 
@@ -103,21 +105,15 @@ Open, each listed in `signoff/pending` where a check sees it:
   (5.123 against 5.0).
 - The top's hold at ff is met by 0.006 ns only, on the source parser's input
   registers (`src_tdata[20]` to `beat_data[20]`).
-- The ECO build's route on the new frozen engine does not finish. Its
-  first route now stops after iteration 30 with 12 violations, all in lane
-  0's cluster of new gates, and a stage of its own (`eco_route.tcl`) works
-  on them in rounds; neither ripping up the named nets nor padding the
-  cells beside them has converged (run 31: 15, 23 and 207 violations when
-  stopped), and the stage fails when violations remain. The ECO engine's
-  sign-off (run 23, on the previous frozen engine) and the top's ECO
-  variant are therefore open. `make signoff` has not been run since.
-- `make` runs the engine's final stage again when the top's final stage or
-  GDS is built in the same call. The database comes out the same, but the
-  GDS carries a new hash, and the top's LVS and levels checks then refuse
-  the engine's GDS until the engine's sign-off has judged it. In runs 26
-  and 27 the engine was signed off again after the top's build, and runs 27
-  and 29 ran the top's later stages outside `make` for this reason, as run 30
-  did its ECO and final stages.
+- `make signoff` has not been run as a whole. The top's stages after its
+  placement were run outside `make` with the keys that `make` computes
+  (runs 27, 29 and 30), and the sign-offs of run 32 ran the command
+  directly.
+- `make` ran a level's final stage again when another target asked for a
+  second of its files in the same call. The final files are now an
+  explicit group (f80a33b). This was shown with stub tools on a stand-in
+  build tree; `make eco-top-gds` in run 32 then ran no stage of either
+  level, but no full build has run with it yet.
 - The units that the port budgets rely on are still not fenced (review row
   26); only the `out_` slices and the engines' reset registers are held
   beside their engines.
@@ -159,9 +155,9 @@ SIGNOFF PASS and every check passes.
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 | `python3 model/check_blend.py` | checks both blend formulas over every input, and with `--rtl` sweeps the lane's RTL against the model |
 | `make eco-bench` | the ECO patches applied to a copy in `build/eco/src`, then the blend check and the bench run there |
-| `make eco-layout` | the ECO engine from the frozen `6_final.odb` to GDS, SPEF and views in `build/eco/mvc_engine/`; its route stops after iteration 30 (`6_route_first.odb`) and `eco_route.tcl` mends the rest |
+| `make eco-layout` | the ECO engine from the frozen `6_final.odb` to GDS, SPEF and views in `build/eco/mvc_engine/`; its route stops after iteration 30 (`6_route_first.odb`), and `eco_route.tcl` mends the rest, puts in diodes and checks slew and capacitance (`6_eco.odb`) |
 | `make eco-signoff` | `signoff` on the engine's variant `eco`, run in the patched copy |
-| `make eco-top-gds` | the frozen top streamed again with the ECO engine's GDS, `build/eco/mvc_top/6_final.gds` |
+| `make eco-top-gds` | the frozen top read again with the ECO engine's abstract and streamed again with its GDS, `build/eco/mvc_top/6_final.odb` and `6_final.gds` |
 
 `build/` is a scratch folder and may be a link. Every result is rebuilt from
 the committed files.
