@@ -40,7 +40,7 @@ B      1e09b56      new gates repaired on the global route, first route clean;
 C      b112feb      own diodes (5); eco.tcl changed 12 cells and its route stood at
                     989 violations after 9 iterations, stopped
 D      (trial)      new registers repaired too; eco.tcl found no pin over but put 5
-                    hold buffers in, and its route stood at 376 after 8 iterations,
+                    hold buffers in, and its route stood at 376 after 9 iterations,
                     stopped
 E      921aa4d      as D, with eco_route.tcl writing ``6_eco.odb`` and eco.tcl not
                     run; clean, signed off

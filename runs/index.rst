@@ -309,7 +309,7 @@ figure, are estimates.
      - none at global route
      - top 2 after the route, 0 after the ECO stage's route; 1 antenna net
      - top 51.9% routed (flow's count)
-     - out_ slices held over their engines; clock feeds and split tree nets (clock-tree check passes); sign-off misses antenna, electrical, slack, clocks, LVS (estimate)
+     - ``out_`` slices held over their engines; clock feeds and split tree nets (clock-tree check passes); sign-off misses antenna, electrical, slack, clocks, LVS (estimate)
    * - `25 <25_parser_beat_path.rst>`_
      - 84eedc3, 8c349d2, 1b742f1, 8f999b8
      - top trials; engine trial
