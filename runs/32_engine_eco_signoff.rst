@@ -147,13 +147,17 @@ hold +0.0057 ns at ff (+0.0059 in run 30), port skew 0.469 ns and power
 230.00 mW, all estimates on the SRAMs' typical-only views. This run's
 record was written, not compared; the next whole run compares it.
 
+The top's own sign-off ran again whole at 6 threads after its database had
+moved from ``mvc_top.toml`` to ``mvc_top_base.toml``, on run 30's files::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN mvc_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
 Not run
 -------
 
 ``make signoff``. The first sign-off of each variant ran the command
-directly with ``--record``. The top's own sign-off was not run again after
-its database moved from ``mvc_top.toml`` to ``mvc_top_base.toml``; CI reads
-that configuration. Flat timing, the four-state check and the clock-tree
-check were not run on the ECO netlist. The hold of -0.002 ns that the
-flow's own extraction reads on ``u_pixel_in``'s spare bits at ff is met at
-sign-off (+0.014 ns with 5% OCV) and was left.
+directly with ``--record``. Flat timing, the four-state check and the
+clock-tree check were not run on the ECO netlist. The hold of -0.002 ns
+that the flow's own extraction reads on ``u_pixel_in``'s spare bits at ff
+is met at sign-off (+0.014 ns with 5% OCV) and was left.
