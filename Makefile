@@ -332,7 +332,8 @@ $(HANDOFF_FINAL_SDC): $(HANDOFF)/%_final.sdc: $(BUILD_DIR)/%/6_final.sdc
 # open item is still a miss at sign-off.
 CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 2h
-CHECKS := check_floorplan scan_shift four_state pin_order bus_latency flat_timing clock_tree eco_scan_shift
+CHECKS := check_floorplan scan_shift four_state pin_order bus_latency flat_timing clock_tree \
+  eco_scan_shift eco_four_state eco_bus_latency eco_flat_timing eco_clock_tree
 
 CHECK.check_floorplan = python3 scripts/check_floorplan.py --build $(BUILD_DIR) --engine-db $(ENGINE)/6_final.odb --top-db $(TOP)/6_final.odb mvc_engine mvc_top
 CHECK.scan_shift = python3 scripts/scan_shift.py --engine-netlist $(ENGINE)/6_final.v \
@@ -525,6 +526,15 @@ eco-signoff: eco-sources
 
 CHECK.eco_scan_shift = python3 scripts/scan_shift.py mvc_engine --engine-netlist $(ECO_ENGINE)/6_final.v \
   --out $(CHECK_DIR)/eco_scan_shift
+
+# The top stays frozen, so the ECO build's own checks read the frozen top
+# with the ECO engine, and the four-state run reads the patched RTL.
+CHECK.eco_four_state = python3 scripts/four_state.py --rtl $(ECO_SOURCES)/rtl --out $(CHECK_DIR)/eco_four_state
+CHECK.eco_bus_latency = python3 scripts/bus_latency.py --engine-netlist $(ECO_ENGINE)/6_final.v \
+  --top-netlist $(TOP)/6_final.v --out $(CHECK_DIR)/eco_bus_latency
+CHECK.eco_flat_timing = python3 scripts/flat_timing.py --engine-dir $(ECO_ENGINE) --out $(CHECK_DIR)/eco_flat_timing
+CHECK.eco_clock_tree = bash -c "status=0; for corner in slow fast; do \
+  ENGINE_DIR=$(ECO_ENGINE) CORNER=\$$corner SIGNOFF_MODE=func sta -no_splash -exit scripts/clock_tree.tcl || status=1; done; exit \$$status"
 
 # SIGNOFF
 # The builds, the command on each level and the own checks all run even after

@@ -802,8 +802,12 @@ write data register that takes the lanes' results, and the four registers
 that follow removed ones in the scan chains. The copy takes ``runs/`` as well, so
 that the record check compares with the variant's row in
 ``runs/signoff.csv``. The equivalence check compares the ECO layout with the
-synthesised patched RTL. ``make check-eco_scan_shift`` flushes the four chains
-of the ECO netlist.
+synthesised patched RTL. The own checks of the ECO build read the frozen
+top with the ECO engine. ``make check-eco_scan_shift`` flushes the four
+chains of the ECO netlist, ``check-eco_bus_latency``,
+``check-eco_flat_timing`` and ``check-eco_clock_tree`` read the top's final
+netlist with the ECO engine's netlist and SPEF, and ``check-eco_four_state``
+simulates the patched RTL.
 
 The top's ECO variant keeps the top's routed database and takes the engine's
 GDS and views from the ECO build. ``make eco-top-gds`` streams the top's GDS

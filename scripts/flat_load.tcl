@@ -13,6 +13,7 @@ proc setting { name variable default } {
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set build_dir [file normalize [setting build_dir BUILD_DIR $project_dir/build]]
+set engine_dir [file normalize [setting engine_dir ENGINE_DIR $build_dir/mvc_engine]]
 set top_sdc [file normalize [setting top_sdc TOP_SDC $project_dir/sdc/mvc_top.sdc]]
 set pdk_root [setting pdk_root PDK_ROOT /opt/pdk]
 
@@ -34,9 +35,9 @@ foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_
   lappend sram_libs $build_dir/mvc_top/views/${sram}_TT_1p8V_25C.lib
 }
 set top_netlist $build_dir/mvc_top/6_final.v
-set engine_netlist $build_dir/mvc_engine/6_final.v
+set engine_netlist $engine_dir/6_final.v
 set top_spef $build_dir/mvc_top/6_final_$corner.spef
-set engine_spef $build_dir/mvc_engine/6_final_$corner.spef
+set engine_spef $engine_dir/6_final_$corner.spef
 
 set missing {}
 foreach file [list $cell_lib {*}$sram_libs $top_netlist $engine_netlist $top_spef $engine_spef $top_sdc] {
@@ -48,7 +49,7 @@ if { [llength $missing] > 0 } {
   error "missing [join $missing {, }]"
 }
 
-puts "mode $mode, corner $corner ($cell_lib_name), build folder $build_dir"
+puts "mode $mode, corner $corner ($cell_lib_name), build folder $build_dir, engine folder $engine_dir"
 foreach file [list $top_netlist $engine_netlist $top_spef $engine_spef] {
   puts [format "  %s  %s" [clock format [file mtime $file] -format {%Y-%m-%d %H:%M}] $file]
 }

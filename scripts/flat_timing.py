@@ -19,8 +19,8 @@ COLUMNS = [("setup_wns_ns", "setup"), ("hold_wns_ns", "hold"), ("into_setup_ns",
            ("budget_margin_ns", "budget"), ("unannotated_nets", "unannotated")]
 
 
-def run_session(mode, corner, build, sdc, out):
-    environment = dict(os.environ, SIGNOFF_MODE=mode, CORNER=corner, BUILD_DIR=str(build))
+def run_session(mode, corner, build, engine, sdc, out):
+    environment = dict(os.environ, SIGNOFF_MODE=mode, CORNER=corner, BUILD_DIR=str(build), ENGINE_DIR=str(engine))
     if sdc:
         environment["TOP_SDC"] = str(sdc)
     log = out / f"{mode}_{corner}.log"
@@ -41,6 +41,8 @@ def main():
     parser = argparse.ArgumentParser(description="Flat timing of mvc_top with the four engines, one sta session "
                                                  "for each mode and corner.")
     parser.add_argument("--build", type=Path, default=ROOT / "build", help="folder with mvc_top/ and mvc_engine/")
+    parser.add_argument("--engine-dir", type=Path, help="folder with the engine's final netlist and SPEF, "
+                                                            "in place of mvc_engine/ in the build folder")
     parser.add_argument("--sdc", type=Path, help="top constraints in place of sdc/mvc_top.sdc")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "flat_timing")
     parser.add_argument("--jobs", type=int, default=4)
@@ -48,10 +50,11 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     build = args.build.resolve()
+    engine = (args.engine_dir or build / "mvc_engine").resolve()
     with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
-        runs = list(pool.map(lambda session: run_session(*session, build, args.sdc, args.out), SESSIONS))
+        runs = list(pool.map(lambda session: run_session(*session, build, engine, args.sdc, args.out), SESSIONS))
 
-    lines = [f"Flat timing of mvc_top with four mvc_engine instances, from {build}",
+    lines = [f"Flat timing of mvc_top with four mvc_engine instances, from {build} and {engine}",
              "SRAM paths rest on the typical SRAM view at every corner and are estimates.", ""]
     lines.append(f"{'session':<12}" + "".join(f"{title:>12}" for _, title in COLUMNS) + "  verdict")
     for run in runs:
