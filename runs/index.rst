@@ -398,3 +398,14 @@ figure, are estimates.
      - 0 after the first route's 13th iteration, 4 diodes; clean at sign-off
      - 72.4% routed (sign-off's count)
      - new gates spread by global placement and repaired on the global route; own diodes; no level repair after the route; mvc_engine-eco SIGNOFF PASS (27 passed, record written); mvc_top-eco SIGNOFF OPEN (29 passed; open: goals, the rate goal only; record written)
+   * - `33 <33_eco_own_checks.rst>`_
+     - fabe54b
+     - top with the ECO engine
+     - own checks of the ECO build on run 32's files
+     - 0.000 at ss (flat timing, the borrowing latch)
+     - not reported
+     - +0.006 at ff (flat timing)
+     - not run
+     - not run
+     - not run
+     - four-state, bus latency and clock tree pass; flat timing meets setup and hold and misses the four budgets of run 30 (estimate)

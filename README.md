@@ -83,7 +83,8 @@ stage, GDS, LVS, equivalence, antenna and hold, its sign-off figures in
 `runs/signoff.csv` (run 30), the project's own checks
 (floorplan, scan shift, four-state, pin order, bus latency, flat timing and
 clock tree), the ECO engine's layout and sign-off with its scan shift
-check (run 32), the targets `make checks`, `make signoff` and `make
+check (run 32) and its bus latency, four-state and clock-tree checks
+(run 33), the targets `make checks`, `make signoff` and `make
 handoff`, and CI with coverage. The RTL is frozen at 8c349d2, and the top's die area of
 5,738,274.6 um2 (3,787.64 x 1,515.00 um, derived in `doc/plan.rst`, "RTL
 freeze and die area") is a goal of the top's sign-off.
@@ -102,7 +103,8 @@ Open, each listed in `signoff/pending` where a check sees it:
   7.5), engine 0's `scan_in` (15.268 against 8.125 in func mode, 29.018
   against 26.0 in shift mode), 74 tile-buffer read-data pins (up to 5.420 ns
   against 3.5, behind the late read registers) and engine 0's `out_ready`
-  (5.123 against 5.0).
+  (5.123 against 5.0). With the ECO engine in place of the frozen one
+  (run 33) it misses the same four budgets by about the same figures.
 - The top's hold at ff is met by 0.006 ns only, on the source parser's input
   registers (`src_tdata[20]` to `beat_data[20]`).
 - `make signoff` has not been run as a whole. The top's stages after its
