@@ -703,4 +703,96 @@ for { set round 1 } { $round <= 2 } { incr round } {
   read_routed_parasitics 6_eco
   report_electrical "after round $round"
 }
+
+# SCAN LINKS
+# Each chain's lockup latch stands beside engine 0's scan_in pin, but the
+# stitching in placement handed it the first buffer of the route from the
+# scan_in port on the north edge, and the data came back along that route:
+# 26 buffers and 7.8 ns in shift mode in run 30, which missed the engine's
+# scan_in budget. The latch now drives the engine's pin, and the buffers
+# of the old route go, with the diodes on it and on the link. Placement
+# cannot be changed for this, since its script is shared with the frozen
+# engine.
+#
+# The step comes last and routes only the four links. As the stage's first
+# step it changed every route after it, and the stage ended with
+# u_prim_store/u_macro/addr0[8] at 0.581 ns against 0.5 where it otherwise
+# ends with no pin over. The cells are disconnected here and destroyed only
+# once the links are routed: destroyed first, they made repair_antennas stop
+# with signal 11 (a null instance in setDiodeLoc).
+global_route -start_incremental
+set before [instance_records]
+proc is_diode { inst } {
+  return [string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]
+}
+set link_buffers 0
+set link_diodes 0
+set link_removed {}
+for { set chain 0 } { $chain < 4 } { incr chain } {
+  set latch [$block findInst scan_lockup_$chain]
+  if { $latch eq "NULL" } {
+    error "no lockup latch scan_lockup_$chain"
+  }
+  set link [[$latch findITerm Q] getNet]
+  set buffers {}
+  set diodes {}
+  set net $link
+  while { 1 } {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      } elseif { [is_diode [$iterm getInst]] } {
+        lappend diodes [$iterm getInst]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if { [llength $sinks] != 1 } {
+      error "scan link $chain: net [$net getName] has [llength $sinks] loads, expected one"
+    }
+    set sink [lindex $sinks 0]
+    set inst [$sink getInst]
+    if { ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]] } {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  if { [[$sink getInst] getName] ne "u_engine0" || [[$sink getMTerm] getName] ne "scan_in\[$chain\]" } {
+    error "scan link $chain ends at [[$sink getInst] getName]/[[$sink getMTerm] getName], not at u_engine0/scan_in\[$chain\]"
+  }
+  if { [llength $buffers] == 0 } {
+    continue
+  }
+  $sink disconnect
+  $sink connect $link
+  set outputs {}
+  foreach inst [concat $diodes $buffers] {
+    if { ![is_diode $inst] } {
+      lappend outputs [[$inst findITerm X] getNet]
+    }
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    lappend link_removed $inst
+  }
+  foreach net $outputs {
+    if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+  incr link_buffers [llength $buffers]
+  incr link_diodes [llength $diodes]
+  puts [format "ECO scan link %d: scan_lockup_%d drives u_engine0/scan_in\[%d\], %d buffers and %d diodes removed" \
+    $chain $chain $chain [llength $buffers] [llength $diodes]]
+}
+puts "ECO scan links: $link_buffers buffers and $link_diodes diodes removed"
+end_incremental_route [unwire_changed_nets $before] $reports/congestion_eco_links.rpt
+route_with_antennas "links_"
+read_routed_parasitics 6_eco
+report_electrical "after the scan links"
+foreach inst $link_removed {
+  odb::dbInst_destroy $inst
+}
 write_db $level_dir/6_eco.odb
