@@ -318,10 +318,12 @@ quarter of the cycle on each side of the scan ports (10 ns in shift mode).
 
 - Engine 3's ``scan_out`` reaches the east pin by 22.3 ns against a required
   29.6 ns.
-- The top's lockup latches should stand beside engine 0's ``scan_in`` pins.
-  In the placed top they stand 2.6 to 4.0 mm away near the north edge, and
-  their data reaches engine 0 at 24.5 ns, within the 26.0 ns share but with
-  1.2 ns left where the latch beside the pin leaves 4.6 ns.
+- The top's lockup latches stand beside engine 0's ``scan_in`` pins. Until
+  the top's ECO stage connected them to those pins (run 34), each drove the
+  first repeater of the old route from the north ``scan_in`` pins, and flat
+  timing read 29.018 ns at engine 0 against the 26.0 ns share. With the
+  latch driving the pin it reads 21.200 ns in shift mode and 8.064 ns in
+  func mode against 8.125.
 - ``scan_en`` enters 3.6 mm from engine 0's pin and feeds every scan flop of
   the top on its way. In the placed top its tree reaches engine 0 11.9 ns
   after the pin, 22.2 ns into the shift cycle with the skew, so it takes 60%

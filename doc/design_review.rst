@@ -392,7 +392,12 @@ The statuses come from these runs:
        (7110869) and sign-off's clocks check passes (run 22). The engines'
        timing views time ``scan_in`` in func mode as well, where nothing is
        sampled, so the top's func mode gives those pins three cycles, as
-       the flow does, with the engine's rtl check as the proof
+       the flow does, with the engine's rtl check as the proof. The fix was
+       only half made: the latch stood beside engine 0 but still drove the
+       route's first repeater beside the north pins, and the data came back
+       along the route (26 buffers, flat ``scan_in`` budget missed, run 33).
+       The top's ECO stage now connects each latch to engine 0's pin and
+       removes the route (run 34)
    * - 26
      - The plan places the binner east of the glyph store, the write-out
        arbiter at the east end and each router FIFO above its engine, but only

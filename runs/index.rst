@@ -409,3 +409,25 @@ figure, are estimates.
      - not run
      - not run
      - four-state, bus latency and clock tree pass; flat timing meets setup and hold and misses the four budgets of run 30 (estimate)
+   * - `34 <34_top_scan_links.rst>`_
+     - bf34f7f
+     - top
+     - ECO stage with the scan link step on run 30's files (two trials, outside ``make``), final, GDS, whole sign-off runs
+     - 0.000 at ss on a borrowing latch (sign-off); +0.054 (flow's report)
+     - 0.00 (flow's final report)
+     - +0.005 (sign-off)
+     - not run (run 29's global route)
+     - 0 after the links' route; no antenna net
+     - cell area 606,063 um2 (sign-off)
+     - lockup latches drive engine 0's scan_in pins, 91 buffers and 3 diodes removed; flat scan_in budget met; SIGNOFF OPEN (30 passed; open: goals, the rate goal only) (estimate)
+   * - `35 <35_make_signoff_whole.rst>`_
+     - 25f24a2, bf34f7f
+     - engine, top
+     - ``make signoff`` from a clean clone, stopped in the top's detailed route by the session's end
+     - engine as run 26
+     - engine as run 26
+     - engine as run 26
+     - top as run 29 (logs equal)
+     - engine as run 26; top route running
+     - engine as run 26
+     - engine files equal to run 26's; top logs equal to run 29's through global route; no sign-off yet

@@ -104,18 +104,26 @@ Open, each listed in `signoff/pending` where a check sees it:
   against 26.0 in shift mode), 74 tile-buffer read-data pins (up to 5.420 ns
   against 3.5, behind the late read registers) and engine 0's `out_ready`
   (5.123 against 5.0). With the ECO engine in place of the frozen one
-  (run 33) it misses the same four budgets by about the same figures.
+  (run 33) it misses the same four budgets by about the same figures. The
+  `scan_in` miss came from the top's lockup latches driving the old route
+  from the north pins (run 33), which the ECO stage now removes (run 34).
 - The top's hold at ff is met by 0.006 ns only, on the source parser's input
   registers (`src_tdata[20]` to `beat_data[20]`).
-- `make signoff` has not been run as a whole. The top's stages after its
-  placement were run outside `make` with the keys that `make` computes
-  (runs 27, 29 and 30), and the sign-offs of run 32 ran the command
-  directly.
-- `make` ran a level's final stage again when another target asked for a
-  second of its files in the same call. The final files are now an
-  explicit group (f80a33b). This was shown with stub tools on a stand-in
-  build tree; `make eco-top-gds` in run 32 then ran no stage of either
-  level, but no full build has run with it yet.
+- `make signoff` has not yet finished a whole run. The first one (run 35),
+  started from a clean clone of 25f24a2, rebuilt the engine with every
+  file equal to run 26's and the top through global route with logs equal
+  to run 29's, and was in the top's detailed route when the session ended.
+  It goes on from its stage keys when started again in the same clone.
+  Each stage ran once, so the explicit group of final files (f80a33b) held
+  in a real build. Until the run ends, the top's stages after placement
+  stand as run outside `make` with the keys that `make` computes (runs 27,
+  29 and 30), and the sign-offs as run by the command directly (runs 30
+  and 32).
+- The top's ECO stage now connects each lockup latch to engine 0's
+  `scan_in` pin (bf34f7f). On run 30's files this removes the `scan_in`
+  budget miss of flat timing (29.018 to 21.200 ns in shift mode) and the
+  sign-off stays SIGNOFF OPEN with only the rate goal open (run 34, two
+  trials). No `make` build of the top has this step yet.
 - The units that the port budgets rely on are still not fenced (review row
   26); only the `out_` slices and the engines' reset registers are held
   beside their engines.
