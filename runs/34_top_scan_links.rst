@@ -21,6 +21,11 @@ disconnects the route's buffers and the diodes on it. It fails on a net
 with more than one load or on a route that ends elsewhere. Only the four
 links are routed again, and the cells are destroyed once they are routed.
 
+The first attempt stopped at its own check on chain 0, since the route
+also carries antenna diodes, which the step now takes away with it::
+
+    Error: eco_top.tcl, 245 scan link 0: net net14955 has 2 loads, expected one
+
 Two earlier placements of the step did not hold:
 
 - As the stage's first step, with the cells destroyed at once,
