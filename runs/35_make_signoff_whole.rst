@@ -4,12 +4,11 @@
 ``make signoff THREADS=8`` was started at 16:38 in a fresh clone of
 25f24a2 with an empty ``build/``, the first whole run of the target. It
 builds the engine, the top, the ECO engine and the top's ECO GDS, then runs
-``signoff`` on the four configurations and the own checks. The session
-ended the run before the top was routed; every stage that finished keeps
-its database and key, so the run goes on from there when ``make signoff``
+``signoff`` on the four configurations and the own checks. Every stage that
+finishes keeps its database and key, so the run goes on from there when ``make signoff``
 is started again in the same clone. Before the top's ECO stage began, the
-clone was pulled to bf34f7f, so that the stage takes the scan link step of
-run 34.
+clone was pulled to bf34f7f, so that the stage took the scan link step of
+run 34. The session ended the run in the ECO engine's first route.
 
 Stages
 ------
@@ -25,12 +24,24 @@ engine post-route repair     1 h 54 min   log equal to run 26's build
 engine final, GDS, views     1 min        files equal to run 26's
 top floorplan to placement   5 min        logs equal to run 29's
 top tree and global route    10 min       logs equal to run 29's
-top detailed route           (running)    iterations equal to run 29's so far
+top detailed route           66 min       log equal to run 29's
+top ECO stage (bf34f7f)      28 min       lines equal to run 34's trials
+top final and GDS            2 min        files equal to run 34's trial B
+ECO engine                   (running)    stopped in the first route
 ===========================  ===========  =========================================
 
 The engine's final netlist, extracted SPEF, timing report and its three
 Liberty views and LEF are the same, apart from path names, as the files of
-run 26 that signed off. Each stage of both levels ran once. ``final.tcl``
+run 26 that signed off. The top's final netlist, DEF and SPEF equal those
+of run 34's trial B, whose sign-off gave SIGNOFF OPEN with only the rate
+goal open; the sign-off itself has not yet run on this build. Its ECO stage
+gave::
+
+    ECO after round 2: 0 pins over the slew limit, 0 over the capacitance limit, setup WNS 0.060 ns, hold WNS 0.054 ns
+    ECO scan links: 91 buffers and 3 diodes removed
+    ECO after the scan links: 0 pins over the slew limit, 0 over the capacitance limit, setup WNS 0.054 ns, hold WNS 0.054 ns
+
+Each stage of both levels ran once. ``final.tcl``
 in particular ran once for the engine, although ``final-top`` asks for
 ``final-engine`` a second time, which shows the explicit group of f80a33b
 in a real build.
@@ -38,6 +49,6 @@ in a real build.
 Not run
 -------
 
-The top's ECO and final stages, the ECO engine, the top's ECO GDS, the four
-sign-off runs and the own checks. The run is resumed with ``make signoff``
-in the same clone after a pull.
+The rest of the ECO engine, the top's ECO GDS, the four sign-off runs and
+the own checks. The run is resumed with ``make signoff`` in the same clone
+after a pull.

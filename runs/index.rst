@@ -423,11 +423,11 @@ figure, are estimates.
    * - `35 <35_make_signoff_whole.rst>`_
      - 25f24a2, bf34f7f
      - engine, top
-     - ``make signoff`` from a clean clone, stopped in the top's detailed route by the session's end
-     - engine as run 26
-     - engine as run 26
-     - engine as run 26
+     - ``make signoff`` from a clean clone, both levels to GDS, stopped in the ECO engine's first route by the session's end
+     - engine as run 26; top as run 34
+     - engine as run 26; top as run 34
+     - engine as run 26; top as run 34
      - top as run 29 (logs equal)
-     - engine as run 26; top route running
-     - engine as run 26
-     - engine files equal to run 26's; top logs equal to run 29's through global route; no sign-off yet
+     - engine as run 26; top as run 34
+     - engine as run 26; top as run 34
+     - engine files equal to run 26's; top's route log equal to run 29's and final files equal to run 34's trial B; no sign-off yet

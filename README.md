@@ -110,10 +110,12 @@ Open, each listed in `signoff/pending` where a check sees it:
 - The top's hold at ff is met by 0.006 ns only, on the source parser's input
   registers (`src_tdata[20]` to `beat_data[20]`).
 - `make signoff` has not yet finished a whole run. The first one (run 35),
-  started from a clean clone of 25f24a2, rebuilt the engine with every
-  file equal to run 26's and the top through global route with logs equal
-  to run 29's, and was in the top's detailed route when the session ended.
-  It goes on from its stage keys when started again in the same clone.
+  started from a clean clone of 25f24a2 and pulled to bf34f7f before the
+  top's ECO stage, rebuilt the engine with every file equal to run 26's
+  and the top with its route log equal to run 29's and its final files
+  equal to run 34's trial B. It was in the ECO engine's first route when
+  the session ended, and goes on from its stage keys when started again in
+  the same clone.
   Each stage ran once, so the explicit group of final files (f80a33b) held
   in a real build. Until the run ends, the top's stages after placement
   stand as run outside `make` with the keys that `make` computes (runs 27,
@@ -123,7 +125,8 @@ Open, each listed in `signoff/pending` where a check sees it:
   `scan_in` pin (bf34f7f). On run 30's files this removes the `scan_in`
   budget miss of flat timing (29.018 to 21.200 ns in shift mode) and the
   sign-off stays SIGNOFF OPEN with only the rate goal open (run 34, two
-  trials). No `make` build of the top has this step yet.
+  trials). Run 35's `make` build of the top gave the same final files, but
+  its own sign-off has not yet run.
 - The units that the port budgets rely on are still not fenced (review row
   26); only the `out_` slices and the engines' reset registers are held
   beside their engines.
