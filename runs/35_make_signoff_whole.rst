@@ -8,7 +8,8 @@ builds the engine, the top, the ECO engine and the top's ECO GDS, then runs
 finishes keeps its database and key, so the run goes on from there when ``make signoff``
 is started again in the same clone. Before the top's ECO stage began, the
 clone was pulled to bf34f7f, so that the stage took the scan link step of
-run 34. The session ended the run in the ECO engine's first route.
+run 34. All four builds finished, and the session ended the run in its
+first sign-off run, the engine's.
 
 Stages
 ------
@@ -27,7 +28,9 @@ top tree and global route    10 min       logs equal to run 29's
 top detailed route           66 min       log equal to run 29's
 top ECO stage (bf34f7f)      28 min       lines equal to run 34's trials
 top final and GDS            2 min        files equal to run 34's trial B
-ECO engine                   (running)    stopped in the first route
+ECO engine to GDS            16 min       files equal to run 32's
+top's ECO GDS                1 min
+sign-off of mvc_engine       (running)    ended by the stop
 ===========================  ===========  =========================================
 
 The engine's final netlist, extracted SPEF, timing report and its three
@@ -41,6 +44,12 @@ gave::
     ECO scan links: 91 buffers and 3 diodes removed
     ECO after the scan links: 0 pins over the slew limit, 0 over the capacitance limit, setup WNS 0.054 ns, hold WNS 0.054 ns
 
+The ECO engine's netlist, SPEF and views equal those of run 32, which
+gave SIGNOFF PASS; its first route was clean and its repair step read::
+
+    ECO route: 0 violations and 0 antenna pins left
+    ECO routed: 0 pins over the slew limit, 0 over the capacitance limit, setup WNS 0.121 ns, hold WNS -0.002 ns
+
 Each stage of both levels ran once. ``final.tcl``
 in particular ran once for the engine, although ``final-top`` asks for
 ``final-engine`` a second time, which shows the explicit group of f80a33b
@@ -49,6 +58,6 @@ in a real build.
 Not run
 -------
 
-The rest of the ECO engine, the top's ECO GDS, the four sign-off runs and
-the own checks. The run is resumed with ``make signoff`` in the same clone
+The four sign-off runs (the engine's was ended by the stop) and the own
+checks. The run is resumed with ``make signoff`` in the same clone
 after a pull.

@@ -113,9 +113,10 @@ Open, each listed in `signoff/pending` where a check sees it:
   started from a clean clone of 25f24a2 and pulled to bf34f7f before the
   top's ECO stage, rebuilt the engine with every file equal to run 26's
   and the top with its route log equal to run 29's and its final files
-  equal to run 34's trial B. It was in the ECO engine's first route when
-  the session ended, and goes on from its stage keys when started again in
-  the same clone.
+  equal to run 34's trial B, and the ECO engine with its files equal to
+  run 32's. It was in its first sign-off run, the engine's, when the
+  session ended, and goes on from its stage keys when started again in the
+  same clone.
   Each stage ran once, so the explicit group of final files (f80a33b) held
   in a real build. Until the run ends, the top's stages after placement
   stand as run outside `make` with the keys that `make` computes (runs 27,
