@@ -8,8 +8,8 @@ builds the engine, the top, the ECO engine and the top's ECO GDS, then runs
 finishes keeps its database and key, so the run goes on from there when ``make signoff``
 is started again in the same clone. Before the top's ECO stage began, the
 clone was pulled to bf34f7f, so that the stage took the scan link step of
-run 34. All four builds finished, and the session ended the run in its
-first sign-off run, the engine's.
+run 34. All four builds finished, the engine's sign-off gave SIGNOFF PASS,
+and the session ended the run in the top's sign-off.
 
 Stages
 ------
@@ -30,7 +30,8 @@ top ECO stage (bf34f7f)      28 min       lines equal to run 34's trials
 top final and GDS            2 min        files equal to run 34's trial B
 ECO engine to GDS            16 min       files equal to run 32's
 top's ECO GDS                1 min
-sign-off of mvc_engine       (running)    ended by the stop
+sign-off of mvc_engine       10 min       SIGNOFF PASS, 27 passed
+sign-off of mvc_top          (running)    ended by the stop
 ===========================  ===========  =========================================
 
 The engine's final netlist, extracted SPEF, timing report and its three
@@ -58,6 +59,14 @@ in a real build.
 Not run
 -------
 
-The four sign-off runs (the engine's was ended by the stop) and the own
-checks. The run is resumed with ``make signoff`` in the same clone
+The sign-offs of the top and of both ECO variants (the top's was ended by
+the stop) and the own checks. The lock check was not applicable in the
+clone's folder, which has no lock beside it::
+
+    SIGNOFF PASS mvc_engine: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+
+The lock was compared from the project's own checkout in the same session
+(``signoff run --only lock``: 2 of 2 items passed). The engine's figures
+equal run 26's (setup +0.081 ns, hold +0.016 ns, 21.614 mW, record 16 of
+16). The run is resumed with ``make signoff`` in the same clone
 after a pull.

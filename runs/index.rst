@@ -423,11 +423,11 @@ figure, are estimates.
    * - `35 <35_make_signoff_whole.rst>`_
      - 25f24a2, bf34f7f
      - engine, top
-     - ``make signoff`` from a clean clone, all four builds to GDS, stopped in the engine's sign-off by the session's end
+     - ``make signoff`` from a clean clone, all four builds to GDS, the engine's sign-off, stopped in the top's sign-off by the session's end
      - engine as run 26; top as run 34
      - engine as run 26; top as run 34
      - engine as run 26; top as run 34
      - top as run 29 (logs equal)
      - engine as run 26; top as run 34
      - engine as run 26; top as run 34
-     - engine files equal to run 26's; top's route log equal to run 29's and final files equal to run 34's trial B; ECO engine's files equal to run 32's; no sign-off yet
+     - engine files equal to run 26's; top's route log equal to run 29's and final files equal to run 34's trial B; ECO engine's files equal to run 32's; mvc_engine SIGNOFF PASS (27 passed, lock not applicable in the clone)

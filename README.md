@@ -114,9 +114,10 @@ Open, each listed in `signoff/pending` where a check sees it:
   top's ECO stage, rebuilt the engine with every file equal to run 26's
   and the top with its route log equal to run 29's and its final files
   equal to run 34's trial B, and the ECO engine with its files equal to
-  run 32's. It was in its first sign-off run, the engine's, when the
-  session ended, and goes on from its stage keys when started again in the
-  same clone.
+  run 32's. Its engine sign-off gave SIGNOFF PASS (27 passed, the lock
+  check not applicable in the clone's folder). It was in the top's
+  sign-off when the session ended, and goes on from its stage keys when
+  started again in the same clone.
   Each stage ran once, so the explicit group of final files (f80a33b) held
   in a real build. Until the run ends, the top's stages after placement
   stand as run outside `make` with the keys that `make` computes (runs 27,
