@@ -15,7 +15,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl-file", type=Path, default=ROOT / "rtl" / "top" / "mvc_binner_jobs.sv")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "tests" / "binner_release")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1])
     args = parser.parse_args()
 
     started = time.time()
@@ -35,24 +35,35 @@ def main():
         return 1
 
     # RUN
-    command = [str(out / "obj" / "binner_release"), f"+seed={args.seed}"]
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, cwd=out, timeout=120)
-        log = result.stdout + result.stderr
-        code = result.returncode
-    except subprocess.TimeoutExpired:
-        log = "the bench ran past 120 s\n"
-        code = 1
-    (out / "run.log").write_text(log)
-    print(log, end="")
+    logs = []
+    failures = []
+    summaries = []
+    for seed in args.seeds:
+        command = [str(out / "obj" / "binner_release"), f"+seed={seed}"]
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, cwd=out, timeout=120)
+            log = result.stdout + result.stderr
+            if result.returncode != 0:
+                failures.append(f"seed {seed}: exit {result.returncode}")
+        except subprocess.TimeoutExpired:
+            log = f"seed {seed}: the bench ran past 120 s\n"
+            failures.append(log.strip())
+        logs.append(log)
+        print(log, end="")
+        failures += [line for line in log.splitlines() if line.startswith(("FAIL", "ERROR", "%Error"))]
+        summary = [line for line in log.splitlines() if line.startswith(SUMMARY)]
+        if summary:
+            summaries.append(summary[0][len(SUMMARY):])
+        else:
+            failures.append(f"seed {seed}: no summary line")
+    (out / "run.log").write_text("".join(logs))
 
-    summary = [line for line in log.splitlines() if line.startswith(SUMMARY)]
-    failures = [line for line in log.splitlines() if line.startswith(("FAIL", "ERROR", "%Error"))]
     seconds = time.time() - started
-    if code != 0 or failures or not summary:
+    if failures:
         print(f"binner release: FAIL on {rtl.name}, {len(failures)} failing lines, {seconds:.0f} s")
         return 1
-    print(f"binner release: PASS on {rtl.name}, {summary[0][len(SUMMARY):]}, {seconds:.0f} s")
+    seeds = " ".join(str(seed) for seed in args.seeds)
+    print(f"binner release: PASS on {rtl.name}, {len(args.seeds)} seeds ({seeds}), last: {summaries[-1]}, {seconds:.0f} s")
     return 0
 
 
