@@ -167,7 +167,8 @@ The statuses come from these runs:
        normalize stage.
      - blend check of both formulas over every (a, s, d), ECO bench against
        the updated model, signoff timing
-     - blend check, lane sweep and ECO bench passed, timing not yet run
+     - blend check, lane sweep and ECO bench passed; the ECO engine signs
+       off (SIGNOFF PASS, runs 32 and 35)
    * - 9
      - With an asynchronously asserted reset, ``src_tready`` is still 1 at
        the first edge of reset, so the DMA counts a beat delivered that the
@@ -187,8 +188,10 @@ The statuses come from these runs:
        when the engine asks. A bin-list half is reused only after every tile
        of its row has drawn its overlays.
      - workload run (16 primitives in some tiles), overflow run
-     - passed. Mutant 25 needs three engines to close lists of one half in
-       the same cycle, which no run reaches. Mutant 102 loads the staged
+     - passed. Mutant 27 (25 in run 14's draw) needs three engines to close
+       lists of one half in the same cycle, which no top-level run reaches.
+       The unit bench of the row release closes three and four in one cycle
+       and kills it (run 36). Mutant 102 loads the staged
        type from an end-of-list word, which the next descriptor overwrites
        before use.
    * - 11
@@ -206,8 +209,8 @@ The statuses come from these runs:
      - Every port output comes from a register, and ``src_tready`` from
        registered FIFO levels.
      - sign-off timing
-     - not yet run. Placement timing of run 07 met (+0.144 ns, an
-       estimate).
+     - passed. Every setup path of the routed top is met at sign-off
+       (runs 30 and 35, estimates).
    * - 13
      - The SRAM views are typical only (TT, 1.8 V, 25 C), so every slow- and
        fast-corner figure of an SRAM path rests on them.
@@ -305,7 +308,8 @@ The statuses come from these runs:
        told where the engines' reset registers go; they are judged on the
        top's placement timing.
      - the top's placement timing, flat timing, reset run
-     - made (4b46543); not yet timed on a routed top
+     - made (4b46543); the routed top meets setup and hold at sign-off
+       and in flat timing (run 35, estimates)
    * - 22
      - Engine 0's announce path runs from ``out_avail`` 1.9 mm east to the
        write-out arbiter's decision logic and back to its ``out_start``

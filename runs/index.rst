@@ -421,13 +421,24 @@ figure, are estimates.
      - cell area 606,063 um2 (sign-off)
      - lockup latches drive engine 0's scan_in pins, 91 buffers and 3 diodes removed; flat scan_in budget met; SIGNOFF OPEN (30 passed; open: goals, the rate goal only) (estimate)
    * - `35 <35_make_signoff_whole.rst>`_
-     - 25f24a2, bf34f7f
+     - 25f24a2, bf34f7f, 3d1a4be
      - engine, top
-     - ``make signoff`` from a clean clone, all four builds to GDS, the engine's sign-off, stopped in the top's sign-off by the session's end
+     - ``make signoff`` from a clean clone: all four builds to GDS, the four sign-offs and the own checks
+     - engine +0.081; top 0.000 on a borrowing latch (sign-off)
      - engine as run 26; top as run 34
-     - engine as run 26; top as run 34
-     - engine as run 26; top as run 34
+     - engine +0.016; top +0.005 (sign-off)
      - top as run 29 (logs equal)
-     - engine as run 26; top as run 34
-     - engine as run 26; top as run 34
-     - engine files equal to run 26's; top's route log equal to run 29's and final files equal to run 34's trial B; ECO engine's files equal to run 32's; mvc_engine SIGNOFF PASS (27 passed, lock not applicable in the clone)
+     - 0 at both levels (sign-off)
+     - top cell area 606,063 um2 (sign-off)
+     - mvc_engine SIGNOFF PASS (27 passed), mvc_engine-eco SIGNOFF PASS (28), mvc_top and mvc_top-eco SIGNOFF OPEN (29 and 30 passed; open: the rate goal only); own checks 10 of 12, flat timing misses three budgets in both builds (estimate); lock compared from the checkout
+   * - `36 <36_binner_release_bench.rst>`_
+     - 131aab1, a6e221d
+     - top unit bench
+     - Verilator unit bench of ``mvc_binner_jobs``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7 of 7 scenarios pass on the frozen RTL, three and four lists of one half closed in one cycle; survivor 27 fails 4 of 7

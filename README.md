@@ -20,49 +20,48 @@ the open area between them.
 
 ![Routed top level](runs/mvc_top_route.png)
 
-The routed top of run 30 (1b10e59), with met3 and met4 over the cells. Its
-detailed route is clean.
+The routed top of run 35, built by `make signoff` from a clean checkout
+(bf34f7f), with met3 and met4 over the cells. Its detailed route is clean.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
-so it is an estimate. **The design is not signed off.** The engine signs off
-(SIGNOFF PASS, run 26 at 30e162b, with its output buffers held at its
-pins, and again in run 27 on the same files). The top of run 30 is run 29's
-route (files of 7333148) taken through the ECO stage of 1b10e59, the final
-stage and the GDS, each run outside `make` with the stage keys that `make`
-computes. Its sign-off is SIGNOFF OPEN, 30 passed: every check passes, the
-slew limit at ss now too (16 pins over in run 29, none in run 30), and the
-only open item is the rate goal, which stands in `signoff/pending`. Its
-figures are recorded in `runs/signoff.csv`. The ECO engine, built by `make
-eco-layout` on the frozen engine, gives SIGNOFF PASS (run 32 at 921aa4d),
-and the top's ECO variant, the same top with the ECO engine, gives SIGNOFF
-OPEN with only the rate goal open.
+so it is an estimate. **The design is not signed off.** Run 35 is the first
+whole `make signoff`: from a clean checkout it rebuilt both levels, the ECO
+engine and the top's ECO GDS (builds at bf34f7f), ran `signoff` on the four
+configurations and the own checks (at 3d1a4be, which changed no flow
+file). The engine gives SIGNOFF PASS with the figures of run 26, and the
+ECO engine SIGNOFF PASS with those of run 32. The top and its ECO variant
+give SIGNOFF OPEN, and the only open item of each is the rate goal, which
+stands in `signoff/pending` after three attempts. Of the own checks, flat
+timing misses three partition budgets in both builds, and every other
+check passes. The top's figures are recorded in `runs/signoff.csv` from
+whole runs on run 35's files.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
 | Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.081 ns at ss_100C_1v60, hold +0.016 ns at ff_n40C_1v95 | 26, 30e162b |
 | Engine slew and capacitance | Liberty's limits | none over either; largest output pin capacitance in its view 0.0157 pF (0.134 before the output buffers were held at the pins) | 26, 30e162b; 25 |
-| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines within -0.205 to +0.186 ns at ss and 0.066 ns at ff; SRAM clock pins within 0.207 ns at ss and 0.078 ns at ff; port registers within 0.467 ns of the mean at ss (sign-off, limit 0.5); the top's own registers spread over 3.14 ns at ss | 30, 1b10e59 |
+| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines within -0.203 to +0.188 ns at ss and 0.066 ns at ff; SRAM clock pins within 0.208 ns at ss and 0.079 ns at ff; the top's own registers spread over 3.15 ns at ss | 35, bf34f7f |
 | Top global route | no overflow | no overflow (met1 30.1%, met2 25.8%, met3 21.7%, met4 5.7% used) | 29, 7333148 |
 | Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.03 ns, hold +0.07 ns, 8 pins over the slew limit (estimate) | 29, 7333148 |
-| Top detailed route | no violation | 6 violations after the route's two antenna rounds (run 29); clean with no antenna net after each of the ECO stage's routes | 29, 7333148; 30, 1b10e59 |
-| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.060 ns on the worst register path in the flow's final report), hold +0.006 ns; flat: setup and hold met (estimates) | 30, 1b10e59 |
-| Top slew and capacitance | 0.5 ns slew (the SDC), Liberty's capacitance | none over at any corner; worst slew 0.488 ns at ss (sign-off) | 30, 1b10e59 |
-| Top power | none stated | 229.70 mW on the workload, each engine counted at the 21.61 mW of its own run (sign-off, estimate) | 30, 1b10e59 |
-| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists | bench; `scripts/bus_latency.py` on run 30 |
+| Top detailed route | no violation | 6 violations after the route's two antenna rounds (run 29, equal in run 35); clean with no antenna net after each of the ECO stage's routes | 29, 7333148; 35, bf34f7f |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.054 ns on the worst register path in the flow's ECO stage), hold +0.005 ns; flat: setup met, hold +0.003 ns (estimates) | 35, bf34f7f |
+| Top slew and capacitance | 0.5 ns slew (the SDC), Liberty's capacitance | none over at any corner (sign-off) | 35, bf34f7f |
+| Top power | none stated | 229.63 mW on the workload, each engine counted at the 21.61 mW of its own run (sign-off, estimate) | 35, bf34f7f |
+| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists of both builds | bench; `scripts/bus_latency.py` in run 35 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 32,093 cells at sign-off synthesis | 26, 85be166 |
 | Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.3% routed with taps (flow's count) | 15, f2a9f0d; 30, 1b10e59 |
-| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um; die area 5,738,274.6 um2, a sign-off goal since the RTL freeze, met | 15, f2a9f0d; 30, 1b10e59 |
-| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists | 16, f2a9f0d; 30, 1b10e59 |
-| Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine) | 14, d0595a1 |
-| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 26 |
-| DRC and LVS | clean | clean at both levels | 26, 30e162b; 30, 1b10e59 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; mvc_top: SIGNOFF OPEN, 30 passed, open: goals (the rate goal, pending); ECO engine: SIGNOFF PASS, 27 passed, its figures written to `runs/signoff.csv`; top's ECO variant: SIGNOFF OPEN, 29 passed, open: goals (the rate goal), record written | 26, 30e162b; 30, 1b10e59; 32, 921aa4d and 4f9b99b |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.3% routed with taps (flow's count, run 30) | 15, f2a9f0d; 30, 1b10e59 |
+| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um; die area 5,738,274.6 um2, a sign-off goal since the RTL freeze, met | 15, f2a9f0d; 35, bf34f7f |
+| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists of both builds | 16, f2a9f0d; 35, bf34f7f |
+| Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine); the unit bench of the row release passes 7 of 7 and kills top survivor 27, which the top bench cannot reach | 14, d0595a1; 36, 131aab1 |
+| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 26; 35 |
+| DRC and LVS | clean | clean at both levels and in both ECO variants | 35, bf34f7f |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 27 passed; mvc_top: SIGNOFF OPEN, 29 passed, open: goals (the rate goal, pending); ECO engine: SIGNOFF PASS, 28 passed; top's ECO variant: SIGNOFF OPEN, 30 passed, open: goals (the rate goal); the lock check not applicable in the clone's folder, compared from the checkout, 2 of 2 each | 35, bf34f7f and 3d1a4be |
 
 ## What is closed and what is open
 
@@ -80,12 +79,14 @@ beat path of review row 27 (met at sign-off in runs 26, 27, 29 and 30), the top'
 clock-tree balance to the engines (run 27), its setup and port skew
 (run 29), its slew limit at ss (run 30), its detailed route, its ECO
 stage, GDS, LVS, equivalence, antenna and hold, its sign-off figures in
-`runs/signoff.csv` (run 30), the project's own checks
+`runs/signoff.csv` (run 35), the project's own checks
 (floorplan, scan shift, four-state, pin order, bus latency, flat timing and
 clock tree), the ECO engine's layout and sign-off with its scan shift
 check (run 32) and its bus latency, four-state and clock-tree checks
 (run 33), the targets `make checks`, `make signoff` and `make
-handoff`, and CI with coverage. The RTL is frozen at 8c349d2, and the top's die area of
+handoff`, the first whole `make signoff` from a clean checkout (run 35),
+the top's scan links to engine 0 (run 34), and CI with coverage and the
+unit bench of the row release (run 36). The RTL is frozen at 8c349d2, and the top's die area of
 5,738,274.6 um2 (3,787.64 x 1,515.00 um, derived in `doc/plan.rst`, "RTL
 freeze and die area") is a goal of the top's sign-off.
 
@@ -95,40 +96,25 @@ Open, each listed in `signoff/pending` where a check sees it:
   to 06). A full tile row needs exactly 128 source beats per 128 output
   cycles, so the tile stream may never idle, and label and meter tiles still
   leave about 5,600 idle cycles.
-- The tree of run 29 (kept in run 30) still spreads the top's own register clocks over
-  3.14 ns at ss. The tile buffers' and north SRAMs' read registers stay
-  late, since their SRAM read paths' slack cannot pay for an earlier clock.
-- Flat timing (run 30) meets setup and hold and misses four budgets in
-  both modes: `bus_in_` at engine 0 (7.624 ns outside the engine against
-  7.5), engine 0's `scan_in` (15.268 against 8.125 in func mode, 29.018
-  against 26.0 in shift mode), 74 tile-buffer read-data pins (up to 5.420 ns
-  against 3.5, behind the late read registers) and engine 0's `out_ready`
-  (5.123 against 5.0). With the ECO engine in place of the frozen one
-  (run 33) it misses the same four budgets by about the same figures. The
-  `scan_in` miss came from the top's lockup latches driving the old route
-  from the north pins (run 33), which the ECO stage now removes (run 34).
-- The top's hold at ff is met by 0.006 ns only, on the source parser's input
-  registers (`src_tdata[20]` to `beat_data[20]`).
-- `make signoff` has not yet finished a whole run. The first one (run 35),
-  started from a clean clone of 25f24a2 and pulled to bf34f7f before the
-  top's ECO stage, rebuilt the engine with every file equal to run 26's
-  and the top with its route log equal to run 29's and its final files
-  equal to run 34's trial B, and the ECO engine with its files equal to
-  run 32's. Its engine sign-off gave SIGNOFF PASS (27 passed, the lock
-  check not applicable in the clone's folder). It was in the top's
-  sign-off when the session ended, and goes on from its stage keys when
-  started again in the same clone.
-  Each stage ran once, so the explicit group of final files (f80a33b) held
-  in a real build. Until the run ends, the top's stages after placement
-  stand as run outside `make` with the keys that `make` computes (runs 27,
-  29 and 30), and the sign-offs as run by the command directly (runs 30
-  and 32).
-- The top's ECO stage now connects each lockup latch to engine 0's
-  `scan_in` pin (bf34f7f). On run 30's files this removes the `scan_in`
-  budget miss of flat timing (29.018 to 21.200 ns in shift mode) and the
-  sign-off stays SIGNOFF OPEN with only the rate goal open (run 34, two
-  trials). Run 35's `make` build of the top gave the same final files, but
-  its own sign-off has not yet run.
+- The tree of run 29 (kept since) still spreads the top's own register
+  clocks over 3.15 ns at ss (run 35). The tile buffers' and north SRAMs'
+  read registers stay late, since their SRAM read paths' slack cannot pay
+  for an earlier clock.
+- Flat timing (run 35) meets setup and hold and misses three budgets in
+  both modes: `bus_in_` at engine 0 (7.622 ns outside the engine against
+  7.5), 74 tile-buffer read-data pins (up to 5.418 ns against 3.5, behind
+  the late read registers) and engine 0's `out_ready` (5.123 against 5.0).
+  Engine 0's registers are clocked 0.50 ns before the registers that the
+  top's input ports are timed against, which takes most of `bus_in_`'s
+  0.7 ns for wire, and `out_ready[0]` crosses 3 mm from the write-out
+  arbiter at the east end (run 33). With the ECO engine the same three are
+  missed by about the same figures. Run 30's fourth miss, engine 0's
+  `scan_in`, is met since the top's ECO stage wires the lockup latches to
+  engine 0 (8.064 ns against 8.125 in func mode, runs 34 and 35).
+- The top's hold at ff is met by 0.005 ns only at sign-off (0.003 ns in
+  flat timing), on the source parser's input registers.
+- Top survivor 27 of the mutant check is killed only by the unit bench of
+  the row release (run 36), which the command's draw does not run.
 - The units that the port budgets rely on are still not fenced (review row
   26); only the `out_` slices and the engines' reset registers are held
   beside their engines.
@@ -192,7 +178,7 @@ with `sky130_fd_sc_hd` and `sky130_sram_macros` in `$PDK_ROOT`.
 | `tb/` | the self-checking top-level testbench, and in `tb/blend/` the blend lane's sweep |
 | `eco/` | the late blend change as patches to the frozen sources |
 | `model/` | the reference model, the blend check and the case generator |
-| `tests/` | generated test cases and the tests of the own checks |
+| `tests/` | generated test cases, the tests of the own checks and the unit bench of the bin-list row release |
 | `sdc/` | constraints of both levels, by mode |
 | `flow/`, `Makefile` | ORFS synthesis settings and the project's Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
