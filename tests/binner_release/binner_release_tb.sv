@@ -209,6 +209,18 @@ module binner_release_tb;
     end
   endtask
 
+  // Closings of each half in one cycle, counted by how many close at once
+  task automatic tally_closings(input int count [2], inout int histogram [5], inout int both);
+    for (int h = 0; h < 2; h++) begin
+      if (count[h] > 0) begin
+        histogram[count[h]]++;
+      end
+    end
+    if (count[0] > 0 && count[1] > 0) begin
+      both++;
+    end
+  endtask
+
   // Groups of consecutive tiles in raster order close together. A group that crosses a row
   // boundary closes lists of both halves in one cycle.
   task automatic plan_groups(int size, int crossing_size[$], int crossing_split[$]);
@@ -238,14 +250,7 @@ module binner_release_tb;
       for (int t = group_first[g]; t < group_first[g + 1]; t++) begin
         count[t / ROW_TILES % 2]++;
       end
-      for (int h = 0; h < 2; h++) begin
-        if (count[h] > 0) begin
-          planned_together[count[h]]++;
-        end
-      end
-      if (count[0] > 0 && count[1] > 0) begin
-        planned_both++;
-      end
+      tally_closings(count, planned_together, planned_both);
     end
   endtask
 
@@ -533,14 +538,7 @@ module binner_release_tb;
     end
 
     // Closings per cycle
-    for (int h = 0; h < 2; h++) begin
-      if (ends_now[h] > 0) begin
-        together[ends_now[h]]++;
-      end
-    end
-    if (ends_now[0] > 0 && ends_now[1] > 0) begin
-      both_halves++;
-    end
+    tally_closings(ends_now, together, both_halves);
 
     // Engines with no read in flight or requested
     for (int i = 0; i < 4; i++) begin
