@@ -157,11 +157,13 @@ Three files with names that no script gives, ``route_with_antennas ""``, an
 empty name and one of unprintable bytes, stand in the top's level folder.
 Each holds a congestion report of one GCell (capacity 0, usage 1) and was
 written while ``repair_antennas`` ran inside the ECO stage, one for each of
-its three calls (20:59, 21:09 and 21:12). ``repair_antennas`` routes the
-changed nets again and writes the congestion report under the name that
-the stage's last ``global_route -congestion_report_file`` gave, whose
-memory the Tcl interpreter had by then reused. The stage's own reports are
-complete, and the detailed routes after each repair are clean.
+its three calls (20:59, 21:09 and 21:12). The names and times suggest
+that ``repair_antennas``, which routes the changed nets again, writes its
+congestion report under the name that the stage's last ``global_route
+-congestion_report_file`` gave, held as a pointer into memory that the Tcl
+interpreter had reused by then. This was inferred from the files, not
+traced in the tool's source. The stage's own reports are complete, and the
+detailed routes after each repair are clean.
 
 Not run
 -------
