@@ -150,6 +150,22 @@ that its outputs use. The worst margins of the engines' ``tb_`` outputs
 (0.087 ns) and ``scan_in`` (0.061 ns) are small, but the run prints no
 margin for each engine, so whether engine 0 holds those was not read.
 
+The ``out_ready`` path, read afterwards in ``sta`` on the same files (ss,
+func mode), starts at ``u_writeout/out_ready[0]``, a ``sdfxtp_1`` clocked
+at 7.715 ns, 0.55 ns after engine 0's mean. Its clock-to-output takes
+0.772 ns into 0.020 pF, and the nine buffers to engine 0 take 3.19 ns::
+
+    7.715 ^ u_writeout/out_ready[0]$_SDFF_PN0_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+    8.487 v u_writeout/out_ready[0]$_SDFF_PN0_/Q (sky130_fd_sc_hd__sdfxtp_1)
+    8.931 v place12533/X (sky130_fd_sc_hd__buf_4)
+    ...
+   11.676 v place12529/X (sky130_fd_sc_hd__buf_4)
+   12.103 v u_engine0/input194/X (sky130_fd_sc_hd__buf_2)
+
+A stronger register or one placed nearer engine 0 would probably recover
+the 0.123 ns. It was not tried, since it changes the top's ECO stage and
+every top result after it.
+
 Noticed
 -------
 
