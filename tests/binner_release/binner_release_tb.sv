@@ -335,9 +335,24 @@ module binner_release_tb;
     end
   endtask
 
+  // A list word needs an open tile that has had its background word and its ask
+  task automatic check_list_word(int e, int k, int t, string word, output bit due);
+    due = 1'b0;
+    if (background_next[e]) begin
+      fail($sformatf("engine %0d got %s between a header and its background", e, word));
+    end else if (headers[e] <= k || t >= tiles) begin
+      fail($sformatf("engine %0d got %s with no open tile", e, word));
+    end else if (asked_at[t] < 0) begin
+      fail($sformatf("engine %0d got %s before it asked", e, word));
+    end else begin
+      due = 1'b1;
+    end
+  endtask
+
   task automatic take_word(int e, inout int ends_now [2]);
     int k;
     int t;
+    bit due;
     k = ended[e];
     t = engine_tile(e, k);
     case (job_kind[e])
@@ -371,29 +386,21 @@ module binner_release_tb;
       end
 
       2'd2: begin
-        if (background_next[e]) begin
-          fail($sformatf("engine %0d got a descriptor word between a header and its background", e));
-        end else if (headers[e] <= k || t >= tiles) begin
-          fail($sformatf("engine %0d got a descriptor word with no open tile", e));
-        end else if (asked_at[t] < 0) begin
-          fail($sformatf("engine %0d got a descriptor word before it asked", e));
-        end else if (words[e] >= 4 * overlays[t]) begin
-          fail($sformatf("engine %0d got more than the %0d descriptor words of its tile", e, 4 * overlays[t]));
-        end else if (job_data[e] !== prim_store[{overlay[t][words[e] / 4], 2'(words[e] % 4)}]) begin
-          fail($sformatf("engine %0d descriptor word %0d is %h, expected %h", e, words[e], job_data[e],
-                         prim_store[{overlay[t][words[e] / 4], 2'(words[e] % 4)}]));
+        check_list_word(e, k, t, "a descriptor word", due);
+        if (due) begin
+          if (words[e] >= 4 * overlays[t]) begin
+            fail($sformatf("engine %0d got more than the %0d descriptor words of its tile", e, 4 * overlays[t]));
+          end else if (job_data[e] !== prim_store[{overlay[t][words[e] / 4], 2'(words[e] % 4)}]) begin
+            fail($sformatf("engine %0d descriptor word %0d is %h, expected %h", e, words[e], job_data[e],
+                           prim_store[{overlay[t][words[e] / 4], 2'(words[e] % 4)}]));
+          end
         end
         words[e]++;
       end
 
       default: begin
-        if (background_next[e]) begin
-          fail($sformatf("engine %0d got an end-of-list word between a header and its background", e));
-        end else if (headers[e] <= k || t >= tiles) begin
-          fail($sformatf("engine %0d got an end-of-list word with no open tile", e));
-        end else if (asked_at[t] < 0) begin
-          fail($sformatf("engine %0d got an end-of-list word before it asked", e));
-        end else begin
+        check_list_word(e, k, t, "an end-of-list word", due);
+        if (due) begin
           if (words[e] != 4 * overlays[t]) begin
             fail($sformatf("engine %0d got an end-of-list word after %0d of %0d descriptor words", e, words[e],
                            4 * overlays[t]));
