@@ -43,6 +43,8 @@ module eng_pixel_in (
   beat_t      incoming;
   logic       head_valid;
   logic       spare_valid;
+  logic       head_stale;                // arrived before the header that opened its half
+  logic       spare_stale;
   logic [1:0] awaiting;
   logic [7:0] expected [1:0];
   logic [7:0] received [1:0];
@@ -57,6 +59,7 @@ module eng_pixel_in (
   // SPLIT
   // Beats move into the pixel queue whenever it has room, whatever the grant,
   // so a grant only moves the queue head.
+  logic        head_live;
   logic        head_drop;
   logic        head_empty;
   logic        split;
@@ -65,9 +68,10 @@ module eng_pixel_in (
   logic [8:0]  split_address;
   logic [23:0] split_colour;
 
-  assign head_drop   = head_valid && !awaiting[head.half];
-  assign head_empty  = head_valid && awaiting[head.half] && head.mask == 2'b00;
-  assign split       = head_valid && awaiting[head.half] && head.mask != 2'b00 && queue_count != 2'd2;
+  assign head_live   = head_valid && awaiting[head.half] && !head_stale;
+  assign head_drop   = head_valid && !head_live;
+  assign head_empty  = head_live && head.mask == 2'b00;
+  assign split       = head_live && head.mask != 2'b00 && queue_count != 2'd2;
   assign pop         = head_drop || head_empty || (split && head.mask != 2'b11);
   assign accept      = pix_valid && pix_ready;
   assign split_address = {head.half, head.pos, !head.mask[0]};
@@ -98,6 +102,40 @@ module eng_pixel_in (
       head_valid  <= head_valid_next;
       spare_valid <= spare_valid_next;
       pix_ready   <= !spare_valid_next;
+    end
+  end
+
+  // STALE BEATS
+  // A beat is judged against its half's state when it transfers. A header that
+  // opens a half while one of its beats waits here marks that beat, so that the
+  // new tile neither takes its pixels nor counts its pix_last. A beat that
+  // transfers on the header's own edge belongs to the new tile.
+  logic head_reopened;
+  logic spare_reopened;
+  logic head_stale_next;
+  logic spare_stale_next;
+
+  assign head_reopened  = open_valid && open_half == head.half;
+  assign spare_reopened = open_valid && open_half == spare.half;
+
+  always_comb begin
+    head_stale_next  = head_stale || head_reopened;
+    spare_stale_next = spare_stale || spare_reopened;
+    if (pop || !head_valid) begin
+      head_stale_next = spare_valid && (spare_stale || spare_reopened);
+    end
+    if (accept && (pop ? spare_valid : head_valid)) begin
+      spare_stale_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_stale  <= 1'b0;
+      spare_stale <= 1'b0;
+    end else begin
+      head_stale  <= head_stale_next;
+      spare_stale <= spare_stale_next;
     end
   end
 
