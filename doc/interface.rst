@@ -148,8 +148,9 @@ Pixel beat (``src_tuser[2]`` = 0)
      - zero
 
 ``src_tuser[0]`` marks the even pixel valid and ``src_tuser[1]`` the odd one.
-A beat with neither bit set is accepted and changes nothing. ``src_tlast``
-marks the last beat of one fetch response. Beats of one response may come in
+A beat with neither bit set writes no pixel but counts its ``src_tlast``,
+and ``PIXEL_DROP`` applies to it as to any other beat. ``src_tlast`` marks
+the last beat of one fetch response. Beats of one response may come in
 any order, and responses may be interleaved and may complete in any order.
 
 Configuration beat (``src_tuser[2]`` = 1)
@@ -197,8 +198,10 @@ Registers
      - ``CONTROL``
      - 0
      - 0
-     - write 1: start a frame. Ignored, with ``START_IGNORED`` set, while a
-       frame runs. Reads as nothing (write only)
+     - write 1: start a frame. A frame runs until its last beat transfers.
+       A start whose beat transfers on or before that edge is ignored, with
+       ``START_IGNORED`` set, and one on a later edge starts a frame. Reads
+       as nothing (write only)
    * - 1
      - ``BACKGROUND``
      - 23:0
@@ -221,7 +224,8 @@ Registers
      - 1
      - enables ``irq`` from ``FRAME_DONE``
 
-Writes to other addresses are dropped. No port reads a register. The status
+A register write takes effect on the edge after its beat transfers. Writes
+to other addresses are dropped. No port reads a register. The status
 flags leave the block on the last beat of every frame (see the tile stream).
 
 Status flags, all sticky until cleared by ``STATUS_CLEAR``:
@@ -246,7 +250,8 @@ Status flags, all sticky until cleared by ``STATUS_CLEAR``:
      - two windows of equal layer share a pixel
    * - 4
      - ``PIXEL_DROP``
-     - a pixel beat names a half that holds no tile awaiting pixels
+     - a pixel beat names a half that holds no tile awaiting pixels, as
+       judged in the engine (see Job words)
    * - 5
      - ``START_IGNORED``
      - a start command arrived while a frame ran
@@ -254,12 +259,16 @@ Status flags, all sticky until cleared by ``STATUS_CLEAR``:
      - reserved
      - always 0
 
-``irq`` is ``FRAME_DONE`` and ``IRQ_ENABLE[0]``, registered. ``FRAME_DONE``
-is set on the edge after the frame's last beat transfers, so ``irq`` never
-rises in mid-frame and the host reads the cause of an error from the status
-on that beat. Note that setting ``IRQ_ENABLE[0]`` while an old ``FRAME_DONE``
-is still set raises ``irq`` at once. A flag that is set and cleared in one
-cycle stays set. Only bits 7:0 of ``PRIM_COUNT`` are kept.
+``irq`` is a register holding ``FRAME_DONE`` and ``IRQ_ENABLE[0]``, and it
+follows every change of either on the same edge. ``FRAME_DONE`` is set, and
+``irq`` rises, on the edge after the frame's last beat transfers, so ``irq``
+never rises in mid-frame and the host reads the cause of an error from the
+status on that beat. Note that setting ``IRQ_ENABLE[0]`` while an old
+``FRAME_DONE`` is still set raises ``irq`` at once. A flag that is set and
+cleared in one cycle stays set. ``TILE_OVERFLOW``, ``ROW_OVERFLOW`` and
+``LAYER_CONFLICT`` are set while the frame's rows are binned and walked, so
+a ``STATUS_CLEAR`` written during a frame may or may not clear those that
+the frame raises. Only bits 7:0 of ``PRIM_COUNT`` are kept.
 
 Descriptors
 -----------
@@ -341,14 +350,20 @@ tiles at the end of such a row lose primitives.
 Blend
 -----
 
-An overlay pixel replaces each channel d of the destination with
+An overlay pixel replaces each channel d of the destination with the
+result below, where s is the primitive's colour channel and a its alpha.
 
-``(a*s + (255-a)*d + d) >> 8``
+=========  ===================================================================
+Build      Result
+=========  ===================================================================
+frozen     ``(a*s + (255-a)*d + d) >> 8``
+ECO        ``round((a*s + (255-a)*d) / 255)``, which is ``(n + 127) div 255``
+           for ``n = a*s + (255-a)*d``
+=========  ===================================================================
 
-where s is the primitive's colour channel and a its alpha. The destination of
-a pixel whose written bit is clear is the frame's background colour, and the
-blend's write sets the written bit.
-Overlays are drawn in descriptor order, each over the result of the ones
+The destination of a pixel whose written bit is clear is the frame's
+background colour, and the blend's write sets the written bit. Overlays are
+drawn in descriptor order, each over the result of the ones
 before it, after all window pixels of the tile have been written.
 
 Window pixels and the layer test
@@ -365,7 +380,8 @@ full and loses the hidden pixels in the layer test.
 
 Two windows of equal layer that share a pixel make that pixel's value depend
 on arrival order. Either window's pixel may appear, and ``LAYER_CONFLICT`` is
-set during the frame.
+set during the frame. Only windows kept in the tile's list are compared, so a
+window dropped by an overflow raises no conflict.
 
 Fetch requests
 --------------
@@ -427,9 +443,9 @@ the tile in row-major order.
        since reset, this one included, modulo 256
 
 ``tile_tuser`` is high on the first beat of a frame and ``tile_tlast`` on the
-last beat of each tile. Lines 1080 to 1087 of tile row 67 and every pixel
-that no window wrote carry the background colour, blended with any overlay
-that covers it.
+last beat of each tile. Lines 1080 to 1087 of tile row 67 carry the
+background colour alone, and every other pixel that no window wrote carries
+it blended with any overlay that covers it.
 
 Pass-through bus
 ----------------
@@ -453,8 +469,9 @@ reset is asserted to the first edge after it releases, and no transfer takes
 place in that time. The first transfer after a reset can complete on the
 second edge after the internal reset releases. Reset aborts a frame: the binning unit, the engines and
 the write-out arbiter return to idle and the status flags and registers take
-their reset values. The memories keep their contents, and the written maps
-make their old pixels invisible. The DMA is reset with this block, so
+their reset values. A configuration write whose beat transfers before the
+ports close takes effect. The memories keep their contents, and the written
+maps make their old pixels invisible. The DMA is reset with this block, so
 responses in flight at reset are not resumed. The pass-through bus runs
 through a reset unchanged. The block has one clock domain, so this is the
 only reset.
@@ -522,7 +539,12 @@ Partition ports
    * - ``clk_core``, ``rst_n``
      - in
      - 1, 1
-     - clock; synchronous reset from the top, active low
+     - clock; synchronous reset from the top, active low. After each edge
+       with ``rst_n`` low, ``pix_ready``, ``job_ready``, ``job_ask``,
+       ``gs_valid``, ``tb_p0_en``, ``tb_p0_we``, ``tb_p1_en``,
+       ``out_avail``, ``out_valid``, ``stat_done`` and ``stat_drop`` are
+       low. ``job_ready`` and ``pix_ready`` rise on the first edge with
+       ``rst_n`` high
    * - ``pix_valid``, ``pix_ready``
      - in, out
      - 1, 1
@@ -562,7 +584,9 @@ Partition ports
    * - ``gs_rvalid``, ``gs_rdata``
      - in
      - 1, 8
-     - glyph read data, in request order
+     - glyph read data, in request order. The top raises ``gs_rvalid`` on
+       the fourth edge after the request transfers at the earliest, and the
+       engine takes any longer delay
    * - ``tb_p0_en``, ``tb_p0_we``, ``tb_p0_addr``, ``tb_p0_wdata``
      - out
      - 1, 1, 9, 28
@@ -602,7 +626,13 @@ Partition ports
    * - ``stat_drop``
      - out
      - 1
-     - one-cycle pulse: a pixel beat was dropped
+     - high for one cycle per dropped pixel beat, on the edge after the
+       beat reaches the head of the engine's two-beat buffer (the edge after
+       its transfer when the buffer is empty). The delay has no fixed bound.
+       The beat ahead of it leaves only once its pixels enter the two-entry
+       pixel queue, which drains only while the engine composes, so a drop
+       can wait until the last output read of a slot that ``out_ready``
+       holds up
    * - ``bus_in_data``, ``bus_in_side``
      - in
      - 128, 16
@@ -643,17 +673,27 @@ A tile header opens the named half and clears its written map. The engine
 writes the tile's window pixels as they come. When it has counted the
 expected number of ``pix_last`` beats for its oldest open tile, it pulses
 ``job_ask``, and the issuer answers with that tile's overlay descriptors, in
-descriptor order, and an end-of-list word. A beat with no valid pixel still
-counts its ``pix_last``, and a beat that arrives before its tile's header has
-been transferred is dropped, so the issuer sends fetch requests for a tile
-only after its header. A tile header, with its background word right after
-it, may come between two descriptors of an older tile's list, never inside
-one descriptor. The background word applies to the half of the latest header. Each engine draws its tiles'
-overlays in raster order, so a later tile whose pixels are complete waits
-for the earlier one. After the end-of-list word and the last blend write,
-the tile is finished and ``out_avail`` rises when it is the oldest finished
-tile. The issuer never sends a header for a half that has not been freed by
+descriptor order, and an end-of-list word. A tile header, with its background
+word right after it, may come between two descriptors of an older tile's
+list, never inside one descriptor. The background word applies to the half of
+the latest header. Each engine draws its tiles' overlays in raster order, so
+a later tile whose pixels are complete waits for the earlier one. The engine
+asks for a tile's overlays only when no other tile is drawing, that is after
+the previous tile's end-of-list word and last blend write, at the earliest on
+the third edge after that write is loaded into ``tb_p0_*``. After the
+end-of-list word and the last blend write, the tile is finished and
+``out_avail`` rises when it is the oldest finished tile. The issuer never sends a header for a half that has not been freed by
 ``stat_done``.
+
+The top judges no pixel beat at the source port. The engine applies the
+rules of the pixel beat to each beat on ``pix_*`` and drops a beat when a
+tile header opens its half after the beat has transferred into the engine,
+or when its half holds no tile awaiting pixels as the beat reaches the head
+of the engine's two-beat buffer. A beat that transfers on the header's own
+edge belongs to the new tile. The router queues up to 16 beats per engine,
+so a beat for a free half that still waits there when the issuer sends that
+half's header reaches the engine after the header and is taken by the new
+tile. The issuer sends fetch requests for a tile only after its header.
 
 Tile-buffer timing
 ~~~~~~~~~~~~~~~~~~
@@ -668,7 +708,8 @@ binning unit or the glyph arbiter. Port 0 carries compose writes and output read
 pixels, and port 1 compose reads and output reads of odd pixels. Address bit 8
 is the half and bits 7:0 the pixel index. The reserved flag bits 31:28 of a
 stored word are written as zero in ``mvc_tbuf`` and never cross the engine
-edge.
+edge. ``tb_p0_rdata`` and ``tb_p1_rdata`` may hold any value in cycles that
+carry no read's data.
 
 Output slot
 ~~~~~~~~~~~
@@ -679,8 +720,12 @@ tile ends, and the engine's ``out_start`` register in the top pulses on the
 first edge at which the engine holds ``out_avail`` and has its turn. The
 first tile of a frame is announced no earlier than 1,792 cycles after the
 frame starts, so that every engine holds two tiles with their pixels in
-before the stream begins. An ``out_start`` while ``out_avail`` is low is
-ignored, and ``out_avail`` falls on the edge after it. The engine stops
+before the stream begins. When the first tile is finished in time, as in an
+empty frame, ``tile_tvalid`` first rises on the 1,810th edge after the edge on
+which the ``CONTROL`` beat transfers (1,811 with two blend lanes, 1,812 with
+one). ``out_avail`` falls on the edge after ``out_start``. An ``out_start``
+while ``out_avail`` is low starts no slot and holds compose reads for that
+cycle only. On an ``out_start`` that starts a slot, the engine stops
 issuing compose reads at once and starts its output reads once its last
 compose write has left, W+1 cycles later, where W is the write stage (7 with
 three blend lanes, 8 with two, 9 with one). Its first ``out_valid`` comes

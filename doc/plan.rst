@@ -146,10 +146,11 @@ Port budget
 Each engine owns two halves of its tile buffer. One half composes while the
 other waits for or streams its output, and both may compose for a while when
 a tile finishes early. During its 128-cycle output slot the engine reads even
-pixels on port 0 and odd pixels on port 1, and composition pauses. The
-write-out arbiter announces the slot at least 8 cycles ahead, and the engine
-stops issuing reads at once, so no compose write meets an output read on
-port 0.
+pixels on port 0 and odd pixels on port 1, and composition pauses from
+``out_start`` until the tile's last output read is issued, whatever
+``out_ready`` does. The write-out arbiter announces the slot at least 8
+cycles ahead, and the engine stops issuing reads at once, so no compose
+write meets an output read on port 0.
 
 An engine outputs one tile every 4 x 128 = 512 cycles. That leaves
 512 - 128 - 8 = 376 read-modify-write cycles per tile:
@@ -289,9 +290,9 @@ entries of row r+1 into its half of the bin lists. It sets
 for more than 512 entries in a row.
 
 Windows of equal layer are checked in the tile issuer, which compares the
-windows of each tile as pixel rectangles clipped to the tile (and to the
-raster). Two windows of equal layer whose clipped rectangles intersect set
-``LAYER_CONFLICT``. Windows side by side that share a tile column but no
+windows kept in each tile's list as pixel rectangles clipped to the tile
+(and to the raster). Two windows of equal layer whose clipped rectangles
+intersect set ``LAYER_CONFLICT``. Windows side by side that share a tile column but no
 pixel are not flagged, because the tile boxes of word 0 are not used for
 this test.
 
@@ -669,7 +670,7 @@ with ``scan_en`` on the test enable. Shift runs at 25 MHz in the shift mode.
   a latch wherever it leaves the top's segment for engine 0 or one engine for
   the next.
 
-In the RTL the engine drives ``scan_out`` low. The chains are stitched by
+In the RTL both levels drive ``scan_out`` low. The chains are stitched by
 location after placement, and no chain ends on the first stage of the reset
 synchronizer. A scan shift simulation flushes every chain of both levels.
 
