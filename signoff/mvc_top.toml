@@ -62,10 +62,10 @@ modes = ["func"]
 reason = "rst_n is asynchronous at the pin and passes the two-stage synchroniser in mvc_reset_sync"
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in shift mode the synchroniser stages load scan data through their scan muxes and the tester holds rst_n high"
+reason = "the scan stitch leaves the flops of u_reset_sync out of the chains, so in shift mode too rst_n meets only the first stage of the same two-stage synchroniser"
 
 # SRAM PINS
 [[timing.macro_pin]]
