@@ -233,15 +233,16 @@ module mvc_binner_fetch #(
   // The same rule applied to fifo_level tells exactly which cycles move a beat, so the model of the
   // DMA's queue does not drift when the source stalls. The model waits out the latency bound before
   // a request starts, and a level that rises meanwhile shows that the DMA answered sooner, so the
-  // model starts then. After that it trails the DMA by at most MODEL_LAG beats.
+  // model starts then. After that it trails the DMA by a few beats.
   logic            room;
-  logic [7:0]      now;
+  logic [9:0]      now;
   logic [7:0][5:0] ring_beats;
-  logic [7:0][7:0] ring_stamp;
+  logic [7:0][9:0] ring_stamp;   // wider than any wait, so that an age never wraps below the latency
   logic [2:0]      ring_head;
   logic [2:0]      ring_tail;
   logic [3:0]      ring_count;
   logic            head_ready;            // the head request has waited out the DMA latency
+  logic [9:0]      queue_end;             // cycles until a DMA at the latency bound has sent every beat
   logic            deliver;
   logic [8:0]      backlog;               // beats requested and not yet delivered
   logic [3:0][8:0] engine_end;            // beats to deliver up to the end of each engine's last band
@@ -279,10 +280,10 @@ module mvc_binner_fetch #(
     end
     if (!rst_n) begin
       room <= 1'b0;
-      now <= 8'd0;
+      now <= 10'd0;
     end else begin
       room <= all_room;
-      now <= now + 8'd1;
+      now <= now + 10'd1;
     end
   end
 
@@ -327,7 +328,7 @@ module mvc_binner_fetch #(
 
   always_ff @(posedge clk) begin
     logic [9:0] start;
-    start = backlog < 9'(DMA_LATENCY) ? 10'(DMA_LATENCY) : {1'b0, backlog};
+    start = queue_end < 10'(DMA_LATENCY) ? 10'(DMA_LATENCY) : queue_end;
     landing_start <= {1'b0, backlog};
     for (int e = 0; e < 4; e++) begin
       landing_end[e] <= start + {4'd0, band_beats[e]} + 10'(SLOT_MARGIN);
@@ -455,12 +456,53 @@ module mvc_binner_fetch #(
   end
 
   logic       popped;
-  logic [7:0] head_age;
-  logic [7:0] next_age;
+  logic [9:0] head_age;
+  logic [9:0] next_age;
 
   assign popped = deliver && ring_beats[ring_head] == 6'd1;
   assign head_age = now - ring_stamp[ring_head];
   assign next_age = now - ring_stamp[ring_head + 3'd1];
+
+  // POPPED TAIL
+  // The popped request's own last beats reach fifo_level up to three cycles after the pop, so a
+  // level that rises then is not taken as the start of the next one. A model that starts early
+  // delivers beats that the DMA has not sent, and it stays ahead while beats keep arriving.
+  localparam int TAIL_CYCLES = 4;
+
+  logic [2:0] tail_left;
+  logic       started;
+
+  assign started = arrived && tail_left == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_left <= 3'd0;
+    end else if (popped) begin
+      tail_left <= 3'(TAIL_CYCLES);
+    end else if (tail_left != 3'd0) begin
+      tail_left <= tail_left - 3'd1;
+    end
+  end
+
+  // LATEST END OF THE QUEUE
+  // The backlog alone misses the cycles in which the DMA waits out the latency of a request sent
+  // after its queue ran dry, and a band behind such a request lands that much later. This count
+  // runs on in those cycles and stops only while the model is held by the room rule.
+  always_ff @(posedge clk) begin
+    logic [9:0] left;
+    left = queue_end;
+    if (left != 10'd0 && !(head_ready && !room)) begin
+      left = left - 10'd1;
+    end
+    if (issued) begin
+      left = (left < 10'(DMA_LATENCY) ? 10'(DMA_LATENCY) : left) + {4'd0, issued_beats};
+    end
+    if (!rst_n) begin
+      queue_end <= 10'd0;
+    end else begin
+      queue_end <= left;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -479,11 +521,11 @@ module mvc_binner_fetch #(
       end
       ring_count <= ring_count + {3'd0, issued} - {3'd0, popped};
       if (popped) begin
-        head_ready <= ring_count > 4'd1 && next_age >= 8'(DMA_LATENCY - 1);
+        head_ready <= ring_count > 4'd1 && next_age >= 10'(DMA_LATENCY - 1);
       end else if (ring_count == 4'd0) begin
         head_ready <= 1'b0;
       end else begin
-        head_ready <= head_ready || head_age >= 8'(DMA_LATENCY - 1) || arrived;
+        head_ready <= head_ready || head_age >= 10'(DMA_LATENCY - 1) || started;
       end
       backlog <= backlog + (issued ? {3'd0, issued_beats} : 9'd0) - {8'd0, deliver};
       for (int e = 0; e < 4; e++) begin
