@@ -83,10 +83,10 @@ name = "scan_out*"
 output_pct = [0.0, 25.0]
 
 # RATE AT THE DMA BOUND
-# The spread run repeats the workload with the DMA's response start spread over
-# its whole 0 to 64 cycle bound, over the first 2040 tiles. It is held to the
-# workload's rate goal here rather than failing inside the bench, so that the
-# run's own tile and port checks still gate the bench.
+# The spread run repeats the whole workload frame with each response start drawn
+# from 0 to 64 cycles after its request. Its rate is held to the workload's goal
+# here rather than failing inside the bench, so that the run's own tile, port
+# and stall checks still gate the bench.
 [[goal]]
 figure = "bench_tile_cycles_spread"
 max = 128

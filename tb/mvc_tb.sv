@@ -5,12 +5,12 @@ module mvc_tb;
   localparam int CONFIG_DEPTH = 8192;
   localparam longint CYCLE_LIMIT = 6_000_000;
   localparam int PROGRESS_LIMIT = 300_000;
-  localparam int SPREAD_TILES = 2040;
   localparam int GLYPH_ROUNDS = 40;
 
-  // The fetch scheduler tracks the DMA closely enough that a workload frame at a fixed
-  // latency of 32 stalls the source for a few dozen cycles. The limit allows about 30 times
-  // that, while a scheduler that loses track of the DMA stalls it for thousands.
+  // Counted over a frame, in cycles with src_tvalid high and src_tready low. A band that lands
+  // in its engine's output slot fills that engine's FIFO, and the source then waits for the rest
+  // of the slot, up to 128 cycles, so the limit allows about eight such landings. A fetch
+  // scheduler whose model of the DMA drifts makes them all through the frame.
   localparam longint SOURCE_STALL_LIMIT = 1000;
 
   // CLOCK AND RESET
@@ -313,9 +313,11 @@ module mvc_tb;
     return real'(u_sink.last_beat_cycle - u_sink.first_beat_cycle + 1) / real'(TILES);
   endfunction
 
-  function automatic real spread_cycles();
-    return real'(u_sink.tile_end_cycle - u_sink.first_beat_cycle + 1) / real'(SPREAD_TILES);
-  endfunction
+  task automatic check_stalls(input string run);
+    if (u_source.stall_cycles > SOURCE_STALL_LIMIT)
+      fail($sformatf("source stalled %0d cycles in the %s frame, at most %0d allowed",
+                     u_source.stall_cycles, run, SOURCE_STALL_LIMIT));
+  endtask
 
   function automatic string figure(input real value);
     if (value == real'(int'(value)))
@@ -496,23 +498,18 @@ module mvc_tb;
     $display("test %s", test);
     case (test)
       "workload": begin
-        u_source.latency = 32;
+        // Every response starts at the DMA's latency bound, unless +latency says otherwise
+        u_source.latency = 64;
+        void'($value$plusargs("latency=%d", u_source.latency));
         test_frame("workload", 1);
         $display("FIGURE tile_cycles %s", figure(tile_cycles()));
-        if (u_source.stall_cycles > SOURCE_STALL_LIMIT)
-          fail($sformatf("source stalled %0d cycles in the workload frame, at most %0d allowed",
-                         u_source.stall_cycles, SOURCE_STALL_LIMIT));
+        check_stalls("workload");
       end
       "spread": begin
-        // The first 17 tile rows hold a full row of windows and one row of window
-        // edges, which is enough to show a source stall at a quarter of the cost.
         u_source.latency_random = 1;
-        load_case("workload");
-        initial_reset();
-        start_frame(-1);
-        wait_tiles(SPREAD_TILES);
-        frame_running = 0;
-        $display("FIGURE tile_cycles_spread %s", figure(spread_cycles()));
+        test_frame("workload", 1);
+        $display("FIGURE tile_cycles_spread %s", figure(tile_cycles()));
+        check_stalls("spread");
       end
       "fetch": begin
         u_source.shuffle = 1;

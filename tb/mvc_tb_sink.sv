@@ -35,7 +35,6 @@ module mvc_tb_sink (
   logic [31:0] signature = FNV_OFFSET;
   longint      first_beat_cycle = -1;
   longint      last_beat_cycle = -1;
-  longint      tile_end_cycle = -1;
   int          ready_phase = 0;
   longint      stall_cycles = 0;
   longint      gap_cycles = 0;       // tile_tvalid low inside a frame
@@ -142,7 +141,6 @@ module mvc_tb_sink (
         tile = last ? 0 : tile + 1;
         tiles_seen = tiles_seen + 1;
         tile_end <= 1'b1;
-        tile_end_cycle = cycle;
       end else begin
         beat = beat + 1;
       end
