@@ -97,7 +97,8 @@ The statuses come from these runs:
        on average. Uncovered glyph pixels are skipped, and one tile may borrow
        up to 376 cycles.
      - workload run with a row of labels (``tile_cycles`` at most 128)
-     - open, 128.69 cycles per tile (run 06)
+     - open, 129.36 cycles per tile with every response starting 64 cycles
+       after its request (run 37)
    * - 3
      - A pixel beat names no half, so with both halves composing, tile n+4's
        beats land in tile n. The engine cannot tell when a tile's pixels are
@@ -120,7 +121,8 @@ The statuses come from these runs:
        with the least slack goes first.
      - workload run on a fully covered frame (source stalls at most 1,000
        cycles, ``tile_cycles`` at most 128)
-     - source stalls passed (34 cycles), rate open at 128.69 (run 06).
+     - source stalls passed (40 cycles with every response starting 64
+       cycles after its request), rate open at 129.36 (run 37).
        Mutant 99 survives, because bit 1 of the slack's work count is
        always zero.
    * - 5
@@ -251,9 +253,11 @@ The statuses come from these runs:
        delivers a beat per cycle while ``src_tready`` is high. The issuer
        predicts the FIFO level each band meets and keeps bands out of their
        engine's output slot.
-     - spread run (response starts from 0 to 64 cycles, rate at most 128
-       cycles per tile over the first 2,040 tiles)
-     - open, 129.14 cycles per tile (128.84 over seeds 1 to 8, run 06)
+     - spread run (response starts from 0 to 64 cycles over the whole
+       frame, source stalls at most 1,000 cycles, rate at most 128 cycles
+       per tile)
+     - source stalls passed (10 cycles), rate open at 128.80 cycles per
+       tile (run 37)
    * - 17
      - The host cannot read the status, because no port reads a register and
        ``irq`` rises only at the end of a frame.

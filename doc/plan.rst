@@ -117,21 +117,32 @@ by 8160. The goal is at most 128. The workload run also fails when
 Measured rate
 ~~~~~~~~~~~~~
 
-The goal is not met yet. Run 06 gives 128.69 cycles per tile on the
-workload and 129.14 on the spread run (128.84 over seeds 1 to 8), and both
-figures stand open as sign-off goals. The source stalls for only 34 cycles,
-so the loss is on the tile stream, which waits 5,626 cycles for late tiles.
-We see three causes:
+The goal is not met. All figures below come from the bench at f3d966e,
+seed 1, over the whole workload frame:
+
+==========================================  ===============  =============  ================
+DMA response start after the request        cycles per tile  source stalls  tile stream idle
+==========================================  ===============  =============  ================
+exactly 64 cycles (workload run)            129.36           40 cycles      11,077 cycles
+drawn from 0 to 64 cycles (spread run)      128.80           10 cycles      6,497 cycles
+exactly 32 cycles (workload, +latency=32)   128.87           42 cycles      7,125 cycles
+==========================================  ===============  =============  ================
+
+The workload and spread figures stand open as sign-off goals. The source is
+hardly held back, so the loss is on the tile stream, which waits for late
+tiles. We see three causes:
 
 - Every tile row but the last needs exactly 128 source beats per 128 output
   cycles, so 128 cycles per tile needs a tile stream with no idle cycle, and
   a gap in rows 0 to 66 is never made up.
 - A half is freed only when its tile streams, so the two halves per engine
   bound the source's lead over the output to about 580 cycles. The lead
-  built during the start hold falls to that bound within tile row 0.
+  built during the start hold falls to that bound within tile row 0. A
+  later response start takes more of that lead, and the scheduler holds
+  back more bands near an output slot, since a band may land as late as
+  the bound allows.
 - Label and meter tiles draw their overlays after their window pixels, and
   three engines of a label group draw 200 to 300 overlay pixels at once.
-  They leave about 5,600 idle cycles.
 
 Two engine changes are still untried: a header accept path that does not
 wait behind a staged descriptor, and an output start without the full
@@ -315,8 +326,12 @@ The fetch scheduler (``mvc_binner_fetch``) keeps a model of the DMA's queue.
 It counts the beats requested and not yet delivered and applies the room
 rule to the registered FIFO levels, so it advances exactly when the source
 moves a beat. A request is taken to start 64 cycles after it was sent, or
-earlier when a FIFO level rises first, and from then on the model trails the
-DMA by at most 4 beats. From the model the scheduler:
+earlier when a FIFO level rises first. A rise in the 4 cycles after a
+request ends comes from that request's own last beats and starts nothing.
+From then on the model trails the DMA by a few beats. A second count runs
+down the cycles until a DMA at the 64-cycle bound has sent every requested
+beat, including the cycles in which it waits out the latency of a request
+sent after its queue ran dry. From the model the scheduler:
 
 - sends another request only while at most 96 beats are still to come and
   fewer than seven requests are open
@@ -324,9 +339,10 @@ DMA by at most 4 beats. From the model the scheduler:
   FIFO, from the engine's last band still to come or from ``fifo_level``,
   and sends the band only if that level plus the band stays within the room
   rule, because an engine drains half a beat per cycle
-- holds back a band when any cycle from its earliest landing to its latest
-  (the backlog or 64 cycles, then the band and a 4-cycle margin) could fall
-  in its engine's output slot, which ends 12 cycles after the next
+- holds back a band when any cycle from its earliest landing (after the
+  backlog) to its latest (after the larger of the bound's count and 64
+  cycles, then the band and a 4-cycle margin) could fall in its engine's
+  output slot, which ends 12 cycles after the next
   announce, and never holds back a band of the next tile to stream
 - gives no new band to an engine that is reading its overlay list, unless
   its tile is the next to stream
@@ -343,9 +359,11 @@ engine to stream takes only the bands of that tile, because a band issued
 then can land as late as 64 cycles plus the backlog (about 176 cycles) and
 must not land in its output slot.
 
-The bench's spread run draws every response start from 0 to 64 cycles after
-its request. Its rate over the first 2,040 tiles (``tile_cycles_spread``) is
-held to 128 cycles per tile by a sign-off goal, like the workload's.
+The bench's workload run starts every response exactly 64 cycles after its
+request, and its spread run draws each start from 0 to 64 cycles. Both run
+the whole workload frame, fail when ``src_tready`` holds the source back for
+more than 1,000 cycles of it, and give a rate (``tile_cycles`` and
+``tile_cycles_spread``) that a sign-off goal holds to 128 cycles per tile.
 
 Status and interrupt
 --------------------

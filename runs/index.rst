@@ -442,3 +442,25 @@ figure, are estimates.
      - n/a
      - n/a
      - 7 of 7 scenarios pass on the frozen RTL, three and four lists of one half closed in one cycle; survivor 27 fails 4 of 7
+   * - `37 <37_fetch_scheduler_dma_bound.rst>`_
+     - 700ff94, f3d966e
+     - top bench
+     - RTL simulation, workload at a fixed 64-cycle DMA start and the spread run over the whole frame
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 129.36 (workload, 40 stall cycles), 128.80 (spread, 10); before the fetch scheduler's fix 129.78 with 5,698 stall cycles; goal open
+   * - `38 <38_engine_pixel_drop_bench.rst>`_
+     - 069dc6a, 2c094e1
+     - engine unit bench
+     - Verilator unit bench of ``mvc_engine`` against stray pixel beats
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 of 6 scenarios pass on the mended RTL at seeds 1 to 8; 3 of 6 before the mend
