@@ -5,6 +5,9 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from unit_bench import run_seeds  # noqa: E402
+
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 BENCH = HERE / "binner_release_tb.sv"
@@ -35,28 +38,8 @@ def main():
         return 1
 
     # RUN
-    logs = []
-    failures = []
-    summaries = []
-    for seed in args.seeds:
-        command = [str(out / "obj" / "binner_release"), f"+seed={seed}"]
-        try:
-            result = subprocess.run(command, capture_output=True, text=True, cwd=out, timeout=120)
-            log = result.stdout + result.stderr
-            if result.returncode != 0:
-                failures.append(f"seed {seed}: exit {result.returncode}")
-        except subprocess.TimeoutExpired:
-            log = f"seed {seed}: the bench ran past 120 s\n"
-            failures.append(log.strip())
-        logs.append(log)
-        print(log, end="")
-        failures += [line for line in log.splitlines() if line.startswith(("FAIL", "ERROR", "%Error"))]
-        summary = [line for line in log.splitlines() if line.startswith(SUMMARY)]
-        if summary:
-            summaries.append(summary[0][len(SUMMARY):])
-        else:
-            failures.append(f"seed {seed}: no summary line")
-    (out / "run.log").write_text("".join(logs))
+    failures, summaries = run_seeds(out / "obj" / "binner_release", args.seeds, out, SUMMARY)
+    summaries = [summary for seed, summary in summaries]
 
     seconds = time.time() - started
     if failures:

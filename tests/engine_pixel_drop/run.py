@@ -6,6 +6,9 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from unit_bench import run_seeds  # noqa: E402
+
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 BENCH = HERE / "engine_pixel_drop_tb.sv"
@@ -62,31 +65,14 @@ def main():
     summaries = []
     for lanes in args.lanes:
         folder = out / f"lanes{lanes}"
-        logs = []
-        for seed in args.seeds:
-            command = [str(folder / "obj" / "engine_pixel_drop"), f"+seed={seed}"]
-            try:
-                result = subprocess.run(command, capture_output=True, text=True, cwd=folder, timeout=120)
-                log = result.stdout + result.stderr
-                if result.returncode != 0:
-                    failures.append(f"lanes {lanes} seed {seed}: exit {result.returncode}")
-            except subprocess.TimeoutExpired:
-                log = f"lanes {lanes} seed {seed}: the bench ran past 120 s\n"
-                failures.append(log.strip())
-            logs.append(log)
-            print(log, end="")
-            lines = log.splitlines()
-            failures += [f"lanes {lanes} seed {seed}: {line}" for line in lines
-                         if line.startswith(("FAIL", "ERROR", "%Error"))]
-            summary = [line[len(SUMMARY):] for line in lines if line.startswith(SUMMARY)]
-            if not summary:
-                failures.append(f"lanes {lanes} seed {seed}: no summary line")
-                continue
-            summaries.append(summary[0])
-            counts = re.match(r"(\d+) of (\d+) ", summary[0])
+        lane_failures, lane_summaries = run_seeds(folder / "obj" / "engine_pixel_drop", args.seeds, folder, SUMMARY,
+                                                  f"lanes {lanes} ")
+        failures += lane_failures
+        for seed, summary in lane_summaries:
+            summaries.append(summary)
+            counts = re.match(r"(\d+) of (\d+) ", summary)
             if not counts or counts.group(1) != counts.group(2):
-                failures.append(f"lanes {lanes} seed {seed}: {summary[0]}")
-        (folder / "run.log").write_text("".join(logs))
+                failures.append(f"lanes {lanes} seed {seed}: {summary}")
 
     seconds = time.time() - started
     lanes = " and ".join(str(count) for count in args.lanes)
