@@ -334,7 +334,8 @@ The statuses come from these runs:
        the RTL (``out_valid`` held through a tile, one slice beat per cycle,
        no skid overflow)
      - made; the bench passes with ``tile_cycles`` at 128.64 before and
-       after (spread run 128.80 before, 128.62 after). Coverage is 100% of
+       after (workload then at a fixed 32-cycle DMA start; spread run over
+       the first 2,040 tiles 128.80 before, 128.62 after). Coverage is 100% of
        lines and branches, mutants 29 of 30 and 17 of 20 with the same
        survivors, and the four-state check passes. Each slice and its
        engine's reset register are held in the rows over the engine's pins
@@ -448,7 +449,8 @@ The statuses come from these runs:
        the stage held under the SRAM channel).
      - the top's global-route timing, workload run
      - made; bench 11 of 11 items, coverage 100%, ``tile_cycles`` 128.64
-       and 128.62 unchanged. In run 24 the path ``beat_data[56]`` to a
+       and 128.62 unchanged (the workload and spread runs of that time, at a
+       fixed 32-cycle DMA start and over the first 2,040 tiles). In run 24 the path ``beat_data[56]`` to a
        clock-gate enable of FIFO 1 missed setup by 0.119 ns at sign-off;
        the routed top of run 26, the first with the change, meets setup at
        sign-off
