@@ -561,35 +561,39 @@ becomes the ``die_area_um2`` goal when the RTL is frozen.
 RTL freeze and die area
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 8c349d2, the last change under ``rtl/`` (the
-pixel router's FIFO clock-gate enables). After it, an RTL change needs a
-reason from a report, a review or a failing test. The late blend change
-stays outside the frozen sources, as patches in ``eco/`` (see "ECO provisions"
-below).
+The RTL was frozen at commit 8c349d2 (the pixel router's FIFO clock-gate
+enables). After it, an RTL change needs a reason from a report, a review or
+a failing test. Two changes have come since, each with its failing test:
+the engine's pixel intake drops a beat held in its buffer when a header
+opens its half (069dc6a, the engine's pixel intake bench), and the fetch
+scheduler's model of the DMA no longer runs ahead of it (700ff94, the
+workload at the DMA's 64-cycle bound). The late blend change stays outside
+the sources, as patches in ``eco/`` (see "ECO provisions" below).
 
-The floorplan stage applies the rules above to the frozen synthesis
+The floorplan stage applies the rules above to the synthesis
 (``build/*/1_synth_stat.txt``, printed by ``flow/scripts/sizes.tcl`` in the
-floorplan logs of run 27):
+floorplan log):
 
-=================================  ======================
-Figure                             Frozen design
-=================================  ======================
-engine cell area                   118,854 um2
-engine core at 52%                 228,565 um2
-top's own cell area                311,053 um2
-SRAM area                          1,829,239 um2
-top's own core at 46%              4,652,809 um2
-four engine outlines               971,131 um2
-die at 5:2, 10 um margin           3,787.64 x 1,515.00 um
-die area                           5,738,274.6 um2
-=================================  ======================
+=================================  =======================  =======================
+Figure                             Frozen design (8c349d2)  Current RTL (700ff94)
+=================================  =======================  =======================
+engine cell area                   118,854 um2              118,606 um2
+engine core at 52%                 228,565 um2              228,089 um2
+top's own cell area                311,053 um2              313,030 um2
+SRAM area                          1,829,239 um2            1,829,239 um2
+top's own core at 46%              4,652,809 um2            4,657,107 um2
+four engine outlines               971,131 um2              971,131 um2
+die at 5:2, 10 um margin           3,787.64 x 1,515.00 um   3,787.64 x 1,515.00 um
+die area                           5,738,274.6 um2          5,738,274.6 um2
+=================================  =======================  =======================
 
-The die height H solves (H - 20)(2.5 H - 20) = 4,652,809 + 971,131 um2,
-the core inside a 10 um margin, and is then raised so that the core's top
-edge lies on the SRAMs' 6.9 um pitch; the width is 2.5 H on the site grid.
-The engine's width and the die are solved together in six passes, since the
-engine footprints enter the core. The outline equals run 15's, since the
-frozen design's cell areas moved no snapped edge.
+The die height H solves (H - 20)(2.5 H - 20) = core area, the top's own
+core plus the four engine outlines inside a 10 um margin, and is then
+raised so that the core's top edge lies on the SRAMs' 6.9 um pitch; the
+width is 2.5 H on the site grid. The engine's width and the die are solved
+together in six passes, since the engine footprints enter the core. Neither
+RTL change moved a snapped edge, so the outline is still run 15's, and the
+engine's floorplan database is the same as before the changes.
 The top's sign-off configuration holds ``die_area_um2`` to 5,738,274 to
 5,738,275 um2 as a goal.
 
