@@ -26,9 +26,10 @@ except = [
   "u_rmw.g_lane*.u_blend.source_product*",
   "u_rmw.g_lane*.u_blend.destination_product*",
   "u_rmw.tb_p0_wdata*",
-  "u_rmw.stage_destination[4][9]",
-  "u_rmw.stage_result[5][2]",
-  "u_rmw.stage_source[0][105]",
-  "u_rmw.stage_source[0][109]",
+  "u_rmw.stage_result[5][9]",
+  "u_rmw.stage_source[0][54]",
+  "place1565", "place1571", "place1572", "place1573", "place1575", "place1577", "place1578", "place1579",
+  "wire2163", "wire2164", "wire2165", "wire2166", "wire2169", "wire2170",
+  "u_rmw.g_lane[0].u_blend.place1692",
 ]
-reason = "the ECO replaces each lane's sum and normalize gates, removes the destination delay registers and adds the low sum registers on their clock leaves and chain slots, so the four registers that follow a run of removed registers in the scan chains take new scan inputs; the product registers now feed the new gates, and the write data register takes the rounded quotient"
+reason = "the ECO replaces each lane's sum and normalize gates, with the placement and wire buffers on their nets, removes the destination delay registers and adds the low sum registers on their clock leaves and chain slots, so the two registers that follow a removed register in the scan chains take new scan inputs; the product registers now feed the new gates, and the write data register takes the rounded quotient"
