@@ -65,6 +65,25 @@ A copy of the mended RTL without the stale term of the second entry passed
 every scenario but ``stray_behind_stalled_beat``, which was added for it.
 CI runs seeds 1 to 4 (15 s).
 
+Mutants
+-------
+
+The engine's sign-off draws its mutants from the new RTL as well (run 39,
+27 of 30 caught, 17 of 20 in control logic). Two survivors lie in the stale
+flags, which the top's bench never sets:
+
+- Survivor 0, ``!head_valid`` held at 1 in the head's next stale flag, lets
+  a stale beat in the second entry mark a live beat at the head. The unit
+  bench fails on it (40 failing lines at seeds 1 to 4, written into a copy
+  of the RTL outside the repository).
+- Survivor 101, ``open_half == head.half`` held at 0, removes the marking of
+  a beat that stays at the head across a header edge. The unit bench passes
+  on it. A beat stays at the head only while its half awaits pixels, since a
+  beat of any other half is dropped at once, and a header for a half that
+  awaits pixels breaks the interface ("Job words": the issuer sends a header
+  only for a half freed by ``stat_done``). The survivor changes the outcome
+  only for such a header, so no legal stimulus can kill it.
+
 Open
 ----
 

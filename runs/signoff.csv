@@ -1,32 +1,32 @@
 name,figure,value
-mvc_engine,bench_tile_cycles,128.64
-mvc_engine,bench_tile_cycles_spread,128.62
-mvc_engine,cell_area_um2,162130
+mvc_engine,bench_tile_cycles,129.36
+mvc_engine,bench_tile_cycles_spread,128.8
+mvc_engine,cell_area_um2,158994
 mvc_engine,core_area_um2,230121
 mvc_engine,die_area_um2,242783
 mvc_engine,excepted_endpoints,0
 mvc_engine,exceptions,2
-mvc_engine,hold_slack_ns,0.0161
+mvc_engine,hold_slack_ns,0.063228
 mvc_engine,period_ns,12.5
-mvc_engine,power_mw,21.6138
-mvc_engine,setup_slack_ns,0.081039
-mvc_engine,synth_cells,14903
-mvc_engine,timed_endpoints,12844
-mvc_engine,wire_length_um,662531
-mvc_engine-eco,bench_tile_cycles,128.64
-mvc_engine-eco,bench_tile_cycles_spread,128.62
-mvc_engine-eco,cell_area_um2,162626
+mvc_engine,power_mw,21.0894
+mvc_engine,setup_slack_ns,0.264314
+mvc_engine,synth_cells,14965
+mvc_engine,timed_endpoints,12852
+mvc_engine,wire_length_um,631924
+mvc_engine-eco,bench_tile_cycles,129.36
+mvc_engine-eco,bench_tile_cycles_spread,128.8
+mvc_engine-eco,cell_area_um2,159489
 mvc_engine-eco,core_area_um2,230121
 mvc_engine-eco,die_area_um2,242783
 mvc_engine-eco,excepted_endpoints,0
 mvc_engine-eco,exceptions,2
-mvc_engine-eco,hold_slack_ns,0.013802
+mvc_engine-eco,hold_slack_ns,0.063266
 mvc_engine-eco,period_ns,12.5
-mvc_engine-eco,power_mw,21.6883
-mvc_engine-eco,setup_slack_ns,0.076668
-mvc_engine-eco,synth_cells,15113
-mvc_engine-eco,timed_endpoints,12844
-mvc_engine-eco,wire_length_um,673015
+mvc_engine-eco,power_mw,21.1758
+mvc_engine-eco,setup_slack_ns,0.262325
+mvc_engine-eco,synth_cells,15175
+mvc_engine-eco,timed_endpoints,12852
+mvc_engine-eco,wire_length_um,646296
 mvc_top,bench_tile_cycles,128.64
 mvc_top,bench_tile_cycles_spread,128.62
 mvc_top,cell_area_um2,606063
