@@ -265,7 +265,8 @@ ci-engine-gpl: $(ENGINE)/4_place.odb
 
 # PICTURES
 
-images: runs/mvc_engine_place.png runs/mvc_top_place.png runs/mvc_engine_route.png runs/mvc_top_route.png
+images: runs/mvc_engine_place.png runs/mvc_top_place.png runs/mvc_engine_route.png runs/mvc_top_route.png \
+  runs/mvc_engine_eco_route.png
 
 runs/mvc_engine_place.png runs/mvc_engine_route.png: IMAGE_SIZE := IMAGE_WIDTH=800 IMAGE_HEIGHT=400
 runs/mvc_top_place.png runs/mvc_top_route.png: IMAGE_SIZE := IMAGE_WIDTH=1000 IMAGE_HEIGHT=400
@@ -479,6 +480,12 @@ $(ECO_VIEWS) &: $(ECO_ENGINE)/abstract.key
 	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_slow,$(ENGINE_SDC),CORNERS=slow ABSTRACT_STAGE=6_final)
 	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_typical,$(ENGINE_SDC),CORNERS=typical ABSTRACT_STAGE=6_final)
 	$(call run_openroad,$(ECO_ENGINE),abstract.tcl,5_abstract_fast,$(ENGINE_SDC),CORNERS=fast ABSTRACT_STAGE=6_final)
+
+# PICTURE
+# The routed ECO engine is drawn from its own build folder.
+runs/mvc_engine_eco_route.png: IMAGE_SIZE := IMAGE_WIDTH=800 IMAGE_HEIGHT=400
+runs/mvc_engine_eco_route.png: $(ECO_ENGINE)/6_final.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/image.py
+	$(call run_openroad,$(ECO_ENGINE),image.tcl,image_route,$(ENGINE_SDC),IMAGE=$(PROJECT_DIR)/$@ $(IMAGE_SIZE) STAGE=6_final)
 
 # ECO TOP
 # The top's layout stays as it is. Its database is read again from its own
