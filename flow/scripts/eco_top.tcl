@@ -255,6 +255,15 @@ proc size_electrical { label } {
         dict set left $net_name 1
         continue
       }
+
+      # Clock nets are left to the tree. In run 39 a buf_8 repeater on a
+      # tree net over the slew limit delayed every register behind it, and
+      # the routed top fell from -0.092 to -1.075 ns of setup and to -0.578 ns
+      # of hold.
+      if { [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+        dict set left $net_name 1
+        continue
+      }
       set nets [list $net]
       foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
         set input_net [get_nets -quiet -of_objects $input]
