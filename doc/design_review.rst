@@ -313,7 +313,7 @@ The statuses come from these runs:
        top's placement timing.
      - the top's placement timing, flat timing, reset run
      - made (4b46543); the routed top meets setup and hold at sign-off
-       and in flat timing (run 35, estimates)
+       and in flat timing (run 39, estimates)
    * - 22
      - Engine 0's announce path runs from ``out_avail`` 1.9 mm east to the
        write-out arbiter's decision logic and back to its ``out_start``
@@ -406,7 +406,9 @@ The statuses come from these runs:
        route's first repeater beside the north pins, and the data came back
        along the route (26 buffers, flat ``scan_in`` budget missed, run 33).
        The top's ECO stage now connects each latch to engine 0's pin and
-       removes the route (run 34)
+       removes the route (run 34). In run 39 engine 0's ``scan_in[3]``
+       misses the flat budget again in func mode (8.644 ns against 8.125),
+       which was not traced
    * - 26
      - The plan places the binner east of the glyph store, the write-out
        arbiter at the east end and each router FIFO above its engine, but only

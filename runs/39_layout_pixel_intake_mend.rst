@@ -108,3 +108,76 @@ The build was put back to the stage's second run. The mend belongs in the
 tree's split pass, where a far group across an engine would be fed from
 its own side; that needs the top laid out again from its clock tree and was
 not run.
+
+Sign-off
+--------
+
+Each configuration ran first with ``--record``, whose figures went into
+``runs/signoff.csv`` (2974025 for the engines, 2600b07 for the tops), and
+then again comparing with them, into ``build/signoff/<name>/`` as
+``make signoff`` does. The lock check, which the patched copy cannot run,
+passed 2 of 2 from the checkout for the ECO engine.
+
+=================  ================================================================
+Configuration      Verdict
+=================  ================================================================
+mvc_engine         SIGNOFF PASS, 28 passed
+mvc_engine-eco     SIGNOFF PASS, 28 passed
+mvc_top            SIGNOFF OPEN, 27 passed; open: clocks, electrical, goals
+mvc_top-eco        SIGNOFF OPEN, 27 passed; open: clocks, electrical, goals
+=================  ================================================================
+
+The top's open items::
+
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 14 pins over; worst clock_split_377/A 0.6511 ns (at most 0.5), clock_split_366/A 0.5587 ns (at most 0.5)
+    OPEN  clocks       8 of 10 items passed
+            fail slew/func/tt_025C_1v80: 166.64 ps (at most 150), u_writeout/skid_data[78]$_DFFE_PP_/CLK; 57 of 8688 pins over
+    OPEN  goals        2 of 4 items passed
+
+The clock pin at 166.64 ps is fed through ``clkbuf_leaf_385``,
+``clock_split_152`` and ``clkbuf_5_29``, not through the split buffers
+below the engines; the cause of the 57 pins was not traced. The reset's
+crossing entry in shift mode now takes the synchroniser scheme (9d8ad0d),
+and the crossings check passed 4 of 4.
+
+=====================  ==============  ==============  ==============  ==============
+Figure                 run 35 engine   run 39 engine   run 35 top      run 39 top
+=====================  ==============  ==============  ==============  ==============
+setup slack, ss        +0.081 ns       +0.264 ns       0.000 ns        0.000 ns
+hold slack, ff         +0.016 ns       +0.063 ns       +0.005 ns       +0.0525 ns
+power, workload        21.61 mW        21.09 mW        229.63 mW       227.56 mW
+wire length            662,531 um      631,924 um      3,867,316 um    3,861,642 um
+cells, synthesis       14,903          14,965          32,093          32,373
+=====================  ==============  ==============  ==============  ==============
+
+The top's setup figure of 0.000 ns is the scan lockup latch that borrows
+time; its worst register path reads +0.082 ns in the flow's ECO stage. The
+ECO engine gives setup +0.262 ns, hold +0.063 ns and 21.18 mW, and the
+top's ECO variant hold +0.0557 ns and 227.90 mW.
+
+Own checks
+----------
+
+``make checks`` on these files: 10 of 12 pass. Flat timing meets setup
+and hold in both modes at both corners (hold +0.043 ns at ff) and misses
+two budgets::
+
+    FAIL  budget: scan_in (in), 1 pins over, worst u_engine0/scan_in[3] with 8.644 ns outside the engine against 8.125 ns  [func slow]
+    FAIL  budget: tb_p0_rdata, tb_p1_rdata (in), 68 pins over, worst u_engine1/tb_p1_rdata[19] with 4.887 ns outside the engine against 3.500 ns  [func slow]
+
+With the ECO engine: ``scan_in[3]`` 8.640 ns and 67 read-data pins up to
+4.882 ns. The ``bus_in_`` (7.450 ns against 7.5) and ``out_ready`` (4.399
+against 5.0) budgets that run 35 missed are met. The clock-tree check gives
+engines +0.064 to +0.291 ns from the top's registers at ss and within
+0.093 ns at ff, and SRAM clock pins within 0.433 and 0.151 ns. The scan
+shift flushes four engine chains of 633 flops and four top chains of 4,700
+to 4,703 flops, and the floorplan check passes 32 items (utilization
+51.5% and 46.0% at the floorplans).
+
+Not run
+-------
+
+``make signoff`` was not run whole on this layout; its build targets,
+its four sign-off commands and ``make checks`` were run one by one. The
+scan_in[3] miss and the 57 clock pins were not traced to a cause.

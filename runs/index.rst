@@ -464,3 +464,14 @@ figure, are estimates.
      - n/a
      - n/a
      - 6 of 6 scenarios pass on the mended RTL at seeds 1 to 8; 3 of 6 before the mend
+   * - `39 <39_layout_pixel_intake_mend.rst>`_
+     - 52a1cc3, 2974025, 2600b07
+     - engine, top
+     - both levels, the ECO engine and the top's ECO GDS laid out again with the RTL changes, the four sign-offs and the own checks
+     - engine +0.264; top 0.000 on a borrowing latch, +0.082 on registers (sign-off, flow)
+     - 0.00
+     - engine +0.063; top +0.0525 (sign-off)
+     - top 0 (met1 30.0%, met2 25.8%)
+     - 0 at both levels (sign-off)
+     - top cell area 610,270 um2 (sign-off)
+     - mvc_engine and mvc_engine-eco SIGNOFF PASS (28 passed each); mvc_top and mvc_top-eco SIGNOFF OPEN (27 passed; open: clocks, electrical, goals), two tree nets round engines 2 and 3 over the slew limit; own checks 10 of 12, flat timing misses two budgets (estimate)

@@ -12,7 +12,7 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of runs 26, 27 and 29, built by `make` at 85be166: tile
+The picture is the placed top of run 39, built by `make` at 700ff94: tile
 buffers along the south edge, the four engines above them, the band of top
 logic above the engines, and along the north edge the glyph store (over
 engines 0 and 1), the bin lists and the primitive store, with the binner in
@@ -20,48 +20,53 @@ the open area between them.
 
 ![Routed top level](runs/mvc_top_route.png)
 
-The routed top of run 35, built by `make signoff` from a clean checkout
-(bf34f7f), with met3 and met4 over the cells. Its detailed route is clean.
+The routed top of run 39, with met3 and met4 over the cells. Its detailed
+route is clean.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
-so it is an estimate. **The design is not signed off.** Run 35 is the first
-whole `make signoff`: from a clean checkout it rebuilt both levels, the ECO
-engine and the top's ECO GDS (builds at bf34f7f), ran `signoff` on the four
-configurations and the own checks (at 3d1a4be, which changed no flow
-file). The engine gives SIGNOFF PASS with the figures of run 26, and the
-ECO engine SIGNOFF PASS with those of run 32. The top and its ECO variant
-give SIGNOFF OPEN, and the only open item of each is the rate goal, which
-stands in `signoff/pending` after three attempts. Of the own checks, flat
-timing misses three partition budgets in both builds, and every other
-check passes. The top's figures are recorded in `runs/signoff.csv` from
-whole runs on run 35's files.
+so it is an estimate. **The design is not signed off.** Run 39 laid out
+both levels again, with the ECO engine and the top's ECO GDS, after two RTL
+changes: the engine's pixel intake drops a stray beat held in its buffer
+when a header opens its half (069dc6a), and the fetch scheduler's model of
+the DMA no longer runs ahead of it (700ff94). The builds are at 52a1cc3,
+the engines' sign-offs at 2974025 and the tops' at 2600b07. The builds ran as `make final-engine`,
+`make final-top`, `make eco-layout` and `make eco-top-gds`, the four
+sign-offs by hand with the commands and folders of `make signoff`, and the
+own checks by `make checks`; `make signoff` itself was not run whole on
+this layout. The engine and the ECO engine give SIGNOFF
+PASS. The top and its ECO variant give SIGNOFF OPEN: the rate goal, 14
+clock pins over the slew limit on two tree nets that run round engines 2
+and 3, and 57 register clock pins over the clock slew limit at tt, each in
+`signoff/pending`. Of the own checks, flat timing misses two partition
+budgets in both builds, and every other check passes.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Output rate | at most 128 cycles per tile | 128.64 on the workload, 128.80 on the spread run (open) | engine sign-off bench, 1388a57 |
-| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.081 ns at ss_100C_1v60, hold +0.016 ns at ff_n40C_1v95 | 26, 30e162b |
-| Engine slew and capacitance | Liberty's limits | none over either; largest output pin capacitance in its view 0.0157 pF (0.134 before the output buffers were held at the pins) | 26, 30e162b; 25 |
-| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines within -0.203 to +0.188 ns at ss and 0.066 ns at ff; SRAM clock pins within 0.208 ns at ss and 0.079 ns at ff; the top's own registers spread over 3.15 ns at ss | 35, bf34f7f |
-| Top global route | no overflow | no overflow (met1 30.1%, met2 25.8%, met3 21.7%, met4 5.7% used) | 29, 7333148 |
-| Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.03 ns, hold +0.07 ns, 8 pins over the slew limit (estimate) | 29, 7333148 |
-| Top detailed route | no violation | 6 violations after the route's two antenna rounds (run 29, equal in run 35); clean with no antenna net after each of the ECO stage's routes | 29, 7333148; 35, bf34f7f |
-| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.054 ns on the worst register path in the flow's ECO stage), hold +0.005 ns; flat: setup met, hold +0.003 ns (estimates) | 35, bf34f7f |
-| Top slew and capacitance | 0.5 ns slew (the SDC), Liberty's capacitance | none over at any corner (sign-off) | 35, bf34f7f |
-| Top power | none stated | 229.63 mW on the workload, each engine counted at the 21.61 mW of its own run (sign-off, estimate) | 35, bf34f7f |
-| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists of both builds | bench; `scripts/bus_latency.py` in run 35 |
-| Engine size | about 17,000 cells (at most 51,000) | 14,903 cells at sign-off synthesis | 19, 1388a57 |
-| Top size, own logic | about 15,000 cells (at most 45,000) | 32,093 cells at sign-off synthesis | 26, 85be166 |
-| Engine utilization | 52% at the floorplan | 51.7% (71.4% routed, sign-off's count) | 15, f2a9f0d; 19, 1388a57 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 45.8% at the floorplan; 52.3% routed with taps (flow's count, run 30) | 15, f2a9f0d; 30, 1b10e59 |
-| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um; die area 5,738,274.6 um2, a sign-off goal since the RTL freeze, met | 15, f2a9f0d; 35, bf34f7f |
-| Scan | four chains per level | four per level, 631 to 633 flops per engine chain, 4,685 to 4,695 per top chain through the four engines; every chain flushed on the routed netlists of both builds | 16, f2a9f0d; 35, bf34f7f |
-| Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 18 of 20 (engine); the unit bench of the row release passes 7 of 7 and kills top survivor 27, which the top bench cannot reach | 14, d0595a1; 36, 131aab1 |
-| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off, the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 26; 35 |
-| DRC and LVS | clean | clean at both levels and in both ECO variants | 35, bf34f7f |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 27 passed; mvc_top: SIGNOFF OPEN, 29 passed, open: goals (the rate goal, pending); ECO engine: SIGNOFF PASS, 28 passed; top's ECO variant: SIGNOFF OPEN, 30 passed, open: goals (the rate goal); the lock check not applicable in the clone's folder, compared from the checkout, 2 of 2 each | 35, bf34f7f and 3d1a4be |
+| Output rate | at most 128 cycles per tile | 129.36 on the workload frame with every DMA response starting 64 cycles after its request, 128.80 with each start drawn from 0 to 64 cycles (whole frame, seed 1), source held back 40 and 10 cycles (open) | 37 and 39, f3d966e |
+| Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.264 ns at ss_100C_1v60, hold +0.063 ns at ff_n40C_1v95 | 39, 52a1cc3 |
+| Engine slew and capacitance | Liberty's limits | none over either (sign-off) | 39, 52a1cc3 |
+| ECO engine | the engine's limits, outline and pins frozen | setup +0.262 ns, hold +0.063 ns; frozen check 8 of 8 | 39, 52a1cc3 |
+| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines +0.064 to +0.291 ns at ss and within 0.093 ns at ff; SRAM clock pins within 0.433 ns at ss and 0.151 ns at ff; the top's own registers spread over 2.89 ns at ss | 39, 52a1cc3 |
+| Top global route | no overflow | no overflow (met1 30.0%, met2 25.8%, met3 21.4%, met4 6.0% used) | 39, 52a1cc3 |
+| Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.032 ns, hold +0.031 ns (estimate) | 39, 52a1cc3 |
+| Top detailed route | no violation | one violation after the route's two antenna rounds; clean with no antenna net after each of the ECO stage's routes | 39, 52a1cc3 |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.082 ns on the worst register path in the flow's ECO stage), hold +0.0525 ns; flat: setup met, hold +0.043 ns (estimates) | 39, 52a1cc3 |
+| Top slew and capacitance | 0.5 ns slew (the SDC), Liberty's capacitance | 14 clock pins over the slew limit at ss (up to 0.651 ns) on two leaf nets of the register tree; clock slew at register pins over 150 ps at tt on 57 of 8,688 pins (up to 166.64 ps); no capacitance over (sign-off, open) | 39, 52a1cc3 |
+| Top power | none stated | 227.56 mW on the workload, each engine counted at the 21.09 mW of its own run (sign-off, estimate) | 39, 52a1cc3 |
+| Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists of both builds | bench; `scripts/bus_latency.py` in run 39 |
+| Engine size | about 17,000 cells (at most 51,000) | 14,965 cells at sign-off synthesis | 39, 52a1cc3 |
+| Top size, own logic | about 15,000 cells (at most 45,000) | 32,373 cells at sign-off synthesis | 39, 52a1cc3 |
+| Engine utilization | 52% at the floorplan | 51.5% (70.8% routed, sign-off's count) | 39, 52a1cc3 |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 46.0% at the floorplan (own checks); 52.4% routed with taps (flow's count) | 39, 52a1cc3 |
+| Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um; die area 5,738,274.6 um2, a sign-off goal since the RTL freeze, met | 15, f2a9f0d; 39, 52a1cc3 |
+| Scan | four chains per level | four per level, 633 flops per engine chain, 4,700 to 4,703 per top chain through the four engines; every chain flushed on the routed netlists of both builds | 39, 52a1cc3 |
+| Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 27 of 30 and 17 of 20 (engine, 2 proved equivalent); the unit bench of the row release passes 7 of 7 and kills top survivor 27, and the unit bench of the engine's pixel intake passes 6 of 6 and kills engine survivor 0, which the top bench cannot reach | 36, 131aab1; 38, 2c094e1; 39, 2600b07 |
+| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off (top 0.45%), the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 39, 2600b07 |
+| DRC and LVS | clean | clean at both levels and in both ECO variants | 39, 2600b07 |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; ECO engine: SIGNOFF PASS, 28 passed; mvc_top and its ECO variant: SIGNOFF OPEN, 27 passed, open: clocks, electrical, goals | 39, 2974025 (engines) and 2600b07 (tops) |
 
 ## What is closed and what is open
 
@@ -72,49 +77,56 @@ model with its blend check, the RTL of both levels at full size, the
 self-checking bench (all items passing, 100% line and branch coverage at
 both levels, mutants within the bars), constraints for the func and shift
 modes at both levels, synthesis, floorplan, power grid, placement and scan at
-both levels, the engine's clock tree, routing, post-route repair, GDS and
-views, the engine's sign-off (SIGNOFF PASS, run 26 with its output buffers
-held at the pins), the `out_` register slices of review row 22, the parser's
-beat path of review row 27 (met at sign-off in runs 26, 27, 29 and 30), the top's
-clock-tree balance to the engines (run 27), its setup and port skew
-(run 29), its slew limit at ss (run 30), its detailed route, its ECO
-stage, GDS, LVS, equivalence, antenna and hold, its sign-off figures in
-`runs/signoff.csv` (run 35), the project's own checks
-(floorplan, scan shift, four-state, pin order, bus latency, flat timing and
-clock tree), the ECO engine's layout and sign-off with its scan shift
-check (run 32) and its bus latency, four-state and clock-tree checks
-(run 33), the targets `make checks`, `make signoff` and `make
-handoff`, the first whole `make signoff` from a clean checkout (run 35),
-the top's scan links to engine 0 (run 34), and CI with coverage and the
-unit bench of the row release (run 36). The RTL is frozen at 8c349d2, and the top's die area of
-5,738,274.6 um2 (3,787.64 x 1,515.00 um, derived in `doc/plan.rst`, "RTL
-freeze and die area") is a goal of the top's sign-off.
+both levels, the engine's clock tree, routing, post-route repair, GDS,
+views and sign-off, the ECO engine's layout and sign-off, the `out_`
+register slices of review row 22, the parser's beat path of review row 27,
+the top's clock-tree balance to the engines, its setup, hold and port skew,
+its detailed route, ECO stage, GDS, LVS, equivalence, antenna and reset
+crossings in both modes, the project's own checks (floorplan, scan shift,
+four-state, pin order, bus latency and clock tree; flat timing below), the
+targets `make checks`, `make signoff` and `make handoff`, and CI with
+coverage and the unit benches of the row release and the engine's pixel
+intake. The RTL was frozen at 8c349d2, and two changes have come since,
+each with its failing test (`doc/plan.rst`, "RTL freeze and die area").
+The top's die area of 5,738,274.6 um2 (3,787.64 x 1,515.00 um) is a goal
+of the top's sign-off.
 
 Open, each listed in `signoff/pending` where a check sees it:
 
-- The output rate misses 128 cycles per tile after three attempts (runs 01
-  to 06). A full tile row needs exactly 128 source beats per 128 output
-  cycles, so the tile stream may never idle, and label and meter tiles still
-  leave about 5,600 idle cycles.
-- The tree of run 29 (kept since) still spreads the top's own register
-  clocks over 3.15 ns at ss (run 35). The tile buffers' and north SRAMs'
-  read registers stay late, since their SRAM read paths' slack cannot pay
-  for an earlier clock.
-- Flat timing (run 35) meets setup and hold and misses three budgets in
-  both modes: `bus_in_` at engine 0 (7.622 ns outside the engine against
-  7.5), 74 tile-buffer read-data pins (up to 5.418 ns against 3.5, behind
-  the late read registers) and engine 0's `out_ready` (5.123 against 5.0).
-  Engine 0's registers are clocked 0.50 ns before the registers that the
-  top's input ports are timed against, which takes most of `bus_in_`'s
-  0.7 ns for wire, and `out_ready[0]` crosses 3 mm from the write-out
-  arbiter at the east end (run 33). With the ECO engine the same three are
-  missed by about the same figures. Run 30's fourth miss, engine 0's
-  `scan_in`, is met since the top's ECO stage wires the lockup latches to
-  engine 0 (8.064 ns against 8.125 in func mode, runs 34 and 35).
-- The top's hold at ff is met by 0.005 ns only at sign-off (0.003 ns in
-  flat timing), on the source parser's input registers.
-- Top survivor 27 of the mutant check is killed only by the unit bench of
-  the row release (run 36), which the command's draw does not run.
+- The output rate misses 128 cycles per tile: 129.36 on the workload frame
+  with every DMA response starting 64 cycles after its request, and 128.80
+  with each start drawn from 0 to 64 cycles (bench at f3d966e, seed 1). The
+  source is held back only 40 and 10 cycles, so the loss is on the tile
+  stream (11,077 and 6,497 idle cycles). A full tile row needs exactly 128
+  source beats per 128 output cycles, so the tile stream may never idle;
+  the two halves per engine bound the source's lead, which a later
+  response start shortens; and label and meter tiles draw their overlays
+  after their window pixels (run 37).
+- Two leaf nets of the top's register tree carry 14 pins over the 0.5 ns
+  slew limit at ss (up to 0.651 ns). The tree's split pass put a clock
+  buffer of each half way to its far loads, below engines 2 and 3, while
+  the nets' drivers stand above, so the nets run round the engines. The
+  ECO stage leaves clock nets to the tree, and moving the split buffers to
+  tree nets on their own side found none with a near arrival (run 39). The
+  mend belongs in the split pass and needs the top laid out again from its
+  clock tree.
+- 57 of 8,688 of the top's register clock pins read over 150 ps of slew at
+  tt (up to 166.64 ps); the cause was not traced.
+- Flat timing (run 39) meets setup and hold (+0.043 ns at ff) and misses
+  two budgets in both builds: 68 tile-buffer read-data pins (up to 4.887 ns
+  outside the engine against 3.5, behind the late read registers) and
+  engine 0's `scan_in[3]` in func mode (8.644 against 8.125). The `bus_in_`
+  and `out_ready` budgets missed in run 35 are met.
+- The top's own register clocks spread over 2.89 ns at ss. The tile
+  buffers' and north SRAMs' read registers stay late, since their SRAM
+  read paths' slack cannot pay for an earlier clock.
+- Top survivor 27 and engine survivor 0 of the mutant checks are killed
+  only by the unit benches (runs 36 and 38), which the command's draw does
+  not run. Engine survivor 101 changes the outcome only for a tile header
+  that the interface forbids (a header for a half that awaits pixels).
+- At the top, nothing judges a pixel beat before it reaches its engine, so
+  a stray beat that still waits in the pixel router when the issuer reopens
+  its half is taken by the new tile (`doc/interface.rst`, "Job words").
 - The units that the port budgets rely on are still not fenced (review row
   26); only the `out_` slices and the engines' reset registers are held
   beside their engines.
@@ -126,7 +138,8 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `signoff` on the functions and coverage of both levels and the top's
-mutants, synthesizes the top, takes the engine through placement with the
+mutants, the unit benches of the row release and the engine's pixel intake,
+synthesizes the top, takes the engine through placement with the
 flow's checks, runs the early sign-off of both levels and checks the
 floorplan and scan targets. It ends with a line `N passed, N failed`.
 
@@ -150,6 +163,7 @@ SIGNOFF PASS and every check passes.
 | `make congestion-map-top` | a short global route of the placed top drawn over its units |
 | `make power-sources` | the top's supply feed points for sign-off, from its power grid |
 | `make handoff` | both levels to GDS, then the hand-off views in `build/handoff/` |
+| `make images` | the layout pictures in `runs/`: both levels placed and routed, and the routed ECO engine |
 | `make checks`, `make check-<name>` | the own checks on the final files, one verdict line each, logs in `build/checks/` |
 | `make signoff` | both levels to GDS, `signoff` on each level, the own checks and a summary |
 | `make ci-engine-gpl` | the engine through placement with the CI checks |
@@ -178,7 +192,7 @@ with `sky130_fd_sc_hd` and `sky130_sram_macros` in `$PDK_ROOT`.
 | `tb/` | the self-checking top-level testbench, and in `tb/blend/` the blend lane's sweep |
 | `eco/` | the late blend change as patches to the frozen sources |
 | `model/` | the reference model, the blend check and the case generator |
-| `tests/` | generated test cases, the tests of the own checks and the unit bench of the bin-list row release |
+| `tests/` | generated test cases, the tests of the own checks, and the unit benches of the bin-list row release and the engine's pixel intake |
 | `sdc/` | constraints of both levels, by mode |
 | `flow/`, `Makefile` | ORFS synthesis settings and the project's Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
