@@ -115,16 +115,18 @@ Sign-off
 Each configuration ran first with ``--record``, whose figures went into
 ``runs/signoff.csv`` (2974025 for the engines, 2600b07 for the tops), and
 then again comparing with them, into ``build/signoff/<name>/`` as
-``make signoff`` does. The lock check, which the patched copy cannot run,
-passed 2 of 2 from the checkout for the ECO engine.
+``make signoff`` does. The record runs left the record check out; the
+comparing runs passed it (18 of 18 items at each top). The lock check,
+which the patched copy cannot run, passed 2 of 2 from the checkout for
+both ECO variants.
 
 =================  ================================================================
 Configuration      Verdict
 =================  ================================================================
 mvc_engine         SIGNOFF PASS, 28 passed
 mvc_engine-eco     SIGNOFF PASS, 28 passed
-mvc_top            SIGNOFF OPEN, 27 passed; open: clocks, electrical, goals
-mvc_top-eco        SIGNOFF OPEN, 27 passed; open: clocks, electrical, goals
+mvc_top            SIGNOFF OPEN, 28 passed; open: clocks, electrical, goals
+mvc_top-eco        SIGNOFF OPEN, 28 passed; open: clocks, electrical, goals
 =================  ================================================================
 
 The top's open items::

@@ -474,4 +474,4 @@ figure, are estimates.
      - top 0 (met1 30.0%, met2 25.8%)
      - 0 at both levels (sign-off)
      - top cell area 610,270 um2 (sign-off)
-     - mvc_engine and mvc_engine-eco SIGNOFF PASS (28 passed each); mvc_top and mvc_top-eco SIGNOFF OPEN (27 passed; open: clocks, electrical, goals), two tree nets round engines 2 and 3 over the slew limit; own checks 10 of 12, flat timing misses two budgets (estimate)
+     - mvc_engine and mvc_engine-eco SIGNOFF PASS (28 passed each); mvc_top and mvc_top-eco SIGNOFF OPEN (28 passed; open: clocks, electrical, goals), two tree nets round engines 2 and 3 over the slew limit; own checks 10 of 12, flat timing misses two budgets (estimate)

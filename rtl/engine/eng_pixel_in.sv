@@ -106,10 +106,10 @@ module eng_pixel_in (
   end
 
   // STALE BEATS
-  // A beat is judged against its half's state when it transfers. A header that
-  // opens a half while one of its beats waits here marks that beat, so that the
-  // new tile neither takes its pixels nor counts its pix_last. A beat that
-  // transfers on the header's own edge belongs to the new tile.
+  // A header that opens a half while one of that half's beats waits here
+  // marks the beat, which is then dropped at the head, so that the new tile
+  // neither takes its pixels nor counts its pix_last. A beat that transfers
+  // on the header's own edge belongs to the new tile.
   logic head_reopened;
   logic spare_reopened;
   logic head_stale_next;

@@ -66,7 +66,7 @@ budgets in both builds, and every other check passes.
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 27 of 30 and 17 of 20 (engine, 2 proved equivalent); the unit bench of the row release passes 7 of 7 and kills top survivor 27, and the unit bench of the engine's pixel intake passes 6 of 6 and kills engine survivor 0, which the top bench cannot reach | 36, 131aab1; 38, 2c094e1; 39, 2600b07 |
 | Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off (top 0.45%), the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 39, 2600b07 |
 | DRC and LVS | clean | clean at both levels and in both ECO variants | 39, 2600b07 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; ECO engine: SIGNOFF PASS, 28 passed; mvc_top and its ECO variant: SIGNOFF OPEN, 27 passed, open: clocks, electrical, goals | 39, 2974025 (engines) and 2600b07 (tops) |
+| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; ECO engine: SIGNOFF PASS, 28 passed; mvc_top and its ECO variant: SIGNOFF OPEN, 28 passed, open: clocks, electrical, goals | 39, 2974025 (engines) and 2600b07 (tops) |
 
 ## What is closed and what is open
 
