@@ -52,7 +52,7 @@ budgets in both builds, and every other check passes.
 | Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines +0.064 to +0.291 ns at ss and within 0.093 ns at ff; SRAM clock pins within 0.433 ns at ss and 0.151 ns at ff; the top's own registers spread over 2.89 ns at ss | 39, 52a1cc3 |
 | Top global route | no overflow | no overflow (met1 30.0%, met2 25.8%, met3 21.4%, met4 6.0% used) | 39, 52a1cc3 |
 | Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.032 ns, hold +0.031 ns (estimate) | 39, 52a1cc3 |
-| Top detailed route | no violation | one violation after the route's two antenna rounds; clean with no antenna net after each of the ECO stage's routes | 39, 52a1cc3 |
+| Top detailed route | no violation | one violation after the route's two antenna rounds; clean with no antenna net at the end of the ECO stage | 39, 52a1cc3 |
 | Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.082 ns on the worst register path in the flow's ECO stage), hold +0.0525 ns; flat: setup met, hold +0.043 ns (estimates) | 39, 52a1cc3 |
 | Top slew and capacitance | 0.5 ns slew (the SDC), Liberty's capacitance | 14 clock pins over the slew limit at ss (up to 0.651 ns) on two leaf nets of the register tree; clock slew at register pins over 150 ps at tt on 57 of 8,688 pins (up to 166.64 ps); no capacitance over (sign-off, open) | 39, 52a1cc3 |
 | Top power | none stated | 227.56 mW on the workload, each engine counted at the 21.09 mW of its own run (sign-off, estimate) | 39, 52a1cc3 |
