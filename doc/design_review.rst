@@ -96,7 +96,7 @@ The statuses come from these runs:
      - Budget of 376 cycles per tile with an overlay allowance of 120 pixels
        on average. Uncovered glyph pixels are skipped, and one tile may borrow
        up to 376 cycles.
-     - workload run with a row of labels (``tile_cycles`` at most 128)
+     - workload run (``tile_cycles`` at most 128)
      - open, 129.36 cycles per tile with every response starting 64 cycles
        after its request (run 37)
    * - 3

@@ -117,6 +117,12 @@ by 8160. The goal is at most 128. The workload run also fails when
 Measured rate
 ~~~~~~~~~~~~~
 
+The workload frame holds 4 x 4 windows of 480 x 270 pixels on layers 0 to
+15. Each window has a 2-pixel border at alpha 255, a five-glyph label at
+alpha 255 over a 48 x 12 backing at alpha 160 in its top left corner, and
+two level meters, 6 x 222 pixels at alpha 224, near its right edge (96
+descriptors).
+
 The goal is not met. All figures below come from the bench at f3d966e,
 seed 1, over the whole workload frame:
 
@@ -173,8 +179,8 @@ An engine outputs one tile every 4 x 128 = 512 cycles. That leaves
 - Double buffering lends one tile up to 376 cycles more, which the tiles
   after it pay back.
 
-The sustained workload contains a row of labels, so the bench measures this
-allowance.
+Every window of the workload frame (see "Measured rate") carries a label,
+a backing and two meters, so the bench measures this allowance.
 
 Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
