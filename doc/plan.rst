@@ -436,22 +436,28 @@ top's tree is balanced to the insertion delay that the engines' timing views
 give.
 
 At the top, the tree builder's tree serves the top's own registers and
-clock gates. A register that the builder hangs on a net that also drives
-its clock buffers moves to the nearest of those buffers, because such nets
-are long and their edges slow. Where the tree's nets run round the tile
-buffers to leaves on both sides, a clock buffer is placed half way to each
-distant group of loads, so that no clock pin sees more than the 0.5 ns slew
-limit at ss; a clock buffer whose net still reads over 0.35 ns at global
-route is resized to the largest clock buffer. Registers on port paths move
-to a tree buffer near the registers' mean arrival when they are over
-0.25 ns from it, and other registers when they are over 0.4 ns late, each
-only where its own slack pays for the shift, so that port registers keep
-within the 0.5 ns that sign-off allows. The SRAM clock pins, the engines' ``clk_core`` pins and the
-lockup latches leave the builder's tree and get feeds of their own, two or
-three clock buffers from a tree buffer whose arrival suits them. An SRAM or latch pin is aimed at the
-registers' mean arrival, and an engine pin at that arrival less the engine's
-mean insertion delay, taken half way between the shortest and the longest
-that its slow timing view states.
+clock gates above the engine row. The engines block met1 to met4, so no net
+of the builder's tree crosses their row. A register that the builder hangs
+on a net that also drives its clock buffers moves to the nearest of those
+buffers, because such nets are long and their edges slow. Where the tree's
+nets run far to distant loads, a clock buffer is placed half way to each
+distant group of them, and a leaf net whose loads spread over 250 um is
+split in two, so that no clock pin sees more than the 0.5 ns slew limit at
+ss or a register clock pin more than 150 ps at tt; a clock buffer whose net
+still reads over 0.35 ns at global route is resized to the largest clock
+buffer. Registers on port paths move to a tree buffer near the registers'
+mean arrival when they are over 0.25 ns from it, and other registers when
+they are over 0.4 ns late, each only where its own slack pays for the
+shift, so that port registers keep within the 0.5 ns that sign-off allows.
+The SRAM clock pins, the engines' ``clk_core`` pins, the lockup latches,
+the tile buffers' read registers below the engine row and the port
+registers that find no tree buffer near the mean get feeds of their own:
+chains of clock buffers from a tree buffer whose arrival suits them. A feed
+to pins below the engine row runs down one of the corridors between and
+beside the engines, with a buffer at each corner. An SRAM pin, a latch or a
+register is aimed at the registers' mean arrival, and an engine pin at
+that arrival less the engine's mean insertion delay, taken half way
+between the shortest and the longest that its slow timing view states.
 
 The block has one clock domain and one reset. ``rst_n`` passes the two-stage
 synchronizer in ``mvc_reset_sync``, so the internal reset asserts and

@@ -29,6 +29,83 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ENGINE ROW
+# The four engines stand in one row across the die and block met1 to met4,
+# so a clock net with pins above the row and below it runs round an engine.
+# Placement parasitics do not see that detour: in run 39 two such nets of
+# the builder's tree read 0.23 ns of slew at their split buffers here and
+# 0.65 ns at sign-off. Clock wires cross the row only in the corridors
+# between the engines and beside the outer ones, whose centres also lie in
+# the gaps between the tile buffers below.
+set row_y_lo 1e12
+set row_y_hi -1e12
+set engine_spans {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "mvc_engine" } {
+    set box [$inst getBBox]
+    lappend engine_spans [list [expr { [$box xMin] / 1e3 }] [expr { [$box xMax] / 1e3 }]]
+    set row_y_lo [expr { min($row_y_lo, [$box yMin] / 1e3) }]
+    set row_y_hi [expr { max($row_y_hi, [$box yMax] / 1e3) }]
+  }
+}
+set core [$block getCoreArea]
+set edges [list [expr { [$core xMin] / 1e3 }]]
+foreach span [lsort -real -index 0 $engine_spans] {
+  lappend edges {*}$span
+}
+lappend edges [expr { [$core xMax] / 1e3 }]
+set corridors {}
+foreach {left right} $edges {
+  if { $right - $left >= 20 } {
+    lappend corridors [expr { ($left + $right) / 2 }]
+  }
+}
+puts [format "CTS engine row from %.1f to %.1f um, corridors at x = %s um" $row_y_lo $row_y_hi \
+  [join [lmap corridor $corridors { format %.1f $corridor }] ", "]]
+
+# The clock gate that a clock pin lies behind, or "" for none.
+proc gate_of { iterm } {
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if { $iterm eq "NULL" } {
+      return ""
+    }
+  }
+}
+
+# REGISTERS BELOW THE ENGINE ROW
+# The tile buffers' read registers stand below the engine row. On the
+# builder's tree in run 39 their clock came down round the engines through
+# up to 16 split buffers, 2.5 ns after the registers' mean, so that the
+# read data left them late for the engines' tb_ budget and chain 3's scan
+# link left them late for engine 0's scan_in budget. These registers leave
+# the net before the tree is built and are fed like the macros (FEEDS),
+# through a corridor, at the registers' mean arrival.
+set south_clocks {}
+foreach inst [$block getInsts] {
+  if { ![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if { [$clock getNet] eq "NULL" || [gate_of $clock] ne "" } {
+    continue
+  }
+  lassign [$clock getAvgXY] -> x y
+  if { $y / 1e3 < $row_y_lo } {
+    $clock disconnect
+    lappend south_clocks $clock
+  }
+}
+puts "CTS [llength $south_clocks] registers below the engine row leave the tree"
+
 # CLOCK TREE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
@@ -39,7 +116,6 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
 # the slow corner with a slow edge at the root. It goes in after the tree,
 # because the builder skips a net that a clock buffer already drives.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set core [$block getCoreArea]
 set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2e3 }]
 set root_y [expr { [$core yMax] / 1e3 - 5.0 }]
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk_core -location [list $root_x $root_y] \
@@ -192,28 +268,135 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 }
 puts "CTS $split clock buffers on long tree nets"
 
+# WIDE LEAVES
+# The builder clusters some registers in rows up to 440 um long. In run 39
+# four such leaf nets of u_writeout's skid registers, 390 to 445 um across
+# with 17 to 23 pins, gave 57 register clock pins 157 to 167 ps of slew at
+# tt against 150, and no leaf under 300 um across was over 145 ps. A net
+# of registers whose loads span over 250 um (width and height) is split
+# in two across its longer side: the far half gets a clkbuf_16 of its own
+# at its centre, and the driver moves to the centre of the near half. The
+# new buffer is fed from the net that feeds the leaf's driver, so that it
+# takes no stage more, while that net has fewer than 16 loads; else from
+# the leaf's own net, one stage later. Clones without that limit put up to
+# 33 loads on three nets of the tree, which read 0.58 to 0.75 ns of slew at
+# ss on global-route parasitics in a first trial.
+# The pass runs again after registers have moved to taps and after the
+# feeds are built, since both widen leaf nets: in a first trial of this
+# pass, run after the split pass only, moved registers left leaf nets up to
+# 850 um across, and six read 150 to 200 ps at tt on global-route parasitics.
+proc load_centre { loads } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set sum_x [expr { $sum_x + [lindex $load 1] }]
+    set sum_y [expr { $sum_y + [lindex $load 2] }]
+  }
+  return [list [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]]
+}
+proc split_wide_leaves { step } {
+  global block db cloned
+  set before $cloned
+  set sub_buffers 0
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set wide {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if { [$net getSigType] ne "CLOCK" || $driver eq "NULL" } {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      if { ![string match sky130_fd_sc_hd__clkbuf_* [[$driver_inst getMaster] getName]]
+           || [[$driver_inst findITerm A] getNet] eq "NULL" } {
+        continue
+      }
+      set loads {}
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        lassign [$iterm getAvgXY] -> x y
+        lappend loads [list $iterm [expr { $x / 1e3 }] [expr { $y / 1e3 }]]
+        if { [string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]] } {
+          incr registers
+        }
+      }
+      if { $registers == 0 || [llength $loads] < 2 } {
+        continue
+      }
+      set xs [lmap load $loads { lindex $load 1 }]
+      set ys [lmap load $loads { lindex $load 2 }]
+      set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+      set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+      if { $width + $height > 250 } {
+        lappend wide [list $net $loads [expr { $width >= $height ? 1 : 2 }]]
+      }
+    }
+    if { [llength $wide] == 0 } {
+      break
+    }
+    foreach item $wide {
+      lassign $item net loads axis
+      set driver_inst [[$net getFirstOutput] getInst]
+      lassign [[$driver_inst findITerm X] getAvgXY] -> driver_x driver_y
+      set loads [lsort -real -index $axis $loads]
+      set half [expr { [llength $loads] / 2 }]
+      set first [lrange $loads 0 [expr { $half - 1 }]]
+      set second [lrange $loads $half end]
+      lassign [load_centre $first] first_x first_y
+      lassign [load_centre $second] second_x second_y
+      if { abs($first_x - $driver_x / 1e3) + abs($first_y - $driver_y / 1e3)
+           > abs($second_x - $driver_x / 1e3) + abs($second_y - $driver_y / 1e3) } {
+        set far $first
+        lassign [list $second_x $second_y $first_x $first_y] near_x near_y far_x far_y
+      } else {
+        set far $second
+        lassign [list $first_x $first_y $second_x $second_y] near_x near_y far_x far_y
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clock_clone_$cloned]
+      place_at $buffer $far_x $far_y
+      set branch [odb::dbNet_create $block clock_clone_${cloned}_net]
+      $branch setSigType CLOCK
+      [$buffer findITerm X] connect $branch
+      foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      set upstream [[$driver_inst findITerm A] getNet]
+      set upstream_loads 0
+      foreach iterm [$upstream getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr upstream_loads
+        }
+      }
+      if { $upstream_loads < 16 } {
+        [$buffer findITerm A] connect $upstream
+      } else {
+        [$buffer findITerm A] connect $net
+        incr sub_buffers
+      }
+      place_at $driver_inst $near_x $near_y
+      incr cloned
+    }
+    global_connect
+    estimate_parasitics -placement
+  }
+  puts "CTS [expr { $cloned - $before }] leaf nets over 250 um split in two $step, [expr { $cloned - $before - $sub_buffers }] by a clone and $sub_buffers by a buffer behind the leaf's driver"
+}
+set cloned 0
+split_wide_leaves "after the split pass"
+
 # TAPS
 # A pin hung by hand takes one of the tree's buffers that no clock gate lies
 # behind: the one whose arrival at the slow corner is nearest the pin's
 # target, with 1 ps for each micron of new wire, within 400 um if there is
-# one.
-proc gate_of { iterm } {
-  while { 1 } {
-    set driver [[$iterm getNet] getFirstOutput]
-    if { $driver eq "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    if { [string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]] } {
-      return $inst
-    }
-    set iterm [$inst findITerm A]
-    if { $iterm eq "NULL" } {
-      return ""
-    }
-  }
-}
-
+# one, and with fewer than four pins hung on it. Without that limit the 15
+# clock gates of one router FIFO took one tree net 220 to 310 um away, which
+# read 0.444 ns of slew at ss on global-route parasitics in a first trial,
+# where routed nets of this tree read up to a tenth more.
+set hung [dict create]
 proc find_taps { } {
   set taps {}
   set nets [list [[[ord::get_db_block] findBTerm clk_core] getNet]]
@@ -235,11 +418,15 @@ proc find_taps { } {
 }
 
 proc hang { iterm target taps } {
+  global hung
   lassign [$iterm getAvgXY] -> x y
   set best ""
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap output tap_x tap_y arrival
+    if { [dict exists $hung $output] && [dict get $hung $output] >= 4 } {
+      continue
+    }
     set distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / 1e3 }]
     set cost [expr { abs($arrival - $target) + 0.001 * $distance + ($distance < 400 ? 0 : 1000) }]
     if { $cost < $best_cost } {
@@ -248,6 +435,7 @@ proc hang { iterm target taps } {
     }
   }
   lassign $best output tap_x tap_y arrival
+  dict incr hung $output
   if { [$iterm getNet] ne "NULL" } {
     $iterm disconnect
   }
@@ -260,8 +448,8 @@ proc hang { iterm target taps } {
 proc register_arrivals { } {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]] } {
-      set clock [$inst findITerm CLK]
+    set clock [$inst findITerm CLK]
+    if { [string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]] && [$clock getNet] ne "NULL" } {
       lappend arrivals [list [gate_of $clock] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
     }
   }
@@ -295,16 +483,44 @@ dict for {gate arrivals} $gated {
   hang $clock [expr { $free_mean - $delay }] $taps
 }
 
-# Branches of the tree that now drive nothing go.
+# Branches of the tree that now drive nothing go, with the dummy loads that
+# the builder hangs on its nets for balance (inverters whose output is
+# left open), once nothing else is on their net.
+proc is_dummy_load { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return 0
+    }
+  }
+  return [string match sky130_fd_sc_hd__clkinv* [[$inst getMaster] getName]]
+}
 proc remove_idle_branches { } {
   set removed 1
   while { $removed } {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
       set output [$inst findITerm X]
-      if { [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"
-           && [llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0 } {
-        set net [$output getNet]
+      if { ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] || [$output getNet] eq "NULL"
+           || [llength [[$output getNet] getBTerms]] > 0 } {
+        continue
+      }
+      set net [$output getNet]
+      set dummies {}
+      set idle 1
+      foreach iterm [$net getITerms] {
+        if { $iterm eq $output } {
+          continue
+        } elseif { [is_dummy_load [$iterm getInst]] } {
+          lappend dummies [$iterm getInst]
+        } else {
+          set idle 0
+          break
+        }
+      }
+      if { $idle } {
+        foreach dummy $dummies {
+          odb::dbInst_destroy $dummy
+        }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         incr removed
@@ -316,9 +532,7 @@ proc remove_idle_branches { } {
 remove_idle_branches
 
 # LATE AND PORT REGISTERS
-# The splits above lengthen some branches more than others. In run 27 the
-# tile buffers' read registers along the die's south edge came up to 2.5 ns
-# after the registers' mean (16 split buffers on their way, 8 on most), and
+# The splits above lengthen some branches more than others. In run 27
 # sign-off clocked one of the parser's port registers 0.514 ns after the
 # mean, where port registers must stay within 0.5 ns of it. A register that
 # no clock gate lies behind moves to a tap that drives registers, within
@@ -327,8 +541,9 @@ remove_idle_branches
 # early or late. It moves only where its own slack pays for the shift and
 # keeps 0.2 ns: its data inputs' setup slack for an earlier clock, the slack
 # of the paths that it launches for a later one. A tap takes at most six
-# moved registers. The tile buffers' read registers stay late, since their
-# SRAM read paths need the time.
+# moved registers, and none that would spread its loads over 250 um (WIDE
+# LEAVES): without that rule, 65 leaf nets were over it after the moves. A port register that finds no such tap, and whose slack
+# pays for the shift to the mean, is fed (FEEDS).
 proc register_slack { inst side } {
   set worst 1e9
   foreach iterm [$inst getITerms] {
@@ -389,10 +604,30 @@ foreach tap [find_taps] {
   }
 }
 set tap_loads [dict create]
+proc widened { box x y } {
+  if { $box eq "" } {
+    return [list $x $y $x $y]
+  }
+  lassign $box x_min y_min x_max y_max
+  return [list [expr { min($x_min, $x) }] [expr { min($y_min, $y) }] [expr { max($x_max, $x) }] [expr { max($y_max, $y) }]]
+}
+set tap_boxes [dict create]
+foreach tap $leaf_taps {
+  set output [lindex $tap 0]
+  set box {}
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] -> x y
+      set box [widened $box $x $y]
+    }
+  }
+  dict set tap_boxes $output $box
+}
 set moved_late 0
 set moved_port 0
 set kept_late 0
 set kept_port {}
+set port_clocks {}
 foreach inst [$block getInsts] {
   if { ![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]] } {
     continue
@@ -417,6 +652,10 @@ foreach inst [$block getInsts] {
          || ([dict exists $tap_loads $output] && [dict get $tap_loads $output] >= 6) } {
       continue
     }
+    lassign [widened [dict get $tap_boxes $output] $x $y] x_min y_min x_max y_max
+    if { ($x_max - $x_min + $y_max - $y_min) / 1e3 > 250 } {
+      continue
+    }
     set cost [expr { abs($tap_arrival - $mean) + 0.001 * $distance }]
     if { $cost < $best_cost } {
       set best_cost $cost
@@ -432,6 +671,16 @@ foreach inst [$block getInsts] {
       set reason [format "slack %.3f ns after the shift" $slack]
     }
   }
+  if { $best eq "" && $port && $reason eq "no tap" } {
+    set shift [expr { $mean - $arrival }]
+    set slack [expr { $shift < 0 ? [register_slack $inst in] + $shift : [register_slack $inst out] - $shift }]
+    if { $slack >= 0.2 } {
+      $clock disconnect
+      lappend port_clocks $clock
+      continue
+    }
+    set reason [format "no tap, slack %.3f ns after a feed" $slack]
+  }
   if { $best eq "" } {
     if { $port } {
       lappend kept_port [format "%s %+.3f ns (%s)" [$inst getName] [expr { $arrival - $mean }] $reason]
@@ -442,6 +691,7 @@ foreach inst [$block getInsts] {
   }
   set output [lindex $best 0]
   dict incr tap_loads $output
+  dict set tap_boxes $output [widened [dict get $tap_boxes $output] $x $y]
   $clock disconnect
   $clock connect [$output getNet]
   if { $port } {
@@ -451,11 +701,12 @@ foreach inst [$block getInsts] {
   }
 }
 remove_idle_branches
-puts [format "CTS %d late registers and %d port registers moved to taps near the mean of %.3f ns; %d late registers left" \
-  $moved_late $moved_port $mean $kept_late]
+puts [format "CTS %d late registers and %d port registers moved to taps near the mean of %.3f ns; %d late registers left; %d port registers with no tap left for feeds" \
+  $moved_late $moved_port $mean $kept_late [llength $port_clocks]]
 foreach item $kept_port {
   puts "CTS port register left: $item"
 }
+split_wide_leaves "after the register moves"
 
 # MACROS
 # An SRAM or latch pin should see the registers' mean arrival, an engine
@@ -485,9 +736,13 @@ puts [format "CTS mean register arrival %.3f ns, engine insertion delay %.3f ns 
 # pins therefore gets a feed of its own: a chain of clock buffers from
 # beside an early tree buffer to beside the pins, one every 1,200 um at
 # most, each moved off any macro to the macro's nearest edge.
-# Pins with one target within 150 um of each other share a feed. A feed's
-# delay is first taken as 0.58 ns plus 0.44 ps per micron, as a fit to the
-# first trial's feeds gave at ss.
+# Macro pins with one target within 150 um of each other share a feed, and
+# the registers below the engine row and the port registers that found no
+# tap are fed at the registers' mean arrival. A feed ends in a clkbuf_8, or
+# a clkbuf_16 for more than four pins: on a clkbuf_8, 16 registers read
+# 150 ps of slew at tt on global-route parasitics in a first trial. A feed's delay is first taken as
+# 0.58 ns plus 0.44 ps per micron, as a fit to the first trial's feeds gave
+# at ss.
 set feed_step 1200.0
 set feed_base 0.58
 set feed_per_um 0.00044
@@ -515,6 +770,95 @@ foreach iterm $macro_clocks {
     lset feed_groups $found [list $target $group_x $group_y [concat $group_pins [list $iterm]]]
   }
 }
+# Registers are fed in groups of at most 16 within 150 um of the group's
+# centre.
+proc register_groups { clocks } {
+  set pins {}
+  foreach iterm $clocks {
+    lassign [$iterm getAvgXY] -> x y
+    lappend pins [list [expr { $x / 1e3 }] [expr { $y / 1e3 }] $iterm]
+  }
+  set groups {}
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin x y iterm
+    set found -1
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      lassign [lindex $groups $index] group_x group_y group_pins
+      if { [llength $group_pins] < 16 && abs($group_x - $x) + abs($group_y - $y) < 150 } {
+        set found $index
+        break
+      }
+    }
+    if { $found < 0 } {
+      lappend groups [list $x $y [list $iterm]]
+    } else {
+      set count [llength $group_pins]
+      set group_x [expr { ($group_x * $count + $x) / ($count + 1) }]
+      set group_y [expr { ($group_y * $count + $y) / ($count + 1) }]
+      lset groups $found [list $group_x $group_y [concat $group_pins [list $iterm]]]
+    }
+  }
+  return $groups
+}
+foreach {kind clocks} [list "registers below the engine row" $south_clocks "port registers" $port_clocks] {
+  set groups [register_groups $clocks]
+  foreach group $groups {
+    lassign $group x y pins
+    lappend feed_groups [list $mean $x $y $pins]
+  }
+  puts "CTS [llength $groups] feeds for [llength $clocks] $kind"
+}
+
+# ROW CROSSINGS
+# A feed whose tap and pins lie on opposite sides of the engine row runs
+# from the tap along y to 10 um off the row, along x to the corridor that
+# makes the run shortest, through it along y to the pins' height and along
+# x to the pins, with a buffer at each corner. Each of its nets is then a
+# straight run that the placement estimate measures as routed. A tap
+# within the row's height feeds no pins outside it.
+proc crosses_row { tap_y y } {
+  global row_y_lo row_y_hi
+  return [expr { ($y < $row_y_lo && $tap_y > $row_y_hi) || ($y > $row_y_hi && $tap_y < $row_y_lo) }]
+}
+
+proc in_row { y } {
+  global row_y_lo row_y_hi
+  return [expr { $y >= $row_y_lo && $y <= $row_y_hi }]
+}
+
+proc corridor_route { tap_x tap_y x y } {
+  global row_y_lo row_y_hi corridors
+  set side [expr { $tap_y > $row_y_hi ? $row_y_hi + 10 : $row_y_lo - 10 }]
+  set best ""
+  set best_run 1e12
+  foreach corridor $corridors {
+    set run [expr { abs($tap_x - $corridor) + abs($x - $corridor) }]
+    if { $run < $best_run } {
+      set best_run $run
+      set best $corridor
+    }
+  }
+  return [list [list $tap_x $side] [list $best $side] [list $best $y] [list $x $y]]
+}
+
+# Length of a feed's run in um, from a tap at (tap_x, tap_y) to pins at
+# (x, y), all in um.
+proc feed_length { tap_x tap_y x y } {
+  if { [crosses_row $tap_y $y] } {
+    set length 0.0
+    lassign [list $tap_x $tap_y] from_x from_y
+    foreach point [corridor_route $tap_x $tap_y $x $y] {
+      lassign $point to_x to_y
+      set length [expr { $length + abs($to_x - $from_x) + abs($to_y - $from_y) }]
+      lassign $point from_x from_y
+    }
+    return $length
+  }
+  if { [in_row $tap_y] && ![in_row $y] } {
+    return 1e6
+  }
+  return [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+}
 
 proc best_tap { target x y taps } {
   global feed_base feed_per_um
@@ -522,7 +866,7 @@ proc best_tap { target x y taps } {
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap output tap_x tap_y arrival
-    set distance [expr { abs($tap_x / 1e3 - $x) + abs($tap_y / 1e3 - $y) }]
+    set distance [feed_length [expr { $tap_x / 1e3 }] [expr { $tap_y / 1e3 }] $x $y]
     set cost [expr { abs($arrival + $feed_base + $feed_per_um * $distance - $target) + 0.00005 * $distance }]
     if { $cost < $best_cost } {
       set best_cost $cost
@@ -532,27 +876,48 @@ proc best_tap { target x y taps } {
   return $best
 }
 
-# The chain runs along x first, then along y.
+# A feed that crosses no row runs along x first, then along y, with its
+# buffers spread evenly.
 proc build_feed { index tap x y pins } {
   global block db feed_step
   lassign $tap output tap_x tap_y
   set tap_x [expr { $tap_x / 1e3 }]
   set tap_y [expr { $tap_y / 1e3 }]
-  set distance [expr { abs($x - $tap_x) + abs($y - $tap_y) }]
-  set count [expr { max(2, int(ceil($distance / $feed_step)) + 1) }]
+  set points {}
+  if { [crosses_row $tap_y $y] } {
+    lappend points [list $tap_x $tap_y]
+    lassign [list $tap_x $tap_y] from_x from_y
+    foreach corner [corridor_route $tap_x $tap_y $x $y] {
+      lassign $corner to_x to_y
+      set length [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]
+      if { $length >= 1.0 } {
+        set pieces [expr { int(ceil($length / $feed_step)) }]
+        for { set piece 1 } { $piece <= $pieces } { incr piece } {
+          lappend points [list [expr { $from_x + ($to_x - $from_x) * $piece / $pieces }] \
+            [expr { $from_y + ($to_y - $from_y) * $piece / $pieces }]]
+        }
+        lassign $corner from_x from_y
+      }
+    }
+  } else {
+    set distance [expr { abs($x - $tap_x) + abs($y - $tap_y) }]
+    set count [expr { max(2, int(ceil($distance / $feed_step)) + 1) }]
+    set run_x [expr { abs($x - $tap_x) }]
+    for { set step 0 } { $step < $count } { incr step } {
+      set along [expr { $distance * $step / ($count - 1) }]
+      if { $along <= $run_x } {
+        lappend points [list [expr { $tap_x + ($x > $tap_x ? $along : -$along) }] $tap_y]
+      } else {
+        lappend points [list $x [expr { $tap_y + ($y > $tap_y ? 1 : -1) * ($along - $run_x) }]]
+      }
+    }
+  }
   set net [$output getNet]
   set buffers {}
+  set count [llength $points]
   for { set step 0 } { $step < $count } { incr step } {
-    set along [expr { $distance * $step / ($count - 1) }]
-    set run_x [expr { abs($x - $tap_x) }]
-    if { $along <= $run_x } {
-      set buffer_x [expr { $tap_x + ($x > $tap_x ? $along : -$along) }]
-      set buffer_y $tap_y
-    } else {
-      set buffer_x $x
-      set buffer_y [expr { $tap_y + ($y > $tap_y ? 1 : -1) * ($along - $run_x) }]
-    }
-    set master [expr { $step == $count - 1 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16" }]
+    lassign [lindex $points $step] buffer_x buffer_y
+    set master [expr { $step == $count - 1 && [llength $pins] <= 4 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16" }]
     set buffer [odb::dbInst_create $block [$db findMaster $master] clock_feed${index}_$step]
     place_at $buffer $buffer_x $buffer_y
     [$buffer findITerm A] connect $net
@@ -585,7 +950,8 @@ for { set index 0 } { $index < [llength $feed_groups] } { incr index } {
 global_connect
 estimate_parasitics -placement
 
-# Three rounds of moving feeds. The slope of feed delay over distance is
+# Six rounds of moving feeds: with the registers' feeds, 18 of 56 feeds
+# still moved in a third round. The slope of feed delay over distance is
 # fitted to all feeds, and each feed's own delay, carried to another tap's
 # distance by that slope, predicts its arrival from that tap. A feed moves
 # only where that gains at least 20 ps.
@@ -595,11 +961,11 @@ proc feed_state { index } {
   lassign [lindex $feeds $index] tap buffers
   set tap_arrival [get_property [get_pins [[lindex $buffers 0] getName]/A] arrival_max_rise]
   lassign $tap output tap_x tap_y
-  set distance [expr { abs($tap_x / 1e3 - $x) + abs($tap_y / 1e3 - $y) }]
+  set distance [feed_length [expr { $tap_x / 1e3 }] [expr { $tap_y / 1e3 }] $x $y]
   return [list $distance [expr { [pin_mean $pins] - $tap_arrival }]]
 }
 
-for { set round 1 } { $round <= 3 } { incr round } {
+for { set round 1 } { $round <= 6 } { incr round } {
   set sum_d 0.0
   set sum_t 0.0
   set sum_dd 0.0
@@ -629,7 +995,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     set best_cost 1e9
     foreach candidate $taps {
       lassign $candidate output tap_x tap_y arrival
-      set distance [expr { abs($tap_x / 1e3 - $x) + abs($tap_y / 1e3 - $y) }]
+      set distance [feed_length [expr { $tap_x / 1e3 }] [expr { $tap_y / 1e3 }] $x $y]
       set predicted [expr { $arrival + $old_delay + $feed_per_um * ($distance - $old_distance) }]
       set cost [expr { abs($predicted - $target) + 0.00005 * $distance }]
       if { $cost < $best_cost } {
@@ -670,6 +1036,8 @@ for { set index 0 } { $index < [llength $feed_groups] } { incr index } {
   puts [format "CTS feed %d: %d pins at (%.0f, %.0f), %d buffers from %s, target %.3f ns, arrival %.3f ns" \
     $index [llength $pins] $x $y [llength $buffers] [[[lindex $tap 0] getNet] getName] $target [pin_mean $pins]]
 }
+
+split_wide_leaves "after the feeds"
 
 # BALANCE
 set all {}
