@@ -520,10 +520,10 @@ $(ECO_TOP)/6_final.gds: $(TOP)/6_final.def $(ECO_ENGINE)/6_final.gds $(ECO_VIEWS
 # the patched model's cases. The frozen database is given by path, because
 # the copy's relative path to it holds only when ECO_START is the default.
 SIGNOFF.mvc_engine-eco = (cd $(ECO_SOURCES) && signoff run signoff/mvc_engine.toml -D variant=eco \
-  -D frozen=$(abspath $(ECO_START)) -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_engine-eco)
+  -D frozen=$(abspath $(ECO_START)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/mvc_engine-eco)
 
 SIGNOFF.mvc_top-eco = (cd $(ECO_SOURCES) && signoff run signoff/mvc_top.toml -D variant=eco \
-  -D build=$(BUILD_DIR) -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_top-eco)
+  -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/mvc_top-eco)
 
 # The copy has no lock to compare with, so the lock check runs from here.
 eco-signoff: eco-sources
@@ -550,19 +550,26 @@ CHECK.eco_clock_tree = bash -c "status=0; for corner in slow fast; do \
 # because final-top would repeat the engine's failed stage for hours. The
 # engine is judged first, because the top's levels check reads its run.
 # The ECO build adds its target to SIGNOFF_BUILDS, and the variant eco of
-# each configuration to SIGNOFF_RUNS.
+# each configuration to SIGNOFF_RUNS. The runs of each level go side by side
+# (SIGNOFF_STEPS, runs of a step joined by commas), the engines' first, each
+# with SIGNOFF_JOBS threads, and each writes its own log.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_BUILDS := final-engine final-top eco-layout eco-top-gds
 SIGNOFF_RUNS := mvc_engine mvc_top mvc_engine-eco mvc_top-eco
-SIGNOFF.mvc_engine = signoff run signoff/mvc_engine.toml -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_engine
-SIGNOFF.mvc_top = signoff run signoff/mvc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/mvc_top
+SIGNOFF_STEPS := mvc_engine,mvc_engine-eco mvc_top,mvc_top-eco
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF.mvc_engine = signoff run signoff/mvc_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/mvc_engine
+SIGNOFF.mvc_top = signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/mvc_top
+comma := ,
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.built $(SIGNOFF_DIR)/*.log $(SIGNOFF_DIR)/summary.txt $(CHECK_DIR)/*.result
 	-for build in $(SIGNOFF_BUILDS); do $(MAKE) $(SIGNOFF_DIR)/$$build.built || break; done
 	-cd $(PROJECT_DIR) && export PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) && \
-	  $(foreach run,$(SIGNOFF_RUNS),{ $(SIGNOFF.$(run)) 2>&1 | tee $(SIGNOFF_DIR)/$(run).log || true; } &&) true
+	  $(foreach step,$(SIGNOFF_STEPS),{ $(foreach run,$(subst $(comma), ,$(step)),$(SIGNOFF.$(run)) \
+	    >$(SIGNOFF_DIR)/$(run).log 2>&1 &) wait; } && \
+	    $(foreach run,$(subst $(comma), ,$(step)),tail -n 3 $(SIGNOFF_DIR)/$(run).log &&)) true
 	-$(MAKE) checks
 	@{ echo; echo "=== sign-off summary"; \
 	  for build in $(SIGNOFF_BUILDS); do \
