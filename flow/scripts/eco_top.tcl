@@ -804,4 +804,26 @@ report_electrical "after the scan links"
 foreach inst $link_removed {
   odb::dbInst_destroy $inst
 }
+
+# SETUP ON THE ROUTED TOP
+# The setup repair above reads the new nets as estimates. In run 40 it read
+# +0.017 ns, and the stage ended at -0.020 ns on the routed parasitics
+# (u_binner/u_fetch/fetch_data[20], a port register fed at the registers'
+# mean). So while setup is missed on the routed parasitics, up to two more
+# rounds resize with 0.05 ns of margin, legalize, route and read the
+# parasitics again.
+for { set round 1 } { $round <= 2 } { incr round } {
+  if { [sta::worst_slack -max] >= 0 } {
+    break
+  }
+  global_route -start_incremental
+  set before [instance_records]
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  legalize_changed $before
+  end_incremental_route [unwire_changed_nets $before] $reports/congestion_eco_setup$round.rpt
+  route_with_antennas "setup${round}_"
+  read_routed_parasitics 6_eco
+  report_electrical "after setup round $round"
+}
 write_db $level_dir/6_eco.odb
