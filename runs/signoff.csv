@@ -29,33 +29,33 @@ mvc_engine-eco,timed_endpoints,12852
 mvc_engine-eco,wire_length_um,646296
 mvc_top,bench_tile_cycles,129.36
 mvc_top,bench_tile_cycles_spread,128.8
-mvc_top,cell_area_um2,610270
+mvc_top,cell_area_um2,614982
 mvc_top,core_area_um2,5.62578e+06
 mvc_top,die_area_um2,5.73827e+06
 mvc_top,excepted_endpoints,12
 mvc_top,exceptions,6
-mvc_top,hold_slack_ns,0.0525
+mvc_top,hold_slack_ns,0.063034
 mvc_top,max_delays_ns,5
 mvc_top,multicycles,5
 mvc_top,period_ns,12.5
-mvc_top,power_mw,227.557
+mvc_top,power_mw,229.92
 mvc_top,setup_slack_ns,0
 mvc_top,synth_cells,32373
 mvc_top,timed_endpoints,43546
-mvc_top,wire_length_um,3.86164e+06
+mvc_top,wire_length_um,3.88696e+06
 mvc_top-eco,bench_tile_cycles,129.36
 mvc_top-eco,bench_tile_cycles_spread,128.8
-mvc_top-eco,cell_area_um2,610270
+mvc_top-eco,cell_area_um2,614982
 mvc_top-eco,core_area_um2,5.62578e+06
 mvc_top-eco,die_area_um2,5.73827e+06
 mvc_top-eco,excepted_endpoints,12
 mvc_top-eco,exceptions,6
-mvc_top-eco,hold_slack_ns,0.055698
+mvc_top-eco,hold_slack_ns,0.063469
 mvc_top-eco,max_delays_ns,5
 mvc_top-eco,multicycles,5
 mvc_top-eco,period_ns,12.5
-mvc_top-eco,power_mw,227.904
+mvc_top-eco,power_mw,230.267
 mvc_top-eco,setup_slack_ns,0
 mvc_top-eco,synth_cells,32373
 mvc_top-eco,timed_endpoints,43546
-mvc_top-eco,wire_length_um,3.86164e+06
+mvc_top-eco,wire_length_um,3.88696e+06
