@@ -544,6 +544,10 @@ CHECK.eco_clock_tree = bash -c "status=0; for corner in slow fast; do \
   ENGINE_DIR=$(ECO_ENGINE) CORNER=\$$corner SIGNOFF_MODE=func sta -no_splash -exit scripts/clock_tree.tcl || status=1; done; exit \$$status"
 
 # SIGNOFF
+# The patched copy is made again before the sign-off runs: the ECO build
+# makes it only when the ECO engine's synthesis inputs change, and in run 40
+# the top's ECO variant read an older copy's signoff/pending, whose rows for
+# two met items failed it.
 # The builds, the command on each level and the own checks all run even after
 # a failed step, so that one run shows every miss, and the summary at the end
 # fails on any of them. A build is skipped once an earlier one has failed,
@@ -566,6 +570,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.built $(SIGNOFF_DIR)/*.log $(SIGNOFF_DIR)/summary.txt $(CHECK_DIR)/*.result
 	-for build in $(SIGNOFF_BUILDS); do $(MAKE) $(SIGNOFF_DIR)/$$build.built || break; done
+	-$(MAKE) eco-sources
 	-cd $(PROJECT_DIR) && export PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) && \
 	  $(foreach step,$(SIGNOFF_STEPS),{ $(foreach run,$(subst $(comma), ,$(step)),$(SIGNOFF.$(run)) \
 	    >$(SIGNOFF_DIR)/$(run).log 2>&1 &) wait; } && \

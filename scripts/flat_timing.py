@@ -67,7 +67,7 @@ def main():
         for failure in run["failures"]:
             lines.append(f"{failure}  [{run['mode']} {run['corner']}]")
     passed = all(run["passed"] for run in runs)
-    lines.append(f"flat_timing: {'PASS' if passed else 'FAIL'}, logs in {args.out}")
+    lines.append(f"{'PASS' if passed else 'FAIL'}  flat_timing: logs in {args.out}")
 
     summary = "\n".join(lines) + "\n"
     (args.out / "summary.txt").write_text(summary)
