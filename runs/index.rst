@@ -475,3 +475,14 @@ figure, are estimates.
      - 0 at both levels (sign-off)
      - top cell area 610,270 um2 (sign-off)
      - mvc_engine and mvc_engine-eco SIGNOFF PASS (28 passed each); mvc_top and mvc_top-eco SIGNOFF OPEN (28 passed; open: clocks, electrical, goals), two tree nets round engines 2 and 3 over the slew limit; own checks 10 of 12, flat timing misses two budgets (estimate)
+   * - `40 <40_top_clock_tree_row_crossings.rst>`_
+     - fa03f60, 27e5fad, 7a89597
+     - top
+     - the top laid out again from its clock tree with no tree net across the engine row, the top's ECO GDS, ``make signoff`` whole from a clean clone
+     - top 0.000 on a borrowing latch, +0.055 on registers (sign-off, flow)
+     - 0.00
+     - top +0.063 (sign-off)
+     - top 0 (met1 30.0%, met2 25.8%)
+     - 0 (sign-off)
+     - top cell area 614,982 um2 (sign-off)
+     - make signoff from a clean clone: mvc_engine and mvc_engine-eco SIGNOFF PASS (28 passed each); mvc_top SIGNOFF OPEN (30 passed; open: goals); mvc_top-eco SIGNOFF FAIL on two stale pending rows in its patched copy (28 passed); no clock pin over either slew limit; flat timing meets every budget (estimate)

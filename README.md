@@ -12,7 +12,8 @@ one register in each engine.
 
 ![Placed top level](runs/mvc_top_place.png)
 
-The picture is the placed top of run 39, built by `make` at 700ff94: tile
+The picture is the placed top of run 39, built by `make` at 700ff94 (run
+40 laid the top out again from this placement): tile
 buffers along the south edge, the four engines above them, the band of top
 logic above the engines, and along the north edge the glyph store (over
 engines 0 and 1), the bin lists and the primitive store, with the binner in
@@ -20,28 +21,33 @@ the open area between them.
 
 ![Routed top level](runs/mvc_top_route.png)
 
-The routed top of run 39, with met3 and met4 over the cells. Its detailed
-route is clean.
+The routed top of run 40, with met3 and met4 over the cells; the clock
+feeds to the registers and SRAMs below the engine row run down the
+corridors between the engines. Its detailed route is clean at the end of
+its ECO stage.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
-so it is an estimate. **The design is not signed off.** Run 39 laid out
-both levels again, with the ECO engine and the top's ECO GDS, after two RTL
-changes: the engine's pixel intake drops a stray beat held in its buffer
-when a header opens its half (069dc6a), and the fetch scheduler's model of
-the DMA no longer runs ahead of it (700ff94). The builds are at 52a1cc3,
-the engines' sign-offs at 2974025 and the tops' at 2600b07. The builds ran as `make final-engine`,
-`make final-top`, `make eco-layout` and `make eco-top-gds`, the four
-sign-offs by hand with the commands and folders of `make signoff`, and the
-own checks by `make checks`; `make signoff` itself was not run whole on
-this layout. The engine and the ECO engine give SIGNOFF
-PASS. The top and its ECO variant give SIGNOFF OPEN: the rate goal, 14
-clock pins over the slew limit on two tree nets that run round engines 2
-and 3, and 57 register clock pins over the clock slew limit at tt, each in
-`signoff/pending`. Of the own checks, flat timing misses two partition
-budgets in both builds, and every other check passes.
+so it is an estimate. **The design is not signed off: the output rate
+misses its goal, and the top's ECO variant has no passing run.** Run 39 laid out both levels again after two RTL changes
+(the engine's pixel intake, 069dc6a, and the fetch scheduler, 700ff94);
+run 40 laid the top out again from its clock tree, with the tree's mend
+(fa03f60) and a setup round at the end of the top's ECO stage (27e5fad),
+and built the top's ECO GDS again. `make signoff` ran whole once
+on this layout, in a clean clone of 7a89597 whose `build/` held the layout
+runs' databases, so that no layout stage ran again (run 40). It gave
+SIGNOFF PASS for the engine and the ECO engine (28 passed each) and
+SIGNOFF OPEN for the top, open only on the rate goal (30 passed). The
+top's ECO variant gave SIGNOFF FAIL, on two pending rows of met items that
+the patched copy still held from before 7a89597; every other item passed
+but the rate goal (28 passed), and make signoff now makes the copy again
+first (ff85dec), which that run did not have. Both flat timing checks
+printed their pass in a form that make's wrapper did not take, and the
+wrapper's result files were then removed by a second check run in the same
+folder; run by `make check-flat_timing` and `make check-eco_flat_timing`
+at ff85dec on the same files, both pass, with every partition budget. Every other own check passed.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -49,24 +55,24 @@ budgets in both builds, and every other check passes.
 | Engine after routing, extracted, 5% OCV | setup at ss and hold at ff met | setup +0.264 ns at ss_100C_1v60, hold +0.063 ns at ff_n40C_1v95 | 39, 52a1cc3 |
 | Engine slew and capacitance | Liberty's limits | none over either (sign-off) | 39, 52a1cc3 |
 | ECO engine | the engine's limits, outline and pins frozen | setup +0.262 ns, hold +0.063 ns; frozen check 8 of 8 | 39, 52a1cc3 |
-| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits) | engines +0.064 to +0.291 ns at ss and within 0.093 ns at ff; SRAM clock pins within 0.433 ns at ss and 0.151 ns at ff; the top's own registers spread over 2.89 ns at ss | 39, 52a1cc3 |
-| Top global route | no overflow | no overflow (met1 30.0%, met2 25.8%, met3 21.4%, met4 6.0% used) | 39, 52a1cc3 |
-| Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.032 ns, hold +0.031 ns (estimate) | 39, 52a1cc3 |
-| Top detailed route | no violation | one violation after the route's two antenna rounds; clean with no antenna net at the end of the ECO stage | 39, 52a1cc3 |
-| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.082 ns on the worst register path in the flow's ECO stage), hold +0.0525 ns; flat: setup met, hold +0.043 ns (estimates) | 39, 52a1cc3 |
-| Top slew and capacitance | 0.5 ns slew (the SDC), Liberty's capacitance | 14 clock pins over the slew limit at ss (up to 0.651 ns) on two leaf nets of the register tree; clock slew at register pins over 150 ps at tt on 57 of 8,688 pins (up to 166.64 ps); no capacitance over (sign-off, open) | 39, 52a1cc3 |
-| Top power | none stated | 227.56 mW on the workload, each engine counted at the 21.09 mW of its own run (sign-off, estimate) | 39, 52a1cc3 |
+| Top clock tree | engines within 0.3 ns and SRAM clock pins within 0.5 ns of the top's registers (project's own limits); no tree net across the engine row | engines within 0.105 ns at ss and 0.037 ns at ff; SRAM clock pins within 0.251 ns at ss and 0.082 ns at ff; the top's own registers spread over 1.815 ns at ss (5.815 to 7.630 ns); the registers below the engine row and 182 port registers fed at the mean through corridors | 40, 27e5fad |
+| Top global route | no overflow | no overflow (met1 30.0%, met2 25.8%, met3 21.7%, met4 6.4% used) | 40, 27e5fad |
+| Top at global route | setup within 0.1 ns, to start detailed routing | setup -0.03 ns, hold +0.08 ns; worst clock pin 0.420 ns at ss and worst register clock pin 0.129 ns at tt on global-route parasitics (estimate) | 40, 27e5fad |
+| Top detailed route | no violation | 10 violations and 5 antenna nets after the route's two antenna rounds; clean with no antenna net at the end of the ECO stage | 40, 27e5fad |
+| Top after routing, extracted | setup at ss and hold at ff met | sign-off: setup met (0.000 ns on a scan lockup latch that borrows time, +0.055 ns on the worst register path in the flow's ECO stage), hold +0.063 ns; flat: setup met, hold +0.063 ns (estimates) | 40, 27e5fad |
+| Top slew and capacitance | 0.5 ns slew (the SDC), Liberty's capacitance; 150 ps clock slew at register pins at tt (sign-off's clock check) | none over either at any corner (sign-off); worst clock pin 0.417 ns at ss and worst register clock pin 125.9 ps at tt on the final parasitics (flow's extraction) | 40, 27e5fad |
+| Top power | none stated | 229.92 mW on the workload, each engine counted at the 21.09 mW of its own run (sign-off, estimate) | 40, 27e5fad |
 | Pass-through bus | exactly 4 cycles, no stall | 4 cycles in every bench run and on the routed netlists of both builds | bench; `scripts/bus_latency.py` in run 39 |
 | Engine size | about 17,000 cells (at most 51,000) | 14,965 cells at sign-off synthesis | 39, 52a1cc3 |
 | Top size, own logic | about 15,000 cells (at most 45,000) | 32,373 cells at sign-off synthesis | 39, 52a1cc3 |
 | Engine utilization | 52% at the floorplan | 51.5% (70.8% routed, sign-off's count) | 39, 52a1cc3 |
-| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 46.0% at the floorplan (own checks); 52.4% routed with taps (flow's count) | 39, 52a1cc3 |
+| Top utilization, own cells and SRAMs over core less engines | 46% at the floorplan | 46.0% at the floorplan (own checks); 52.5% routed with taps (flow's count) | 39, 52a1cc3; 40, 27e5fad |
 | Outline | 5:2 | 3787.64 x 1515.00 um die, engine 901.60 x 269.28 um; die area 5,738,274.6 um2, a sign-off goal since the RTL freeze, met | 15, f2a9f0d; 39, 52a1cc3 |
-| Scan | four chains per level | four per level, 633 flops per engine chain, 4,700 to 4,703 per top chain through the four engines; every chain flushed on the routed netlists of both builds | 39, 52a1cc3 |
-| Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 27 of 30 and 17 of 20 (engine, 2 proved equivalent); the unit bench of the row release passes 7 of 7 and kills top survivor 27, and the unit bench of the engine's pixel intake passes 6 of 6 and kills engine survivor 0, which the top bench cannot reach | 36, 131aab1; 38, 2c094e1; 39, 2600b07 |
-| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off (top 0.45%), the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 39, 2600b07 |
-| DRC and LVS | clean | clean at both levels and in both ECO variants | 39, 2600b07 |
-| Sign-off at every level | SIGNOFF PASS | mvc_engine: SIGNOFF PASS, 28 passed; ECO engine: SIGNOFF PASS, 28 passed; mvc_top and its ECO variant: SIGNOFF OPEN, 28 passed, open: clocks, electrical, goals | 39, 2974025 (engines) and 2600b07 (tops) |
+| Scan | four chains per level | four per level, 633 flops per engine chain, 4,700 to 4,703 per top chain through the four engines; every chain flushed on the routed netlists of both builds | 40, 7a89597 |
+| Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 27 of 30 and 17 of 20 (engine, 2 proved equivalent); the unit bench of the row release passes 7 of 7 and kills top survivor 27, and the unit bench of the engine's pixel intake passes 6 of 6 and kills engine survivor 0, which the top bench cannot reach | 36, 131aab1; 38, 2c094e1; 40, 7a89597 |
+| Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off (top 0.46%), the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 40, 7a89597 |
+| DRC and LVS | clean | clean at both levels and in both ECO variants | 40, 7a89597 |
+| Sign-off at every level | SIGNOFF PASS | `make signoff` from a clean clone: mvc_engine SIGNOFF PASS, 28 passed; ECO engine SIGNOFF PASS, 28 passed; mvc_top SIGNOFF OPEN, 30 passed, open: goals; ECO top SIGNOFF FAIL, 28 passed, failed: clocks and electrical on two stale pending rows in the patched copy, open: goals | 40, 7a89597 |
 
 ## What is closed and what is open
 
@@ -80,10 +86,13 @@ modes at both levels, synthesis, floorplan, power grid, placement and scan at
 both levels, the engine's clock tree, routing, post-route repair, GDS,
 views and sign-off, the ECO engine's layout and sign-off, the `out_`
 register slices of review row 22, the parser's beat path of review row 27,
-the top's clock-tree balance to the engines, its setup, hold and port skew,
-its detailed route, ECO stage, GDS, LVS, equivalence, antenna and reset
+the top's clock tree (no tree net across the engine row, the registers
+below it fed through the corridors at the registers' mean, its balance to
+the engines, port skew, clock slew at tt and slew at ss), its setup and
+hold, detailed route, ECO stage, GDS, LVS, equivalence, antenna and reset
 crossings in both modes, the project's own checks (floorplan, scan shift,
-four-state, pin order, bus latency and clock tree; flat timing below), the
+four-state, pin order, bus latency, clock tree and flat timing with every
+partition budget), the
 targets `make checks`, `make signoff` and `make handoff`, and CI with
 coverage and the unit benches of the row release and the engine's pixel
 intake. The RTL was frozen at 8c349d2, and two changes have come since,
@@ -92,6 +101,11 @@ The top's die area of 5,738,274.6 um2 (3,787.64 x 1,515.00 um) is a goal
 of the top's sign-off.
 
 Open, each listed in `signoff/pending` where a check sees it:
+
+- The top's ECO variant has not given its verdict on the current
+  `signoff/pending`: in run 40's `make signoff` it failed clocks and
+  electrical only on two rows of met items that its patched copy still
+  held, and `make signoff` makes that copy again only since ff85dec.
 
 - The output rate misses 128 cycles per tile: 129.36 on the workload frame
   with every DMA response starting 64 cycles after its request, and 128.80
@@ -102,24 +116,11 @@ Open, each listed in `signoff/pending` where a check sees it:
   the two halves per engine bound the source's lead, which a later
   response start shortens; and label and meter tiles draw their overlays
   after their window pixels (run 37).
-- Two leaf nets of the top's register tree carry 14 pins over the 0.5 ns
-  slew limit at ss (up to 0.651 ns). The tree's split pass put a clock
-  buffer of each half way to its far loads, below engines 2 and 3, while
-  the nets' drivers stand above, so the nets run round the engines. The
-  ECO stage leaves clock nets to the tree, and moving the split buffers to
-  tree nets on their own side found none with a near arrival (run 39). The
-  mend belongs in the split pass and needs the top laid out again from its
-  clock tree.
-- 57 of 8,688 of the top's register clock pins read over 150 ps of slew at
-  tt (up to 166.64 ps); the cause was not traced.
-- Flat timing (run 39) meets setup and hold (+0.043 ns at ff) and misses
-  two budgets in both builds: 68 tile-buffer read-data pins (up to 4.887 ns
-  outside the engine against 3.5, behind the late read registers) and
-  engine 0's `scan_in[3]` in func mode (8.644 against 8.125). The `bus_in_`
-  and `out_ready` budgets missed in run 35 are met.
-- The top's own register clocks spread over 2.89 ns at ss. The tile
-  buffers' and north SRAMs' read registers stay late, since their SRAM
-  read paths' slack cannot pay for an earlier clock.
+- The top's own register clocks spread over 1.815 ns at ss (run 39: 2.89):
+  292 registers that the tree clocks over 0.4 ns after the mean stay there,
+  since the move rules find them no tap, and the port registers
+  and the registers below the engine row are fed within -0.21 to +0.33 ns
+  of their target on placement parasitics (run 40).
 - Top survivor 27 and engine survivor 0 of the mutant checks are killed
   only by the unit benches (runs 36 and 38), which the command's draw does
   not run. Engine survivor 101 changes the outcome only for a tile header
@@ -145,9 +146,12 @@ floorplan and scan targets. It ends with a line `N passed, N failed`.
 
 `make signoff` is the sign-off run. It takes hours, so it runs outside CI.
 From a clean checkout it builds both levels to GDS, the engine first, then
-the ECO engine and the top's GDS with it, runs `signoff` on the engine, the
-top and the variant `eco` of each (reports in `build/signoff/<name>/`), and
-then runs `make checks`. A failed step does
+the ECO engine and the top's GDS with it, runs `signoff` on the engine and
+its variant `eco` side by side, then on the top and its variant `eco` side
+by side (reports in `build/signoff/<name>/`, logs in
+`build/signoff/<name>.log`), and then runs `make checks`. A stage whose
+inputs' content is unchanged keeps its database, so with a `build/` that
+already holds the layout the builds run no stage again. A failed step does
 not stop the steps after it, except that the top is not built once the
 engine's build has failed, so one run shows every miss. It ends with a
 summary in `build/signoff/summary.txt` and fails unless every level gives
