@@ -486,3 +486,14 @@ figure, are estimates.
      - 0 (sign-off)
      - top cell area 614,982 um2 (sign-off)
      - make signoff from a clean clone: mvc_engine and mvc_engine-eco SIGNOFF PASS (28 passed each); mvc_top SIGNOFF OPEN (30 passed; open: goals); mvc_top-eco SIGNOFF FAIL on two stale pending rows in its patched copy (28 passed); no clock pin over either slew limit; flat timing meets every budget (estimate)
+   * - `41 <41_make_signoff_whole.rst>`_
+     - 4f57470
+     - engine, top
+     - ``make signoff`` whole from a clean clone on run 40's layout, no stage run again
+     - engine +0.264; top 0.000 on a borrowing latch (sign-off)
+     - 0.00
+     - engine +0.063; top +0.063 (sign-off)
+     - n/a
+     - 0 at both levels (sign-off)
+     - top cell area 614,982 um2 (sign-off)
+     - mvc_engine and mvc_engine-eco SIGNOFF PASS (28 passed each); mvc_top and mvc_top-eco SIGNOFF OPEN (30 passed each; open: goals, the rate goal alone); own checks 12 of 12, flat timing meets every budget (estimate)

@@ -31,23 +31,16 @@ its ECO stage.
 Each figure names its run (records in `runs/`) and the commit it was made
 at. Every top-level timing figure rests on the SRAMs' typical-only views,
 so it is an estimate. **The design is not signed off: the output rate
-misses its goal, and the top's ECO variant has no passing run.** Run 39 laid out both levels again after two RTL changes
+misses its goal, so neither top can give SIGNOFF PASS.** Run 39 laid out both levels again after two RTL changes
 (the engine's pixel intake, 069dc6a, and the fetch scheduler, 700ff94);
 run 40 laid the top out again from its clock tree, with the tree's mend
 (fa03f60) and a setup round at the end of the top's ECO stage (27e5fad),
-and built the top's ECO GDS again. `make signoff` ran whole once
-on this layout, in a clean clone of 7a89597 whose `build/` held the layout
-runs' databases, so that no layout stage ran again (run 40). It gave
-SIGNOFF PASS for the engine and the ECO engine (28 passed each) and
-SIGNOFF OPEN for the top, open only on the rate goal (30 passed). The
-top's ECO variant gave SIGNOFF FAIL, on two pending rows of met items that
-the patched copy still held from before 7a89597; every other item passed
-but the rate goal (28 passed), and make signoff now makes the copy again
-first (ff85dec), which that run did not have. Both flat timing checks
-printed their pass in a form that make's wrapper did not take, and the
-wrapper's result files were then removed by a second check run in the same
-folder; run by `make check-flat_timing` and `make check-eco_flat_timing`
-at ff85dec on the same files, both pass, with every partition budget. Every other own check passed.
+and built the top's ECO GDS again. `make signoff` then ran whole on this
+layout in a clean clone of 4f57470 whose `build/` held run 40's databases,
+so that no layout stage ran again (run 41). It gave SIGNOFF PASS for the
+engine and the ECO engine (28 passed each) and SIGNOFF OPEN for the top
+and its ECO variant, each open only on the rate goal (30 passed each).
+All 12 own checks passed, flat timing with every partition budget.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -72,7 +65,7 @@ at ff85dec on the same files, both pass, with every partition budget. Every othe
 | Bench | every run passes | 8 of 8 runs pass; lines and branches 100% at both levels; mutants 29 of 30 and 17 of 20 (top), 27 of 30 and 17 of 20 (engine, 2 proved equivalent); the unit bench of the row release passes 7 of 7 and kills top survivor 27, and the unit bench of the engine's pixel intake passes 6 of 6 and kills engine survivor 0, which the top bench cannot reach | 36, 131aab1; 38, 2c094e1; 40, 7a89597 |
 | Static IR drop | 2.0% top, 1.0% engine | both pass at sign-off (top 0.46%), the engine with ideal supplies on its met4 pins, the top with the strap-end feeds (estimate) | 40, 7a89597 |
 | DRC and LVS | clean | clean at both levels and in both ECO variants | 40, 7a89597 |
-| Sign-off at every level | SIGNOFF PASS | `make signoff` from a clean clone: mvc_engine SIGNOFF PASS, 28 passed; ECO engine SIGNOFF PASS, 28 passed; mvc_top SIGNOFF OPEN, 30 passed, open: goals; ECO top SIGNOFF FAIL, 28 passed, failed: clocks and electrical on two stale pending rows in the patched copy, open: goals | 40, 7a89597 |
+| Sign-off at every level | SIGNOFF PASS | `make signoff` from a clean clone: mvc_engine SIGNOFF PASS, 28 passed; ECO engine SIGNOFF PASS, 28 passed; mvc_top SIGNOFF OPEN, 30 passed, open: goals; ECO top SIGNOFF OPEN, 30 passed, open: goals; own checks 12 of 12 | 41, 4f57470 |
 
 ## What is closed and what is open
 
@@ -101,11 +94,6 @@ The top's die area of 5,738,274.6 um2 (3,787.64 x 1,515.00 um) is a goal
 of the top's sign-off.
 
 Open, each listed in `signoff/pending` where a check sees it:
-
-- The top's ECO variant has not given its verdict on the current
-  `signoff/pending`: in run 40's `make signoff` it failed clocks and
-  electrical only on two rows of met items that its patched copy still
-  held, and `make signoff` makes that copy again only since ff85dec.
 
 - The output rate misses 128 cycles per tile: 129.36 on the workload frame
   with every DMA response starting 64 cycles after its request, and 128.80
