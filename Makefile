@@ -544,10 +544,9 @@ CHECK.eco_clock_tree = bash -c "status=0; for corner in slow fast; do \
   ENGINE_DIR=$(ECO_ENGINE) CORNER=\$$corner SIGNOFF_MODE=func sta -no_splash -exit scripts/clock_tree.tcl || status=1; done; exit \$$status"
 
 # SIGNOFF
-# The patched copy is made again before the sign-off runs: the ECO build
-# makes it only when the ECO engine's synthesis inputs change, and in run 40
-# the top's ECO variant read an older copy's signoff/pending, whose rows for
-# two met items failed it.
+# The patched copy is made again before the sign-off runs, since the ECO
+# build makes it only when the ECO engine's synthesis inputs change, and the
+# ECO variants read their sign-off files, signoff/pending among them, from it.
 # The builds, the command on each level and the own checks all run even after
 # a failed step, so that one run shows every miss, and the summary at the end
 # fails on any of them. A build is skipped once an earlier one has failed,
